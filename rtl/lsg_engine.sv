@@ -493,6 +493,13 @@ module lsg_engine
     sweep_change = sweep_valid & (sweep_counted | (~sweep_static & ~sweep_old) | sweep_expire);
   end
 
+  // a visit ends after its write, or at once when the bucket needs none
+  logic visit_end;
+
+  assign visit_end = ((state == STATE_SWEEP_WRITE) & (sweep_mask == 4'd0))
+                   | ((state == STATE_SWEEP_EXPIRE) & ~request_valid[sweep_visit[9]] & expire_taken
+                      & (sweep_expire == 4'd0));
+
   // refresh slot state
   logic [2:0] refresh_tile;
 
@@ -866,6 +873,7 @@ module lsg_engine
             request_first[~victim_way] <= 1'b0;
             request_group[~victim_way] <= victim_index[8];
             request_row[~victim_way] <= victim_index[7:0];
+            state <= STATE_COMMIT_WRITE;
           end
         end
 
@@ -1023,8 +1031,6 @@ module lsg_engine
 
         STATE_SWEEP_WRITE: begin
           if (sweep_mask == 4'd0) begin
-            sweep_owed <= 1'b0;
-            sweep_visit <= sweep_visit + 10'd1;
             state <= STATE_IDLE;
           end else begin
             request_valid[sweep_visit[9]] <= 1'b1;
@@ -1053,12 +1059,6 @@ module lsg_engine
             sweep_expire[first_set4(sweep_expire)] <= 1'b0;
             count_expire <= 1'b1;
           end else begin
-            sweep_owed <= 1'b0;
-            sweep_visit <= sweep_visit + 10'd1;
-            if (sweep_visit == 10'h3ff) begin
-              lost_previous_pass <= lost_this_pass | refresh_dropped;
-              lost_this_pass <= refresh_dropped;
-            end
             state <= STATE_IDLE;
           end
         end
@@ -1121,6 +1121,16 @@ module lsg_engine
           state <= STATE_IDLE;
         end
       endcase
+
+      // end of a visit, and of a pass after the last bucket
+      if (visit_end) begin
+        sweep_owed <= 1'b0;
+        sweep_visit <= sweep_visit + 10'd1;
+        if (sweep_visit == 10'h3ff) begin
+          lost_previous_pass <= lost_this_pass | refresh_dropped;
+          lost_this_pass <= refresh_dropped;
+        end
+      end
 
       if (!active) begin
         sweep_owed <= 1'b0;

@@ -146,8 +146,9 @@ module lsg_ring_node (
   end
 
   // node registers
+  // a WIN_CTRL word that arrives while the ring reset is low starts nothing
   assign control_write = serve_now & serve_write & (serve_register == REGISTER_WIN_CTRL);
-  assign access_start = control_write & !busy;
+  assign access_start = control_write & !busy & ring_rst_n;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
