@@ -1568,20 +1568,17 @@ module lifou_sg_tb;
   logic [47:0] rotation_extra_mac[$];
   logic [5:0]  rotation_extra_function[$];
 
+  // An extra descriptor is sent after a round only when one is queued. A flow repeated in its
+  // place would find its bucket still held and leave both ways to the engine every round.
   task automatic rotation_traffic();
     int c;
     c = 0;
     while (!traffic_stop) begin
-      if (c % (rotation_keys.size() + 1) == rotation_keys.size()) begin
-        if (rotation_extra.size() > 0) begin
-          send_key(rotation_extra.pop_front(), rotation_extra_mac.pop_front(), rotation_extra_function.pop_front());
-        end else begin
-          send_lookup(rotation_keys[0]);
-        end
-      end else begin
-        send_lookup(rotation_keys[c % (rotation_keys.size() + 1)]);
-      end
+      send_lookup(rotation_keys[c % rotation_keys.size()]);
       c++;
+      if (c % rotation_keys.size() == 0 && rotation_extra.size() > 0) begin
+        send_key(rotation_extra.pop_front(), rotation_extra_mac.pop_front(), rotation_extra_function.pop_front());
+      end
     end
   endtask
 
@@ -1591,21 +1588,31 @@ module lifou_sg_tb;
     rotation_extra_function.push_back(func);
   endfunction
 
+  function automatic bit apart_from_rotation(input logic [43:0] key);
+    foreach (rotation_keys[i]) begin
+      if (index0(rotation_keys[i]) == index0(key) || index1(rotation_keys[i]) == index1(key)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // a key of the rotation's groups in buckets of no flow
+  function automatic logic [43:0] rotation_group_key(input bit group_way0, input bit group_way1);
+    logic [43:0] key;
+    key = group_key(group_way0, group_way1);
+    while (!apart_from_rotation(key)) key = group_key(group_way0, group_way1);
+    return key;
+  endfunction
+
   // keys in distinct buckets of the same groups, learned while the engine is free
   task automatic make_rotation(input bit group_way0, input bit group_way1, input int flows);
     logic [43:0] key;
-    bit          distinct;
     rotation_keys.delete();
     rotation_extra.delete();
     rotation_extra_mac.delete();
     rotation_extra_function.delete();
     while (rotation_keys.size() < flows) begin
       key = group_key(group_way0, group_way1);
-      distinct = 1'b1;
-      foreach (rotation_keys[i]) begin
-        if (index0(rotation_keys[i]) == index0(key) || index1(rotation_keys[i]) == index1(key)) distinct = 1'b0;
-      end
-      if (distinct) begin
+      if (apart_from_rotation(key)) begin
         learn_key(key, random_mac(), random_function());
         rotation_keys.push_back(key);
       end
@@ -1974,50 +1981,75 @@ module lifou_sg_tb;
   // expiries of one function while the same function learns, then counts against bindings
   task automatic test_expiry_count();
     localparam logic [5:0] FUNC = 6'd20;
+    localparam int EXPIRY_TARGET = 40;
+    localparam int RECENT_KEYS = 32;
+    localparam longint CYCLE_LIMIT = 8 * SWEEP_PASS * 32;
     logic [43:0] keys[$];
     logic [43:0] filler[$];
     logic [43:0] key;
     logic [31:0] count_read;
     logic [31:0] expired_first;
     logic [31:0] expired_second;
+    logic [31:0] expired_now;
     longint      gone_before;
     longint      gone;
+    longint      sweep_start;
     int          bound;
     int          c;
 
     overflow_policy = OVERFLOW_BOUNDED;
+    for (int i = 0; i < 6; i++) begin
+      key = random_key();
+      filler.push_back(key);
+      learn_key(key, random_mac(), 6'd21 + i);
+    end
     for (int i = 0; i < 60; i++) begin
       key = random_key();
       keys.push_back(key);
       send_key(key, random_mac(), FUNC);
       send_idle(7);
     end
-    for (int i = 0; i < 6; i++) begin
-      key = random_key();
-      filler.push_back(key);
-      send_key(key, random_mac(), 6'd21 + i);
-      send_idle(7);
-    end
     checkpoint(1);
 
-    // a bucket visit every cycle: a pass is 1024 cycles
+    // A visit takes longer than one cycle, so the pass time is unknown. The traffic runs
+    // until the expiry counter shows that bindings untouched since the start have expired.
     reg_write(REG_SWEEP_INTERVAL, 1);
-    c = 0;
-    for (int pass = 0; pass < 8 * 1024; pass++) begin
-      if (c % 8 == 0) begin
-        key = random_key();
-        keys.push_back(key);
-        send_key(key, random_mac(), FUNC);
-      end else if (c % 8 == 4) begin
-        key = keys[prng.below(keys.size())];
-        if (is_present(key)) send_lookup(key);
-        else send_idle(1);
-      end else begin
-        send_lookup(filler[c % filler.size()]);
+    sweep_start = cyc;
+    traffic_stop = 1'b0;
+    fork
+      begin
+        c = 0;
+        while (!traffic_stop) begin
+          if (c % 32 == 0) begin
+            key = random_key();
+            keys.push_back(key);
+            send_key(key, random_mac(), FUNC);
+          end else if (c % 8 == 4) begin
+            // only the newest keys are hit, so that older bindings age out
+            key = keys[keys.size() - 1 - prng.below((keys.size() < RECENT_KEYS) ? keys.size() : RECENT_KEYS)];
+            if (is_present(key)) send_lookup(key);
+            else send_idle(1);
+          end else begin
+            send_lookup(filler[c % filler.size()]);
+          end
+          c++;
+        end
       end
-      c++;
-    end
+      begin
+        expired_now = 0;
+        while (expired_now < EXPIRY_TARGET && cyc < sweep_start + CYCLE_LIMIT) begin
+          wait_core(2000);
+          reg_read(REG_EXPIRE_COUNT, expired_now);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
     reg_write(REG_SWEEP_INTERVAL, 0);
+    note($sformatf("%0d expiries %0d cycles after the sweep started, %0d keys of function %0d sent",
+                   expired_now, cyc - sweep_start, keys.size(), FUNC));
+    if (expired_now < EXPIRY_TARGET) begin
+      fail($sformatf("%0d expiries in %0d cycles of sweep at interval 1", expired_now, cyc - sweep_start));
+    end
     send_idle(50);
     checkpoint(0);
 
@@ -2042,7 +2074,7 @@ module lifou_sg_tb;
     if (count_read != bound - gone) begin
       fail($sformatf("COUNT[%0d] %0d with %0d bindings left", FUNC, count_read, bound - gone));
     end
-    if (expired_seen == 0) fail("no binding expired in eight passes");
+    if (expired_seen == 0) fail("no binding expired");
     if (expired_first != expired_seen) fail($sformatf("EXPIRE_COUNT %0d, %0d bindings found expired", expired_first, expired_seen));
     checkpoint(1);
     reg_read(REG_EXPIRE_COUNT, expired_second);
@@ -2051,16 +2083,21 @@ module lifou_sg_tb;
 
   // refreshed bindings at age 3 relocated just ahead of the sweep's visit
   task automatic test_refresh_aging();
-    localparam int INTERVAL = 2;
+    localparam int INTERVAL = 64;
     logic [43:0] keys[$];
     logic [43:0] key;
     logic [43:0] extra;
+    logic [43:0] control;
     logic [8:0]  way0_index [2];
     logic [8:0]  way1_index [2];
     logic [31:0] value;
+    logic [31:0] expired;
+    logic [31:0] lost;
+    logic [31:0] walks_before;
+    logic [31:0] walks_after;
     longint      sweep_start;
     longint      sweep_end;
-    longint      start_cycle;
+    longint      crowd_limit;
     int          result;
 
     overflow_policy = OVERFLOW_ALLOWED;
@@ -2076,37 +2113,65 @@ module lifou_sg_tb;
       learn_key(key, random_mac(), 6'd30 + (i % 4));
       send_idle(30);
     end
+
+    // A binding on row 255 of way 0 group 1 and row 12 of way 1 group 0 is never hit. Its
+    // expiry in the fourth pass shows that the sweep aged the others to 3 and then reached them.
+    control = bucket_key({1'b1, 8'd255}, {1'b0, 8'd12});
+    learn_key(control, random_mac(), 6'd35);
+    send_idle(30);
     checkpoint(1);
 
-    // three passes age every binding to 3; the fourth visit of way 0 comes at least 6144 cycles after the start
+    // With no descriptors a visit ends well within 64 cycles, so the visits keep the interval.
+    // The hits come after the third pass and end some 10 visits before the fourth reaches row 200.
     window_access(1'b1, REG_SWEEP_INTERVAL, INTERVAL, value, result, sweep_start, sweep_end);
     if (result != OUTCOME_DONE) fail("SWEEP_INTERVAL write failed");
     register_written(REG_SWEEP_INTERVAL, INTERVAL, sweep_start, sweep_end);
-    start_cycle = cyc;
-    while (cyc < sweep_start + 3 * SWEEP_PASS * INTERVAL - 500) send_idle(1);
+    while (cyc < sweep_start + (3 * SWEEP_PASS + 180) * INTERVAL) send_idle(1);
 
-    // hit each binding, then crowd the buckets so that the hit bindings move
+    // Hit each binding, then crowd the buckets so that the hit bindings move. The first hits are
+    // 32 cycles apart, because a lost refresh request would stop every expiry for two passes.
     for (int round = 0; round < 3; round++) begin
       foreach (keys[i]) begin
         send_lookup(keys[i]);
-        send_idle(3);
+        send_idle((round == 0) ? 31 : 3);
       end
     end
+    reg_read(REG_RELOC_FAIL, walks_before);
     extra = bucket_key(way0_index[0], way1_index[0]);
     send_key(extra, random_mac(), 6'd34);
     keys.push_back(extra);
-    crowd_rotation(keys, 2 * SWEEP_PASS * INTERVAL, keys[0], 0, 0);
-    note($sformatf("crowded until cycle %0d, sweep started at %0d", cyc, sweep_start));
+
+    // the crowd goes on until the control binding has expired and some 30 visits more
+    crowd_limit = sweep_start + 5 * SWEEP_PASS * INTERVAL;
+    traffic_stop = 1'b0;
+    fork
+      while (!traffic_stop) crowd_rotation(keys, 64, keys[0], 0, 0);
+      begin
+        expired = 0;
+        while (expired == 0 && cyc < crowd_limit) reg_read(REG_EXPIRE_COUNT, expired);
+        wait_core(64 * INTERVAL);
+        traffic_stop = 1'b1;
+      end
+    join
+    reg_read(REG_RELOC_FAIL, walks_after);
+    note($sformatf("crowded until cycle %0d, sweep started at %0d, %0d walks ended in the stash", cyc,
+                   sweep_start, walks_after - walks_before));
+    if (walks_after == walks_before) fail("the crowded buckets saw no failed relocation walk");
     host_command(HOST_DELETE, extra, '0, '0, RESULT_DONE, result);
     reg_write(REG_SWEEP_INTERVAL, 0);
     send_idle(50);
-    reg_expect(REG_EXPIRE_COUNT, 0, 0, "EXPIRE_COUNT with every binding refreshed");
+    reg_read(REG_REFRESH_LOST, lost);
+    if (lost != 0) fail($sformatf("%0d refresh requests lost, so expiries were held and the run shows nothing", lost));
+    reg_expect(REG_EXPIRE_COUNT, 1, 1, "EXPIRE_COUNT with every binding but one refreshed");
+    send_lookup(control);
+    send_idle(10);
+    if (expired_seen != 1) fail("the binding that was never hit did not expire");
     checkpoint(1);
     foreach (keys[i]) begin
       if (i < 16) send_lookup(keys[i]);
     end
     send_idle(10);
-    if (expired_seen != 0) fail("a refreshed binding expired");
+    if (expired_seen != 1) fail("a refreshed binding expired");
   endtask
 
   task automatic test_host();
@@ -2331,8 +2396,8 @@ module lifou_sg_tb;
     group_way1 = value[1];
     make_rotation(group_way0, group_way1, 3);
     checkpoint(1);
-    key = group_key(group_way0, group_way1);
-    key_second = group_key(group_way0, group_way1);
+    key = rotation_group_key(group_way0, group_way1);
+    key_second = rotation_group_key(group_way0, group_way1);
     rotation_add(key, mac[0], 6'd7);
     rotation_add(key, mac[1], 6'd8);
     rotation_add(key, mac[2], 6'd9);
@@ -2412,8 +2477,8 @@ module lifou_sg_tb;
     checkpoint(1);
     pop_all_events();
 
-    // learn limit of one function
-    reg_write(REG_LIMIT + 10, 3);
+    // learn limit of one function, three above its bindings from the preload
+    reg_write(REG_LIMIT + 10, count_low[10] + 3);
     for (int i = 0; i < 3; i++) begin
       limited.push_back(random_key());
       learn_key(limited[i], mac[i], 6'd10);
@@ -2488,11 +2553,8 @@ module lifou_sg_tb;
     make_rotation(group_way0, group_way1, 3);
     checkpoint(1);
     while (waiting.size() < 40) begin
-      key = group_key(group_way0, group_way1);
+      key = rotation_group_key(group_way0, group_way1);
       distinct = 1'b1;
-      foreach (rotation_keys[i]) begin
-        if (index0(rotation_keys[i]) == index0(key) || index1(rotation_keys[i]) == index1(key)) distinct = 1'b0;
-      end
       if (waiting.size() > 0) begin
         if (index0(waiting[waiting.size() - 1]) == index0(key) || index1(waiting[waiting.size() - 1]) == index1(key)) distinct = 1'b0;
       end
@@ -2661,10 +2723,10 @@ module lifou_sg_tb;
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 100_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 100_000; end
-      "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 100_000; end
-      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 100_000; end
+      "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 400_000; end
+      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
-      "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 100_000; end
+      "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 250_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 100_000; end
       "model_cases":   begin prng = new(64'h000C_93B5_D1F8_062A); timeout_ns = 100_000; end
       default: begin
