@@ -401,6 +401,13 @@ domain. S7 pushes at most one event a cycle, for a learn, a move or a flap lock.
 port before a host pop, and a full queue drops the new event and counts it. The event word is
 given in the interface specification.
 
+S7 does not drive the macro. It loads a push register, and the event is written from there in the
+next cycle. At global placement before repair (run gp-2), the path from the slot compares through
+the verdict to the macro's chip enable was 1.12 ns long, against 0.81 ns. S7 therefore decides
+whether the queue will have room in that next cycle from the queue's level and from the write or
+read of the current cycle, so the posted bit of the verdict and the drop count are exactly as if
+S7 wrote the macro itself.
+
 Ring node
 =========
 

@@ -656,6 +656,7 @@ module lsg_core
     .rst_n                     (rst_n),
     .limit                     (limit),
     .flap_threshold            (flap_threshold),
+    .s5_function               (data[4][DESC_FUNCTION_LSB +: 6]),
     .s6_function               (function_s6),
     .s7_function               (function_s7),
     .s7_valid                  (valid[6]),

@@ -28,11 +28,30 @@ module lsg_event_queue (
   // port arbitration
   assign full = level[8];
   assign empty = (level == 9'd0);
-  assign push_accepted = !full;
-  assign push = push_valid & !full;
   assign pop_wanted = pop_pending | pop_request;
   assign read_issue = pop_wanted & !push & !empty;
   assign empty_issue = pop_wanted & !push & empty;
+
+  // An event is written in the cycle after S7 from the push register, which keeps the verdict
+  // logic off the macro pins. S7 is told whether the queue will have room in that cycle, which
+  // follows from this cycle's write or read.
+  logic        push_held;
+  logic [63:0] push_held_data;
+
+  assign push_accepted = push_held ? (level < 9'd255) : (!full | read_issue);
+  assign push = push_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_held <= 1'b0;
+    end else begin
+      push_held <= push_valid & push_accepted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_held_data <= push_data;
+  end
 
   assign chip_enable = push | read_issue;
   assign address = push ? write_pointer : read_pointer;
@@ -43,7 +62,7 @@ module lsg_event_queue (
     .chip_enable  (chip_enable),
     .write_enable (push),
     .address      (address),
-    .write_data   (push_data),
+    .write_data   (push_held_data),
     .read_data    (read_data)
   );
 

@@ -7,7 +7,8 @@ module lsg_policy
   input  logic [FUNCTIONS*COUNT_WIDTH-1:0] limit,
   input  logic [3:0]                      flap_threshold,
 
-  // descriptor function in its S6 and S7 cycles
+  // descriptor function in its S5, S6 and S7 cycles
+  input  logic [FUNCTION_WIDTH-1:0]       s5_function,
   input  logic [FUNCTION_WIDTH-1:0]       s6_function,
   input  logic [FUNCTION_WIDTH-1:0]       s7_function,
 
@@ -79,12 +80,24 @@ module lsg_policy
     end
   end
 
+  // s5 function decode and limit
+  // The function is decoded and its limit read a cycle ahead, so that S6 holds only the count
+  // read and the compares. Limits change only by window writes, whose order against descriptors
+  // is free.
+  logic [FUNCTIONS-1:0]   function_select;
+  logic [COUNT_WIDTH-1:0] limit_s6;
+
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      function_select[f] <= s5_function == f[FUNCTION_WIDTH-1:0];
+    end
+    limit_s6 <= limit[COUNT_WIDTH*s5_function +: COUNT_WIDTH];
+  end
+
   // s6 count read against the limit
   logic [COUNT_WIDTH-1:0] count_s6_next;
-  logic [COUNT_WIDTH-1:0] limit_s6_next;
   logic [COUNT_WIDTH:0]   count_plus_one;
 
-  logic [COUNT_WIDTH-1:0] count_s6;
   logic                   below_if_lower;
   logic                   below;
   logic                   below_if_higher;
@@ -92,15 +105,30 @@ module lsg_policy
   logic                   same_as_last_decrement;
   logic                   last_reserve;
 
-  assign count_s6_next = count[s6_function];
-  assign limit_s6_next = limit[COUNT_WIDTH*s6_function +: COUNT_WIDTH];
+  always_comb begin
+    count_s6_next = '0;
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      count_s6_next = count_s6_next | (count[f] & {COUNT_WIDTH{function_select[f]}});
+    end
+  end
+
   assign count_plus_one = {1'b0, count_s6_next} + 1'b1;
 
+  // The count that S7 writes is the S6 count moved by -1 to +2, so each candidate is added here
+  // and S7 only selects one.
+  logic [COUNT_WIDTH-1:0] count_minus_one_s6;
+  logic [COUNT_WIDTH-1:0] count_same_s6;
+  logic [COUNT_WIDTH-1:0] count_plus_one_s6;
+  logic [COUNT_WIDTH-1:0] count_plus_two_s6;
+
   always_ff @(posedge clk) begin
-    count_s6 <= count_s6_next;
-    below_if_lower <= count_s6_next <= limit_s6_next;
-    below <= count_s6_next < limit_s6_next;
-    below_if_higher <= count_plus_one < {1'b0, limit_s6_next};
+    count_minus_one_s6 <= count_s6_next - COUNT_WIDTH'(1);
+    count_same_s6 <= count_s6_next;
+    count_plus_one_s6 <= count_s6_next + COUNT_WIDTH'(1);
+    count_plus_two_s6 <= count_s6_next + COUNT_WIDTH'(2);
+    below_if_lower <= count_s6_next <= limit_s6;
+    below <= count_s6_next < limit_s6;
+    below_if_higher <= count_plus_one < {1'b0, limit_s6};
     same_as_last_reserve <= s6_function == s7_function;
     same_as_last_decrement <= decrement_now & (s6_function == decrement_function);
   end
@@ -176,8 +204,17 @@ module lsg_policy
   logic                   decrement_same;
 
   assign decrement_same = decrement_now & (decrement_function == s7_function);
-  assign reserve_value = count_s6 + COUNT_WIDTH'(raised) - COUNT_WIDTH'(lowered)
-                       + COUNT_WIDTH'(1) - COUNT_WIDTH'(decrement_same);
+
+  always_comb begin
+    case ({raised, lowered, decrement_same})
+      3'b100: reserve_value = count_plus_two_s6;
+      3'b010,
+      3'b001,
+      3'b111: reserve_value = count_same_s6;
+      3'b011: reserve_value = count_minus_one_s6;
+      default: reserve_value = count_plus_one_s6;
+    endcase
+  end
   assign decrement_value = count[decrement_function] - COUNT_WIDTH'(1);
 
   always_ff @(posedge clk) begin
