@@ -23,54 +23,55 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: synth floorplan global-place place cts route final
+# Each stage runs its flow steps unconditionally and depends on our own files only. The flow's own
+# targets would rebuild synthesis whenever the constraints change.
+.PHONY: synth floorplan global-place place cts global-route route final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/1_synth.odb: $(RTL) $(FLOW_SETUP)
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.tcl flow/scan_swap.tcl \
 		flow/tapcell.tcl flow/pdn.tcl
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+	$(ORFS) do-floorplan
 
-$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl
-	$(ORFS) place
-	$(OPENROAD) flow/report_place.tcl 2>&1 | tee $(FLOW_LOGS)/3_report.log
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl flow/report_place.tcl
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
+		LSG_REPORT_ODB=3_place.odb LSG_REPORT_SDC=3_place.sdc
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_post.tcl
 	$(ORFS) clean_cts
-	$(ORFS) cts
+	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS) clean_route
-	$(ORFS) route
+	$(ORFS) do-5_1_grt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
-	$(ORFS) finish
+	$(ORFS) do-finish
 
-# own checks of the placed database
-.PHONY: check-placed check-floorplan check-floorplan-selftest
-check-placed: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(OPENROAD) flow/check_placed.tcl 2>&1 | tee $(FLOW_LOGS)/3_check.log
-
+# own check of the placed database against the floorplan and scan targets
+.PHONY: check-floorplan
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $<
-
-check-floorplan-selftest: $(FLOW_RESULTS)/3_3_place_gp.odb
-	$(PYTHON) scripts/check_floorplan.py --work $(FLOW_WORK) --odb $< --selftest
+	openroad -python -no_splash -exit scripts/check_floorplan.py -- $< flow/config.mk --selftest
 
 .PHONY: clean-flow
 clean-flow:
@@ -79,7 +80,7 @@ clean-flow:
 # tests run by CI
 .PHONY: test test-model test-bench test-flow
 TESTS = test-model test-bench test-flow
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 
 test:
 	@passed=0; failed=0; \

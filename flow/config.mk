@@ -45,9 +45,10 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SETUP_SLACK_MARGIN = 20
 
-# placement with setup repair at both corners
+# placement with setup repair at both corners; chains are stitched once the flops are spread
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export LSG_PLACE_SETUP_MARGIN = 20

@@ -5,6 +5,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# The crossing exceptions name flops that are about to be replaced. They are taken off first and
+# read again afterwards, because an exception whose flops are deleted under it is written out as
+# a blanket exception on the whole clock.
+foreach clock {core_clk ring_clk} {
+  unset_path_exceptions -setup -from [get_clocks $clock]
+  unset_path_exceptions -hold -from [get_clocks $clock]
+}
+
 set swapped 0
 foreach inst [$block getInsts] {
   if { ![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive flavour] } {
@@ -27,6 +35,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "lifou_sg scan flops: $swapped"
+read_sdc $::env(LSG_SDC_FLOW)
 
 set plain {}
 foreach inst [$block getInsts] {

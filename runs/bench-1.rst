@@ -44,5 +44,46 @@ Results at commit d31e409 (``signoff run signoff/lifou_sg.toml --only lock,desig
      - a learned key is not found afterwards
 
 The failures share one symptom, the maintenance engine completing no learn insert into the
-table. The cause in the RTL has not been found yet. The same eight runs failed at commit 6059db2
-with 16 stash entries.
+table. The same eight runs failed at commit 6059db2 with 16 stash entries.
+
+Cause and fix
+=============
+
+A trace of the engine's state, requests and stash entries in the refresh_aging run showed the
+engine in the decide state for thousands of cycles with both buckets full, one relocation
+register loaded and the first write already done::
+
+    st=2 rv=00 rw=01 fd=1 own=1 comm=00000001 rel=01 empty=00000000 found=0
+
+The branch that starts a relocation walk issued the write of the entry over its victim and the
+read of the victim's other bucket, but left the state at decide. The write-done pulse was then
+never seen, the walk never went on, and because a relocation register stayed loaded no later walk
+could start either. The branch now moves to the write state (commit f80effe), after which nine
+runs passed.
+
+The other three were bench faults, found by reading each failure against the interface
+specification (commit e650fbd). expiry_count and refresh_aging took a sweep pass as 1,024 visit
+intervals, where the specification gives that only as the least; a visit takes about 22 cycles
+while learns are served, so no binding could reach age 3 and refresh_aging passed without
+checking anything. Both now wait for passes that complete, and refresh_aging keeps one binding
+unrefreshed that must expire alone. races and policy sent a repeated key in their rotation
+traffic that hit a held bucket and gave both ways to the engine, which then committed entries
+that the runs expected to stay in the stash.
+
+Results at commit e650fbd with the RTL of 96e4811 (``signoff run signoff/lifou_sg.toml --only
+lock,design,bench``): all 12 runs pass, 73 s for the check and about 19 s of simulation.
+Figures: learn interval 23.9 cycles at 80% load (workload), 19.6 with one heavy flow, 31.8 with
+two alternating flows, latency 7 cycles.
+
+Mutants
+=======
+
+``signoff run signoff/lifou_sg.toml --only mutants -j 8`` at commit 96e4811 (401 s) caught 25 of
+30 mutants drawn over all modules, one short of the 26 needed, and the control-logic draw passed.
+Survivors over all modules: the window limit register's clock gate with its clock inverted, the
+decide-state term of the commit park condition inverted, bit 12 of the count read for an engine
+decrement stuck at 0, bit 2 of the refresh index stuck at 0 in the refresh merge compare, and bit
+2 of the count-plus-two candidate inverted. Survivors of the control draw: the bypass term
+``raised`` stuck at 1 in the count check, the kind bit of the walk's side write, the removal term
+of the side-write copy, the reset value of the engine's class turn, and the window's idle-state
+compare. Each is to get a test, and the miss stands in signoff/pending until then.

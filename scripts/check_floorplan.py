@@ -5,8 +5,8 @@ Run under OpenROAD's Python:
     openroad -python -no_splash -exit scripts/check_floorplan.py -- ODB CONFIG_MK [--selftest]
 
 Every miss is printed and the exit status is 1. With --selftest the checks also run on a copy of
-the database with one bank turned and the settings with a routing layer raised, and the script
-fails unless both copies are caught.
+the database with one bank turned and one chain cut, and on the settings with a routing layer
+raised, and the script fails unless all three are caught.
 """
 
 import re
@@ -19,6 +19,7 @@ QUEUE = "fakeram_256x64"
 CHANNEL_MIN_UM = 6.0
 UTILIZATION_TARGET = 0.54
 UTILIZATION_TOLERANCE = 0.02
+CHAINS = 17
 PIN_SIDES = {
     "west": [r"^desc_in_", r"^core_clk$", r"^core_rst_n$"],
     "east": [r"^desc_out_"],
@@ -158,6 +159,92 @@ def check(block, settings, misses):
     unconnected = [inst.getName() for inst in scan if inst.findITerm("SE").getNet() is None]
     if unconnected:
         misses.append(f"{len(unconnected)} scan flops with SE open, such as {unconnected[0]}")
+    check_chains(block, scan, misses)
+
+
+def driver_of(net):
+    if net is None:
+        return None
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+def clock_root(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(16):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm.getName()
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        master = driver.getMaster().getName()
+        if master.startswith("ICG"):
+            net = driver.findITerm("CLK").getNet()
+        elif re.match(r"^(BUF|INV|HB)", master):
+            net = driver.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def trace_back(net):
+    # scan data may pass port buffers between the port or flop and the next SI
+    for _ in range(8):
+        if net is None:
+            return None
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return bterm
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        if driver.getMaster().getName().startswith("SDFH"):
+            return driver
+        if not re.match(r"^(BUF|INV|HB)", driver.getMaster().getName()):
+            return None
+        net = driver.findITerm("A").getNet()
+    return None
+
+
+def check_chains(block, scan, misses):
+    # follow each chain from its scan_out back to its scan_in
+    lengths = {}
+    visited = set()
+    for chain in range(CHAINS):
+        bterm = block.findBTerm(f"scan_out[{chain}]")
+        if bterm is None:
+            misses.append(f"no port scan_out[{chain}]")
+            continue
+        stage = trace_back(bterm.getNet())
+        if isinstance(stage, odb.dbInst) and "_sync.stage1" in stage.getName():
+            misses.append(f"chain {chain} ends on the synchronizer stage {stage.getName()}")
+        count = 0
+        roots = set()
+        while isinstance(stage, odb.dbInst):
+            if stage.getName() in visited:
+                misses.append(f"chain {chain} meets another chain at {stage.getName()}")
+                break
+            visited.add(stage.getName())
+            roots.add(clock_root(stage))
+            count += 1
+            stage = trace_back(stage.findITerm("SI").getNet())
+        if not (isinstance(stage, odb.dbBTerm) and stage.getName() == f"scan_in[{chain}]"):
+            misses.append(f"chain {chain} does not reach scan_in[{chain}] from scan_out[{chain}]")
+        wanted = "ring_clk" if chain == CHAINS - 1 else "core_clk"
+        if roots != {wanted}:
+            misses.append(f"chain {chain} is clocked by {sorted(str(root) for root in roots)}, expected {wanted}")
+        lengths[chain] = count
+    print(f"scan chains: lengths {[lengths.get(chain, 0) for chain in range(CHAINS)]}")
+    core_lengths = [lengths.get(chain, 0) for chain in range(CHAINS - 1)]
+    if max(core_lengths) - min(core_lengths) > 1:
+        misses.append(f"core chains {min(core_lengths)} to {max(core_lengths)} flops long, not balanced within one")
+    if len(visited) != len(scan):
+        misses.append(f"{len(scan) - len(visited)} of {len(scan)} scan flops are on no chain")
 
 
 def run(block, settings, label):
@@ -194,6 +281,10 @@ def main(argv):
         bank.setPlacementStatus(status_before)
         bad = dict(settings)
         bad["MAX_ROUTING_LAYER"] = "M9"
+        # and a chain cut at its last stage
+        last = trace_back(block.findBTerm("scan_out[0]").getNet())
+        if isinstance(last, odb.dbInst):
+            last.findITerm("SI").disconnect()
         caught = run(block, bad, "selftest")
         if not any("orient" in miss or "expected MY" in miss or "expected R0" in miss
                    or "south edge" in miss for miss in caught):
@@ -201,6 +292,9 @@ def main(argv):
             status = 1
         if not any("MAX_ROUTING_LAYER" in miss for miss in caught):
             print("selftest: the raised routing layer was not caught")
+            status = 1
+        if not any("chain 0 does not reach" in miss for miss in caught):
+            print("selftest: the cut chain was not caught")
             status = 1
     print("floorplan check " + ("FAIL" if status else "PASS"))
     return status
