@@ -77,6 +77,30 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
+# protocol models, run outside CI
+MODEL_WORK ?= $(CURDIR)/build/model
+MODEL_THREADS ?= 4
+MODELS = engine pipeline
+
+.PHONY: model
+model: $(addprefix $(MODEL_WORK)/,$(MODELS))
+	@failed=0; \
+	for name in $(MODELS); do \
+	  echo "model $$name"; \
+	  if ! /usr/bin/time -f "$$name: %e s" $(MODEL_WORK)/$$name > $(MODEL_WORK)/$$name.log 2>&1; then \
+	    failed=$$((failed + 1)); echo "model failed: $$name"; \
+	  fi; \
+	  grep -A2 -E "^State Space Explored|failed:" $(MODEL_WORK)/$$name.log; \
+	  tail -n 1 $(MODEL_WORK)/$$name.log; \
+	done; \
+	test $$failed -eq 0
+
+# rumur's verifier needs -mcx16 for its lock-free seen set on x86-64
+$(MODEL_WORK)/%: murphi/%.m
+	mkdir -p $(MODEL_WORK)
+	rumur --threads $(MODEL_THREADS) --output $@.c $<
+	cc -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
+
 # tests run by CI
 .PHONY: test test-model test-bench test-flow
 TESTS = test-model test-bench test-flow

@@ -649,6 +649,10 @@ sampled low.
 - The table, the stash, the relocation registers, the counts, the event queue, the counters and
   every core register return to their reset values. The table is cleared during edges *R* to
   *R* + 259.
+- The window and the event queue take the reset one edge after the pipeline, at the first edge
+  that samples ``core_rst_n`` low plus one, and leave it one edge later. A window access that the
+  core is serving at the first edge may therefore still be answered; the order of such an access
+  and the reset is free.
 - A window access that reaches the core during the reset waits. One that the core takes during the
   clear is answered not ready.
 - The ring node keeps passing and serving frames, and its registers keep their values.

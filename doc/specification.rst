@@ -335,7 +335,9 @@ A commit of a stash entry first reads both buckets of its key.
      - any
      - Insert with age 0. If either bucket has a free slot the binding goes there, else a random
        walk of at most 16 moves. A walk that fails puts its last victim into the reserved stash
-       entry as a pending victim, retried later.
+       entry as a pending victim, retried later. If the victim's key has gained a stash entry
+       since it was taken, that entry holds the newer state, so the victim is dropped and one
+       unit is returned to its function if it is dynamic.
      - None
 
 Host commands
@@ -661,5 +663,6 @@ in Murphi before the table and engine RTL, in one model of the engine's requests
 messages and one of the pipeline cycle by cycle with its tables and only the two bypasses above.
 They check that a present binding is always found with its latest contents, that no refreshed
 binding expires in its pass, that no count passes its limit or drifts from the bindings it counts,
-and that the engine never deadlocks. What they find, and what they leave out, is recorded here
-after their first run.
+and that the engine never deadlocks. Their sizes, what they leave out and what they found are
+recorded in *Lifou-SG protocol model checking*. The engine model found that a walk's last victim
+can be older than a stash entry of its key, which the rule for failed walks above now covers.

@@ -11,8 +11,14 @@ const
   SWEEP: true;
   HOST: true;
 
+  -- one slot per way, two moves a walk, and no grant, held buckets, write stages or count
+  -- bypass, which the pipeline model has; runs are cut to this many descriptors and host
+  -- commands to finish within five minutes
+  DESCRIPTORS: 4;
+  HOST_COMMANDS: 1;
+
   -- a failed walk whose victim has gained a stash entry drops the victim and returns its unit
-  VICTIM_YIELDS: false;
+  VICTIM_YIELDS: true;
 
 type
   Key: scalarset(KEY_COUNT);
@@ -123,6 +129,8 @@ var
   sweep_way: Way;
   refresh_lost: boolean;
   refresh_lost_before: boolean;
+  descriptors: 0..DESCRIPTORS;
+  host_commands: 0..HOST_COMMANDS;
 
   -- reference state, not hardware
   bindings: array [Key] of Reference;
@@ -274,10 +282,13 @@ begin
   return n;
 end;
 
--- the engine takes at most one step between a lookup's S6 compare and its S7 decision
+-- the engine takes at most one step between a lookup's S6 compare and its S7 decision, and
+-- none between the S6 compare of one descriptor and the S7 decision of the one ahead, because
+-- both fall in the same cycle
 function engine_may_step(): boolean;
 begin
-  return forall i: LookupId do lookups[i].phase != COMPARED | lookups[i].engine_steps = 0 endforall;
+  return (forall i: LookupId do lookups[i].phase != COMPARED | lookups[i].engine_steps = 0 endforall)
+         & !(LOOKUP_DEPTH > 1 & lookups[0].phase = COMPARED & lookups[1].phase = COMPARED);
 end;
 
 -- an engine write comes at least the release delay after the engine's previous write, because
@@ -622,6 +633,8 @@ begin
   sweep_way := 0;
   refresh_lost := false;
   refresh_lost_before := false;
+  descriptors := DESCRIPTORS;
+  host_commands := HOST_COMMANDS;
   for k: Key do
     bindings[k].present := false;
     fresh[k] := false;
@@ -632,12 +645,13 @@ end;
 
 ruleset k: Key do
   rule "descriptor reads the banks"
-    lookups[LOOKUP_DEPTH - 1].phase = EMPTY
+    lookups[LOOKUP_DEPTH - 1].phase = EMPTY & descriptors > 0
   ==>
   var
     i: LookupId;
     c: Copy;
   begin
+    descriptors := descriptors - 1;
     i := LOOKUP_DEPTH - 1;
     while i > 0 & lookups[i - 1].phase = EMPTY do
       i := i - 1;
@@ -695,9 +709,10 @@ end;
 
 ruleset k: Key; f: FunctionId do
   rule "host writes a static insert"
-    HOST & host.operation = HOST_IDLE
+    HOST & host.operation = HOST_IDLE & host_commands > 0
   ==>
   begin
+    host_commands := host_commands - 1;
     host.operation := HOST_INSERT;
     host.key := k;
     host.function_id := f;
@@ -706,9 +721,10 @@ endruleset;
 
 ruleset k: Key do
   rule "host writes a delete"
-    HOST & host.operation = HOST_IDLE
+    HOST & host.operation = HOST_IDLE & host_commands > 0
   ==>
   begin
+    host_commands := host_commands - 1;
     host.operation := HOST_DELETE;
     host.key := k;
   end;

@@ -70,6 +70,15 @@ module lifou_sg (
   // chains are stitched by the flow
   assign scan_out = '0;
 
+  // The window and the event queue sit far from the reset pin, on the north edge, and take the
+  // core reset one cycle after the pipeline. Their reset tree then has a whole cycle and not
+  // what the input budget leaves.
+  logic core_reset_late_n;
+
+  always_ff @(posedge core_clk) begin
+    core_reset_late_n <= core_rst_n;
+  end
+
   lsg_core u_core (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
@@ -111,7 +120,7 @@ module lifou_sg (
 
   lsg_event_queue u_event_queue (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_late_n),
     .scan_en       (scan_en),
     .push_valid    (event_valid),
     .push_data     (event_data),
@@ -124,7 +133,7 @@ module lifou_sg (
 
   lsg_window u_window (
     .clk                   (core_clk),
-    .rst_n                 (core_rst_n),
+    .rst_n                 (core_reset_late_n),
     .scan_en               (scan_en),
     .window_request        (window_request),
     .window_acknowledge    (window_acknowledge),

@@ -307,13 +307,13 @@ module lsg_core
   assign read_in_flight = (engine_valid_s2 & ~engine_write_s2) | read_s3 | read_s4 | read_s5;
 
   // tiles
-  logic [7:0]                found;
-  logic [7:0]                found_mac_match;
-  logic [7:0]                found_function_match;
-  logic [7:0]                found_static;
-  logic [1:0]                found_age [8];
-  logic [3:0]                found_move_count [8];
-  logic [FUNCTION_WIDTH-1:0] found_function [8];
+  logic [7:0]                tile_hit;
+  logic [7:0]                tile_mac_match;
+  logic [7:0]                tile_function_match;
+  logic [7:0]                tile_static;
+  logic [7:0]                tile_aged;
+  logic [3:0]                tile_move_count [8];
+  logic [FUNCTION_WIDTH-1:0] tile_function [8];
   logic [7:0]                summary_valid;
   logic [7:0]                summary_static;
   logic [7:0]                summary_key_match;
@@ -354,13 +354,13 @@ module lsg_core
       .lookup_key           (key_s6),
       .lookup_mac           (mac_s6),
       .lookup_function      (function_s6),
-      .found                (found[t]),
-      .found_mac_match      (found_mac_match[t]),
-      .found_function_match (found_function_match[t]),
-      .found_static         (found_static[t]),
-      .found_age            (found_age[t]),
-      .found_move_count     (found_move_count[t]),
-      .found_function       (found_function[t]),
+      .hit                  (tile_hit[t]),
+      .hit_mac_match        (tile_mac_match[t]),
+      .hit_function_match   (tile_function_match[t]),
+      .hit_static           (tile_static[t]),
+      .hit_aged             (tile_aged[t]),
+      .hit_move_count       (tile_move_count[t]),
+      .hit_function         (tile_function[t]),
       .summary_valid        (summary_valid[t]),
       .summary_static       (summary_static[t]),
       .summary_key_match    (summary_key_match[t]),
@@ -385,20 +385,17 @@ module lsg_core
   // stash
   logic                      stash_hit;
   logic [STASH_DEPTH-1:0]    stash_hit_entry;
-  logic                      stash_mac_match;
-  logic                      stash_function_match;
+  logic                      stash_mac_function_match;
   logic                      stash_static;
   logic [3:0]                stash_move_count;
   logic [FUNCTION_WIDTH-1:0] stash_function;
   logic                      relocation_hit;
-  logic                      relocation_mac_match;
-  logic                      relocation_function_match;
+  logic                      relocation_mac_function_match;
   logic                      relocation_static;
   logic [3:0]                relocation_move_count;
   logic [FUNCTION_WIDTH-1:0] relocation_function;
   logic                      aux_key_match;
-  logic                      aux_mac_match;
-  logic                      aux_function_match;
+  logic                      aux_mac_function_match;
   logic                      stash_write;
   logic [STASH_DEPTH-1:0]    stash_target;
   binding_t                  stash_binding;
@@ -442,22 +439,19 @@ module lsg_core
     .lookup_function           (function_s6),
     .hit                       (stash_hit),
     .hit_entry                 (stash_hit_entry),
-    .hit_mac_match             (stash_mac_match),
-    .hit_function_match        (stash_function_match),
+    .hit_mac_function_match    (stash_mac_function_match),
     .hit_static                (stash_static),
     .hit_move_count            (stash_move_count),
     .hit_function              (stash_function),
     .relocation_valid          (relocation_valid),
     .relocation_binding        (relocation_binding),
     .relocation_hit            (relocation_hit),
-    .relocation_mac_match      (relocation_mac_match),
-    .relocation_function_match (relocation_function_match),
+    .relocation_mac_function_match (relocation_mac_function_match),
     .relocation_static         (relocation_static),
     .relocation_move_count     (relocation_move_count),
     .relocation_function       (relocation_function),
     .aux_key_match             (aux_key_match),
-    .aux_mac_match             (aux_mac_match),
-    .aux_function_match        (aux_function_match),
+    .aux_mac_function_match    (aux_mac_function_match),
     .s7_write                  (stash_write),
     .s7_entry                  (stash_target),
     .s7_binding                (stash_binding),
@@ -498,56 +492,75 @@ module lsg_core
 
   // s6 compares against the descriptor ahead
   logic key_match_ahead;
-  logic mac_match_ahead;
-  logic function_match_ahead;
+  logic mac_function_match_ahead;
 
   always_ff @(posedge clk) begin
     key_match_ahead <= key_s6 == key_s7;
-    mac_match_ahead <= mac_s6 == mac_s7;
-    function_match_ahead <= function_s6 == function_s7;
+    mac_function_match_ahead <= (mac_s6 == mac_s7) & (function_s6 == function_s7);
   end
 
-  // s7 hit select
-  logic                      table_hit;
-  logic                      table_mac_match;
-  logic                      table_function_match;
-  logic                      table_static;
-  logic [1:0]                table_age;
-  logic [3:0]                table_move_count;
-  logic [FUNCTION_WIDTH-1:0] table_function;
-  logic [2:0]                table_tile;
+  // s6 hit select over the tiles
+  logic [3:0]                table_move_count_s6;
+  logic [FUNCTION_WIDTH-1:0] table_function_s6;
+  logic [2:0]                table_tile_s6;
 
   always_comb begin
-    table_hit = |found;
-    table_mac_match = |(found & found_mac_match);
-    table_function_match = |(found & found_function_match);
-    table_static = |(found & found_static);
-    table_age = '0;
-    table_move_count = '0;
-    table_function = '0;
-    table_tile = '0;
+    table_move_count_s6 = '0;
+    table_function_s6 = '0;
+    table_tile_s6 = '0;
     for (int t = 0; t < 8; t++) begin
-      if (found[t]) begin
-        table_age = table_age | found_age[t];
-        table_move_count = table_move_count | found_move_count[t];
-        table_function = table_function | found_function[t];
-        table_tile = table_tile | 3'(t);
+      table_move_count_s6 = table_move_count_s6 | tile_move_count[t];
+      table_function_s6 = table_function_s6 | tile_function[t];
+      if (tile_hit[t]) begin
+        table_tile_s6 = table_tile_s6 | 3'(t);
       end
     end
   end
 
+  logic                      table_hit;
+  logic                      table_mac_function_match;
+  logic                      table_static;
+  logic                      table_aged;
+  logic [3:0]                table_move_count;
+  logic [FUNCTION_WIDTH-1:0] table_function;
+  logic [2:0]                table_tile;
+
+  always_ff @(posedge clk) begin
+    table_hit <= |tile_hit;
+    table_mac_function_match <= (|tile_mac_match) & (|tile_function_match);
+    table_static <= |tile_static;
+    table_aged <= |tile_aged;
+    table_move_count <= table_move_count_s6;
+    table_function <= table_function_s6;
+    table_tile <= table_tile_s6;
+  end
+
+  // s7 flap compare of every copy, in parallel with the hit select
   logic                      last_write;
   logic [STASH_DEPTH-1:0]    last_write_entry;
   logic [3:0]                last_write_move_count;
   logic [FUNCTION_WIDTH-1:0] last_write_function;
 
+  logic table_flap;
+  logic relocation_flap;
+  logic stash_flap;
+  logic aux_flap;
+  logic ahead_flap;
+
+  assign table_flap = table_move_count >= flap_threshold;
+  assign relocation_flap = relocation_move_count >= flap_threshold;
+  assign stash_flap = stash_move_count >= flap_threshold;
+  assign aux_flap = aux_last_move_count >= flap_threshold;
+  assign ahead_flap = last_write_move_count >= flap_threshold;
+
+  // s7 stash copy
   logic                      ahead_copy;
   logic                      aux_copy;
   logic                      aux_removed;
   logic                      stash_copy;
-  logic                      stash_copy_mac_match;
-  logic                      stash_copy_function_match;
+  logic                      stash_copy_mac_function_match;
   logic                      stash_copy_static;
+  logic                      stash_copy_flap;
   logic [3:0]                stash_copy_move_count;
   logic [FUNCTION_WIDTH-1:0] stash_copy_function;
   logic [STASH_DEPTH-1:0]    stash_copy_entry;
@@ -559,42 +572,45 @@ module lsg_core
   always_comb begin
     stash_copy = 1'b1;
     if (ahead_copy) begin
-      stash_copy_mac_match = mac_match_ahead;
-      stash_copy_function_match = function_match_ahead;
+      stash_copy_mac_function_match = mac_function_match_ahead;
       stash_copy_static = 1'b0;
+      stash_copy_flap = ahead_flap;
       stash_copy_move_count = last_write_move_count;
       stash_copy_function = last_write_function;
       stash_copy_entry = last_write_entry;
     end else if (aux_copy) begin
-      stash_copy_mac_match = aux_mac_match;
-      stash_copy_function_match = aux_function_match;
+      stash_copy_mac_function_match = aux_mac_function_match;
       stash_copy_static = aux_last_static;
+      stash_copy_flap = aux_flap;
       stash_copy_move_count = aux_last_move_count;
       stash_copy_function = aux_last_function;
       stash_copy_entry = aux_last_entry;
     end else begin
       stash_copy = stash_hit & (|(stash_hit_entry & ~entry_free)) & ~aux_removed;
-      stash_copy_mac_match = stash_mac_match;
-      stash_copy_function_match = stash_function_match;
+      stash_copy_mac_function_match = stash_mac_function_match;
       stash_copy_static = stash_static;
+      stash_copy_flap = stash_flap;
       stash_copy_move_count = stash_move_count;
       stash_copy_function = stash_function;
       stash_copy_entry = stash_hit_entry;
     end
   end
 
-  // a static copy first, then the stash, the relocation registers and the table
+  // s7 hit select: a static copy first, then the stash, the relocation registers and the table
   localparam logic [1:0] SOURCE_NONE = 2'd0;
   localparam logic [1:0] SOURCE_STASH = 2'd1;
   localparam logic [1:0] SOURCE_RELOCATION = 2'd2;
   localparam logic [1:0] SOURCE_TABLE = 2'd3;
 
   logic [1:0]                source;
+  logic                      found_any;
   logic                      selected_static;
-  logic                      selected_mac_match;
-  logic                      selected_function_match;
+  logic                      selected_mac_function_match;
+  logic                      selected_flap;
   logic [3:0]                selected_move_count;
   logic [FUNCTION_WIDTH-1:0] selected_function;
+
+  assign found_any = stash_copy | relocation_hit | table_hit;
 
   always_comb begin
     if (stash_copy && stash_copy_static) begin
@@ -616,22 +632,22 @@ module lsg_core
     case (source)
       SOURCE_STASH: begin
         selected_static = stash_copy_static;
-        selected_mac_match = stash_copy_mac_match;
-        selected_function_match = stash_copy_function_match;
+        selected_mac_function_match = stash_copy_mac_function_match;
+        selected_flap = stash_copy_flap;
         selected_move_count = stash_copy_move_count;
         selected_function = stash_copy_function;
       end
       SOURCE_RELOCATION: begin
         selected_static = relocation_static;
-        selected_mac_match = relocation_mac_match;
-        selected_function_match = relocation_function_match;
+        selected_mac_function_match = relocation_mac_function_match;
+        selected_flap = relocation_flap;
         selected_move_count = relocation_move_count;
         selected_function = relocation_function;
       end
       default: begin
         selected_static = table_static;
-        selected_mac_match = table_mac_match;
-        selected_function_match = table_function_match;
+        selected_mac_function_match = table_mac_function_match;
+        selected_flap = table_flap;
         selected_move_count = table_move_count;
         selected_function = table_function;
       end
@@ -643,28 +659,23 @@ module lsg_core
   logic       overflow;
   logic       event_request;
   logic [1:0] event_type;
-  logic       found_any;
   logic       replace_decrement;
   logic       engine_decrement;
   logic [FUNCTION_WIDTH-1:0] engine_decrement_function;
   logic       engine_decrement_ready;
 
-  assign found_any = source != SOURCE_NONE;
-
   lsg_policy u_policy (
     .clk                       (clk),
     .rst_n                     (rst_n),
     .limit                     (limit),
-    .flap_threshold            (flap_threshold),
     .s5_function               (data[4][DESC_FUNCTION_LSB +: 6]),
     .s6_function               (function_s6),
     .s7_function               (function_s7),
     .s7_valid                  (valid[6]),
     .found                     (found_any),
     .found_static              (selected_static),
-    .found_mac_match           (selected_mac_match),
-    .found_function_match      (selected_function_match),
-    .found_move_count          (selected_move_count),
+    .found_mac_function_match  (selected_mac_function_match),
+    .found_flap                (selected_flap),
     .has_entry                 (stash_copy),
     .stash_usable              (stash_usable),
     .action                    (action),
@@ -727,8 +738,7 @@ module lsg_core
   // s7 refresh request for a table copy that has aged
   logic refresh_next;
 
-  assign refresh_next = valid[6] & (source == SOURCE_TABLE) & selected_mac_match & selected_function_match
-                      & (table_age != 2'd0);
+  assign refresh_next = valid[6] & (source == SOURCE_TABLE) & table_mac_function_match & table_aged;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -5,7 +5,6 @@ module lsg_policy
   input  logic                            rst_n,
 
   input  logic [FUNCTIONS*COUNT_WIDTH-1:0] limit,
-  input  logic [3:0]                      flap_threshold,
 
   // descriptor function in its S5, S6 and S7 cycles
   input  logic [FUNCTION_WIDTH-1:0]       s5_function,
@@ -16,9 +15,8 @@ module lsg_policy
   input  logic                            s7_valid,
   input  logic                            found,
   input  logic                            found_static,
-  input  logic                            found_mac_match,
-  input  logic                            found_function_match,
-  input  logic [3:0]                      found_move_count,
+  input  logic                            found_mac_function_match,
+  input  logic                            found_flap,
   input  logic                            has_entry,
   input  logic                            stash_usable,
 
@@ -54,10 +52,40 @@ module lsg_policy
   logic [FUNCTION_WIDTH-1:0] decrement_function;
   logic [1:0]                push_count;
 
-  assign decrement_now = queue_level != 3'd0;
-  assign decrement_function = queue[queue_head];
-  assign engine_decrement_ready = queue_level <= 3'(QUEUE_DEPTH - 2);
+  logic                      queue_pop;
+  logic                      stage_direct;
+  logic                      stage_load;
+  logic [FUNCTION_WIDTH-1:0] stage_next;
+  logic [1:0]                queue_push_count;
+  logic [FUNCTIONS-1:0]      decrement_select;
+
   assign push_count = {1'b0, replace_decrement} + {1'b0, engine_decrement};
+  assign queue_pop = queue_level != 3'd0;
+  assign engine_decrement_ready = queue_level <= 3'(QUEUE_DEPTH - 2);
+
+  // The decrement of a cycle is held in a stage register with its function decoded, so that
+  // the count update starts from registers. The stage takes the queue head, or with the queue
+  // empty the first decrement pushed in the cycle before, which keeps that one's timing.
+  assign stage_direct = (queue_level == 3'd0) & (push_count != 2'd0);
+  assign stage_load = queue_pop | stage_direct;
+  assign stage_next = queue_pop ? queue[queue_head]
+                    : (replace_decrement ? replace_function : engine_decrement_function);
+  assign queue_push_count = push_count - {1'b0, stage_direct};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      decrement_now <= 1'b0;
+    end else begin
+      decrement_now <= stage_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decrement_function <= stage_next;
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      decrement_select[f] <= stage_load & (stage_next == f[FUNCTION_WIDTH-1:0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -65,18 +93,24 @@ module lsg_policy
       queue_tail <= '0;
       queue_level <= '0;
     end else begin
-      queue_head <= queue_head + {1'b0, decrement_now};
-      queue_tail <= queue_tail + push_count;
-      queue_level <= queue_level + {1'b0, push_count} - {2'd0, decrement_now};
+      queue_head <= queue_head + {1'b0, queue_pop};
+      queue_tail <= queue_tail + queue_push_count;
+      queue_level <= queue_level + {1'b0, queue_push_count} - {2'd0, queue_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (replace_decrement) begin
-      queue[queue_tail] <= replace_function;
-    end
-    if (engine_decrement) begin
-      queue[queue_tail + {1'b0, replace_decrement}] <= engine_decrement_function;
+    if (stage_direct) begin
+      if (replace_decrement && engine_decrement) begin
+        queue[queue_tail] <= engine_decrement_function;
+      end
+    end else begin
+      if (replace_decrement) begin
+        queue[queue_tail] <= replace_function;
+      end
+      if (engine_decrement) begin
+        queue[queue_tail + {1'b0, replace_decrement}] <= engine_decrement_function;
+      end
     end
   end
 
@@ -152,10 +186,8 @@ module lsg_policy
   end
 
   // action
-  logic flap;
   logic room;
 
-  assign flap = found_move_count >= flap_threshold;
   assign room = count_ok & (has_entry | stash_usable);
 
   logic reserve;
@@ -166,11 +198,11 @@ module lsg_policy
     overflow = 1'b0;
     event_request = 1'b0;
     event_type = EVENT_LEARN;
-    if (found && found_mac_match && found_function_match) begin
+    if (found && found_mac_function_match) begin
       action = ACTION_PERMIT;
     end else if (found && found_static) begin
       action = ACTION_SPOOF;
-    end else if (found && flap) begin
+    end else if (found && found_flap) begin
       action = ACTION_FLAP;
       event_request = 1'b1;
       event_type = EVENT_FLAP;
@@ -215,7 +247,16 @@ module lsg_policy
       default: reserve_value = count_plus_one_s6;
     endcase
   end
-  assign decrement_value = count[decrement_function] - COUNT_WIDTH'(1);
+  logic [COUNT_WIDTH-1:0] decrement_count;
+
+  always_comb begin
+    decrement_count = '0;
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      decrement_count = decrement_count | (count[f] & {COUNT_WIDTH{decrement_select[f]}});
+    end
+  end
+
+  assign decrement_value = decrement_count - COUNT_WIDTH'(1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,7 +267,7 @@ module lsg_policy
       for (int f = 0; f < FUNCTIONS; f++) begin
         if (reserve && s7_function == f[FUNCTION_WIDTH-1:0]) begin
           count[f] <= reserve_value;
-        end else if (decrement_now && decrement_function == f[FUNCTION_WIDTH-1:0]) begin
+        end else if (decrement_select[f]) begin
           count[f] <= decrement_value;
         end
       end

@@ -15,8 +15,7 @@ module lsg_stash
   // stash compare, S6 registers
   output logic                      hit,
   output logic [DEPTH-1:0]          hit_entry,
-  output logic                      hit_mac_match,
-  output logic                      hit_function_match,
+  output logic                      hit_mac_function_match,
   output logic                      hit_static,
   output logic [3:0]                hit_move_count,
   output logic [FUNCTION_WIDTH-1:0] hit_function,
@@ -25,16 +24,14 @@ module lsg_stash
   input  logic [1:0]                relocation_valid,
   input  binding_t                  relocation_binding [2],
   output logic                      relocation_hit,
-  output logic                      relocation_mac_match,
-  output logic                      relocation_function_match,
+  output logic                      relocation_mac_function_match,
   output logic                      relocation_static,
   output logic [3:0]                relocation_move_count,
   output logic [FUNCTION_WIDTH-1:0] relocation_function,
 
   // side write compare, S6 registers
   output logic                      aux_key_match,
-  output logic                      aux_mac_match,
-  output logic                      aux_function_match,
+  output logic                      aux_mac_function_match,
 
   // S7 write
   input  logic                      s7_write,
@@ -111,9 +108,6 @@ module lsg_stash
     end
   end
 
-  assign usable = free_count >= 6'd2;
-  assign any_free = free_count != 6'd0;
-
   always_comb begin
     lowest_free = '0;
     for (int j = DEPTH - 1; j >= 0; j--) begin
@@ -123,6 +117,10 @@ module lsg_stash
       end
     end
   end
+
+  // usable feeds the S7 decision, so it is found without the adder
+  assign usable = |(entry_free & ~lowest_free);
+  assign any_free = |entry_free;
 
   always_comb begin
     highest_free = '0;
@@ -148,6 +146,8 @@ module lsg_stash
   logic                      compare_static;
   logic                      compare_pending_dynamic;
   logic [FUNCTION_WIDTH-1:0] compare_function;
+  logic [DEPTH-1:0]          aux_offer;
+  logic [DEPTH-1:0]          aux_offer_remove;
   logic [DEPTH-1:0]          aux_target;
   logic [DEPTH-1:0]          aux_remove;
   logic [1:0]                aux_status_next;
@@ -165,18 +165,16 @@ module lsg_stash
     end
   end
 
-  assign aux_accept = aux_request & ~s7_write;
-
   always_comb begin
-    aux_target = '0;
-    aux_remove = '0;
+    aux_offer = '0;
+    aux_offer_remove = '0;
     aux_status_next = AUX_WRITTEN;
     case (aux_kind)
       AUX_INSERT: begin
         if (compare_hit) begin
-          aux_target = compare_match;
+          aux_offer = compare_match;
         end else if (usable) begin
-          aux_target = highest_free;
+          aux_offer = highest_free;
         end else begin
           aux_status_next = AUX_FULL;
         end
@@ -185,24 +183,29 @@ module lsg_stash
         if (compare_hit) begin
           aux_status_next = AUX_DROPPED;
         end else if (any_free) begin
-          aux_target = highest_free;
+          aux_offer = highest_free;
         end else begin
           aux_status_next = AUX_FULL;
         end
       end
       default: begin
         if (compare_hit) begin
-          aux_remove = compare_match;
+          aux_offer_remove = compare_match;
         end else begin
           aux_status_next = AUX_ABSENT;
         end
       end
     endcase
-    if (!aux_accept) begin
-      aux_target = '0;
-      aux_remove = '0;
+    if (!aux_request) begin
+      aux_offer = '0;
+      aux_offer_remove = '0;
     end
   end
+
+  // side write unless S7 writes
+  assign aux_accept = aux_request & ~s7_write;
+  assign aux_target = s7_write ? '0 : aux_offer;
+  assign aux_remove = s7_write ? '0 : aux_offer_remove;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,7 +237,7 @@ module lsg_stash
   binding_t         write_binding;
   logic             write_move;
 
-  assign write_entry = s7_write ? s7_entry : aux_target;
+  assign write_entry = s7_write ? s7_entry : aux_offer;
   assign write_binding = s7_write ? s7_binding : aux_binding;
   assign write_move = s7_write & s7_move;
 
@@ -312,8 +315,8 @@ module lsg_stash
   always_ff @(posedge clk) begin
     hit <= |lookup_match;
     hit_entry <= lookup_match;
-    hit_mac_match <= lookup_binding.mac == lookup_mac;
-    hit_function_match <= lookup_binding.function_number == lookup_function;
+    hit_mac_function_match <= (lookup_binding.mac == lookup_mac)
+                            & (lookup_binding.function_number == lookup_function);
     hit_static <= lookup_binding.static_flag;
     hit_move_count <= lookup_binding.move_count;
     hit_function <= lookup_binding.function_number;
@@ -333,8 +336,8 @@ module lsg_stash
 
   always_ff @(posedge clk) begin
     relocation_hit <= |relocation_match;
-    relocation_mac_match <= relocation_selected.mac == lookup_mac;
-    relocation_function_match <= relocation_selected.function_number == lookup_function;
+    relocation_mac_function_match <= (relocation_selected.mac == lookup_mac)
+                                   & (relocation_selected.function_number == lookup_function);
     relocation_static <= relocation_selected.static_flag;
     relocation_move_count <= relocation_selected.move_count;
     relocation_function <= relocation_selected.function_number;
@@ -343,8 +346,8 @@ module lsg_stash
   // side write compare for the bypass
   always_ff @(posedge clk) begin
     aux_key_match <= aux_binding.key == lookup_key;
-    aux_mac_match <= aux_binding.mac == lookup_mac;
-    aux_function_match <= aux_binding.function_number == lookup_function;
+    aux_mac_function_match <= (aux_binding.mac == lookup_mac)
+                            & (aux_binding.function_number == lookup_function);
   end
 
   // entries in use

@@ -36,14 +36,14 @@ module lsg_tile
   input  logic [MAC_WIDTH-1:0]      lookup_mac,
   input  logic [FUNCTION_WIDTH-1:0] lookup_function,
 
-  // lookup slot compare, S6 registers
-  output logic                      found,
-  output logic                      found_mac_match,
-  output logic                      found_function_match,
-  output logic                      found_static,
-  output logic [1:0]                found_age,
-  output logic [3:0]                found_move_count,
-  output logic [FUNCTION_WIDTH-1:0] found_function,
+  // lookup slot compare in the S6 cycle, zero unless the key matched
+  output logic                      hit,
+  output logic                      hit_mac_match,
+  output logic                      hit_function_match,
+  output logic                      hit_static,
+  output logic                      hit_aged,
+  output logic [3:0]                hit_move_count,
+  output logic [FUNCTION_WIDTH-1:0] hit_function,
 
   // engine slot summary, S6 registers
   output logic                      summary_valid,
@@ -259,16 +259,17 @@ module lsg_tile
     maintenance_row <= engine_read_row;
   end
 
-  // s6 compares
-  always_ff @(posedge clk) begin
-    found <= lookup_row_s5.valid & (lookup_row_s5.key == lookup_key);
-    found_mac_match <= lookup_row_s5.mac == lookup_mac;
-    found_function_match <= lookup_row_s5.function_number == lookup_function;
-    found_static <= lookup_row_s5.static_flag;
-    found_age <= lookup_row_s5.age;
-    found_move_count <= lookup_row_s5.move_count;
-    found_function <= lookup_row_s5.function_number;
+  // s6 lookup compare, registered by the core after the tile select
+  assign hit = lookup_row_s5.valid & (lookup_row_s5.key == lookup_key);
+  assign hit_mac_match = hit & (lookup_row_s5.mac == lookup_mac);
+  assign hit_function_match = hit & (lookup_row_s5.function_number == lookup_function);
+  assign hit_static = hit & lookup_row_s5.static_flag;
+  assign hit_aged = hit & (lookup_row_s5.age != 2'd0);
+  assign hit_move_count = hit ? lookup_row_s5.move_count : '0;
+  assign hit_function = hit ? lookup_row_s5.function_number : '0;
 
+  // s6 engine summary
+  always_ff @(posedge clk) begin
     summary_valid <= maintenance_row.valid;
     summary_static <= maintenance_row.static_flag;
     summary_key_match <= maintenance_row.key == engine_key;

@@ -79,11 +79,26 @@ Mutants
 =======
 
 ``signoff run signoff/lifou_sg.toml --only mutants -j 8`` at commit 96e4811 (401 s) caught 25 of
-30 mutants drawn over all modules, one short of the 26 needed, and the control-logic draw passed.
-Survivors over all modules: the window limit register's clock gate with its clock inverted, the
-decide-state term of the commit park condition inverted, bit 12 of the count read for an engine
-decrement stuck at 0, bit 2 of the refresh index stuck at 0 in the refresh merge compare, and bit
-2 of the count-plus-two candidate inverted. Survivors of the control draw: the bypass term
-``raised`` stuck at 1 in the count check, the kind bit of the walk's side write, the removal term
-of the side-write copy, the reset value of the engine's class turn, and the window's idle-state
-compare. Each is to get a test, and the miss stands in signoff/pending until then.
+30 mutants drawn over all modules, one short of the 26 needed. The policy run then gained checks
+of learns of one function in consecutive cycles against COUNT, of a learn followed by a move of
+its key with the first function at its limit, and of eight refresh requests that must all merge
+into the refresh queue without loss.
+
+With the RTL and bench of the next commit (``--only lock,design,bench,mutants``, 352 s for the
+mutants) the check passes: 27 of 30 over all modules and 16 of 20 in control logic. The
+survivors, and why no short run reaches them:
+
+- The clock gate of one limit register with its clock inverted loads the same data half a cycle
+  early. That changes only which descriptor in flight sees a new limit, an order the interface
+  leaves free.
+- The decide-state term of the commit park condition inverted only parks or gives up a commit a
+  cycle apart, and needs a full stash against two full buckets.
+- Bit 0 of the decrement queue's write pointer stuck at 0 needs two decrements queued behind a
+  third in one cycle. No run yet makes that case; it is to get a test.
+- The kind bit of the walk's side write only matters while a side write is pending, which a
+  placed walk never has.
+- The removal term of the side-write copy drops a bypass that the specification does not require
+  (a descriptor leaving S6 as a host insert lands may miss it).
+- The reset value of the engine's class turn only changes which class goes first after a reset.
+- The window's idle compare on the access data load never changes the data at the two clock
+  rates, because the ring holds its write data a ring cycle after the request falls.

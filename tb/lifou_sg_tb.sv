@@ -2470,6 +2470,8 @@ module lifou_sg_tb;
     int          learned;
     int          depth;
     longint      overflow_base;
+    logic [43:0] behind[$];
+    logic [31:0] lost;
 
     overflow_policy = OVERFLOW_BOUNDED;
     for (int i = 0; i < 4; i++) mac[i] = random_mac();
@@ -2504,6 +2506,35 @@ module lifou_sg_tb;
     send_idle(10);
     reg_write(REG_LIMIT + 10, 4096);
     checkpoint(1);
+
+    // learns of one function on consecutive cycles, then the same against a limit
+    for (int burst = 3; burst <= 5; burst += 2) begin
+      for (int i = 0; i < burst; i++) send_key(random_key(), random_mac(), 6'd24);
+      send_idle(10);
+      checkpoint(1);
+    end
+    reg_write(REG_LIMIT + 24, count_low[24] + 3);
+    for (int i = 0; i < 6; i++) send_key(random_key(), random_mac(), 6'd24);
+    send_idle(10);
+    checkpoint(1);
+    reg_write(REG_LIMIT + 24, 4096);
+
+    // A learn at the limit, a move of its key on the next cycle and three learns of the first
+    // function. The move returns the learn's unit at once, so one of the first two learns behind
+    // it has room, and only one of the three is learned.
+    reg_write(REG_LIMIT + 25, count_low[25] + 1);
+    key = random_key();
+    behind.delete();
+    for (int i = 0; i < 3; i++) behind.push_back(random_key());
+    send_key(key, mac[0], 6'd25);
+    send_key(key, mac[1], 6'd26);
+    foreach (behind[i]) send_key(behind[i], mac[2], 6'd25);
+    send_idle(10);
+    if (!is_present(behind[0]) && !is_present(behind[1])) begin
+      fail("the unit that a move returned was not usable by the two learns behind it");
+    end
+    checkpoint(1);
+    reg_write(REG_LIMIT + 25, 4096);
 
     // flap lock at threshold 2
     reg_write(REG_FLAP_THRESHOLD, 2);
@@ -2596,6 +2627,37 @@ module lifou_sg_tb;
     checkpoint(1);
     depth_low = 8;
     pop_all_events();
+
+    // Refresh requests of one slot are merged, so eight bindings that the sweep has aged fit the
+    // queue of 8 however often each is looked up. Their buckets are rows 4 to 7 and 12 to 15 of
+    // group 0 in both ways, which the sweep reaches within its first 528 visits. The eight flows
+    // then rotate and hold the engine off those groups, so no refresh is done while they run.
+    rotation_keys.delete();
+    rotation_extra.delete();
+    rotation_extra_mac.delete();
+    rotation_extra_function.delete();
+    for (int i = 0; i < 8; i++) begin
+      key = bucket_key({1'b0, 8'(4 + (i % 4) + 8 * (i / 4))}, {1'b0, 8'(4 + (i % 4) + 8 * (i / 4))});
+      learn_key(key, random_mac(), 6'd27);
+      rotation_keys.push_back(key);
+    end
+    checkpoint(1);
+    reg_write(REG_SWEEP_INTERVAL, 64);
+    wait_core((SWEEP_PASS / 2 + 24) * 64);
+    reg_write(REG_SWEEP_INTERVAL, 0);
+    traffic_stop = 1'b0;
+    fork
+      rotation_traffic();
+      begin
+        wait_core(400);
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint(1);
+    reg_read(REG_REFRESH_LOST, lost);
+    if (lost != 0) fail($sformatf("%0d refresh requests lost for eight bindings", lost));
+    reg_read(REG_STATUS, status);
+    if (status[16]) fail("STATUS shows a lost refresh for eight bindings");
   endtask
 
   // counterexamples of the models: each case is a directed sequence checked by the scoreboard
@@ -2727,7 +2789,7 @@ module lifou_sg_tb;
       "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 250_000; end
-      "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 100_000; end
+      "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
       "model_cases":   begin prng = new(64'h000C_93B5_D1F8_062A); timeout_ns = 100_000; end
       default: begin
         $display("ERROR unknown test %s", test_name);
