@@ -45,14 +45,15 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export SETUP_SLACK_MARGIN = 20
 
-# placement with setup repair at both corners; chains are stitched once the flops are spread
+# placement with setup repair at both corners; chains are stitched once the flops are spread,
+# and setup repair runs on the saved buffered database ahead of legalisation
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export LSG_PLACE_SETUP_MARGIN = 20
-export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree: port budgets are set again once the tree exists
 export SKIP_CTS_REPAIR_TIMING = 1
