@@ -60,3 +60,33 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - gp-2
+     - f80effe
+     - global placement without timing-driven passes (151 s); timing read at global placement showed the flow SDC's crossing exceptions written as blanket ones
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,430
+     - 8,190
+   * - place-1
+     - f80effe with the exception fix
+     - global placement, then buffering (45 minutes) and setup repair, stopped in repair at WNS -305 on the old count path
+     - -305 in repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-2 (r2)
+     - 96e4811
+     - detailed placement with setup repair at both corners
+     - -44.2
+     - -33,829
+     - -6.5 (ideal clocks)
+     - n/a
+     - n/a
+     - 61,232
+     - 9,245

@@ -10,52 +10,66 @@ ring reaches the configuration and an event queue. The block is one flat level, 
 ASAP7 at 1.125 GHz (889 ps) with a 200 MHz ring clock, with sixteen fakeram_256x128 table banks
 and one fakeram_256x64 event queue.
 
-![Floorplan of lifou_sg: the sixteen banks in one row along the south edge as eight tiles, the event queue on the north edge east of centre](doc/images/floorplan.png)
+![Placement of lifou_sg: the sixteen banks in one row along the south edge as eight tiles, the event queue on the north edge east of centre, the logic in the band above](doc/images/placement.png)
 
-The picture is the floorplan database of run synth-2 (commit 3b9b0dc), drawn by
-`scripts/layout_boxes.py` and `scripts/layout_picture.py`. No placed database exists yet.
+The picture is the placed database of run place-2 (commit 96e4811), drawn by
+`scripts/layout_boxes.py` and `scripts/layout_picture.py`: banks red, flops blue, logic green,
+buffers yellow.
 
 ## Status
 
-The block is not signed off. No placed, routed or final database exists, and no whole `signoff`
-run has been made. Figures below come from the runs named, at the commits given.
+The block is not signed off. A placed database exists; the clock tree, routing, GDS and a whole
+`signoff` run do not yet. Figures below come from the runs named, at the commits given.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Latency | constant, at most 9 cycles | 7 cycles in every bench run that finishes | bench, d31e409 |
-| Learn rate at 80% load | one learn per 32 cycles | not measured: the workload run does not finish | bench, d31e409 |
-| Core clock at SS | 889 ps | not timed after placement | none |
-| Cells as placed | about 50,000 | 55,035 synthesized, 60,875 with taps at 16 entries | depth-8 and synth-2, 3b9b0dc |
-| Stash depth | 8 to 32 | 8 | d31e409 |
-| Utilization at the floorplan | 54% | 55.5% of the core, cells and macros | synth-2, 3b9b0dc |
+| Latency | constant, at most 9 cycles | 7 cycles in every bench run | bench, 5f003f2 |
+| Learn rate at 80% load | one learn per 32 cycles | 23.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | bench, 5f003f2 |
+| Core clock at SS, placed | 889 ps, A0 with 20 ps of slack | WNS -44.2 ps, TNS -33.8 ns (placement parasitics, ideal clocks) | place-2, 96e4811 |
+| Cells as placed | about 50,000 | 61,232 with taps, scan, buffers and repair (no tree or hold buffers yet) | place-2, 96e4811 |
+| Stash depth | 8 to 32 | 8 | depth-8, 3b9b0dc |
+| Utilization | 54% at the floorplan | 55.5% at the floorplan, 57.4% placed (cells and macros over the core) | place-2, 96e4811 |
 | Outline | 2:1 | 339.8 x 169.8 um (2.001) | synth-2, 3b9b0dc |
-| SLVT share | at most 35% (25% planned at A0) | 12.9% of synthesized cells | synth-2, 3b9b0dc |
-| Constraints, early run | sdc, constrained, exceptions, taps | PASS on the floorplan database | early, 3b9b0dc |
-| Bench on RTL | every run passes | 4 of 12 runs pass | signoff bench, d31e409 |
-| Setup, hold, slew, IR, DRC, LVS | as the limits file gives | not run | none |
+| SLVT share | at most 35% (25% planned at A0) | 13.4% of cells | place-2, 96e4811 |
+| Scan | 16 core chains and one ring chain | 16 chains of 658 or 659 flops, chain 16 of 181 | CI, 5f003f2 |
+| Bench on RTL | every run passes | 12 of 12 | signoff bench, 5f003f2 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | signoff mutants, 5f003f2 |
+| Protocol models | run to completion | both, 2.1 and 3.9 million states, under 2 minutes each | make model, 5f003f2 |
+| Setup and hold after the tree, slew, IR, DRC, LVS | as the limits file gives | not run | none |
 
 ### Closed
-- Locked limits copied, `signoff run --only lock,design` passes.
-- Specification, interface specification, integration notes and review table in doc/.
+- Locked limits copied; `signoff run --only lock,design,bench,mutants` passes.
+- Specification, interface specification, integration notes, review table and the model-checking
+  page in doc/.
 - Reference model in Python (model/) with 45 unit tests.
-- The full RTL of the five units, which lints clean in Verilator.
-- A self-checking bench of twelve runs that builds in about 2 minutes.
-- Synthesis at the slow corner against 889 ps, the cell count, and the stash depth set from it.
-- Floorplan by script: bank row and tiles, pins on their edges, taps, grid, scan swap.
+- The full RTL of the five units, with the timing changes that placement called for (see
+  runs/place-1.rst).
+- A self-checking bench of twelve runs, 20 s together, and mutants in CI.
+- Murphi models of the engine's messages and of the pipeline, run by `make model` outside CI.
+- Synthesis at the slow corner against 889 ps, the cell count and the stash depth.
+- Floorplan by script, scan swap, scan chains stitched by location, global and detailed placement
+  with setup repair at both corners. Placed WNS at SS is within 45 ps of the period (place-2).
+- CI through global placement with the early sign-off run, a supply check on a legalised copy and
+  the floorplan and scan check.
 
 ### Open
-- Eight bench runs fail, as signoff/pending lists. The main fault is that the maintenance engine
-  completes no learn insert into the table, so the workload, heavy-flow and alternating runs do
-  not reach their preload before the watchdog. Mutants and coverage are therefore not in CI yet.
-- Global placement, detailed placement and timing repair have not completed a run. CI runs the
-  flow through the floorplan only.
-- The supply check in CI finds 754 supply pin connections open, the macros among them, in the floorplan
-  database (signoff/pending, flow_supply_connectivity).
-- The Murphi models (murphi/) are drafts that have not been run to completion, and `make model`
-  does not exist yet.
-- Scan stitching, the clock tree, routing, GDS, the hand-off views and `make signoff`.
-- The project's own scripts for scan shift, the four-state reset simulation, SLVT share,
-  utilization, hold-buffer share, insertion delay and skew.
+- Placed timing misses the A0 target of 20 ps of slack. place-2 ran on commit 96e4811; the RTL
+  changes of commit 5f003f2 (S7 and the decrement path, late reset of the window) have not been
+  placed yet. Synthesis merges the equal bank address registers of the four tiles of a way, so
+  one register drives banks up to 150 um apart; `(* keep *)` on the signals did not stop it. The reset port's 355 ps input budget
+  leaves about 500 ps to reach the pipeline registers, and the hash and grant path at S2 is
+  the worst path of place-2.
+- Clock tree (scripts written, first run not finished), routing, GDS, the hand-off views and
+  `make signoff`.
+- Buffering in placement takes 45 to 50 minutes, most of it in a slow parasitic reduction whose
+  cause was not found.
+- Coverage is not in CI yet, and RTL freeze is not declared.
+- The project's own checks that need a tree or a routed database: scan shift simulation,
+  four-state reset simulation, insertion delay and skew (`scripts/check_clock_tree.tcl` written,
+  not yet run on a tree). `scripts/check_cells.py` (SLVT and hold-buffer share) runs on any
+  database and has not yet been made a flow step.
+- Three mutants over all modules and four in control logic survive; runs/bench-1.rst gives each
+  reason.
 
 The block has one level, so flat timing is the sign-off timing itself.
 
@@ -63,16 +77,18 @@ The block has one level, so flat timing is the sign-off timing itself.
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its asap7 platform, Yosys with read_slang,
-Verilator, Python 3 and, for the layout picture, KLayout's Python module in `$PYTHON_EXE`.
+Verilator, Python 3, Rumur for `make model` and, for the layout picture, KLayout's Python module in
+`$PYTHON_EXE`.
 
 ## Test
 
     make test
 
-runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only lock,design,bench`
-and `.ci/flow_ci.sh` (the flow through the floorplan, the early sign-off run on its database, a
-supply check and `scripts/check_floorplan.py`). It prints the number of steps passed and failed.
-`.ci/run` runs it on a clean checkout, in 12 minutes at commit 87a94dc on 8 cores.
+runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
+lock,design,bench,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
+chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
+and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
+failed. `make model` runs the protocol models (Debian package rumur), outside CI.
 
 ## Layout of the repository
 
