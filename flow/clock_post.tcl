@@ -1,59 +1,83 @@
 set block [ord::get_db_block]
 
-# first register behind a pin, through buffers and logic, nearest level first
-proc lsg_driving_register { iterm } {
-  set frontier [list [$iterm getNet]]
-  set seen {}
-  for {set level 0} {$level < 8} {incr level} {
-    set next {}
-    foreach net $frontier {
-      if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach pin [$net getITerms] {
-        if { ![$pin isOutputSignal] } {
-          continue
-        }
-        set inst [$pin getInst]
-        if { [string match SDFH* [[$inst getMaster] getName]] } {
-          return $inst
-        }
-        foreach input [$inst getITerms] {
-          if { [$input isInputSignal] } {
-            lappend next [$input getNet]
-          }
-        }
+# true when a net is reached from core_clk through buffers alone, no clock gate
+proc lsg_ungated { net } {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [expr { [$term getName] eq "core_clk" }]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
       }
     }
-    set frontier $next
+    if { $driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
   }
-  return ""
+  return 0
 }
 
-# Each macro's clock pin is taken from the input of the clock buffer that drives the register
-# behind its address pins, one level above that register, so the macro is clocked early by one
-# buffer. The early clock gives the macro inputs their hold margin without delay cells.
+# leaf buffers of the ungated register tree, with their locations
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {^(BUF|CKBUF)} $master] || ![string match clkbuf* [$inst getName]] } {
+    continue
+  }
+  set output ""
+  foreach pin [$inst getITerms] {
+    if { [$pin isOutputSignal] } {
+      set output [$pin getNet]
+    }
+  }
+  if { $output eq "" || $output eq "NULL" } {
+    continue
+  }
+  set drives_register 0
+  foreach pin [$output getITerms] {
+    if { [string match SDFH* [[[$pin getInst] getMaster] getName]] } {
+      set drives_register 1
+      break
+    }
+  }
+  if { $drives_register && [lsg_ungated [[$inst findITerm A] getNet]] } {
+    lassign [$inst getLocation] x y
+    lappend leaves [list $inst $x $y]
+  }
+}
+if { [llength $leaves] == 0 } {
+  error "no leaf buffers of the ungated register tree found"
+}
+
+# Each macro's clock pin is taken from the input of the nearest leaf buffer of the register tree,
+# one level above the registers around it, so the macro is clocked early by one buffer. The
+# early clock gives the macro inputs their hold margin without delay cells. The nearest leaf is
+# used, not the leaf of the registers behind the macro's pins, because synthesis shares those
+# registers between tiles up to 150 um apart.
 set joined 0
 foreach entry $::lsg_macro_clocks {
   lassign $entry name root
   set macro [$block findInst $name]
-  set register [lsg_driving_register [$macro findITerm {addr_in[0]}]]
-  if { $register eq "" } {
-    error "no register found behind the address of $name"
-  }
-  set leaf [[$register findITerm CLK] getNet]
-  set upper $leaf
-  foreach pin [$leaf getITerms] {
-    if { [$pin isOutputSignal] } {
-      set driver [$pin getInst]
-      if { [regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]] } {
-        set upper [[$driver findITerm A] getNet]
-      }
+  set box [[$macro findITerm clk] getBBox]
+  set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf inst x y
+    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
     }
   }
+  set upper [[$best findITerm A] getNet]
   [$macro findITerm clk] connect $upper
-  puts "lifou_sg $name clocked from [$upper getName] (register [$register getName])"
+  puts [format "lifou_sg %s clocked from %s, above leaf %s at %.1f um" $name [$upper getName] \
+    [$best getName] [lsg_um $best_distance]]
   incr joined
 }
 if { $joined != [llength $::lsg_macro_clocks] } {

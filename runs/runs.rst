@@ -90,3 +90,13 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 61,232
      - 9,245
+   * - cts-1
+     - 96e4811
+     - clock tree on place-2; hold repair stopped at 14,194 buffers (RSZ-0060); a second trial without repair
+     - -230 (trial, no repair)
+     - n/a
+     - -135 (trial), -655 (first)
+     - n/a
+     - n/a
+     - n/a
+     - n/a

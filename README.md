@@ -59,8 +59,9 @@ The block is not signed off. A placed database exists; the clock tree, routing, 
   one register drives banks up to 150 um apart; `(* keep *)` on the signals did not stop it. The reset port's 355 ps input budget
   leaves about 500 ps to reach the pipeline registers, and the hash and grant path at S2 is
   the worst path of place-2.
-- Clock tree (scripts written, first run not finished), routing, GDS, the hand-off views and
-  `make signoff`.
+- Clock tree: the first run (cts-1) failed in hold repair, and a trial with the macros on their
+  nearest leaves gave 549 ps of insertion against 400 and -135 ps of hold before repair. Routing,
+  GDS, the hand-off views and `make signoff` follow it.
 - Buffering in placement takes 45 to 50 minutes, most of it in a slow parasitic reduction whose
   cause was not found.
 - Coverage is not in CI yet, and RTL freeze is not declared.
