@@ -90,12 +90,14 @@ outputs after edge *n* + 7. Each stage ends in a register at the edge given belo
      - Band above each tile
    * - S6 match
      - *n* + 5
-     - Slot compares (key, MAC, function) in each tile, stash and relocation register compares,
-       read of the count of the descriptor's function.
+     - Slot compares (key, MAC, function) in each tile and their reduction over the eight
+       tiles, stash and relocation register compares, read of the count of the descriptor's
+       function. The function is decoded and its limit read at S5.
      - Above the tiles, centre
    * - S7 policy
      - *n* + 6
-     - Hit select, action, count update, stash write, refresh request, event push.
+     - Hit select among the table, stash and relocation copies, action, count update, stash
+       write, refresh request, event push register.
      - Centre-east
    * - S8 out
      - *n* + 7
