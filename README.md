@@ -89,7 +89,9 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `make model` runs the protocol models (Debian package rumur), outside CI.
+failed. `.ci/run` runs it on a clean checkout, in 21.5 minutes at commit 8dc661d on 8 cores
+(mutants 404 s, the flow through global placement most of the rest). `make model` runs the
+protocol models (Debian package rumur), outside CI.
 
 ## Layout of the repository
 
