@@ -105,3 +105,40 @@ synthesis of its own, left the netlist unchanged and was not kept.
 Hold is with ideal clocks and means nothing before the tree. Setup was repaired with 20% of the
 failing endpoints as the TNS target to keep the run short, so TNS is not what a full repair
 gives.
+
+place-3 (r3): placed at RTL 5f003f2
+===================================
+
+The same steps on commit 5f003f2, with the S7, decrement and window reset changes::
+
+    worst slack max -60.63
+    worst slack min -9.00
+    tns max -21013.60
+    cells 61986, SLVT 7750 (12.5%), cell area 9201 um2, macros 23174 um2, core 56626 um2, utilization 57.2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - place-2 (96e4811)
+     - place-3 (5f003f2)
+   * - WNS at SS
+     - -44.2 ps
+     - -60.6 ps
+   * - TNS
+     - -33.8 ns
+     - -21.0 ns
+   * - Stash binding endpoints failing
+     - 119
+     - 0
+   * - Window limit endpoints failing
+     - about 750
+     - 0
+
+The stash and window groups are gone and TNS fell by a third, but WNS is 16 ps worse. The worst
+path is again the S2 hash and grant into ``u_core.u_engine.request_clear``, now 893 ps long
+against 832 ps; the repair reached it with a different result in this run. The remaining failing
+groups are the descriptor output registers (80, from the reset port), the new decrement select
+registers (62, from the queue head and the pushed decrements) and the count array. The grant
+path needs an RTL change: the engine updates its request registers from the grant in the cycle
+the grant is resolved.

@@ -100,3 +100,13 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - place-3 (r3)
+     - 5f003f2
+     - detailed placement with setup repair at both corners (20% TNS target)
+     - -60.6
+     - -21,014
+     - -9.0 (ideal clocks)
+     - n/a
+     - n/a
+     - 61,986
+     - 9,201

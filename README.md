@@ -25,12 +25,12 @@ The block is not signed off. A placed database exists; the clock tree, routing, 
 |---|---|---|---|
 | Latency | constant, at most 9 cycles | 7 cycles in every bench run | bench, 5f003f2 |
 | Learn rate at 80% load | one learn per 32 cycles | 23.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | bench, 5f003f2 |
-| Core clock at SS, placed | 889 ps, A0 with 20 ps of slack | WNS -44.2 ps, TNS -33.8 ns (placement parasitics, ideal clocks) | place-2, 96e4811 |
-| Cells as placed | about 50,000 | 61,232 with taps, scan, buffers and repair (no tree or hold buffers yet) | place-2, 96e4811 |
+| Core clock at SS, placed | 889 ps, A0 with 20 ps of slack | WNS -44.2 ps, TNS -33.8 ns; at the newer RTL WNS -60.6 ps, TNS -21.0 ns (placement parasitics, ideal clocks) | place-2, 96e4811; place-3, 5f003f2 |
+| Cells as placed | about 50,000 | 61,986 with taps, scan, buffers and repair (no tree or hold buffers yet) | place-3, 5f003f2 |
 | Stash depth | 8 to 32 | 8 | depth-8, 3b9b0dc |
 | Utilization | 54% at the floorplan | 55.5% at the floorplan, 57.4% placed (cells and macros over the core) | place-2, 96e4811 |
 | Outline | 2:1 | 339.8 x 169.8 um (2.001) | synth-2, 3b9b0dc |
-| SLVT share | at most 35% (25% planned at A0) | 13.4% of cells | place-2, 96e4811 |
+| SLVT share | at most 35% (25% planned at A0) | 12.5% of cells | place-3, 5f003f2 |
 | Scan | 16 core chains and one ring chain | 16 chains of 658 or 659 flops, chain 16 of 181 | CI, 5f003f2 |
 | Bench on RTL | every run passes | 12 of 12 | signoff bench, 5f003f2 |
 | Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | signoff mutants, 5f003f2 |
@@ -48,17 +48,18 @@ The block is not signed off. A placed database exists; the clock tree, routing, 
 - Murphi models of the engine's messages and of the pipeline, run by `make model` outside CI.
 - Synthesis at the slow corner against 889 ps, the cell count and the stash depth.
 - Floorplan by script, scan swap, scan chains stitched by location, global and detailed placement
-  with setup repair at both corners. Placed WNS at SS is within 45 ps of the period (place-2).
+  with setup repair at both corners. Placed WNS at SS was within 45 ps of the period at commit
+  96e4811 (place-2, -44.2 ps) and is 60.6 ps short at 5f003f2 (place-3).
 - CI through global placement with the early sign-off run, a supply check on a legalised copy and
   the floorplan and scan check.
 
 ### Open
-- Placed timing misses the A0 target of 20 ps of slack. place-2 ran on commit 96e4811; the RTL
-  changes of commit 5f003f2 (S7 and the decrement path, late reset of the window) have not been
-  placed yet. Synthesis merges the equal bank address registers of the four tiles of a way, so
-  one register drives banks up to 150 um apart; `(* keep *)` on the signals did not stop it. The reset port's 355 ps input budget
-  leaves about 500 ps to reach the pipeline registers, and the hash and grant path at S2 is
-  the worst path of place-2.
+- Placed timing misses the A0 target of 20 ps of slack. At commit 5f003f2 (place-3) the worst
+  path is the S2 hash and grant into the engine's request registers (-60.6 ps), then the output
+  registers' reset and the decrement select and count registers. The reset port's 355 ps input
+  budget leaves about 500 ps to reach the pipeline registers. Synthesis merges the equal bank
+  address registers of the four tiles of a way, so one register drives banks up to 150 um apart;
+  `(* keep *)` on the signals did not stop it.
 - Clock tree: the first run (cts-1) failed in hold repair, and a trial with the macros on their
   nearest leaves gave 549 ps of insertion against 400 and -135 ps of hold before repair. Routing,
   GDS, the hand-off views and `make signoff` follow it.
