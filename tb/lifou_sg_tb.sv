@@ -254,6 +254,8 @@ module lifou_sg_tb;
   longint      expect_insert_low;
   longint      expect_insert_high;
   longint      expired_seen;
+  longint      victim_moves;
+  longint      walk_copy_seen [logic [43:0]];
 
   event_t      event_queue[$];
   int          pops_in_flight;
@@ -326,6 +328,8 @@ module lifou_sg_tb;
     expect_insert_low = 0;
     expect_insert_high = 0;
     expired_seen = 0;
+    victim_moves = 0;
+    walk_copy_seen.delete();
     event_queue.delete();
     pops_in_flight = 0;
   endfunction
@@ -679,6 +683,13 @@ module lifou_sg_tb;
       host_pending--;
     end
     used = lookup_model(key);
+
+    // A dynamic binding that has had no entry since the last checkpoint can be found outside the
+    // table only in a relocation register or the victim entry, so it is a walk victim.
+    if (v[6] && used.present && !used.is_static && used.created <= last_checkpoint) begin
+      if (v[2:0] == ACT_MOVE) victim_moves++;
+      if (v[2:0] == ACT_PERMIT) walk_copy_seen[key] = now;
+    end
     sb_apply(key, used, f, mac, v, now);
   endfunction
 
@@ -1906,6 +1917,127 @@ module lifou_sg_tb;
     host_command(HOST_DELETE, keys[5], '0, '0, RESULT_DONE, result);
     crowd_rotation(keys, 400, static_key, 7, 4);
     checkpoint(1);
+
+    relocation_victim_moves(4);
+  endtask
+
+  // dynamic bindings of one function, counted from the bench's table
+  function automatic int bindings_of(input logic [5:0] f);
+    binding_t b;
+    int       total;
+    total = 0;
+    foreach (present_list[i]) begin
+      b = lookup_model(present_list[i]);
+      if (b.present && !b.is_static && b.func == f) total++;
+    end
+    return total;
+  endfunction
+
+  // Nine keys of one function on one bucket pair make every walk fail. A key is moved to a second
+  // function soon after a lookup found its copy in a relocation register or the victim entry, and
+  // any key not caught there is moved late in the round. Lookups then have to find the moved
+  // binding, and the counts have to follow it, whichever key a failed walk leaves as its victim.
+  task automatic relocation_victim_moves(input int rounds);
+    localparam logic [5:0] FIRST_FUNCTION = 6'd36;
+    localparam logic [5:0] SECOND_FUNCTION = 6'd37;
+    logic [43:0] keys[$];
+    logic [43:0] extra;
+    logic [43:0] key;
+    logic [63:0] value;
+    logic [8:0]  way0_index;
+    logic [8:0]  way1_index;
+    logic [31:0] fails_start;
+    logic [31:0] fails_at_move;
+    logic [31:0] fails_end;
+    longint      moves_start;
+    bit          moved [logic [43:0]];
+    bit          caught;
+    bit          move_seen;
+    binding_t    b;
+    int          result;
+    int          exercised;
+
+    exercised = 0;
+    for (int round = 0; round < rounds; round++) begin
+
+      // eight keys fill the pair
+      keys.delete();
+      moved.delete();
+      value = prng.next();
+      way0_index = value[8:0];
+      way1_index = value[24:16];
+      for (int i = 0; i < 8; i++) begin
+        key = bucket_key(way0_index, way1_index);
+        learn_key(key, random_mac(), FIRST_FUNCTION);
+        keys.push_back(key);
+      end
+      checkpoint(1);
+      walk_copy_seen.delete();
+      moves_start = victim_moves;
+      reg_read(REG_RELOC_FAIL, fails_start);
+
+      // the ninth starts the walks
+      extra = bucket_key(way0_index, way1_index);
+      send_key(extra, random_mac(), FIRST_FUNCTION);
+      move_seen = 1'b0;
+      traffic_stop = 1'b0;
+      fork
+        begin
+          for (int c = 0; c < 1500; c++) begin
+            caught = 1'b0;
+            foreach (keys[i]) begin
+              if (!caught && !moved.exists(keys[i]) && walk_copy_seen.exists(keys[i])
+                  && cyc - walk_copy_seen[keys[i]] <= 1) begin
+                key = keys[i];
+                caught = 1'b1;
+              end
+            end
+            if (!caught && c >= 1200 && c % 40 == 0) begin
+              foreach (keys[i]) begin
+                if (!caught && !moved.exists(keys[i])) begin
+                  key = keys[i];
+                  caught = 1'b1;
+                end
+              end
+            end
+            if (caught) begin
+              b = lookup_model(key);
+              send_key(key, b.mac, SECOND_FUNCTION);
+              moved[key] = 1'b1;
+            end else if (c % 9 == 8) begin
+              if (is_present(extra)) send_lookup(extra);
+              else send_idle(1);
+            end else begin
+              send_lookup(keys[c % 9]);
+            end
+          end
+          traffic_stop = 1'b1;
+        end
+        begin
+          while (!traffic_stop && victim_moves == moves_start) wait_core(1);
+          if (victim_moves != moves_start) begin
+            move_seen = 1'b1;
+            reg_read(REG_RELOC_FAIL, fails_at_move);
+          end
+        end
+      join
+      reg_read(REG_RELOC_FAIL, fails_end);
+      if (fails_end == fails_start) fail("nine keys on eight slots gave no relocation failure");
+      if (move_seen && fails_end != fails_at_move) exercised++;
+      note($sformatf("round %0d: %0d of %0d keys moved as walk victims, %0d failed walks, %0d after the first such move",
+                     round, victim_moves - moves_start, keys.size(), fails_end - fails_start,
+                     move_seen ? fails_end - fails_at_move : 0));
+
+      // the pair drains once the ninth key is deleted
+      host_command(HOST_DELETE, extra, '0, '0, RESULT_DONE, result);
+      for (int c = 0; c < 200; c++) send_lookup(keys[c % keys.size()]);
+      checkpoint(1);
+      reg_expect(REG_COUNT + FIRST_FUNCTION, bindings_of(FIRST_FUNCTION), bindings_of(FIRST_FUNCTION),
+                 "COUNT of the first function after failed walks");
+      reg_expect(REG_COUNT + SECOND_FUNCTION, bindings_of(SECOND_FUNCTION), bindings_of(SECOND_FUNCTION),
+                 "COUNT of the second function after failed walks");
+    end
+    if (exercised == 0) fail("no walk failed after a move of a walk victim");
   endtask
 
   task automatic test_migration();
@@ -2783,7 +2915,7 @@ module lifou_sg_tb;
       "heavy_flow":    begin prng = new(64'h0002_77C1_3E55_0B01); timeout_ns = 400_000; end
       "alternating":   begin prng = new(64'h0003_9D2F_4C61_2A07); timeout_ns = 400_000; end
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
-      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 100_000; end
+      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 150_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 100_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 400_000; end
       "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
