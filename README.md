@@ -72,6 +72,9 @@ The block is not signed off. A placed database exists; the clock tree, routing, 
   database and has not yet been made a flow step.
 - Three mutants over all modules and four in control logic survive; runs/bench-1.rst gives each
   reason.
+- The relocation run reproduces the engine model's counterexample (a key moved while a failing
+  walk holds it), but a copy of the design that never drops such a victim also passes it, so the
+  case does not yet catch that fault.
 
 The block has one level, so flat timing is the sign-off timing itself.
 
