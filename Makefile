@@ -48,7 +48,8 @@ $(FLOW_RESULTS)/3_3_place_gp.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/scan_stit
 	$(ORFS) clean_place
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/place_repair.tcl flow/report_place.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/scan_enable.tcl flow/place_repair.tcl \
+		flow/report_place.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		LSG_REPORT_ODB=3_place.odb LSG_REPORT_SDC=3_place.sdc
@@ -57,7 +58,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
-$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
@@ -67,6 +68,59 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
 	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# hand-off views: GDS, abstract, timing views by corner, netlist, parasitics and constraints
+VIEWS = build/views
+.PHONY: views
+views: $(VIEWS)/lifou_sg.gds
+
+$(VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    LSG_VIEW_CORNER=$$corner LSG_VIEWS=$(CURDIR)/$(VIEWS) || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/lifou_sg.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/lifou_sg.spef
+	cp flow/constraints/lifou_sg_func.sdc flow/constraints/lifou_sg_shift.sdc $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# Sign-off of the routed block: the signoff command, then the project's own checks of what it
+# does not measure. Every check runs even when an earlier one fails.
+SIGNOFF_OUT ?= build/signoff/full
+OWN_CHECKS = check-cells check-clock check-layout
+.PHONY: signoff own-checks $(OWN_CHECKS)
+signoff: views
+	@status=0; \
+	signoff run signoff/lifou_sg.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record \
+	  2>&1 | tee build/signoff/full.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "own check failed: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# SLVT share of cells and hold-buffer share of cell area
+check-cells: $(FLOW_RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/check_cells.py -- $< --selftest
+
+# insertion delay and skew of each clock at the slow corner, with the routed parasitics
+check-clock: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock \
+	  LSG_REPORT_ODB=6_final.odb LSG_REPORT_SDC=6_final.sdc LSG_SELFTEST=1
+	grep -q "^clock tree check PASS" $(FLOW_LOGS)/check_clock.log
+
+# utilization, keep-outs, pins, macros, chains and layers of the routed database
+check-layout: $(FLOW_RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py -- $< flow/config.mk --selftest
 
 # own check of the placed database against the floorplan and scan targets
 .PHONY: check-floorplan

@@ -1,3 +1,6 @@
+# tree buffers, read by the flow after this hook
+set ::env(CTS_BUF_LIST) BUFx12_ASAP7_75t_L
+
 # The tree builder would give the banks a macro tree of their own, clocked well before the
 # registers. Their clock pins leave the net here and join the register tree after it is built.
 set ::lsg_macro_clocks {}

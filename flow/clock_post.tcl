@@ -84,11 +84,15 @@ if { $joined != [llength $::lsg_macro_clocks] } {
   error "only $joined of [llength $::lsg_macro_clocks] macro clock pins joined the tree"
 }
 
-# port budgets follow the built tree, then timing repair at both corners
+# Port budgets follow the built tree. Only hold is repaired here, at both corners. Setup repair
+# of every failing endpoint took over 20 minutes for 400 moves on this tree, so it waits for the
+# global route's parasitics.
 set ::clock_tree_built 1
 read_sdc $::env(LSG_SDC_FLOW)
 estimate_parasitics -placement
-repair_timing_helper
+report_worst_slack -max
+report_tns -max
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

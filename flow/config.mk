@@ -51,8 +51,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT = 20
 export LSG_PLACE_SETUP_MARGIN = 20
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree: port budgets are set again once the tree exists
@@ -62,6 +63,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing and reports
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1

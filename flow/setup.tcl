@@ -81,3 +81,10 @@ proc lsg_event_queue_macro { } {
   }
   return [lindex $found 0]
 }
+
+# Resizing a flop before the clock tree changes the load of a clock net with thousands of pins,
+# and each such change costs seconds of parasitic reduction. Placement repair therefore keeps the
+# flops as synthesis and the scan swap left them and buffers their outputs instead.
+proc lsg_keep_flop_sizes { } {
+  set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL}
+}

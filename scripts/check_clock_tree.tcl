@@ -8,7 +8,14 @@ load_design $::env(LSG_REPORT_ODB) $::env(LSG_REPORT_SDC)
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(LSG_SDC_FLOW)
-estimate_parasitics -placement
+set spef [file rootname $::env(RESULTS_DIR)/$::env(LSG_REPORT_ODB)].spef
+if { [file exists $spef] } {
+  read_spef $spef
+  puts "parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics estimated from placement"
+}
 
 set insertion_limit 400.0
 set skew_limit 30.0
