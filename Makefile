@@ -90,7 +90,7 @@ $(VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
 # Sign-off of the routed block: the signoff command, then the project's own checks of what it
 # does not measure. Every check runs even when an earlier one fails.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS = check-cells check-clock check-layout
+OWN_CHECKS = check-scan check-reset check-cells check-clock check-layout
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff: views
 	@status=0; \
@@ -107,6 +107,15 @@ own-checks:
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# shift through every chain of the routed netlist
+check-scan: $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(FLOW_RESULTS)/6_final.v --selftest
+
+# four-state simulation of the routed netlist: no control output unknown after reset (Icarus
+# cannot elaborate the RTL's arrays of structures)
+check-reset: $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/reset_known.py $(FLOW_RESULTS)/6_final.v --selftest
 
 # SLVT share of cells and hold-buffer share of cell area
 check-cells: $(FLOW_RESULTS)/6_final.odb

@@ -106,6 +106,45 @@ proc lsg_port_net { name } {
   return $net
 }
 
+# a net without loads goes, with the tie or buffer that drives it and so on upwards
+proc lsg_remove_unloaded { net } {
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set above "NULL"
+    if { $driver ne "" } {
+      if { ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]] } {
+        return
+      }
+      set input [$driver findITerm A]
+      if { $input ne "NULL" } {
+        set above [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# scan enable after its input buffer
+set enable [[$block findBTerm scan_en] getNet]
+set enable_loads {}
+foreach iterm [$enable getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend enable_loads $iterm
+  }
+}
+if { [llength $enable_loads] == 1 } {
+  set enable [[[[lindex $enable_loads 0] getInst] findITerm Y] getNet]
+}
+set db [ord::get_db]
+
 set lengths {}
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set order [lindex $chains $chain]
@@ -120,22 +159,22 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set previous [lsg_pin_net $flop QN]
   }
 
-  # scan_out leaves its tie cell for the last stage
+  # scan_out leaves its tie, and the output buffer that synthesis put after it, for the last stage
   set term [$block findBTerm "scan_out\[$chain\]"]
   set tied [$term getNet]
   if { $tied ne "NULL" } {
     $term disconnect
-    foreach iterm [$tied getITerms] {
-      set inst [$iterm getInst]
-      if { [string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1 } {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if { [llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0 } {
-      odb::dbNet_destroy $tied
-    }
+    lsg_remove_unloaded $tied
   }
-  $term connect $previous
+  # Each scan_out is the last stage gated by scan_en, so that the port is 0 in functional mode.
+  # Several chains end on registers without a reset, which would leave scan_out unknown after
+  # a reset.
+  set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $term connect $gated
   lappend lengths [llength $order]
 }
 puts "lifou_sg scan chains: [llength $chains], lengths $lengths"

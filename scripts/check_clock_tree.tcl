@@ -39,12 +39,12 @@ foreach clock_name {core_clk ring_clk} {
     set low ""
     set high ""
     set pins 0
-    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock_pin==1"] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
       set is_macro [string match *u_macro* [get_full_name $pin]]
       if { ($kind eq "macros") != $is_macro } {
         continue
       }
-      set arrival [get_property $pin clock_arrival_max_rise]
+      set arrival [get_property $pin arrival_max_rise]
       if { $arrival eq "" || $arrival eq "INF" } {
         lappend misses "[get_full_name $pin] has no clock arrival"
         continue

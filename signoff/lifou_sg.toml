@@ -1,4 +1,4 @@
-include = "signoff/lifou_sg.limits.toml"
+include = ["signoff/lifou_sg.limits.toml", "signoff/lifou_sg.power.toml"]
 design = "design.json"
 
 [files]
