@@ -84,6 +84,29 @@ if { $joined != [llength $::lsg_macro_clocks] } {
   error "only $joined of [llength $::lsg_macro_clocks] macro clock pins joined the tree"
 }
 
+# The tree builder puts delay buffers ahead of the register tree to match the clock gates' tree,
+# but the gated registers already arrive with the others on average (421 and 424 ps in a scratch
+# run on place-3). Removing the 21 delay buffers there took the worst setup slack from -273 to
+# -229 ps and the spread of register arrivals from 329 to 306 ps.
+set removed 0
+foreach inst [$block getInsts] {
+  if { ![string match delaybuf_* [$inst getName]] } {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "lifou_sg delay buffers removed from the tree: $removed"
+
 # Port budgets follow the built tree. Only hold is repaired here, at both corners. Setup repair
 # of every failing endpoint took over 20 minutes for 400 moves on this tree, so it waits for the
 # global route's parasitics.
