@@ -205,6 +205,11 @@ compares and a priority pick in each way. The engine has one access per way per 
 bucket (the four banks of one group at one row) or writes a bucket (any subset of its four slots,
 each with its own data), and it can use both ways in the same cycle.
 
+The engine reads the grant from the S2 register one cycle later, so the hash and the grant do not
+reach its next-state logic. At placement (run place-3) that path was 893 ps long against 832 ps.
+A granted request therefore stays in the engine's request register for one more cycle, in which
+it is not offered.
+
 Under random traffic the engine gets about half of each way's cycles. One flow at full rate, or
 two flows alternating cycle by cycle, repeat held buckets and leave the engine every cycle. Three
 or more flows that rotate cycle by cycle with buckets in the same groups still hold the engine
@@ -300,9 +305,11 @@ Rules
    old function of a move, a static insert over a dynamic binding, a learn or move that its
    commit discards) or from S7's own replacement of a pending dynamic entry. A count therefore
    equals its function's dynamic bindings plus the reservations in flight.
-8. Work that waits for a blocked bucket never stops the engine. An access that is not granted
-   within 8 cycles parks its operation, and the engine takes other work. A learn prefers a bucket
-   whose group can be granted.
+8. Work that waits for a blocked bucket never stops the engine. An access that is offered for 8
+   cycles without a grant is withdrawn in the ninth, in which it is not offered, so no access
+   lands after its operation has parked. The engine then takes other work. A commit whose table
+   write is granted no longer parks, even while the read of its other way still waits. A learn
+   prefers a bucket whose group can be granted.
 
 Commits
 -------
@@ -428,7 +435,12 @@ Resets and modes
 
 Each reset is synchronous to its own clock and active low. A core reset clears the pipeline, the
 stash, the relocation registers, the counts, the engine, the event queue pointers and the core
-registers, and then the engine clears the table. A ring reset alone returns the node to idle with
+registers, and then the engine clears the table. The window, the event queue and the policy unit
+take the core reset from a register, one cycle after the rest of the core, so that their reset
+trees have a whole cycle and not what the 355 ps input budget leaves. At placement (run place-3)
+414 of the count registers failed setup from the reset port. Nothing uses a count in the extra
+cycle at either end, because descriptors and engine work stop at the first edge of the reset and
+start again only after the table clear. A ring reset alone returns the node to idle with
 ``ring_out_valid`` low and its registers at their reset values. The four-phase handshake recovers
 from a reset of either side. The core cancels an access whose synchronized request falls before
 the acknowledge rises, and after a ring reset the node raises no request until the synchronized

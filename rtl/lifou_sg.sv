@@ -72,7 +72,9 @@ module lifou_sg (
 
   // The window and the event queue sit far from the reset pin, on the north edge, and take the
   // core reset one cycle after the pipeline. Their reset tree then has a whole cycle and not
-  // what the input budget leaves.
+  // what the input budget leaves. The policy's 832 count flops take it as well. Nothing uses a
+  // count between the two edges, because descriptors and engine work stop at the first and
+  // start again only after the table clear.
   logic core_reset_late_n;
 
   always_ff @(posedge core_clk) begin
@@ -82,6 +84,7 @@ module lifou_sg (
   lsg_core u_core (
     .clk                   (core_clk),
     .rst_n                 (core_rst_n),
+    .reset_late_n          (core_reset_late_n),
     .scan_en               (scan_en),
     .desc_in_valid         (desc_in_valid),
     .desc_in_data          (desc_in_data),

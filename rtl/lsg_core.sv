@@ -5,6 +5,7 @@ module lsg_core
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            reset_late_n,
   input  logic                            scan_en,
   input  logic                            desc_in_valid,
   input  logic [127:0]                    desc_in_data,
@@ -119,7 +120,7 @@ module lsg_core
   end
 
   // engine requests
-  logic [1:0]             request_valid;
+  logic [1:0]             request_offer;
   logic [1:0]             request_write;
   logic [1:0]             request_group;
   logic [7:0]             request_row [2];
@@ -157,7 +158,7 @@ module lsg_core
       end
       lookup_held[w] = valid[1] & (|held_hit[w]);
       lookup_fill[w] = valid[1] & ~(|held_hit[w]);
-      grant[w] = active & request_valid[w]
+      grant[w] = active & request_offer[w]
                & (~valid[1] | (|held_hit[w]) | (lookup_index[w][8] != request_group[w]));
 
       bucket = {request_group[w], request_row[w]};
@@ -666,7 +667,7 @@ module lsg_core
 
   lsg_policy u_policy (
     .clk                       (clk),
-    .rst_n                     (rst_n),
+    .rst_n                     (reset_late_n),
     .limit                     (limit),
     .s5_function               (data[4][DESC_FUNCTION_LSB +: 6]),
     .s6_function               (function_s6),
@@ -824,7 +825,7 @@ module lsg_core
     .host_function          (host_function),
     .host_cmd_done          (host_cmd_done),
     .host_cmd_result        (host_cmd_result),
-    .request_valid          (request_valid),
+    .request_offer          (request_offer),
     .request_write          (request_write),
     .request_group          (request_group),
     .request_row            (request_row),
@@ -833,7 +834,7 @@ module lsg_core
     .request_data           (request_data),
     .request_expire         (request_expire),
     .request_first          (request_first),
-    .grant                  (grant),
+    .granted                (engine_valid_s2),
     .expire_result          (expire_result),
     .first_done             (first_done),
     .first_canceled         (first_canceled),

@@ -19,7 +19,7 @@ module lsg_engine
   output logic [1:0]                host_cmd_result,
 
   // bank requests, one per way
-  output logic [1:0]                request_valid,
+  output logic [1:0]                request_offer,
   output logic [1:0]                request_write,
   output logic [1:0]                request_group,
   output logic [7:0]                request_row [2],
@@ -28,7 +28,7 @@ module lsg_engine
   output logic [1:0]                request_data [2],
   output logic [3:0]                request_expire [2],
   output logic [1:0]                request_first,
-  input  logic [1:0]                grant,
+  input  logic [1:0]                granted,
   input  logic [3:0]                expire_result [2],
   input  logic                      first_done,
   input  logic                      first_canceled,
@@ -120,6 +120,11 @@ module lsg_engine
   } state_t;
 
   state_t state;
+
+  // bank requests
+  logic [1:0]                request_valid;
+  logic [1:0]                request_open;
+  logic                      withdraw;
 
   // operation context
   logic [STASH_DEPTH-1:0]    entry;
@@ -271,7 +276,7 @@ module lsg_engine
   assign walk_place = (state == STATE_WALK_READ) & summary_here & (|walk_empty);
   assign walk_limit = (state == STATE_WALK_READ) & summary_here & ~(|walk_empty) & (moves == 5'(MOVE_LIMIT));
   assign walk_step = (state == STATE_WALK_READ) & summary_here & ~(|walk_empty) & (moves != 5'(MOVE_LIMIT))
-                   & ~relocation_valid[~current] & ~request_valid[~walk_way];
+                   & ~relocation_valid[~current] & ~request_open[~walk_way];
   assign relocation_load[0] = walk_start | (walk_step & current);
   assign relocation_load[1] = walk_step & ~current;
 
@@ -434,7 +439,7 @@ module lsg_engine
   logic [1:0] chosen_class;
   logic       chosen_any;
 
-  assign can_start = active & (request_valid == 2'b00) & (read_in_flight == 2'b00)
+  assign can_start = active & (request_open == 2'b00) & (read_in_flight == 2'b00)
                    & ~aux_request & (decrement_level == 3'd0);
   assign available = {sweep_owed & (sweep_interval != 32'd0), |queue_valid, candidate_valid};
 
@@ -473,8 +478,27 @@ module lsg_engine
   logic       waiting;
   logic       timed_out;
 
-  assign waiting = |(request_valid & ~grant);
-  assign timed_out = waiting & (waited >= 4'(GRANT_WAIT - 1));
+  // The engine takes the grant from its S2 register, a cycle late, to keep the hash off its
+  // next state. A granted request stays in its register for that cycle and is not offered.
+  assign request_open = request_valid & ~granted;
+  assign waiting = |request_open;
+  assign timed_out = waiting & (waited >= 4'(GRANT_WAIT));
+
+  // a request given up in this cycle is not offered, so no access lands after its operation parks
+  always_comb begin
+    case (state)
+      STATE_COMMIT_READ,
+      STATE_REFRESH_READ,
+      STATE_REFRESH_WRITE,
+      STATE_SWEEP_READ,
+      STATE_SWEEP_EXPIRE,
+      STATE_DELETE_READ: withdraw = timed_out;
+      STATE_COMMIT_WRITE: withdraw = timed_out & ~first_done & request_open[write_way];
+      default: withdraw = 1'b0;
+    endcase
+  end
+
+  assign request_offer = request_open & ~{2{withdraw}};
 
   // sweep bucket state
   logic [3:0] sweep_valid;
@@ -497,7 +521,7 @@ module lsg_engine
   logic visit_end;
 
   assign visit_end = ((state == STATE_SWEEP_WRITE) & (sweep_mask == 4'd0))
-                   | ((state == STATE_SWEEP_EXPIRE) & ~request_valid[sweep_visit[9]] & expire_taken
+                   | ((state == STATE_SWEEP_EXPIRE) & ~request_open[sweep_visit[9]] & expire_taken
                       & (sweep_expire == 4'd0));
 
   // refresh slot state
@@ -515,7 +539,7 @@ module lsg_engine
                      | ((state == STATE_COMMIT_DECIDE) & owned & ~found_any & (slot_empty == 8'd0) & ~any_free);
   assign commit_discard = (state == STATE_COMMIT_DECIDE) & owned & found_any & ~entry_static
                         & (found_static | ~entry_move);
-  assign write_park = (state == STATE_COMMIT_WRITE) & ~first_done & timed_out;
+  assign write_park = (state == STATE_COMMIT_WRITE) & ~first_done & timed_out & request_open[write_way];
   assign first_written = (state == STATE_COMMIT_WRITE) & first_done & ~first_canceled;
 
   assign claim = start_commit ? candidate : '0;
@@ -672,7 +696,7 @@ module lsg_engine
       host_cmd_done <= 1'b0;
 
       // granted requests leave the register
-      request_valid <= request_valid & ~grant;
+      request_valid <= request_open;
       if (waiting) begin
         waited <= waited + 4'd1;
       end else begin
@@ -682,9 +706,9 @@ module lsg_engine
       // relocation register release, three cycles after the write lands
       for (int r = 0; r < 2; r++) begin
         for (int w = 0; w < 2; w++) begin
-          if (grant[w] && request_write[w] && request_clear[w][r]) begin
+          if (granted[w] && request_write[w] && request_clear[w][r]) begin
             clear_armed[r] <= 1'b1;
-            clear_count[r] <= 3'd4;
+            clear_count[r] <= 3'd3;
           end
         end
         if (clear_armed[r]) begin
@@ -895,7 +919,7 @@ module lsg_engine
               count_insert <= 1'b1;
               state <= walking ? STATE_WALK_READ : STATE_IDLE;
             end
-          end else if (timed_out && request_valid[write_way] && !grant[write_way]) begin
+          end else if (timed_out && request_open[write_way]) begin
             request_valid <= '0;
             if (walking) begin
               relocation_valid[0] <= 1'b0;
@@ -1047,7 +1071,7 @@ module lsg_engine
 
         STATE_SWEEP_EXPIRE: begin
           // the grant may have kept some expiries; one decrement a cycle
-          if (request_valid[sweep_visit[9]]) begin
+          if (request_open[sweep_visit[9]]) begin
             if (timed_out) begin
               request_valid <= '0;
               state <= STATE_IDLE;
@@ -1100,7 +1124,7 @@ module lsg_engine
         end
 
         STATE_DELETE_WRITE: begin
-          if (!waiting && request_valid == 2'b00) begin
+          if (request_open == 2'b00) begin
             aux_request <= 1'b1;
             aux_kind <= AUX_REMOVE;
             aux_from_relocation <= 1'b0;
@@ -1167,7 +1191,7 @@ module lsg_engine
         decrement_push_function = relocation_binding[current].function_number;
       end
       STATE_SWEEP_EXPIRE: begin
-        decrement_push = ~request_valid[sweep_visit[9]] & expire_taken & (sweep_expire != 4'd0);
+        decrement_push = ~request_open[sweep_visit[9]] & expire_taken & (sweep_expire != 4'd0);
         decrement_push_function = summary_function[{sweep_visit[9], first_set4(sweep_expire)}];
       end
       STATE_HOST_INSERT: begin
@@ -1175,7 +1199,7 @@ module lsg_engine
         decrement_push_function = aux_decrement_function;
       end
       STATE_DELETE_WRITE: begin
-        decrement_push = ~waiting & (request_valid == 2'b00) & old_decrement;
+        decrement_push = (request_open == 2'b00) & old_decrement;
         decrement_push_function = old_function;
       end
       STATE_DELETE_REMOVE: begin

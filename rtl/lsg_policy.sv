@@ -80,10 +80,28 @@ module lsg_policy
     end
   end
 
+  // S7's replacement decrement arrives late, after the reservation, so the three candidates are
+  // decoded ahead and it only picks one of them.
+  logic [FUNCTIONS-1:0] head_select;
+  logic [FUNCTIONS-1:0] replace_select;
+  logic [FUNCTIONS-1:0] engine_select;
+
+  always_comb begin
+    for (int f = 0; f < FUNCTIONS; f++) begin
+      head_select[f] = queue[queue_head] == f[FUNCTION_WIDTH-1:0];
+      replace_select[f] = replace_function == f[FUNCTION_WIDTH-1:0];
+      engine_select[f] = engine_decrement & (engine_decrement_function == f[FUNCTION_WIDTH-1:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     decrement_function <= stage_next;
-    for (int f = 0; f < FUNCTIONS; f++) begin
-      decrement_select[f] <= stage_load & (stage_next == f[FUNCTION_WIDTH-1:0]);
+    if (replace_decrement && !queue_pop) begin
+      decrement_select <= replace_select;
+    end else if (queue_pop) begin
+      decrement_select <= head_select;
+    end else begin
+      decrement_select <= engine_select;
     end
   end
 
