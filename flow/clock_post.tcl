@@ -87,7 +87,7 @@ if { $joined != [llength $::lsg_macro_clocks] } {
 # The tree builder puts delay buffers ahead of the register tree to match the clock gates' tree,
 # but the gated registers already arrive with the others on average (421 and 424 ps in a scratch
 # run on place-3). Removing the 21 delay buffers there took the worst setup slack from -273 to
-# -229 ps and the spread of register arrivals from 329 to 306 ps.
+# -229 ps.
 set removed 0
 foreach inst [$block getInsts] {
   if { ![string match delaybuf_* [$inst getName]] } {
