@@ -167,7 +167,7 @@ $(MODEL_WORK)/%: murphi/%.m
 # tests run by CI
 .PHONY: test test-model test-bench test-flow
 TESTS = test-model test-bench test-flow
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 test:
 	@passed=0; failed=0; \

@@ -102,3 +102,40 @@ survivors, and why no short run reaches them:
 - The reset value of the engine's class turn only changes which class goes first after a reset.
 - The window's idle compare on the access data load never changes the data at the two clock
   rates, because the ring holds its write data a ring cycle after the request falls.
+
+Coverage and later tests
+========================
+
+``signoff run signoff/lifou_sg.toml --only coverage`` on the bench of the mutant runs above gave
+96.5% of lines and 95.2% of branches, over the 90% bars. The bench then gained a full-stash case
+in the relocation run, moves to a function that shares no bit with the first (the earlier case
+merged both into one function, so a design that never drops a moved victim also passed it), a
+decrement queue filled by S7 and engine returns in one cycle, window operations 0 and 3, busy
+commands, ring resets at each ring cycle of a window write and core resets overlapping ring
+resets. Each new check was seen to fail on a local copy of the RTL with the fault it targets:
+the queue pointer bit stuck gave ``COUNT[0] 8187, expected 2``, and the victim never dropped gave
+verdict ``5d`` where a permit was expected.
+
+With the RTL of commit 2a6269f and four exclusions for code that no input reaches (the reasons
+are in ``signoff/lifou_sg.toml``): lines 98.3%, branches 97.7%, mutants 28 of 30 and 17 of 20,
+12 runs in 28.6 s. The survivors are the limit gate's inverted clock, the park condition's
+decide-state term, the side-write bypass removal, the class turn's reset value and the window's
+idle compare, for the reasons above. A full stash now parks commits 332 times in the relocation
+run, and the park mutant still passes it, because the free count cannot fall from one to zero
+during a commit.
+
+Two points of the specification were found not to match the RTL and are open:
+
+- The specification names two bypasses and says that a side write landing as a descriptor leaves
+  S6 is seen by neither. The RTL has a third (``aux_copy`` and ``aux_removed`` in ``lsg_core``)
+  that closes the race, so no commit ever discards an entry and the discard rows of the commits
+  table are unreachable.
+- Rule 4 of the engine says that it never takes as a victim a binding with a stash entry. The
+  walk picks its victim slot at random, and no such check was found in ``lsg_engine``; only the
+  rule for failed walks covers the case.
+
+Still unreached, and not excluded because they are reachable: discards at commit, timeouts of
+refresh and sweep requests and of a non-walking commit's write, a walk waiting for a relocation
+register to clear, sweep protection of a slot whose key has a stash entry, an engine decrement
+into a non-empty queue, a ring reset in the window's decode state, and a pop ending in the cycle
+its request falls.

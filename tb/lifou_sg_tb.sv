@@ -1743,6 +1743,8 @@ module lifou_sg_tb;
     int           id_header;
     int           id_data;
     int           id_last;
+    int           previous;
+    logic [31:0]  written;
 
     overflow_policy = OVERFLOW_BOUNDED;
     preload(48, 8);
@@ -1840,6 +1842,63 @@ module lifou_sg_tb;
       end
     join
     checkpoint(1);
+
+    // A ring reset at each of the first ring cycles of a window write. The ring and core clocks
+    // drift against each other, so the repeats cut the handshake in different core states. The
+    // write is either made or cancelled, never made in part.
+    for (int trial = 0; trial < 24; trial++) begin
+      previous = limit_model[61];
+      written = 32'd100 + 32'(trial);
+      node_write(NODE_WIN_ADDR, {16'd0, REG_LIMIT + 16'd61});
+      node_write(NODE_WIN_WDATA, written);
+      void'(ring_word(1'b1, 1'b1, 1'b1, {8'd0, 1'b1, 1'b0, 4'h0, 2'd0, NODE_WIN_CTRL}));
+      void'(ring_word(1'b1, 1'b1, 1'b0, 32'd1));
+      for (int i = 0; i < trial % 6; i++) void'(ring_word(1'b1, 1'b0, 1'b0, 32'd0));
+      void'(ring_word(1'b0, 1'b0, 1'b0, 32'd0));
+
+      // a read of WIN_ADDR's reset value, LIMIT[0], started by the first frame after the reset
+      void'(ring_word(1'b1, 1'b1, 1'b1, {8'd0, 1'b1, 1'b0, 4'h0, 2'd0, NODE_WIN_CTRL}));
+      void'(ring_word(1'b1, 1'b1, 1'b0, 32'd0));
+      while (ring_queue.size() > 0) @(negedge ring_clk);
+      value = 32'h1;
+      while (value[0]) node_read(NODE_WIN_STATUS, value);
+      if (value != 32'h2) fail($sformatf("WIN_STATUS %h after an access started just after a ring reset", value));
+      window_access(1'b0, REG_LIMIT + 16'd61, '0, value, outcome, start_cycle, end_cycle);
+      if (outcome != OUTCOME_DONE) begin
+        fail($sformatf("read of LIMIT[61] after a ring reset gave outcome %0d", outcome));
+      end else if (value != previous && value != written) begin
+        fail($sformatf("LIMIT[61] reads %0d after a write of %0d cut by a ring reset, expected it or %0d",
+                       value, written, previous));
+      end
+      limit_model[61] = value;
+    end
+    checkpoint(1);
+
+    // A window write waits through a core reset and is cut by a ring reset near the end of the
+    // core's startup, at a different point of the handshake in each trial. The core answers it
+    // not ready or never sees it, so LIMIT[61] keeps its reset value. The core reset ends a
+    // few core cycles after a ring edge, so that the ring reset falls at a new phase each time.
+    for (int trial = 0; trial < 21; trial++) begin
+      node_write(NODE_WIN_ADDR, {16'd0, REG_LIMIT + 16'd61});
+      node_write(NODE_WIN_WDATA, 32'd7);
+      drain_core_queue();
+      core_reset_hold = 1'b1;
+      wait_core(4);
+      void'(ring_word(1'b1, 1'b1, 1'b1, {8'd0, 1'b1, 1'b0, 4'h0, 2'd0, NODE_WIN_CTRL}));
+      void'(ring_word(1'b1, 1'b1, 1'b0, 32'd1));
+      while (ring_queue.size() > 0) @(negedge ring_clk);
+      repeat (4) @(negedge ring_clk);
+      wait_core(1 + trial % 7);
+      core_reset_hold = 1'b0;
+      wait_core(22 + trial / 7 * 2);
+      void'(ring_word(1'b0, 1'b0, 1'b0, 32'd0));
+      while (ring_queue.size() > 0) @(negedge ring_clk);
+      while (cyc <= clear_end + 2) @(negedge core_clk);
+      node_read(NODE_WIN_STATUS, value);
+      if (value != 0) fail($sformatf("WIN_STATUS %h after a ring reset", value));
+      reg_read(REG_LIMIT + 61, value);
+    end
+    checkpoint(1);
   endtask
 
   // relocations: every key of a crowded set of buckets is looked up in turn, one per cycle
@@ -1919,6 +1978,69 @@ module lifou_sg_tb;
     checkpoint(1);
 
     relocation_victim_moves(4);
+    relocation_full_stash(2);
+  endtask
+
+  // A failing walk with the stash full. Seven learns of new keys on the crowded pair take every
+  // usable entry, a failed walk leaves its victim in the last one, and every commit then has to
+  // park until the host deletes the new keys and the ninth. The counts, and an engine that goes
+  // idle afterwards, show that no commit was lost or left half done while it waited.
+  task automatic relocation_full_stash(input int rounds);
+    localparam logic [5:0] FUNCTION = 6'd38;
+    logic [43:0] keys[$];
+    logic [43:0] added[$];
+    logic [43:0] key;
+    logic [63:0] value;
+    logic [8:0]  way0_index;
+    logic [8:0]  way1_index;
+    logic [31:0] status;
+    int          result;
+    int          most;
+
+    for (int round = 0; round < rounds; round++) begin
+      keys.delete();
+      added.delete();
+      value = prng.next();
+      way0_index = value[8:0];
+      way1_index = value[24:16];
+      for (int i = 0; i < 8; i++) begin
+        key = bucket_key(way0_index, way1_index);
+        learn_key(key, random_mac(), FUNCTION);
+        keys.push_back(key);
+      end
+      checkpoint(1);
+
+      // the ninth starts the walks, and seven more keys of the pair arrive in consecutive cycles
+      key = bucket_key(way0_index, way1_index);
+      send_key(key, random_mac(), FUNCTION);
+      keys.push_back(key);
+      crowd_rotation(keys, 60, keys[0], 0, 0);
+      for (int i = 0; i < 7; i++) begin
+        key = bucket_key(way0_index, way1_index);
+        added.push_back(key);
+        send_key(key, random_mac(), FUNCTION);
+      end
+      most = 0;
+      for (int i = 0; i < 10; i++) begin
+        crowd_rotation(keys, 60, keys[0], 0, 0);
+        reg_read(REG_STATUS, status);
+        if (status[13:8] > most) most = status[13:8];
+      end
+      note($sformatf("round %0d: at most %0d stash entries in use behind the failing walks", round, most));
+      if (most < depth_low) fail($sformatf("at most %0d stash entries in use, so no failed walk took the last one", most));
+
+      // the pair drains once the new keys and the ninth are deleted
+      foreach (added[i]) begin
+        host_command(HOST_DELETE, added[i], '0, '0, is_present(added[i]) ? RESULT_DONE : RESULT_NOT_FOUND, result);
+      end
+      crowd_rotation(keys, 400, keys[0], 0, 0);
+      host_command(HOST_DELETE, keys[8], '0, '0, RESULT_DONE, result);
+      void'(keys.pop_back());
+      crowd_rotation(keys, 200, keys[0], 0, 0);
+      checkpoint(1);
+      reg_expect(REG_COUNT + FUNCTION, bindings_of(FUNCTION), bindings_of(FUNCTION),
+                 "COUNT after failed walks with the stash full");
+    end
   endtask
 
   // dynamic bindings of one function, counted from the bench's table
@@ -1935,11 +2057,18 @@ module lifou_sg_tb;
 
   // Nine keys of one function on one bucket pair make every walk fail. A key is moved to a second
   // function soon after a lookup found its copy in a relocation register or the victim entry, and
-  // any key not caught there is moved late in the round. Lookups then have to find the moved
-  // binding, and the counts have to follow it, whichever key a failed walk leaves as its victim.
+  // any key not caught there is moved late in the round. Bursts also move seven of the eight
+  // resident keys in consecutive cycles while a walk runs, so that the walk often ends on a key
+  // that has gained a stash entry since it was taken, or ends with the stash full. Lookups then
+  // have to find the moved binding, and the counts have to follow it, whichever key a failed walk
+  // leaves as its victim.
+  //
+  // Each move takes a new MAC, and each function has bits that the other lacks. A victim kept
+  // beside the newer entry of its key, or merged with it, then differs from the moved binding in
+  // both, so a design that does not drop such a victim fails the lookups that follow.
   task automatic relocation_victim_moves(input int rounds);
     localparam logic [5:0] FIRST_FUNCTION = 6'd36;
-    localparam logic [5:0] SECOND_FUNCTION = 6'd37;
+    localparam logic [5:0] SECOND_FUNCTION = 6'd41;
     logic [43:0] keys[$];
     logic [43:0] extra;
     logic [43:0] key;
@@ -1951,12 +2080,15 @@ module lifou_sg_tb;
     logic [31:0] fails_end;
     longint      moves_start;
     bit          moved [logic [43:0]];
+    logic [43:0] burst[$];
     bit          caught;
     bit          move_seen;
     binding_t    b;
     int          result;
     int          exercised;
+    int          kept;
 
+    reg_write(REG_FLAP_THRESHOLD, 15);
     exercised = 0;
     for (int round = 0; round < rounds; round++) begin
 
@@ -1985,11 +2117,22 @@ module lifou_sg_tb;
         begin
           for (int c = 0; c < 1500; c++) begin
             caught = 1'b0;
+            if (c % 300 == 150) begin
+              kept = prng.below(keys.size());
+              foreach (keys[i]) begin
+                if (i != kept) burst.push_back(keys[i]);
+              end
+            end
+            if (burst.size() > 0) begin
+              key = burst.pop_front();
+              caught = 1'b1;
+            end
             foreach (keys[i]) begin
               if (!caught && !moved.exists(keys[i]) && walk_copy_seen.exists(keys[i])
                   && cyc - walk_copy_seen[keys[i]] <= 1) begin
                 key = keys[i];
                 caught = 1'b1;
+                moved[key] = 1'b1;
               end
             end
             if (!caught && c >= 1200 && c % 40 == 0) begin
@@ -1997,13 +2140,13 @@ module lifou_sg_tb;
                 if (!caught && !moved.exists(keys[i])) begin
                   key = keys[i];
                   caught = 1'b1;
+                  moved[key] = 1'b1;
                 end
               end
             end
             if (caught) begin
               b = lookup_model(key);
-              send_key(key, b.mac, SECOND_FUNCTION);
-              moved[key] = 1'b1;
+              send_key(key, random_mac(), (b.func == FIRST_FUNCTION) ? SECOND_FUNCTION : FIRST_FUNCTION);
             end else if (c % 9 == 8) begin
               if (is_present(extra)) send_lookup(extra);
               else send_idle(1);
@@ -2038,6 +2181,7 @@ module lifou_sg_tb;
                  "COUNT of the second function after failed walks");
     end
     if (exercised == 0) fail("no walk failed after a move of a walk victim");
+    reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
   task automatic test_migration();
@@ -2411,6 +2555,19 @@ module lifou_sg_tb;
     register_written(REG_LIMIT + 9, 32'd111, cyc, cyc);
     reg_read(REG_LIMIT + 9, value);
 
+    // WIN_CTRL written every other ring cycle: a write that arrives while busy is ignored, and
+    // one that arrives as the last handshake releases starts the next access
+    for (int i = 0; i < 40; i++) begin
+      void'(ring_word(1'b1, 1'b1, 1'b1, {8'd0, 1'b1, 1'b0, 4'h0, 2'd0, NODE_WIN_CTRL}));
+      void'(ring_word(1'b1, 1'b1, 1'b0, 32'd0));
+    end
+    while (ring_queue.size() > 0) @(negedge ring_clk);
+    value = 32'h1;
+    while (value[0]) node_read(NODE_WIN_STATUS, value);
+    if (value != 32'h2) fail($sformatf("WIN_STATUS %h after repeated reads", value));
+    node_read(NODE_WIN_RDATA, value);
+    if (value != 32'd111) fail($sformatf("WIN_RDATA %h after repeated reads of LIMIT[9]", value));
+
     // static insert, permit, spoof drop, delete
     key = random_key();
     mac = random_mac();
@@ -2426,6 +2583,19 @@ module lifou_sg_tb;
     send_key(key, mac, 6'd3);
     send_idle(10);
     host_command(HOST_DELETE, random_key(), '0, '0, RESULT_NOT_FOUND, result);
+    checkpoint(1);
+
+    // operations 0 and 3 start nothing and leave the last result
+    key = random_key();
+    reg_write(REG_HOST_IPV4, key[31:0]);
+    reg_write(REG_HOST_VLAN, {20'd0, key[43:32]});
+    reg_write(REG_HOST_CMD, 32'd0);
+    reg_expect(REG_HOST_CMD, host_result, host_result, "HOST_CMD after a write of operation 0");
+    reg_write(REG_HOST_CMD, 32'hFFFF_FFFF);
+    reg_expect(REG_HOST_CMD, host_result, host_result, "HOST_CMD after a write of operation 3");
+    send_key(key, mac, 6'd3);
+    send_idle(10);
+    if (!is_present(key)) fail("key of an ignored host command was not learned");
     checkpoint(1);
 
     // learned bindings of a function at its limit made static, then deleted
@@ -2494,6 +2664,8 @@ module lifou_sg_tb;
     int          distances[$];
     bit          group_way0;
     bit          group_way1;
+    int          result;
+    int          polls;
 
     overflow_policy = OVERFLOW_BOUNDED;
     for (int i = 0; i < 4; i++) mac[i] = random_mac();
@@ -2519,6 +2691,23 @@ module lifou_sg_tb;
       send_key(key, mac[1], 6'd6);
       send_idle(30);
     end
+    checkpoint(1);
+    pop_all_events();
+
+    // A key moved on every cycle replaces its own entry each time, and the engine gives up each
+    // commit of that entry that a move overtakes. S7 and the engine then return units in the same
+    // cycles, so decrements wait in the queue behind the one being applied. The idle cycles let
+    // one commit take the entry, so that the next moves overtake it.
+    reg_write(REG_FLAP_THRESHOLD, 15);
+    for (int round = 0; round < 12; round++) begin
+      key = random_key();
+      for (int i = 0; i < 16; i++) begin
+        if (i == 1 + round % 6 || i == 7 + round % 6) send_idle(1 + round / 6);
+        send_key(key, mac[i % 3], 6'd14 + 6'(i % 3));
+      end
+      send_idle(20 + round);
+    end
+    reg_write(REG_FLAP_THRESHOLD, 4);
     checkpoint(1);
     pop_all_events();
 
@@ -2553,6 +2742,42 @@ module lifou_sg_tb;
         traffic_stop = 1'b1;
       end
     join
+    checkpoint(1);
+    pop_all_events();
+
+    // A delete in the held groups stays busy while the flows run, and a command written then
+    // starts nothing. The delete is written here rather than through host_command, whose polls
+    // would hold the window for the whole wait.
+    reg_write(REG_HOST_IPV4, key[31:0]);
+    reg_write(REG_HOST_VLAN, {20'd0, key[43:32]});
+    traffic_stop = 1'b0;
+    fork
+      rotation_traffic();
+      begin
+        wait_core(50);
+        reg_write(REG_HOST_CMD, {30'd0, HOST_DELETE});
+        reg_read(REG_HOST_CMD, status);
+        if (!status[31]) fail("a delete of a key in the held groups did not read busy");
+        reg_write(REG_HOST_CMD, {30'd0, HOST_INSERT});
+        wait_core(400);
+        reg_read(REG_HOST_CMD, status);
+        if (!status[31]) fail("the delete finished while the flows held its groups");
+        traffic_stop = 1'b1;
+      end
+    join
+    polls = 0;
+    status = 32'h8000_0000;
+    while (status[31] && polls < 50) begin
+      reg_read(REG_HOST_CMD, status);
+      polls++;
+    end
+    if (status != RESULT_DONE) fail($sformatf("HOST_CMD reads %h after a delete held by the flows", status));
+    host_result = status[2:0];
+    set_binding(key, absent_binding(), 1'b1);
+    send_idle(20);
+    send_key(key, mac[2], 6'd7);
+    send_idle(10);
+    if (!is_present(key)) fail("a deleted key was not learned again");
     checkpoint(1);
     pop_all_events();
 
