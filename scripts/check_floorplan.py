@@ -205,6 +205,10 @@ def trace_back(net):
             return None
         if driver.getMaster().getName().startswith("SDFH"):
             return driver
+        if driver.getName().startswith("scan_out_gate_") and driver.getMaster().getName().startswith("AND2"):
+            # the port gate passes the last stage on A while scan_en is 1
+            net = driver.findITerm("A").getNet()
+            continue
         if not re.match(r"^(BUF|INV|HB)", driver.getMaster().getName()):
             return None
         net = driver.findITerm("A").getNet()

@@ -77,13 +77,16 @@ def chain_end(netlist, chain):
     port = f"scan_out[{chain}]"
     drivers = netlist.drivers.get(port, [])
     if len(drivers) == 1:
-        name, _ = drivers[0]
-        instance = netlist.instances.get(name)
-        if instance is not None and gate_netlist.base_master(instance.master).startswith("AND2"):
-            # the port gate passes the last stage while scan_en is 1
-            if not scan_enable_reached(netlist, instance.pins.get("B"), {}):
-                return port, f"{port} is gated by {instance.name}, whose other input is not scan_en"
-            return instance.pins.get("A"), None
+        _, gate_drivers, parity = gate_netlist.through_buffers(netlist, port)
+        if len(gate_drivers) == 1 and gate_drivers[0][0] != "port":
+            instance = netlist.instances.get(gate_drivers[0][0])
+            if instance is not None and gate_netlist.base_master(instance.master).startswith("AND2"):
+                # the port gate passes the last stage while scan_en is 1
+                if parity:
+                    return port, f"{port} is an inverted copy of its gate {instance.name}"
+                if not scan_enable_reached(netlist, instance.pins.get("B"), {}):
+                    return port, f"{port} is gated by {instance.name}, whose other input is not scan_en"
+                return instance.pins.get("A"), None
         return port, None
     if not drivers:
         return port, f"{port} has no driver"
