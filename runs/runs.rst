@@ -110,3 +110,33 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 61,986
      - 9,201
+   * - cts-2 (r3)
+     - 5f003f2
+     - clock tree on place-3, hold repair only (setup repair stopped after 430 moves in 22 minutes)
+     - -278.8
+     - -91,670
+     - +9.1 after 8,093 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - place-4 (release build)
+     - 5f003f2, flow 810d6b4
+     - detailed placement, buffering in 97 s after the scan enable split
+     - -83.2
+     - -26,638
+     - -9.6 (ideal clocks)
+     - n/a
+     - n/a
+     - 64,039
+     - 9,307
+   * - cts-3 (release build)
+     - 5f003f2, flow 23b02da
+     - clock tree with the tree builder's 16 delay buffers removed, hold repair only
+     - -220.3
+     - -148,182
+     - +9.8 after 3,953 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
