@@ -140,3 +140,13 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - place-5 (r5)
+     - 2a6269f, flow 23b02da
+     - detailed placement with setup repair at both corners
+     - -48.4
+     - -2,247
+     - -9.3 (ideal clocks)
+     - n/a
+     - n/a
+     - 65,459
+     - 9,455
