@@ -731,10 +731,12 @@ that the order is free.
        with the second function and move count 1. COUNT of the first function is back to its
        earlier value and COUNT of the second is one higher.
    * - A host static insert and a descriptor of the same key with another function or MAC
-     - A descriptor judged before the insert reached the stash may be moved or learned. That
-       move or learn is discarded when the engine writes it and its unit is returned. The key ends
-       static with the inserted MAC and function, and every descriptor taken after the command
-       completes gets spoof drop (0x3B, or 0x7B while the static copy is still in the stash).
+     - A descriptor judged before the insert reached the stash may be moved or learned. The
+       insert replaces that move or learn and returns its unit, as it reaches the stash, or as
+       the engine writes the insert over the binding if the move or learn is already in the
+       table. The key ends static with the inserted MAC and function, and every descriptor taken
+       after the command completes gets spoof drop (0x3B, or 0x7B while the static copy is still
+       in the stash).
    * - A host static insert over a learned binding
      - The old function gets one unit back. The static binding counts against no limit.
    * - A host delete and a static binding

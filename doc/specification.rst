@@ -104,10 +104,12 @@ outputs after edge *n* + 7. Each stage ends in a register at the edge given belo
      - Output registers.
      - East edge
 
-Lookups own their two buckets in every cycle, so they never stall. The pipeline has two
+Lookups own their two buckets in every cycle, so they never stall. The pipeline has three
 bypasses and no others. The first corrects the count read at S6 by both count writes of the
 previous cycle. The second makes S7 treat a key that the descriptor one cycle ahead has just
-written into the stash, by a learn or a move, as found with that entry's contents.
+written into the stash, by a learn or a move, as found with that entry's contents. The third
+does the same for an entry that the engine writes into the stash at the edge where the
+descriptor leaves S6 (section Stash, relocation registers and hit select).
 
 Table
 =====
@@ -240,26 +242,27 @@ Every lookup compares it at S6, and so does the engine.
 
 One entry is always kept free for the victim of a relocation that fails. A learn or a move
 therefore finds the stash full when only that entry is free. A key has at most one entry, and
-S7 finds it from the S6 compare and the bypass. When S7 writes a learn or a move for a key that
+S7 finds it from the S6 compare and the bypasses. When S7 writes a learn or a move for a key that
 already has an entry, it replaces that entry in place, so it needs no free entry. If the replaced
 entry was pending and dynamic, its function gets one decrement, which returns its reservation. If
 the entry was already written, there is no decrement, because the engine will find the old
 binding in the table, and the pending release is cancelled so that the entry is pending again with
 the new contents.
 
-An entry that the engine writes (a host static insert, or a relocation victim moved in from a
-register) can reach the stash at the edge where a descriptor of the same key leaves S6. That
-descriptor sees the entry neither in its S6 compare nor through the bypass, and S7 can then write a
-second entry for the key. Two entries of one key are allowed in this case only. Hit select takes
-the newer of them, static copies first as below, and the engine commits them in the order they
-were written. The commit rules then give the same final binding and counts in either order of
-arrival.
+The engine writes an entry (a host static insert, or a relocation victim moved in from a
+register) or removes one (a host delete) only in a cycle in which S7 writes no entry. Its write can
+still land at the edge where a descriptor of the same key leaves S6, too late for that
+descriptor's S6 compare. The third bypass covers this case. The key of the engine's write is
+compared with the descriptor's key at S6, and on a match S7 treats the written entry as found with
+its contents, or a removed entry as gone. A learn or a move of the descriptor then replaces the
+written entry in place, with the decrement above when it is a pending dynamic victim, and S7 never
+writes a second entry for the key.
 
 Two relocation registers hold the bindings that a relocation has evicted and not yet written back.
 They are used in turn along a walk, and every lookup compares them at S6.
 
 Hit select chooses one copy among those found at S6: the eight table slots, the stash entries, the
-bypass and the two relocation registers. A static copy comes first. Among copies of the same kind,
+bypasses and the two relocation registers. A static copy comes first. Among copies of the same kind,
 the stash or bypass copy comes first, then a relocation register, then the table. Verdict bit 6 is
 set when the selected copy is a stash, bypass or relocation register copy.
 
@@ -293,7 +296,13 @@ Rules
 4. A move is written to the stash at S7 with the new MAC and function and the move count plus one,
    and the engine then writes it over the key's slot. While both exist, the stash copy is the
    newer, and hit select takes it first. Other operations on one key are serialized, so other
-   copies are equal. The engine never takes as a victim a binding that has a stash entry.
+   copies are equal. A walk takes its victims at random without a stash compare, so a victim can
+   have a pending move or static insert entry. That entry is the newer copy, and hit select takes
+   it ahead of the victim's register and table copies, because a static victim can only have a
+   static insert entry (S7 writes no entry for a key whose selected copy is static). The engine
+   serves one operation at a time, so the entry's commit starts only after the walk has written
+   the victim back, and the commit then finds the victim in the table. A walk that fails drops
+   such a victim (see Commits).
 5. A refresh write-back rereads the bucket and writes age 0 only if the slot still holds the key.
    Refresh requests for one slot are merged.
 6. A relocated binding is written with age 0, so a relocation never loses a refresh. The sweep
@@ -302,8 +311,8 @@ Rules
    age 0.
 7. Counts change only at S7, by reservations (a learn, or the new function of a move) and by
    decrements. A decrement comes from an engine commit (expiry, delete of a dynamic binding, the
-   old function of a move, a static insert over a dynamic binding, a learn or move that its
-   commit discards) or from S7's own replacement of a pending dynamic entry. A count therefore
+   old function of a move, a static insert over a dynamic binding, a dynamic victim that a failed
+   walk drops) or from S7's own replacement of a pending dynamic entry. A count therefore
    equals its function's dynamic bindings plus the reservations in flight.
 8. Work that waits for a blocked bucket never stops the engine. An access that is offered for 8
    cycles without a grant is withdrawn in the ninth, in which it is not offered, so no access
@@ -324,14 +333,6 @@ A commit of a stash entry first reads both buckets of its key.
      - Entry kind
      - Table write
      - Decrement
-   * - static
-     - learn or move
-     - None, the entry is discarded.
-     - Entry's function
-   * - dynamic
-     - learn
-     - None, the entry is discarded.
-     - Entry's function
    * - dynamic
      - move
      - Entry over that slot, age 0.
@@ -344,10 +345,16 @@ A commit of a stash entry first reads both buckets of its key.
      - any
      - Insert with age 0. If either bucket has a free slot the binding goes there, else a random
        walk of at most 16 moves. A walk that fails puts its last victim into the reserved stash
-       entry as a pending victim, retried later. If the victim's key has gained a stash entry
-       since it was taken, that entry holds the newer state, so the victim is dropped and one
-       unit is returned to its function if it is dynamic.
+       entry as a pending victim, retried later. If the victim's key has a stash entry, taken
+       before the victim or since, that entry holds the newer state, so the victim is dropped and
+       one unit is returned to its function if it is dynamic.
      - None
+
+No other combination arises. A key has one entry, S7 writes an entry only when the selected copy
+is dynamic or absent, and only the commit of a key's own entry puts a new binding of that key
+into the table. A learn, a move or a dynamic victim therefore never finds its key static, and a
+learn or a victim never finds it dynamic. The engine still discards such an entry and returns its
+unit, but no sequence of requests reaches that rule.
 
 Host commands
 -------------
@@ -674,9 +681,16 @@ Model checking
 The lookup pipeline reads the table, the stash, the relocation registers and the counts, and
 writes the stash and the counts later, while the engine writes the table. This ordering is modelled
 in Murphi before the table and engine RTL, in one model of the engine's requests and the lookup as
-messages and one of the pipeline cycle by cycle with its tables and only the two bypasses above.
+messages and one of the pipeline cycle by cycle with its tables and the first two bypasses above.
 They check that a present binding is always found with its latest contents, that no refreshed
 binding expires in its pass, that no count passes its limit or drifts from the bindings it counts,
 and that the engine never deadlocks. Their sizes, what they leave out and what they found are
 recorded in *Lifou-SG protocol model checking*. The engine model found that a walk's last victim
 can be older than a stash entry of its key, which the rule for failed walks above now covers.
+
+The models predate the third bypass and the random choice of victims. The engine model keeps the
+race in which the engine's stash write lands as a descriptor of its key leaves S6, and allows a
+second entry for the key there. The pipeline model instead delays that write while the
+descriptor at S6 has the same key. Neither model takes a walk victim whose key has a stash entry.
+Those two behaviours of the RTL are therefore checked only by the testbench, in the runs
+``races`` and ``relocation``.

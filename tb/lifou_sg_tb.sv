@@ -2666,6 +2666,9 @@ module lifou_sg_tb;
     bit          group_way1;
     int          result;
     int          polls;
+    longint      moves_before;
+    longint      spoofs_before;
+    int          landed;
 
     overflow_policy = OVERFLOW_BOUNDED;
     for (int i = 0; i < 4; i++) mac[i] = random_mac();
@@ -2707,6 +2710,42 @@ module lifou_sg_tb;
       end
       send_idle(20 + round);
     end
+    reg_write(REG_FLAP_THRESHOLD, 4);
+    checkpoint(1);
+    pop_all_events();
+
+    // The engine writes a host static insert into the stash only in a cycle in which S7 writes no
+    // entry. Moves of the key alternate here with idle cycles, so an insert that arrives among them
+    // lands at the edge where the next move leaves S6. S7 has to judge that move against the static
+    // copy, or its write replaces the inserted entry and the static binding is lost. The moves start
+    // a little later in each round, across the latency of the command.
+    reg_write(REG_FLAP_THRESHOLD, 15);
+    landed = 0;
+    for (int round = 0; round < 10; round++) begin
+      key = random_key();
+      learn_key(key, mac[0], 6'd22);
+      reg_write(REG_HOST_IPV4, key[31:0]);
+      reg_write(REG_HOST_VLAN, {20'd0, key[43:32]});
+      fork
+        host_command(HOST_INSERT, key, mac[3], 6'd23, RESULT_DONE, result);
+        begin
+          send_idle(6 * round);
+          moves_before = expect_move;
+          spoofs_before = expect_spoof;
+          for (int i = 0; i < 14; i++) begin
+            send_idle(1);
+            send_key(key, mac[1 + i % 2], 6'd22);
+          end
+          send_idle(8);
+          if (expect_move != moves_before && expect_spoof != spoofs_before) landed++;
+        end
+      join
+      for (int i = 0; i < 4; i++) send_key(key, mac[3], 6'd23);
+      send_key(key, mac[1], 6'd22);
+      send_idle(10);
+    end
+    note($sformatf("%0d of 10 static inserts landed among moves of their key", landed));
+    if (landed == 0) fail("no static insert landed among moves of its key");
     reg_write(REG_FLAP_THRESHOLD, 4);
     checkpoint(1);
     pop_all_events();
