@@ -116,7 +116,7 @@ A second reading found the cases below. Each fix is written into the specificati
      - Each way holds the two most recent distinct buckets, replacing the least recently used,
        and a lookup of either leaves the way's banks to the engine.
      - Bench run ``alternating``, learn interval against 32 cycles.
-     - Open. The run fails at commit d31e409, because the engine completes no insert.
+     - Bench run ``alternating`` passes at commit 8aece42, at 31.8 cycles a learn.
    * - S2
      - One function learns key K and another sends K on the next cycle. The move replaces the
        learn's stash entry, and no rule returns the first function's unit, so its count leaks. A
@@ -127,18 +127,21 @@ A second reading found the cases below. Each fix is written into the specificati
        unless the entry is already written, and cancels a pending release.
      - Model test ``test_move_replaces_pending_learn``. Policy vectors in
        ``tests/cases/vectors_policy.hex`` (learn and move on consecutive cycles). Pipeline model.
-     - Model test passes. Bench run ``races`` fails at commit d31e409 (0 stash entries reported
-       for the two keys), so the RTL is open.
+     - Model test and bench run ``races`` pass at commit 8aece42.
    * - S3
      - A descriptor from another function reads K's dynamic row just before a host static insert
        of K. It is judged a move, its stash copy wins hit select, and its commit overwrites the
        static binding, so the spoofer is permitted.
      - high
-     - Hit select takes a static copy first. A learn or move whose commit finds a static binding
-       is discarded and its unit returned.
-     - Model tests ``test_stale_move_after_static_insert_is_discarded`` and
-       ``test_static_insert_replaces_pending_move``. Bench run ``host``.
-     - Model tests pass. Bench run ``host`` passes at commit d31e409.
+     - Hit select takes a static copy first. A static insert replaces a move or learn entry of its
+       key in place and returns its unit. A move already in the table is overwritten by the
+       insert's commit, which returns its unit. A descriptor that leaves S6 as the insert lands is
+       judged against the static copy (P1).
+     - Model tests ``test_static_insert_replaces_pending_move``,
+       ``test_static_insert_lands_among_moves`` and ``test_static_insert_over_committed_move``.
+       Bench run ``host``, and bench run ``races`` with static inserts landing among moves of
+       their key.
+     - Model tests pass. Bench runs ``host`` and ``races`` pass at commit 8aece42.
    * - S4
      - A function at its limit of 4 has its four learned addresses made static. The count stays
        at 4 with no dynamic binding, so every new learn is dropped. A delete of a static binding
@@ -148,7 +151,7 @@ A second reading found the cases below. Each fix is written into the specificati
        returns one only for a dynamic binding.
      - Model tests ``test_static_over_learned_returns_count`` and
        ``test_delete_of_static_keeps_count``. Bench run ``host``.
-     - Model tests pass. Bench run ``host`` passes at commit d31e409.
+     - Model tests pass. Bench run ``host`` passes at commit 8aece42.
    * - S5
      - A0 closed to A0's limits can leave clock nets near 150 ps and 5 ps of hold margin at the
        SRAM inputs. B0 allows 75 ps on clock nets and adds 5 ps of hold uncertainty, with the
@@ -158,7 +161,8 @@ A second reading found the cases below. Each fix is written into the specificati
      - The A0 tree is built and checked at 75 ps clock transition, and A0 hold is repaired with
        10 ps of uncertainty at the SRAM inputs at both corners.
      - The clock tree stage's settings and transition report, and sign-off hold at FF.
-     - Open until the clock tree stage runs.
+     - Open. Hold is repaired with a 10 ps margin at both corners after the tree (runs/cts-2.rst),
+       but the tree is not yet built or checked against 75 ps of clock transition.
    * - S6
      - An event pop waits behind event pushes when a one-cycle ring reset drops the request.
        The next request rises while the pop is still pending, and the pop's acknowledge is taken
@@ -168,8 +172,7 @@ A second reading found the cases below. Each fix is written into the specificati
        a ring reset the node raises no request until the synchronized acknowledge is low and 4
        ring cycles have passed. A cancelled pop keeps its event for the next pop.
      - Bench run ``races``, with a ring reset during a pop held back by pushes.
-     - Settled in the specification. Bench run ``races`` fails at commit d31e409 on an earlier
-       case, so this case is open.
+     - Settled in the specification. Bench run ``races`` passes at commit 8aece42.
 
 Faults found while writing the specification
 ============================================
@@ -188,10 +191,14 @@ Faults found while writing the specification
        victim) lands at the edge where a descriptor of the same key leaves S6. Neither the S6
        compare nor the bypass sees it, so S7 writes a second entry for the key.
      - medium
-     - Two entries of one key are allowed in this case only. Hit select takes a static copy,
-       else the newer, and the engine commits them in the order they were written, which gives
-       the same binding and counts either way.
-     - Model test ``test_stale_move_after_static_insert_is_discarded``.
+     - A third bypass compares the key of the engine's stash write or removal with the key at
+       S6. On a match S7 takes the written entry as found, or a removed one as gone, and a learn
+       or move replaces that entry in place. A key never has a second entry, and no commit
+       discards one.
+     - Bench run ``races``, with static inserts landing among moves of their key. Model tests
+       ``test_static_insert_lands_among_moves``, ``test_move_replaces_victim_entry`` and
+       ``test_learn_after_entry_removed``. No bench run yet checks a victim write or a delete at
+       that edge.
    * - P2
      - A function at its limit changes the MAC of one of its bindings. The move reserves a unit
        before the old binding's unit is returned, so it is quota-dropped.

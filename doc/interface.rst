@@ -619,7 +619,7 @@ reset returns every core register to its reset value.
      - RELOCATION_FAIL_COUNT
      - R
      - 0
-     - Relocation walks that ended in the stash.
+     - Relocation walks that failed, whether the last victim took a stash entry or was dropped.
    * - 0x09A
      - REFRESH_LOST_COUNT
      - R

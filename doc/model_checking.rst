@@ -41,13 +41,14 @@ Models
        descriptor and the decision of the one ahead, because both fall in one cycle. It has
        learn, move and static insert commits, relocation walks through both registers, failed
        walks into the reserved entry, refresh write-backs, sweep visits, host inserts and
-       deletes, release after the lookups in flight, and the two-entry race of an engine write
-       with a descriptor leaving S6. A request in a state that does not expect it is an error.
+       deletes, release after the lookups in flight, and the race of an engine stash write with
+       a descriptor of its key leaving S6, in which S7 writes a second entry for the key. A
+       request in a state that does not expect it is an error.
    * - ``murphi/pipeline.m``
      - The pipeline cycle by cycle from S2 to S7, with two buckets per way, the engine's grant
        against the lookup's group and the two held buckets of each way, the engine's writes in
        S3 and S4, the stash, both relocation registers, the counts with their decrement queue,
-       the refresh queue, release countdowns of 3 cycles, and only the two bypasses of the
+       the refresh queue, release countdowns of 3 cycles, and only the first two bypasses of the
        specification.
 
 .. list-table:: Sizes
@@ -95,9 +96,27 @@ What the models leave out
 - Slots per bucket are 1, not 4, and walks stop after 2 moves, not 16.
 - The engine model has no grant, held buckets, S3 and S4 write stages or count bypass. Its
   release rule counts lookups in flight instead of cycles.
-- The pipeline model holds one stash entry per key. The engine's own stash writes (static insert
-  and failed-walk victim) therefore wait while the descriptor at S6 has the same key, so the
-  two-entry race is checked only in the engine model.
+- Neither model has the third bypass of the specification, which came after them. In the engine
+  model an engine stash write (static insert or failed-walk victim) can land as a descriptor of
+  its key leaves S6, and S7 then writes a second entry for the key. The engine commits the two
+  entries in the order they were written and discards a learn, or a move that finds the key
+  static, returning its unit. The pipeline model holds one stash entry per key and instead delays
+  the engine's stash write while the descriptor at S6 has the same key. In the design the write
+  lands, S7 takes it as found through the third bypass, a learn or move replaces it in place, and
+  no commit discards an entry. For this race the models therefore check an ordering that the
+  design no longer has. The bypass of a removal, for an entry that a delete removes at that edge,
+  is not modelled as such. The engine model lets S7 take the removed entry again in place, and the
+  pipeline model's S7 reads the stash of its own cycle. Both exclude lookups that a host command
+  overtakes from the property on contents.
+- Neither model takes a walk victim whose key has a stash entry. A commit waits rather than take
+  one for its first move, and a walk whose next victim has an entry fails there. The design takes
+  victims at random, so a victim can have a pending move or static insert entry when it is taken.
+  Only a victim that gains an entry while it waits in a register is model-checked (see Findings).
+- The design's behaviour in the two cases above is checked only by the testbench. Bench run
+  ``races`` lands static inserts among moves of their key, and bench run ``relocation`` moves keys
+  while failing walks hold them, so that walk victims have stash entries. No bench run yet checks
+  a victim write or a delete landing as a descriptor of its key leaves S6. The reference model's
+  unit tests check the outcomes of both cases at the level of transactions.
 - The pipeline model leaves out the drain property, because Rumur proves it in one thread
   after the search, and at this size that took longer than five minutes.
 - Neither model has the event queue, the window, resets or the table clear.
@@ -145,12 +164,13 @@ as written (``VICTIM_YIELDS`` false) gives this trace after 118 million states:
    pending victim, newer than the move entry.
 #. The next lookup of key 1 selects the newer entry and finds function 1, an old copy.
 
-The rule that the engine never takes as a victim a binding that has a stash entry is checked
-only when the victim is taken, and a lookup can give the binding an entry while it waits in a
-register. The models therefore drop the victim of a failed walk when its key has a stash entry
-by then, and return its unit when it is dynamic. The stash entry is the newer state, and its
-commit finds the key absent and inserts it. ``lsg_stash`` and ``lsg_engine`` already do this
-(victim dropped, decrement in the walk-fail state).
+The models take no victim whose key has a stash entry, but a lookup can give the binding an
+entry while it waits in a register. The models therefore drop the victim of a failed walk when
+its key has a stash entry by then, and return its unit when it is dynamic. The stash entry is the
+newer state, and its commit finds the key absent and inserts it. ``lsg_stash`` and ``lsg_engine``
+already do this (victim dropped, decrement in the walk-fail state). The design's walk takes its
+victims without a stash compare, so the key can also have its entry before the victim is taken,
+and a walk that fails drops such a victim by the same rule.
 
 Three counterexamples of the first runs were faults of the models, not of the design: the engine
 model let the engine step between the S6 compare of one descriptor and the S7 decision of the
@@ -161,6 +181,9 @@ The models also had to decide these points, which the specification does not sta
 
 - A host static insert that replaces an existing entry waits while a descriptor at S6 or S7 has
   found that entry, because S7 would otherwise replace the static entry with a learn or move.
+  The specification settles this differently. The engine's stash write waits only for a cycle in
+  which S7 writes no entry, and the third bypass gives it to a descriptor leaving S6, which is
+  then judged against the static copy.
 - A delete also clears a written stash entry and a relocation register that hold the key, or
   waits for their release, because a lookup would otherwise find the deleted binding there.
 - A stash entry that a descriptor found at S6 and that is released at the same edge is taken

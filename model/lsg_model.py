@@ -27,6 +27,7 @@ EVENT_FLAP = 3
 KIND_LEARN = "learn"
 KIND_MOVE = "move"
 KIND_STATIC = "static insert"
+KIND_VICTIM = "relocation victim"
 
 RESULT_NONE = 0
 RESULT_DONE = 1
@@ -278,13 +279,12 @@ class LifouModel:
         self.events.append(event_word(event_type, descriptor.function, found_function, descriptor.key))
         return True
 
-    def judge(self, descriptor, stash_full=False, deferred=False, refresh_lost=False):
+    def judge(self, descriptor, stash_full=False, refresh_lost=False):
         """Judge one descriptor at S7 and return (verdict, entry).
 
-        stash_full says that only the reserved stash entry is free. A deferred entry stands for a
-        stash write that a later operation on the key did not see: it is returned to the caller,
-        kept out of the pending set, and committed by commit_entry. The verdict is None while the
-        table clear runs.
+        stash_full says that only the reserved stash entry is free. The descriptor sees every
+        stash write and removal made before it, including one that the engine makes at the edge
+        where the descriptor leaves S6. The verdict is None while the table clear runs.
         """
         if self.clearing:
             return None, None
@@ -292,14 +292,14 @@ class LifouModel:
         key = descriptor.key
         function = descriptor.function
         found, in_stash = self.select(key)
-        has_entry = key in self.pending and not deferred
+        has_entry = key in self.pending
         room = self.counts[function] < self.limits[function]
         stash_room = has_entry or not stash_full
 
         if found is None:
             if room and stash_room:
                 entry = Entry(key, KIND_LEARN, Binding(descriptor.mac, function))
-                self.write_stash(entry, deferred)
+                self.write_stash(entry)
                 self.count_up("learn")
                 event = self.push_event(EVENT_LEARN, descriptor, 0)
                 return Verdict(LEARNED, event=event), entry
@@ -329,7 +329,7 @@ class LifouModel:
         if room and stash_room:
             move_count = min(found.move_count + 1, MOVE_COUNT_MAX)
             entry = Entry(key, KIND_MOVE, Binding(descriptor.mac, function, move_count=move_count))
-            self.write_stash(entry, deferred)
+            self.write_stash(entry)
             self.count_up("move")
             event = self.push_event(EVENT_MOVE, descriptor, found.function)
             return Verdict(MOVED, event=event, **hit), entry
@@ -341,10 +341,8 @@ class LifouModel:
         if room:
             self.count_up("stash_overflow")
 
-    def write_stash(self, entry, deferred):
+    def write_stash(self, entry):
         self.reserve(entry.binding.function)
-        if deferred:
-            return
         replaced = self.pending.get(entry.key)
         if replaced is not None and not replaced.binding.static:
             self.release(replaced.binding.function)
@@ -369,21 +367,29 @@ class LifouModel:
         existing = self.table.get(entry.key)
         binding = replace(entry.binding, age=0)
 
-        if entry.kind == KIND_STATIC:
-            if existing is not None and not existing.static:
-                self.release(existing.function)
-            self.table[entry.key] = binding
-            self.count_up("insert")
-            return
+        # a key has one entry, and only that entry's commit puts the key into the table, so a learn
+        # or victim never finds the key there and a move never finds it static. The model stops on
+        # such a commit rather than discard the entry.
+        if existing is not None and entry.kind != KIND_STATIC:
+            if existing.static or entry.kind != KIND_MOVE:
+                raise AssertionError(f"{entry.kind} entry of key {entry.key:011x} finds the key in the table")
 
-        if existing is not None and (existing.static or entry.kind == KIND_LEARN):
-            self.release(entry.binding.function)
-            return
-
-        if existing is not None:
+        if existing is not None and not existing.static:
             self.release(existing.function)
         self.table[entry.key] = binding
         self.count_up("insert")
+
+    def fail_walk(self, key):
+        """End a relocation walk that fails with the table binding of key as its last victim."""
+        binding = self.table.pop(key)
+        self.count_up("relocation_fail")
+        if key not in self.pending:
+            self.pending[key] = Entry(key, KIND_VICTIM, binding)
+            return
+
+        # the entry is newer than the victim, so the victim is dropped
+        if not binding.static:
+            self.release(binding.function)
 
     # host commands
 

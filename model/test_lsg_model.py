@@ -192,23 +192,77 @@ class ReviewCaseTest(unittest.TestCase):
         self.assertEqual(self.model.counts[1:3], [0, 0])
         self.assertEqual(self.model.process(descriptor(1, function=2)).action, m.SPOOF_DROP)
 
-    def test_stale_move_after_static_insert_is_discarded(self):
+    def test_static_insert_lands_among_moves(self):
         self.model.process(descriptor(1, function=1))
-        verdict, entry = self.model.judge(descriptor(1, function=2, mac=0xBB), deferred=True)
-        self.assertEqual(verdict.action, m.MOVED)
-        self.model.static_insert(self.key, 0xA0, 1)
-        self.model.commit_entry(entry)
-        self.assertTrue(self.model.table[self.key].static)
-        self.assertEqual(self.model.table[self.key].function, 1)
-        self.assertEqual(self.model.counts[1:3], [0, 0])
-        self.assertEqual(self.model.process(descriptor(1, function=2, mac=0xBB)).action, m.SPOOF_DROP)
+        self.assertEqual(self.model.judge(descriptor(1, function=2, mac=0xBB))[0].value, 0x92)
+        self.assertEqual(self.model.read(m.COUNT_BASE + 2)[0], 1)
+        self.model.static_insert(self.key, 0xA0, 1, commit=False)
+        self.assertEqual(self.model.read(m.COUNT_BASE + 2)[0], 0)
 
-    def test_stale_learn_after_learn_is_discarded(self):
-        _, entry = self.model.judge(descriptor(1, function=2), deferred=True)
+        # the next move's descriptor leaves S6 as the insert lands and is judged against it
+        verdict, entry = self.model.judge(descriptor(1, function=2, mac=0xCC))
+        self.assertEqual(verdict.value, 0x7B)
+        self.assertIsNone(entry)
+        self.assertEqual(len(self.model.pending), 1)
+        self.assertEqual(self.model.read(m.COUNT_BASE + 1)[0], 1)
+        self.model.commit()
+        self.assertEqual(self.model.table[self.key], m.Binding(0xA0, 1, static=True))
+        self.assertEqual(self.model.counts[1:3], [0, 0])
+        self.assertEqual(self.model.process(descriptor(1, function=2, mac=0xBB)).value, 0x3B)
+
+    def test_static_insert_over_committed_move(self):
         self.model.process(descriptor(1, function=1))
-        self.model.commit_entry(entry)
-        self.assertEqual(self.model.table[self.key].function, 1)
+        self.assertEqual(self.model.process(descriptor(1, function=2, mac=0xBB)).value, 0x92)
+        self.assertEqual(self.model.counts[1:3], [0, 1])
+        self.model.static_insert(self.key, 0xA0, 1)
+        self.assertEqual(self.model.counts[1:3], [0, 0])
+        self.assertEqual(self.model.process(descriptor(1, function=2, mac=0xBB)).value, 0x3B)
+        self.assertEqual(self.model.counters["insert"], 3)
+
+    def test_move_replaces_victim_entry(self):
+        self.model.process(descriptor(1, function=1))
+        self.model.fail_walk(self.key)
+        self.assertEqual(self.model.pending[self.key].kind, m.KIND_VICTIM)
+        self.assertEqual(self.model.counts[1], 1)
+
+        # the victim's entry lands as this descriptor leaves S6
+        verdict, _ = self.model.judge(descriptor(1, function=2, mac=0xBB))
+        self.assertEqual(verdict.value, 0xD2)
+        self.assertEqual(len(self.model.pending), 1)
+        self.assertEqual(self.model.counts[1:3], [0, 1])
+        self.model.commit()
+        self.assertEqual(self.model.table[self.key], m.Binding(0xBB, 2, move_count=1))
+        self.assertEqual(self.model.counters["relocation_fail"], 1)
+
+    def test_learn_after_entry_removed(self):
+        self.model.process(descriptor(1, function=1))
+        self.model.judge(descriptor(1, function=2))
+        self.assertEqual(self.model.delete(self.key), m.RESULT_DONE)
+
+        # the delete removes the entry as this descriptor leaves S6
+        self.assertEqual(self.model.process(descriptor(1, function=3)).value, 0x81)
+        self.assertEqual(self.model.counts[1:4], [0, 0, 1])
+
+    def test_failed_walk_drops_victim_with_move_entry(self):
+        self.model.process(descriptor(1, function=1))
+        self.model.judge(descriptor(1, function=2, mac=0xBB))
+        self.model.fail_walk(self.key)
+        self.assertNotIn(self.key, self.model.table)
+        self.assertEqual(self.model.pending[self.key].kind, m.KIND_MOVE)
+        self.assertEqual(self.model.counts[1:3], [0, 1])
+        self.assertEqual(self.model.process(descriptor(1, function=2, mac=0xBB)).value, 0x50)
+        self.assertEqual(self.model.process(descriptor(1, function=1)).value, 0xD2)
         self.assertEqual(self.model.counts[1:3], [1, 0])
+        self.assertEqual(self.model.table[self.key], m.Binding(0xA0, 1, move_count=2))
+
+    def test_failed_walk_drops_static_victim_with_insert_entry(self):
+        self.model.static_insert(self.key, 0xA0, 1)
+        self.model.static_insert(self.key, 0xA1, 2, commit=False)
+        self.model.fail_walk(self.key)
+        self.assertEqual(self.model.process(descriptor(1, function=1)).value, 0x7B)
+        self.model.commit()
+        self.assertEqual(self.model.table[self.key], m.Binding(0xA1, 2, static=True))
+        self.assertEqual(self.model.counts[1:3], [0, 0])
 
     def test_static_over_learned_returns_count(self):
         self.model.write(m.LIMIT_BASE + 5, 4)
@@ -264,6 +318,35 @@ class CountTest(unittest.TestCase):
                 model.sweep_pass()
             self.assertEqual(model.counts, dynamic_counts(model))
             self.assertTrue(all(count <= 6 for count in model.counts))
+        model.commit()
+        self.assertEqual(model.counts, dynamic_counts(model))
+        self.assertEqual(model.pending, {})
+
+    def test_counts_follow_bindings_with_failed_walks(self):
+        generator = random.Random(13)
+        model = m.LifouModel()
+        for function in range(4):
+            model.write(m.LIMIT_BASE + function, 3)
+        for _ in range(4000):
+            choice = generator.random()
+            number = generator.randrange(12)
+            key = descriptor(number).key
+            if choice < 0.5:
+                model.judge(descriptor(number, function=generator.randrange(4), mac=generator.randrange(2)))
+            elif choice < 0.7:
+                model.commit(generator.choice(list(model.pending)) if model.pending else None)
+            elif choice < 0.82:
+                if model.table:
+                    model.fail_walk(generator.choice(list(model.table)))
+            elif choice < 0.9:
+                model.static_insert(key, 0, generator.randrange(4), commit=generator.random() < 0.5)
+            elif choice < 0.97:
+                model.delete(key)
+            else:
+                model.sweep_pass()
+            self.assertEqual(model.counts, dynamic_counts(model))
+            self.assertTrue(all(count <= 3 for count in model.counts))
+        self.assertGreater(model.counters["relocation_fail"], 0)
         model.commit()
         self.assertEqual(model.counts, dynamic_counts(model))
         self.assertEqual(model.pending, {})

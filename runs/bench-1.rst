@@ -97,8 +97,9 @@ survivors, and why no short run reaches them:
   third in one cycle. No run yet makes that case; it is to get a test.
 - The kind bit of the walk's side write only matters while a side write is pending, which a
   placed walk never has.
-- The removal term of the side-write copy drops a bypass that the specification does not require
-  (a descriptor leaving S6 as a host insert lands may miss it).
+- The removal term of the side-write copy drops a bypass that the specification did not require
+  at the time. The specification now requires it (commit 8aece42), and no run yet checks a
+  removal at that edge, so this survivor is a gap in the bench.
 - The reset value of the engine's class turn only changes which class goes first after a reset.
 - The window's idle compare on the access data load never changes the data at the two clock
   rates, because the ring holds its write data a ring cycle after the request falls.
@@ -134,7 +135,9 @@ Two points of the specification were found not to match the RTL and are open:
   walk picks its victim slot at random, and no such check was found in ``lsg_engine``; only the
   rule for failed walks covers the case.
 
-Still unreached, and not excluded because they are reachable: discards at commit, timeouts of
+The discards at commit are unreached because no sequence reaches them, as the specification
+now says (commit 8aece42); they are not yet excluded. Still unreached, and not excluded because
+they are reachable: timeouts of
 refresh and sweep requests and of a non-walking commit's write, a walk waiting for a relocation
 register to clear, sweep protection of a slot whose key has a stash entry, an engine decrement
 into a non-empty queue, a ring reset in the window's decode state, and a pop ending in the cycle
