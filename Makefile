@@ -87,6 +87,19 @@ $(VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
 	cp flow/constraints/lifou_sg_func.sdc flow/constraints/lifou_sg_shift.sdc $(VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
+# pictures of the routed block and of the global route's demand against free tracks
+PICTURES = build/pictures
+.PHONY: pictures
+pictures: $(PICTURES)/route.png $(PICTURES)/congestion.png
+
+$(PICTURES)/route.png: $(FLOW_RESULTS)/6_final.odb scripts/route_picture.py
+	mkdir -p $(PICTURES)
+	openroad -python -no_splash -exit scripts/route_picture.py -- $< $@ 800
+
+$(PICTURES)/congestion.png: $(FLOW_RESULTS)/6_final.odb scripts/congestion_map.py
+	mkdir -p $(PICTURES)
+	openroad -python -no_splash -exit scripts/congestion_map.py -- $< $@ | tee $(basename $@).txt
+
 # Sign-off of the routed block: the signoff command, then the project's own checks of what it
 # does not measure. Every check runs even when an earlier one fails.
 SIGNOFF_OUT ?= build/signoff/full
