@@ -100,16 +100,18 @@ $(PICTURES)/congestion.png: $(FLOW_RESULTS)/6_final.odb scripts/congestion_map.p
 	mkdir -p $(PICTURES)
 	openroad -python -no_splash -exit scripts/congestion_map.py -- $< $@ | tee $(basename $@).txt
 
-# Sign-off of the routed block: the signoff command, then the project's own checks of what it
-# does not measure. Every check runs even when an earlier one fails.
+# Sign-off of the routed block: the signoff command, and beside it the project's own checks of
+# what it does not measure. Every check runs even when another one fails.
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check-scan check-reset check-cells check-clock check-layout
 .PHONY: signoff own-checks $(OWN_CHECKS)
 signoff: views
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
+	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/lifou_sg.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record \
 	  2>&1 | tee build/signoff/full.log || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	grep -E "^(own check|own checks:)" build/signoff/own_checks.log; \
 	exit $$status
 
 own-checks:
