@@ -150,3 +150,33 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 65,459
      - 9,455
+   * - grt-1 (release build)
+     - 5f003f2, flow 23b02da
+     - global route without overflow, hold repair (3,710 buffers)
+     - -219.6 (global-route parasitics)
+     - -158,200
+     - +8.8 at FF
+     - 0
+     - n/a
+     - 74,000
+     - 10,262
+   * - drt-1 (release build)
+     - 5f003f2, flow 23b02da
+     - detailed route, stopped in its third pass at 4,891 violations
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4,891 (router, unfinished)
+     - 74,000
+     - 10,262
+   * - cts-4 (r5)
+     - 2a6269f, flow 23b02da
+     - clock tree on place-5, hold repair only (6,021 buffers)
+     - -224.9
+     - -22,366
+     - +9.6
+     - n/a
+     - n/a
+     - n/a
+     - n/a
