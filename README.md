@@ -10,71 +10,84 @@ ring reaches the configuration and an event queue. The block is one flat level, 
 ASAP7 at 1.125 GHz (889 ps) with a 200 MHz ring clock, with sixteen fakeram_256x128 table banks
 and one fakeram_256x64 event queue.
 
-![Placement of lifou_sg: the sixteen banks in one row along the south edge as eight tiles, the event queue on the north edge east of centre, the logic in the band above](doc/images/placement.png)
+![Global route of lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, wires by layer from M2 to M7](doc/images/global_route.png)
 
-The picture is the placed database of run place-2 (commit 96e4811), drawn by
-`scripts/layout_boxes.py` and `scripts/layout_picture.py`: banks red, flops blue, logic green,
-buffers yellow.
+The picture is the global route of the release build (flow commit 23b02da, RTL 5f003f2), drawn
+from its route guides by `scripts/route_picture.py --guides`: banks and the event queue outlined,
+wires by layer. `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same route's
+demand against free tracks, and `doc/images/placement.png` the placement of run place-2.
 
 ## Status
 
-The block is not signed off. A placed database exists; the clock tree, routing, GDS and a whole
-`signoff` run do not yet. Figures below come from the runs named, at the commits given.
+The block is not signed off, and no routed database exists yet. The release build went from a
+clean clone through synthesis, placement, the clock tree and global route; its detailed route
+converged from 30,134 to 4,891 violations in three passes and was stopped unfinished, so no GDS,
+hand-off view or whole `signoff` run exists. RTL freeze is declared at commit 2a6269f. The
+figures below come from the runs named, at the commits given; runs/runs.rst has every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Latency | constant, at most 9 cycles | 7 cycles in every bench run | bench, 5f003f2 |
-| Learn rate at 80% load | one learn per 32 cycles | 23.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | bench, 5f003f2 |
-| Core clock at SS, placed | 889 ps, A0 with 20 ps of slack | WNS -44.2 ps, TNS -33.8 ns; at the newer RTL WNS -60.6 ps, TNS -21.0 ns (placement parasitics, ideal clocks) | place-2, 96e4811; place-3, 5f003f2 |
-| Cells as placed | about 50,000 | 61,986 with taps, scan, buffers and repair (no tree or hold buffers yet) | place-3, 5f003f2 |
-| Stash depth | 8 to 32 | 8 | depth-8, 3b9b0dc |
-| Utilization | 54% at the floorplan | 55.5% at the floorplan, 57.4% placed (cells and macros over the core) | place-2, 96e4811 |
+| Latency | constant, at most 9 cycles | 7 cycles in every bench run | signoff bench, 425355b |
+| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | signoff bench, 425355b |
+| Setup at SS, placed | 889 ps with 20 ps of slack | WNS -48.4 ps, TNS -2.2 ns (placement parasitics, ideal clocks) | place-5, 2a6269f |
+| Setup at SS, after the tree | as above | WNS -224.9 ps, TNS -22.4 ns (placement parasitics) | cts-4, 2a6269f |
+| Setup at SS, global route | as above | WNS -219.6 ps, TNS -158 ns | grt-1, 5f003f2 (flow 23b02da) |
+| Hold, global route | 0 at SS and FF, 10 ps margin in repair | +24.6 ps at SS, +8.8 ps at FF | grt-1, 5f003f2 |
+| Insertion delay at SS | under 400 ps | 539.7 ps | grt-1, 5f003f2 |
+| Clock skew at SS | under 30 ps | 148.2 ps (registers), 85.2 ps (banks) | grt-1, 5f003f2 |
+| Hold buffers | under 6% of cell area | 7,663, 5.44% | grt-1, 5f003f2 |
+| SLVT share | under 25% at A0, cap 35% | 13.1% of cells | grt-1, 5f003f2 |
+| Cells | about 50,000, at most 100,000 | 74,000 after global route | grt-1, 5f003f2 |
+| Utilization | 54% at the floorplan | 55.5% at global placement, 59.0% after global route (cells and macros over the core) | release build, 23b02da |
 | Outline | 2:1 | 339.8 x 169.8 um (2.001) | synth-2, 3b9b0dc |
-| SLVT share | at most 35% (25% planned at A0) | 12.5% of cells | place-3, 5f003f2 |
-| Scan | 16 core chains and one ring chain | 16 chains of 658 or 659 flops, chain 16 of 181 | CI, 5f003f2 |
-| Bench on RTL | every run passes | 12 of 12 | signoff bench, 5f003f2 |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 16 of 20 | signoff mutants, 5f003f2 |
-| Protocol models | run to completion | both, 2.1 and 3.9 million states, under 2 minutes each | make model, 5f003f2 |
-| Setup and hold after the tree, slew, IR, DRC, LVS | as the limits file gives | not run | none |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 23.0% of free tracks; detailed route unfinished at 4,891 violations | grt-1, drt-1 |
+| Scan | 16 core chains and one ring chain | 16 chains of 663 or 664 flops and one of 181; shift through every chain passes on the placed netlist | release build, 810d6b4 |
+| Outputs known after reset | no control output unknown | passes on the placed netlist (Icarus) | release build, 810d6b4 |
+| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 98.3% and 97.7%; 28 of 30 and 18 of 20 | signoff, 8aece42 |
+| Bench on gates | every run from four starts | 24 of 24 on the global-routed netlist of r3 | signoff gatesim, 5f003f2 |
+| Protocol models | run to completion | both, 2.1 and 3.9 million states | make model, 5f003f2 |
+| Timing, DRC, LVS, antennas, power and IR on the routed block | as the limits file gives | not run: no routed database | none |
 
 ### Closed
-- Locked limits copied; `signoff run --only lock,design,bench,mutants` passes.
-- Specification, interface specification, integration notes, review table and the model-checking
-  page in doc/.
-- Reference model in Python (model/) with 45 unit tests.
-- The full RTL of the five units, with the timing changes that placement called for (see
-  runs/place-1.rst).
-- A self-checking bench of twelve runs, 20 s together, and mutants in CI.
-- Murphi models of the engine's messages and of the pipeline, run by `make model` outside CI.
-- Synthesis at the slow corner against 889 ps, the cell count and the stash depth.
-- Floorplan by script, scan swap, scan chains stitched by location, global and detailed placement
-  with setup repair at both corners. Placed WNS at SS was within 45 ps of the period at commit
-  96e4811 (place-2, -44.2 ps) and is 60.6 ps short at 5f003f2 (place-3).
-- CI through global placement with the early sign-off run, a supply check on a legalised copy and
-  the floorplan and scan check.
+- Locked limits copied. CI runs `signoff run --only lock,design,bench,coverage,mutants`.
+- RTL freeze at commit 2a6269f. A later RTL change needs a reason from a report, a review or a
+  failing test, and its record in runs/.
+- Specification, interface specification, integration notes, review table and model-checking
+  page in doc/, matched to the RTL on the third bypass and on walk victims that have a stash
+  entry (commits 8aece42 and 425355b).
+- Reference model in Python (model/) with 50 unit tests.
+- A self-checking bench of twelve runs, about 28 s together, with coverage and mutants in CI
+  (runs/bench-1.rst gives the survivors and the four coverage exclusions' reasons).
+- The flow from RTL to GDS by `make final`, hand-off views by `make views`, pictures by
+  `make pictures` and `make signoff` with the project's own checks beside the signoff command.
+  Buffering in placement takes about a minute since the scan enable is split and flops keep their
+  size until the tree (runs/place-4.rst).
+- Scan chains stitched by location, each scan_out gated by scan_en, and the shift simulation and
+  the reset simulation as own checks with self-tests.
+- CI through global placement with the early sign-off run, a supply check and the floorplan and
+  scan check.
 
 ### Open
-- Placed timing misses the A0 target of 20 ps of slack. At commit 5f003f2 (place-3) the worst
-  path is the S2 hash and grant into the engine's request registers (-60.6 ps), then the output
-  registers' reset and the decrement select and count registers. The reset port's 355 ps input
-  budget leaves about 500 ps to reach the pipeline registers. Synthesis merges the equal bank
-  address registers of the four tiles of a way, so one register drives banks up to 150 um apart;
-  `(* keep *)` on the signals did not stop it.
-- Clock tree: the first run (cts-1) failed in hold repair, and a trial with the macros on their
-  nearest leaves gave 549 ps of insertion against 400 and -135 ps of hold before repair. Routing,
-  GDS, the hand-off views and `make signoff` follow it.
-- Buffering in placement takes 45 to 50 minutes, most of it in a slow parasitic reduction whose
-  cause was not found.
-- Coverage is not in CI yet, and RTL freeze is not declared.
-- The project's own checks that need a tree or a routed database: scan shift simulation,
-  four-state reset simulation, insertion delay and skew (`scripts/check_clock_tree.tcl` written,
-  not yet run on a tree). `scripts/check_cells.py` (SLVT and hold-buffer share) runs on any
-  database and has not yet been made a flow step.
-- Three mutants over all modules and four in control logic survive; runs/bench-1.rst gives each
-  reason.
-- The relocation run reproduces the engine model's counterexample (a key moved while a failing
-  walk holds it), but a copy of the design that never drops such a victim also passes it, so the
-  case does not yet catch that fault.
+- No routed database: detailed routing takes about 22 GB and over two hours at eight threads, and
+  the first one was stopped unfinished (runs/route-1.rst). GDS, views, IR, power, DRC, LVS and the
+  first `make signoff` follow it. signoff/pending lists every check not yet run.
+- Setup after the tree misses by about 225 ps. The worst path is a stash entry's clock-gate
+  enable, launched from a bank register across the die and checked at a gate clocked early. The
+  engine's own hash into `request_row` and the reset port into the output registers follow.
+- The clock tree: 540 ps of insertion against 400 and 148 ps of skew against 30. The wire from
+  the west pin to the root takes 137 ps, and the spread is within both the gated and the free
+  registers (runs/cts-2.rst).
+- Hold repair after global route took 51 minutes for 3,710 buffers, and hold buffers are at 5.44%
+  of cell area against 6%.
+- Synthesis merges the equal bank address registers of the four tiles of a way, and the banks of
+  neighbouring tiles abut, leaving the channels inside each tile at 93 to 100% of M5.
+- Mutant survivors: the limit gate's inverted clock, the park condition's decide-state term, the
+  side-write removal term (a bench gap now that the specification requires it), the class turn's
+  reset value and the window's idle compare.
+- The Murphi models predate the third bypass and never take a victim that has a stash entry;
+  the bench covers the static-insert half of the bypass only.
+- The hand-off timing views are written from the functional SDC with its driving cells, which
+  adds the clock port's driver to every arc; not yet changed.
 
 The block has one level, so flat timing is the sign-off timing itself.
 
@@ -82,7 +95,7 @@ The block has one level, so flat timing is the sign-off timing itself.
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its asap7 platform, Yosys with read_slang,
-Verilator, Python 3, Rumur for `make model` and, for the layout picture, KLayout's Python module in
+Verilator, Icarus Verilog for the own netlist checks, Python 3, Rumur for `make model` and, for the layout picture, KLayout's Python module in
 `$PYTHON_EXE`.
 
 ## Test
@@ -90,11 +103,11 @@ Verilator, Python 3, Rumur for `make model` and, for the layout picture, KLayout
     make test
 
 runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
-lock,design,bench,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
+lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 21.5 minutes at commit 8dc661d on 8 cores
-(mutants 404 s, the flow through global placement most of the rest). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 28.7 minutes at commit 2d58037 on 4 cores of
+a loaded machine (bench 282 s, coverage 286 s, mutants 878 s). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
 ## Layout of the repository
