@@ -72,8 +72,10 @@ in its first passes and was still running when the session's runs were stopped::
 
     [INFO DRT-0199]   Number of violations = 30134.
     [INFO DRT-0199]   Number of violations = 6059.
-        Completing 80% with 4891 violations.
+    [INFO DRT-0199]   Number of violations = 4919.
 
-The first pass took 48 minutes and the second about 35. No routed database, GDS, hand-off view
+The first pass took 48 minutes and the next two about 35 and 25. The third pass removed only
+1,140 violations, so the route would have needed many more passes; the hot channels between
+the banks are the first place to look. No routed database, GDS, hand-off view
 or ``make signoff`` run came out of this build, so the layout, decks, power and IR checks have
 not been run on any database.

@@ -162,12 +162,12 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 10,262
    * - drt-1 (release build)
      - 5f003f2, flow 23b02da
-     - detailed route, stopped in its third pass at 4,891 violations
+     - detailed route, stopped in its fourth pass, 4,919 violations after the third
      - n/a
      - n/a
      - n/a
      - 0
-     - 4,891 (router, unfinished)
+     - 4,919 (router, unfinished)
      - 74,000
      - 10,262
    * - cts-4 (r5)

@@ -21,7 +21,7 @@ demand against free tracks, and `doc/images/placement.png` the placement of run 
 
 The block is not signed off, and no routed database exists yet. The release build went from a
 clean clone through synthesis, placement, the clock tree and global route; its detailed route
-converged from 30,134 to 4,891 violations in three passes and was stopped unfinished, so no GDS,
+went from 30,134 to 4,919 violations in three passes, slowing after the second, and was stopped unfinished, so no GDS,
 hand-off view or whole `signoff` run exists. RTL freeze is declared at commit 2a6269f. The
 figures below come from the runs named, at the commits given; runs/runs.rst has every run.
 
@@ -40,7 +40,7 @@ figures below come from the runs named, at the commits given; runs/runs.rst has 
 | Cells | about 50,000, at most 100,000 | 74,000 after global route | grt-1, 5f003f2 |
 | Utilization | 54% at the floorplan | 55.5% at global placement, 59.0% after global route (cells and macros over the core) | release build, 23b02da |
 | Outline | 2:1 | 339.8 x 169.8 um (2.001) | synth-2, 3b9b0dc |
-| Routing | M1 to M7, no overflow | global route 0 overflow, 23.0% of free tracks; detailed route unfinished at 4,891 violations | grt-1, drt-1 |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 23.0% of free tracks; detailed route unfinished at 4,919 violations | grt-1, drt-1 |
 | Scan | 16 core chains and one ring chain | 16 chains of 663 or 664 flops and one of 181; shift through every chain passes on the placed netlist | release build, 810d6b4 |
 | Outputs known after reset | no control output unknown | passes on the placed netlist (Icarus) | release build, 810d6b4 |
 | Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 98.3% and 97.7%; 28 of 30 and 18 of 20 | signoff, 8aece42 |
