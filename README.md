@@ -106,8 +106,8 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 28.7 minutes at commit 2d58037 on 4 cores of
-a loaded machine (bench 282 s, coverage 286 s, mutants 878 s). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 25.9 minutes at commit 8d24458 on 6 cores of
+a loaded machine (bench 148 s, coverage 152 s, mutants 600 s). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
 ## Layout of the repository
