@@ -75,12 +75,13 @@ VIEWS = build/views
 .PHONY: views
 views: $(VIEWS)/lifou_sg.gds
 
-$(VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl
+$(VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl flow/constraints/lifou_sg_func.sdc
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    LSG_VIEW_CORNER=$$corner LSG_VIEWS=$(CURDIR)/$(VIEWS) || exit 1; \
+	    LSG_VIEW_CORNER=$$corner LSG_VIEWS=$(CURDIR)/$(VIEWS) \
+	    LSG_VIEW_SDC=$(CURDIR)/flow/constraints/lifou_sg_func.sdc || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/lifou_sg.v
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/lifou_sg.spef

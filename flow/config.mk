@@ -67,3 +67,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
+
+# Detailed routing is bounded: the release build's route ran 40, 50 and 40 minutes for its first
+# three passes on 8 threads (30,134, 6,059 and 4,919 violations) and had not ended at the stop.
+# Violations left after the tenth pass stand in the sign-off's drc and lvs. Rounds of antenna
+# repair reroute the dirty areas at most twice more.
+export DETAILED_ROUTE_END_ITERATION = 10
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -66,16 +66,17 @@ same database::
 Detailed route
 ==============
 
-Detailed routing used about 22 GB at eight threads. A trial on place-3's tree (r3) was stopped
-in its first pass so that two routers would not share the memory. The release route converged
-in its first passes and was still running when the session's runs were stopped::
+Detailed routing used up to 32.5 GB at eight threads (the router's own peak figure). A trial on
+place-3's tree (r3) was stopped in its first pass so that two routers would not share the memory.
+The release route converged in its first passes and was still running when the session's runs
+were stopped::
 
     [INFO DRT-0199]   Number of violations = 30134.
     [INFO DRT-0199]   Number of violations = 6059.
     [INFO DRT-0199]   Number of violations = 4919.
 
-The first pass took 48 minutes and the next two about 35 and 25. The third pass removed only
-1,140 violations, so the route would have needed many more passes; the hot channels between
-the banks are the first place to look. No routed database, GDS, hand-off view
-or ``make signoff`` run came out of this build, so the layout, decks, power and IR checks have
-not been run on any database.
+The first three passes took 40, 50 and 40 minutes (the router's elapsed times), and the fourth
+was under way at the stop. The third pass removed only 1,140 violations, so the route would have
+needed many more passes; the hot channels between the banks are the first place to look. No
+routed database, GDS, hand-off view or ``make signoff`` run came out of this build, so the
+layout, decks, power and IR checks have not been run on any database.

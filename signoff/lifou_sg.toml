@@ -20,6 +20,26 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# Clock-domain crossings of the register window (Lifou-SG architecture plan, "Ring node and event
+# queue"): a four-phase request and acknowledge pair, each bit through a two-flop synchronizer,
+# with the data held steady while the request is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.window_request", "u_window.window_acknowledge"]
+reason = "request and acknowledge of the window's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.window_write", "u_ring_node.window_write_data", "u_ring_node.window_address"]
+to = ["u_window.access_write", "u_window.access_data", "u_window.access_address"]
+reason = "window command held steady by the ring node while the request is up; the core captures it only when the synchronized request is seen in the idle state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_window.window_read_data", "u_window.window_not_ready", "u_window.window_error"]
+to = ["u_ring_node.win_read_data", "u_ring_node.answer_not_ready", "u_ring_node.answer_error"]
+reason = "window answer held steady by the core while the acknowledge is up; the ring node captures it only when the synchronized acknowledge is seen"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
