@@ -180,3 +180,53 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - grt-2 (route-2)
+     - 2a6269f, flow bd9ec1e
+     - global route of cts-4, hold repair only (25 minutes)
+     - -226.8
+     - -27,155
+     - -15.3 (FF)
+     - 0
+     - n/a
+     - 75,538
+     - 10,415
+   * - signoff-dry
+     - 2a6269f
+     - ``signoff run --only function,logic`` on cts-4's database; crossings and rtl failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - drt-2 (route-2)
+     - 2a6269f, flow bd9ec1e
+     - detailed route clean in 8 passes (2 h 12 min, 12 threads), fill, GDS
+     - -325.7 (sign-off)
+     - -125,700 (sign-off)
+     - -10.4 (FF, sign-off)
+     - 0
+     - 0 (router), drc PASS
+     - 75,538
+     - 10,415
+   * - signoff-1
+     - 2a6269f, flow bd9ec1e
+     - ``make signoff``: SIGNOFF FAIL, 23 passed, electrical failed, rtl, ir, slack and clocks open
+     - -325.7
+     - -125,700
+     - -10.4 (FF)
+     - 0
+     - 0
+     - 75,538
+     - 10,415
+   * - cts-3 (hcts0 to hcts14)
+     - 2a6269f
+     - scratch clock steps on place-5; best (hcts14) skew 26.9 ps, insertion 393.0 ps at placement
+     - -184.2
+     - -14,690
+     - +7.8 (FF)
+     - n/a
+     - n/a
+     - 69,540
+     - n/a

@@ -193,8 +193,9 @@ def clock_root(inst):
 
 
 def trace_back(net):
-    # scan data may pass port buffers between the port or flop and the next SI
-    for _ in range(8):
+    # Scan data may pass buffers between the port or flop and the next SI: on the routed
+    # database, wire repair and hold repair leave up to 13 in a row. The bound only stops a loop.
+    for _ in range(64):
         if net is None:
             return None
         for bterm in net.getBTerms():

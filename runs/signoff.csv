@@ -1,0 +1,19 @@
+name,figure,value
+lifou_sg,bench_alternating_learn_interval_cycles,31.8
+lifou_sg,bench_cycles,59397
+lifou_sg,bench_heavy_flow_learn_interval_cycles,19.6
+lifou_sg,bench_latency_cycles,7
+lifou_sg,bench_learn_interval_cycles,21.9
+lifou_sg,cell_area_um2,10415.5
+lifou_sg,core_area_um2,56771
+lifou_sg,die_area_um2,58975.8
+lifou_sg,excepted_endpoints,340
+lifou_sg,exceptions,18
+lifou_sg,hold_slack_ns,-0.010405
+lifou_sg,max_delays_ns,0.889
+lifou_sg,period_ns,0.889
+lifou_sg,power_mw,125.448
+lifou_sg,setup_slack_ns,-0.325715
+lifou_sg,synth_cells,56047
+lifou_sg,timed_endpoints,47584
+lifou_sg,wire_length_um,845289

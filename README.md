@@ -10,84 +10,94 @@ ring reaches the configuration and an event queue. The block is one flat level, 
 ASAP7 at 1.125 GHz (889 ps) with a 200 MHz ring clock, with sixteen fakeram_256x128 table banks
 and one fakeram_256x64 event queue.
 
-![Global route of lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, wires by layer from M2 to M7](doc/images/global_route.png)
+![Routed lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, signal wires by layer from M2 to M7](doc/images/route.png)
 
-The picture is the global route of the release build (flow commit 23b02da, RTL 5f003f2), drawn
-from its route guides by `scripts/route_picture.py --guides`: banks and the event queue outlined,
-wires by layer. `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same route's
-demand against free tracks, and `doc/images/placement.png` the placement of run place-2.
+The picture is the routed block of run route-2 (commit bd9ec1e, RTL 2a6269f), drawn from its
+final database by `scripts/route_picture.py` (`make pictures`): banks and the event queue
+outlined, wires by layer. `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same
+build's global-route demand against free tracks, and `doc/images/placement.png` the placement of
+run place-2.
 
 ## Status
 
-The block is not signed off, and no routed database exists yet. The release build went from a
-clean clone through synthesis, placement, the clock tree and global route; its detailed route
-went from 30,134 to 4,919 violations in three passes, slowing after the second, and was stopped unfinished, so no GDS,
-hand-off view or whole `signoff` run exists. RTL freeze is declared at commit 2a6269f. The
-figures below come from the runs named, at the commits given; runs/runs.rst has every run.
+The block is routed and not signed off. `make final` took the frozen RTL (commit 2a6269f)
+through global route without overflow and a detailed route that ended clean in its eighth pass,
+to a GDS, and `make signoff` at commit bd9ec1e ran the whole `signoff` command on it:
+`SIGNOFF FAIL`, 23 checks passed, electrical failed, and rtl, ir, slack and clocks open
+(runs/signoff-1.rst, runs/signoff.csv). DRC and LVS pass. Every miss is in signoff/pending with
+its figure. The figures below come from that run unless the row names another; runs/runs.rst
+has every run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Latency | constant, at most 9 cycles | 7 cycles in every bench run | signoff bench, 425355b |
-| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | signoff bench, 425355b |
-| Setup at SS, placed | 889 ps with 20 ps of slack | WNS -48.4 ps, TNS -2.2 ns (placement parasitics, ideal clocks) | place-5, 2a6269f |
-| Setup at SS, after the tree | as above | WNS -224.9 ps, TNS -22.4 ns (placement parasitics) | cts-4, 2a6269f |
-| Setup at SS, global route | as above | WNS -219.6 ps, TNS -158 ns | grt-1, 5f003f2 (flow 23b02da) |
-| Hold, global route | 0 at SS and FF, 10 ps margin in repair | +24.6 ps at SS, +8.8 ps at FF | grt-1, 5f003f2 |
-| Insertion delay at SS | under 400 ps | 539.7 ps | grt-1, 5f003f2 |
-| Clock skew at SS | under 30 ps | 148.2 ps (registers), 85.2 ps (banks) | grt-1, 5f003f2 |
-| Hold buffers | under 6% of cell area | 7,663, 5.44% | grt-1, 5f003f2 |
-| SLVT share | under 25% at A0, cap 35% | 13.1% of cells | grt-1, 5f003f2 |
-| Cells | about 50,000, at most 100,000 | 74,000 after global route | grt-1, 5f003f2 |
-| Utilization | 54% at the floorplan | 55.5% at global placement, 59.0% after global route (cells and macros over the core) | release build, 23b02da |
+| Latency | constant, at most 9 cycles | 7 cycles in every bench run | signoff-1, bd9ec1e |
+| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | signoff-1, bd9ec1e |
+| Setup at SS | 889 ps, extracted, 5% OCV | -325.7 ps, 2,413 of 23,621 endpoints, -125.7 ns in all (a stash entry's clock-gate enable); +1.0 ps at TT, +125.9 ps at FF | signoff-1, bd9ec1e |
+| Hold at SS and FF | no miss | +21.6 ps at SS; -10.4 ps at FF, 11 endpoints | signoff-1, bd9ec1e |
+| Port-register skew | as the limits file gives | core_clk 98.6 ps against 44.5 ps at SS (13 of 711 port registers) | signoff-1, bd9ec1e |
+| Slew | 150 ps | 1,311 pins over at SS, worst 311.5 ps at a clock leaf buffer's input | signoff-1, bd9ec1e |
+| Insertion delay at SS | under 400 ps | 489.7 ps | signoff-1 own checks, bd9ec1e |
+| Clock skew at SS | under 30 ps | 149.2 ps | signoff-1 own checks, bd9ec1e |
+| Static IR drop | 3% | VDD 5.18% at the tile-7 bank, VSS 2.40% | signoff-1, bd9ec1e |
+| Power | as the workload gives | 125.4 mW at SS | signoff-1, bd9ec1e |
+| Hold buffers | under 6% of cell area | 7,721, 5.40% | signoff-1 own checks, bd9ec1e |
+| SLVT share | under 25% at A0, cap 35% | 13.7% of cells | signoff-1 own checks, bd9ec1e |
+| Cells | about 50,000, at most 100,000 | 56,047 after synthesis, 75,538 routed | signoff-1, bd9ec1e |
+| Utilization | 54% at the floorplan | 59.2% routed (cells and macros over the core) | signoff-1 own checks, bd9ec1e |
 | Outline | 2:1 | 339.8 x 169.8 um (2.001) | synth-2, 3b9b0dc |
-| Routing | M1 to M7, no overflow | global route 0 overflow, 23.0% of free tracks; detailed route unfinished at 4,919 violations | grt-1, drt-1 |
-| Scan | 16 core chains and one ring chain | 16 chains of 663 or 664 flops and one of 181; shift through every chain passes on the placed netlist | release build, 810d6b4 |
-| Outputs known after reset | no control output unknown | passes on the placed netlist (Icarus) | release build, 810d6b4 |
-| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12; 98.3% and 97.7%; 28 of 30 and 18 of 20 | signoff, 8aece42 |
-| Bench on gates | every run from four starts | 24 of 24 on the global-routed netlist of r3 | signoff gatesim, 5f003f2 |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 23.5% of free tracks; detailed route 0 violations; routing, drc and lvs pass | route-2, signoff-1 |
+| Scan | 16 core chains and one ring chain | 16 chains of 663 or 664 flops and one of 181; shift through every chain passes on the routed netlist | signoff-1 own checks, bd9ec1e |
+| Outputs known after reset | no control output unknown | passes on the routed netlist (Icarus) | signoff-1 own checks, bd9ec1e |
+| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; 98.3% and 97.7%; 28 of 30 and 18 of 20 | signoff-1, bd9ec1e |
+| Bench on gates | every run from four starts | 24 of 24 on the routed netlist | signoff-1, bd9ec1e |
+| RTL against the netlist | every register shown equal | 6,254 of 10,860 registers not shown equal | signoff-1, bd9ec1e |
 | Protocol models | run to completion | both, 2.1 and 3.9 million states | make model, 5f003f2 |
-| Timing, DRC, LVS, antennas, power and IR on the routed block | as the limits file gives | not run: no routed database | none |
 
 ### Closed
 - Locked limits copied. CI runs `signoff run --only lock,design,bench,coverage,mutants`.
 - RTL freeze at commit 2a6269f. A later RTL change needs a reason from a report, a review or a
   failing test, and its record in runs/.
+- A routed GDS from `make final` and one whole `make signoff` run with `--record`
+  (runs/route-2.rst, runs/signoff-1.rst). DRC, LVS, routing, grid, power, crossings, equiv,
+  gatesim, bench, coverage and mutants pass on it.
 - Specification, interface specification, integration notes, review table and model-checking
   page in doc/, matched to the RTL on the third bypass and on walk victims that have a stash
   entry (commits 8aece42 and 425355b).
 - Reference model in Python (model/) with 50 unit tests.
 - A self-checking bench of twelve runs, about 28 s together, with coverage and mutants in CI
   (runs/bench-1.rst gives the survivors and the four coverage exclusions' reasons).
-- The flow from RTL to GDS by `make final`, hand-off views by `make views`, pictures by
-  `make pictures` and `make signoff` with the project's own checks beside the signoff command.
-  Buffering in placement takes about a minute since the scan enable is split and flops keep their
-  size until the tree (runs/place-4.rst).
+- The flow from RTL to GDS by `make final`, hand-off views by `make views` (Liberty of each
+  corner written in a session of its own, from the functional SDC without its driving cells),
+  pictures by `make pictures` and `make signoff` with the project's own checks beside the
+  signoff command.
 - Scan chains stitched by location, each scan_out gated by scan_en, and the shift simulation and
-  the reset simulation as own checks with self-tests.
+  the reset simulation as own checks with self-tests; both pass on the routed netlist.
 - CI through global placement with the early sign-off run, a supply check and the floorplan and
   scan check.
 
 ### Open
-- No routed database: detailed routing takes about 22 GB and over two hours at eight threads, and
-  the first one was stopped unfinished (runs/route-1.rst). GDS, views, IR, power, DRC, LVS and the
-  first `make signoff` follow it. signoff/pending lists every check not yet run.
-- Setup after the tree misses by about 225 ps. The worst path is a stash entry's clock-gate
-  enable, launched from a bank register across the die and checked at a gate clocked early. The
-  engine's own hash into `request_row` and the reset port into the output registers follow.
-- The clock tree: 540 ps of insertion against 400 and 148 ps of skew against 30. The wire from
-  the west pin to the root takes 137 ps, and the spread is within both the gated and the free
-  registers (runs/cts-2.rst).
-- Hold repair after global route took 51 minutes for 3,710 buffers, and hold buffers are at 5.44%
-  of cell area against 6%.
-- Synthesis merges the equal bank address registers of the four tiles of a way, and the banks of
-  neighbouring tiles abut, leaving the channels inside each tile at 93 to 100% of M5.
+- Setup misses by 325.7 ps at SS. The worst paths are the stash entries' clock-gate enables,
+  launched behind a gate at 424 ps and checked at a gate clocked at 244 ps; 180 ps of the miss is
+  that skew. The engine's hash into `request_row` and the reset port into the output registers
+  follow.
+- The clock tree of the routed build: 489.7 ps of insertion against 400, 149.2 ps of skew
+  against 30, 98.6 ps of port-register skew against 44.5, and clock leaf inputs up to 311 ps of
+  slew. The clock step has since changed (runs/cts-3.rst, after bd9ec1e): at placement it gives
+  366.1 to 393.0 ps (skew 26.9 ps), -184.2 ps of setup and 1,625 hold buffers against 6,021,
+  and no clock pin over 150 ps. It has not been routed yet.
+- Hold misses by 10.4 ps at FF on 11 stash paths.
+- Static IR drop of 5.18% on VDD at the tile-7 bank against 3%.
+- rtl: synthesis merges the equal bank address registers of the tiles of a way and names some
+  flops after a wire they drive, and the check does not show 6,254 registers equal to the RTL.
+  The gate-level bench on the same netlist passes. The next synthesis keeps the tiles' address
+  registers apart and the flops' names.
+- Hold repair after global route took 25 minutes, and the detailed route 2 hours 12 minutes at
+  twelve threads and 35.3 GB, so two routes cannot run side by side on a 48 GB machine.
 - Mutant survivors: the limit gate's inverted clock, the park condition's decide-state term, the
   side-write removal term (a bench gap now that the specification requires it), the class turn's
   reset value and the window's idle compare.
 - The Murphi models predate the third bypass and never take a victim that has a stash entry;
   the bench covers the static-insert half of the bypass only.
-- The hand-off timing views are written from the functional SDC with its driving cells, which
-  adds the clock port's driver to every arc; not yet changed.
 
 The block has one level, so flat timing is the sign-off timing itself.
 
@@ -109,6 +119,13 @@ and `scripts/check_floorplan.py` with its self-test). It prints the number of st
 failed. `.ci/run` runs it on a clean checkout, in 25.9 minutes at commit 8d24458 on 6 cores of
 a loaded machine (bench 148 s, coverage 152 s, mutants 600 s). `make model` runs the
 protocol models (Debian package rumur), outside CI.
+
+`make final NUM_CORES=12` builds the routed database and GDS from a clean checkout, and
+`make signoff NUM_CORES=12` then writes the hand-off views to build/views and runs the whole
+sign-off with `--record` and the own checks. Stage by stage on this machine, for the build of
+signoff-1: synthesis 4 minutes, floorplan 3, placement 45, clock tree 9, global route 47,
+detailed route and fill 2 hours 19 minutes (35.3 GB), final stage and GDS 10, views 4 and the
+sign-off run 45 minutes. Detailed routing needs most of a 48 GB machine.
 
 ## Layout of the repository
 
