@@ -52,11 +52,36 @@ if { [llength $leaves] == 0 } {
   error "no leaf buffers of the ungated register tree found"
 }
 
-# Each macro's clock pin is taken from the input of the nearest leaf buffer of the register tree,
-# one level above the registers around it, so the macro is clocked early by one buffer. The
-# early clock gives the macro inputs their hold margin without delay cells. The nearest leaf is
-# used, not the leaf of the registers behind the macro's pins, because synthesis shares those
-# registers between tiles up to 150 um apart.
+proc lsg_driver { net } {
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc lsg_clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc lsg_clock_buffer { name location } {
+  set buffer [odb::dbInst_create [ord::get_db_block] \
+    [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Each macro's clock pin gets a buffer of its own, placed on the driver of the nearest leaf buffer
+# of the register tree and fed from that driver's input, so the macro is clocked one buffer level
+# before the registers around it. The early clock gives the macro inputs their hold margin without
+# delay cells. A bank's clock pin loads a net like 40 register clock pins, so the banks are not
+# hung on the tree's own nets, which held the registers below those nets back by up to 55 ps. The
+# nearest leaf is used, not the leaf of the registers behind the macro's pins, because synthesis
+# shares those registers between tiles up to 150 um apart.
 set joined 0
 foreach entry $::lsg_macro_clocks {
   lassign $entry name root
@@ -74,10 +99,15 @@ foreach entry $::lsg_macro_clocks {
       set best_distance $distance
     }
   }
-  set upper [[$best findITerm A] getNet]
-  [$macro findITerm clk] connect $upper
-  puts [format "lifou_sg %s clocked from %s, above leaf %s at %.1f um" $name [$upper getName] \
-    [$best getName] [lsg_um $best_distance]]
+  set parent [lsg_driver [[$best findITerm A] getNet]]
+  set upper [[$parent findITerm A] getNet]
+  set buffer [lsg_clock_buffer clkbuf_macro_$joined [$parent getLocation]]
+  set net [lsg_clock_net clknet_macro_$joined]
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  [$macro findITerm clk] connect $net
+  puts [format "lifou_sg %s clocked by %s from %s, above leaf %s at %.1f um" $name \
+    [$buffer getName] [$upper getName] [$best getName] [lsg_um $best_distance]]
   incr joined
 }
 if { $joined != [llength $::lsg_macro_clocks] } {
@@ -107,12 +137,177 @@ foreach inst [$block getInsts] {
 }
 puts "lifou_sg delay buffers removed from the tree: $removed"
 
-# Port budgets follow the built tree. Only hold is repaired here, at both corners. Setup repair
-# of every failing endpoint took over 20 minutes for 400 moves on this tree, so it waits for the
-# global route's parasitics.
+# port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(LSG_SDC_FLOW)
 estimate_parasitics -placement
+
+# nets of the core_clk tree, through buffers and clock gates
+proc lsg_core_clock_nets { } {
+  set nets {}
+  set queue [list [[ord::get_db_block] findNet core_clk]]
+  while { [llength $queue] } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend nets $net
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if { [$pin isOutputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc lsg_is_register { inst } {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+proc lsg_arrival { pin } {
+  set sta_pin [get_pins -quiet "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+  if { $sta_pin eq "" } {
+    return {}
+  }
+  set arrival [get_property $sta_pin arrival_max_rise]
+  if { $arrival eq "" || $arrival eq "INF" } {
+    return {}
+  }
+  return [list [expr { $arrival * 1.0 }]]
+}
+
+# clock arrivals at the registers below a net
+proc lsg_branch_arrivals { net } {
+  set found {}
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] } {
+      continue
+    }
+    set inst [$pin getInst]
+    if { [lsg_is_register $inst] } {
+      set found [concat $found [lsg_arrival $pin]]
+    } elseif { [regexp {^(BUF|ICG)} [[$inst getMaster] getName]] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set found [concat $found [lsg_branch_arrivals [$output getNet]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc lsg_mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+}
+
+proc lsg_pad { pins location } {
+  set index [incr ::lsg_pad_count]
+  set buffer [lsg_clock_buffer clkbuf_pad_$index $location]
+  set net [lsg_clock_net clknet_pad_$index]
+  [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  [$buffer findITerm Y] connect $net
+}
+
+proc lsg_move_up { pin } {
+  set driver [lsg_driver [$pin getNet]]
+  if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+    return 0
+  }
+  set upper [[$driver findITerm A] getNet]
+  set upper_driver [lsg_driver $upper]
+  if { $upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]] } {
+    return 0
+  }
+  $pin disconnect
+  $pin connect $upper
+  return 1
+}
+
+# The tree builder balances the clock gates' branches against the free ones only coarsely: the
+# registers of the 64 window gates came up to 60 ps before those of the tiles' gates. Every
+# branch is brought to the 90th percentile of the register arrivals. Early ones get one buffer
+# more per pass, ahead of the clock gate where the whole gate's branch is over 20 ps early,
+# which also delays the gate's enable check, and otherwise ahead of a leaf's registers from
+# 7 ps early. A buffer adds about 40 ps at a gate and 25 ps at a leaf. A leaf over 15 ps late
+# moves one level up the tree, once, unless that puts it on a clock gate's output. A late gate
+# stays where it is: moved up, its clock wire hung on a long net of the gates' tree, and its
+# registers came 150 ps late.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if { ![string match *u_macro* [get_full_name $pin]] && $arrival ne "" && $arrival ne "INF" } {
+    lappend arrivals [expr { $arrival * 1.0 }]
+  }
+}
+set arrivals [lsort -real $arrivals]
+set target [lindex $arrivals [expr { int([llength $arrivals] * 0.9) }]]
+set ::lsg_pad_count 0
+set moved 0
+set leaves_done 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set branch [lsg_branch_arrivals [[$inst findITerm GCLK] getNet]]
+    if { [llength $branch] == 0 } {
+      continue
+    }
+    set early [expr { $target - [lsg_mean $branch] }]
+    if { $early > 20 } {
+      lsg_pad [list [$inst findITerm CLK]] [$inst getLocation]
+      incr changed
+    }
+  }
+  if { $changed == 0 } {
+    foreach net [lsg_core_clock_nets] {
+      set driver [lsg_driver $net]
+      if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+        continue
+      }
+      set registers {}
+      set branch {}
+      foreach pin [$net getITerms] {
+        if { ![$pin isOutputSignal] && [lsg_is_register [$pin getInst]] } {
+          lappend registers $pin
+          set branch [concat $branch [lsg_arrival $pin]]
+        }
+      }
+      if { [llength $branch] == 0 } {
+        continue
+      }
+      set early [expr { $target - [lsg_mean $branch] }]
+      if { !$leaves_done && $early < -15 } {
+        incr moved [lsg_move_up [$driver findITerm A]]
+        incr changed
+      } elseif { $early > 7 } {
+        lsg_pad $registers [$driver getLocation]
+        incr changed
+      }
+    }
+    set leaves_done 1
+  }
+  if { $changed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "lifou_sg branches balanced to %.1f ps: %d buffers added, %d branches moved up" \
+  $target $::lsg_pad_count $moved]
+
+# Only hold is repaired here, at both corners. Setup repair of every failing endpoint took over
+# 20 minutes for 400 moves on this tree, so it waits for the global route's parasitics.
 report_worst_slack -max
 report_tns -max
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
