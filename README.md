@@ -116,8 +116,8 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 25.9 minutes at commit 8d24458 on 6 cores of
-a loaded machine (bench 148 s, coverage 152 s, mutants 600 s). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 20.5 minutes at commit c3b68e7 on 6 cores of
+a loaded machine (bench 141 s, coverage 152 s, mutants 530 s). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
 `make final NUM_CORES=12` builds the routed database and GDS from a clean checkout, and
