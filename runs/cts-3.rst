@@ -123,3 +123,27 @@ Left open: seven bank clock pins at up to 103 ps of slew, since each bank's buff
 leaf driver in the logic band; the 17 gate-enable endpoints (worst -184 ps) and 654 register
 endpoints (worst -105 ps) that still miss setup; and the skew after global route and
 extraction, which no trial reached.
+
+Global route of trial 14 (r6)
+=============================
+
+The committed clock step (commit c3b68e7) ran again on a copy of r5's placed database at six
+threads and reproduced trial 14 (``lifou_sg branches balanced to 374.5 ps: 593 buffers added, 0
+branches moved up``, ``Inserted 1625 hold buffers``). Its global route took 25 minutes against
+47 for grt-2, with no overflow; hold repair found 294 endpoints against 1,268 and took 268 s
+against 1,517::
+
+    [INFO RSZ-0046] Found 294 endpoints with hold violations.
+        final |       0 |      24 |            0 |    +0.1% |  -5.330 | -17.845 | u_core.u_stash.aux_decrement_function[2]$_DFF_P_/D
+    worst slack max -228.58
+    tns max -17445.07
+    cells 70415, SLVT 12212 (17.3%), cell area 10140 um2, macros 23174 um2, core 56771 um2, utilization 58.7%
+    cells: cells 70415, SLVT 12212 (17.3%), cell area 10140 um2, hold buffers 1997 (145.6 um2, 1.44% of cell area)
+
+Against grt-2 on global-route parasitics: TNS -17.4 ns against -27.2 ns, 1,997 hold buffers
+against 7,721, 5,100 fewer cells, but a worst setup slack of -228.6 ps against -226.8 ps. The
+worst path is still a stash entry's clock-gate enable (``u_engine.state[3]`` to
+``u_stash.g_entry[1].u_entry_gate``, -252.5 ps in ``flow/report_paths.tcl``), and the fast-corner
+hold is -5.3 ps on a stash path into ``aux_decrement_function``. The clock check at this stage
+reads placement parasitics (366.1 to 393.0 ps); the skew on global-route or extracted
+parasitics was not measured, and r6 was not routed further.

@@ -25,7 +25,8 @@ The repair's buffer column and its closing count (51) wrap; ``scripts/check_cell
 the fast corner, all of them between neighbouring flops of one chain.
 
 From ``flow/report_place.tcl``, ``flow/report_paths.tcl``, ``scripts/check_clock_tree.tcl`` and
-``scripts/check_cells.py`` on the global-routed database::
+``scripts/check_cells.py`` on the global-routed database (the clock check estimates placement
+parasitics where no SPEF exists, so its lines read as they did after the tree)::
 
     worst slack max -226.81
     tns max -27154.69

@@ -230,3 +230,13 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 69,540
      - n/a
+   * - r6
+     - 2a6269f, flow c3b68e7
+     - clock tree of trial 14 and global route of place-5 (25 minutes, hold repair 268 s)
+     - -228.6
+     - -17,445
+     - -5.3 (FF)
+     - 0
+     - n/a
+     - 70,415
+     - 10,140

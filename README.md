@@ -84,7 +84,10 @@ has every run.
   against 30, 98.6 ps of port-register skew against 44.5, and clock leaf inputs up to 311 ps of
   slew. The clock step has since changed (runs/cts-3.rst, after bd9ec1e): at placement it gives
   366.1 to 393.0 ps (skew 26.9 ps), -184.2 ps of setup and 1,625 hold buffers against 6,021,
-  and no clock pin over 150 ps. It has not been routed yet.
+  and no clock pin over 150 ps. Through global route (run r6, commit c3b68e7) TNS is -17.4 ns
+  against -27.2 ns and hold buffers are 1.44% of cell area against 5.40%, but the worst setup
+  slack stays at -228.6 ps on a stash clock-gate enable. It has not been detail-routed or
+  signed off.
 - Hold misses by 10.4 ps at FF on 11 stash paths.
 - Static IR drop of 5.18% on VDD at the tile-7 bank against 3%.
 - rtl: synthesis merges the equal bank address registers of the tiles of a way and names some
