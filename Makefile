@@ -71,24 +71,26 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# hand-off views: GDS, abstract, timing views by corner, netlist, parasitics and constraints. The
-# kit has one set of extraction rules, so the parasitics of the three corners are one extraction
-# under three names, as in sign-off.
+# hand-off views of both revisions: GDS, abstract, timing views by corner, netlist, parasitics and
+# constraints. The kit has one set of extraction rules, so the parasitics of the three corners are
+# one extraction under three names, as in sign-off.
 VIEWS = build/views
-.PHONY: views
-views: $(VIEWS)/lifou_sg.gds
+A0_VIEWS = $(VIEWS)/a0
+.PHONY: views views-a0
+views: views-a0 views-b0
+views-a0: $(A0_VIEWS)/lifou_sg.gds
 
-$(VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl flow/constraints/lifou_sg_func.sdc
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
+$(A0_VIEWS)/lifou_sg.gds: $(FLOW_RESULTS)/6_final.odb flow/views.tcl flow/constraints/lifou_sg_func.sdc
+	rm -rf $(A0_VIEWS)
+	mkdir -p $(A0_VIEWS)
 	for corner in slow fast; do \
 	  $(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    LSG_VIEW_CORNER=$$corner LSG_VIEWS=$(CURDIR)/$(VIEWS) \
+	    LSG_VIEW_CORNER=$$corner LSG_VIEWS=$(CURDIR)/$(A0_VIEWS) \
 	    LSG_VIEW_SDC=$(CURDIR)/flow/constraints/lifou_sg_func.sdc || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/lifou_sg.v
-	for corner in SS TT FF; do cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/lifou_sg_$$corner.spef; done
-	cp flow/constraints/lifou_sg_func.sdc flow/constraints/lifou_sg_shift.sdc $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.v $(A0_VIEWS)/lifou_sg.v
+	for corner in SS TT FF; do cp $(FLOW_RESULTS)/6_final.spef $(A0_VIEWS)/lifou_sg_$$corner.spef; done
+	cp flow/constraints/lifou_sg_func.sdc flow/constraints/lifou_sg_shift.sdc $(A0_VIEWS)/
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # pictures of the routed block and of the global route's demand against free tracks
@@ -106,10 +108,17 @@ $(PICTURES)/congestion.png: $(FLOW_RESULTS)/6_final.odb scripts/congestion_map.p
 
 # Sign-off of the routed block: the signoff command, and beside it the project's own checks of
 # what it does not measure. Every check runs even when another one fails.
+# A0 is rebuilt and signed off first, then B0, its ECO.
 SIGNOFF_OUT ?= build/signoff/full
 OWN_CHECKS = check-scan check-reset check-cells check-clock check-layout
-.PHONY: signoff own-checks $(OWN_CHECKS)
+.PHONY: signoff signoff-a0 own-checks $(OWN_CHECKS)
 signoff: views
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0: views-a0
 	@mkdir -p build/signoff; status=0; \
 	$(MAKE) --no-print-directory own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/lifou_sg.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT) --record \
@@ -206,5 +215,5 @@ test-bench:
 test-flow:
 	NUM_CORES=$(NUM_CORES) .ci/flow_ci.sh
 
-# B0, the timing ECO on the routed A0 database (not yet part of make signoff)
+# B0, the timing ECO on the routed A0 database
 include eco/eco.mk

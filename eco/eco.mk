@@ -61,6 +61,26 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/changes.tsv: $(ECO_RESULTS)/6_final.odb eco/changes.py
 	openroad -python -no_splash -exit eco/changes.py -- $(ECO_START) $< $@
 
+# B0's hand-off views, as A0's, with B0's constraints
+ECO_VIEWS = build/views/b0
+ECO_SDC_SHIFT = $(CURDIR)/flow/constraints/lifou_sg_b0_shift.sdc
+.PHONY: views-b0
+views-b0: $(ECO_VIEWS)/lifou_sg.gds
+
+$(ECO_VIEWS)/lifou_sg.gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) \
+		flow/constraints/lifou_sg_func.sdc flow/constraints/lifou_sg_shift.sdc
+	rm -rf $(ECO_VIEWS)
+	mkdir -p $(ECO_VIEWS)
+	for corner in slow fast; do \
+	  $(ECO_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    LSG_VIEW_CORNER=$$corner LSG_VIEWS=$(CURDIR)/$(ECO_VIEWS) LSG_VIEW_SDC=$(ECO_SDC_FUNC) || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.v $(ECO_VIEWS)/lifou_sg.v
+	for corner in SS TT FF; do cp $(ECO_RESULTS)/6_final.spef $(ECO_VIEWS)/lifou_sg_$$corner.spef; done
+	cp flow/constraints/lifou_sg_func.sdc flow/constraints/lifou_sg_shift.sdc $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) \
+	  $(ECO_VIEWS)/
+	cp $(ECO_RESULTS)/6_final.gds $@
+
 # Sign-off of B0 after A0's: the signoff command on B0's configuration, then the own checks on
 # B0's database. Every check runs even when another one fails.
 ECO_SIGNOFF_OUT ?= build/signoff/b0
