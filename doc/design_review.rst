@@ -248,8 +248,8 @@ bound in as an assertion.
        every run. The protection rule for such a slot is then checked by no simulation.
      - medium
      - None in the RTL. The gap predates the change.
-     - Not covered yet. It needs a run in which a dynamic binding at age 3 has a pending entry
-       of its key in the stash while the sweep visits its bucket.
+     - Bench run ``refresh_aging``, with moves of bindings at age 3 held in the stash while the
+       sweep visits their bucket. It fails on a copy of the RTL with the hit tied to 0.
    * - C2
      - A register-matched proof of the old against the new RTL does not close: the stash loads
        ``aux_status`` and ``aux_decrement_function`` in every cycle, and in the sweep's check state

@@ -2366,6 +2366,7 @@ module lifou_sg_tb;
     logic [43:0] key;
     logic [43:0] extra;
     logic [43:0] control;
+    logic [43:0] held[$];
     logic [8:0]  way0_index [2];
     logic [8:0]  way1_index [2];
     logic [31:0] value;
@@ -2376,6 +2377,10 @@ module lifou_sg_tb;
     longint      sweep_start;
     longint      sweep_end;
     longint      crowd_limit;
+    longint      held_from;
+    longint      held_until;
+    binding_t    b;
+    lsg_random   main_prng;
     int          result;
 
     overflow_policy = OVERFLOW_ALLOWED;
@@ -2397,6 +2402,19 @@ module lifou_sg_tb;
     control = bucket_key({1'b1, 8'd255}, {1'b0, 8'd12});
     learn_key(control, random_mac(), 6'd35);
     send_idle(30);
+
+    // Six keys on row 100 of way 0 and row 100 of way 1 group 1 are not hit either. A bucket holds
+    // four, so at least two of them are in way 0. They draw from a generator of their own, so that
+    // the keys and addresses of the crowd below stay as they were.
+    main_prng = prng;
+    prng = new(64'h0008_A0C4_17E9_5B3D);
+    for (int i = 0; i < 6; i++) begin
+      key = bucket_key({1'b0, 8'd100}, {1'b1, 8'd100});
+      held.push_back(key);
+      learn_key(key, random_mac(), 6'd36);
+      send_idle(30);
+    end
+    prng = main_prng;
     checkpoint(1);
 
     // With no descriptors a visit ends well within 64 cycles, so the visits keep the interval.
@@ -2404,6 +2422,43 @@ module lifou_sg_tb;
     window_access(1'b1, REG_SWEEP_INTERVAL, INTERVAL, value, result, sweep_start, sweep_end);
     if (result != OUTCOME_DONE) fail("SWEEP_INTERVAL write failed");
     register_written(REG_SWEEP_INTERVAL, INTERVAL, sweep_start, sweep_end);
+
+    // About 40 visits before the fourth pass reaches row 100 of way 0, the six keys are moved
+    // while three flows hold the engine off group 1 of both ways. The moves cannot be written, so
+    // their stash entries stay until the flows stop, some 30 visits after that row. The keys of
+    // way 0 are then at age 3 with a stash entry, and the sweep must leave them.
+    while (cyc < sweep_start + (3 * SWEEP_PASS + 60) * INTERVAL) send_idle(1);
+    main_prng = prng;
+    prng = new(64'h0008_B1D5_28FA_6C4E);
+    make_rotation(1'b1, 1'b1, 3);
+    held_from = cyc;
+    traffic_stop = 1'b0;
+    fork
+      rotation_traffic();
+      begin
+        foreach (held[i]) rotation_add(held[i], random_mac(), 6'd37);
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(20);
+        foreach (held[i]) entry_pinned[held[i]] = 1'b1;
+        while (cyc < sweep_end + (3 * SWEEP_PASS + 130) * INTERVAL) wait_core(1);
+        foreach (held[i]) begin
+          b = lookup_model(held[i]);
+          rotation_add(held[i], b.mac, b.func);
+        end
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(20);
+        traffic_stop = 1'b1;
+      end
+    join
+    held_until = cyc;
+    foreach (held[i]) entry_pinned.delete(held[i]);
+    prng = main_prng;
+    send_idle(100);
+    reg_read(REG_EXPIRE_COUNT, expired);
+    note($sformatf("moves of six aged keys held in the stash over visits %0d to %0d of the fourth pass, %0d expiries",
+                   (held_from - sweep_start) / INTERVAL - 3 * SWEEP_PASS,
+                   (held_until - sweep_end) / INTERVAL - 3 * SWEEP_PASS, expired));
+    if (expired != 0) fail($sformatf("EXPIRE_COUNT %0d after the sweep passed aged bindings with stash entries", expired));
     while (cyc < sweep_start + (3 * SWEEP_PASS + 180) * INTERVAL) send_idle(1);
 
     // Hit each binding, then crowd the buckets so that the hit bindings move. The first hits are
