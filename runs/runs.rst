@@ -296,3 +296,15 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - bench-3
+     - c1c5c5a
+     - bench, coverage and mutants on RTL (runs/bench-3.rst): three survivor copies built and run,
+       each passes all twelve runs; run ``refresh_aging`` reaches the sweep check of a key with a
+       stash entry and fails on a copy without it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -91,11 +91,13 @@ global route, which r8 did not.
 - B0: the ECO's repair ran on r8 (1,364 changes, 1.66% of instances); its detailed route, GDS,
   change list, views and sign-off are not done, and `make signoff` does not yet build B0. Release
   1.0 is not declared.
-- Mutant survivors: the limit gate's inverted clock, the park condition's decide-state term and
-  the window's idle compare are argued unobservable, and no copy of them was run; the class turn's
-  reset value is unobservable. A sweep check that finds its key in the stash is reached by no
-  bench run (design review C1). The victim case of the third bypass is reached by chance, about
-  one round in ten.
+- Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports. Copies with
+  the limit gate's inverted clock, the park condition's decide-state term and the window's idle
+  compare were built and pass all twelve runs (runs/bench-3.rst), and the class turn's reset value
+  only picks which class goes first after a reset. The sweep check of a key with a stash entry
+  (design review C1) is now reached in run `refresh_aging`. The victim case of the third bypass is
+  still reached by chance, about one round in ten, because the walk's last victim shows at no port
+  before it lands.
 
 The block has one level, so flat timing is the sign-off timing itself.
 
