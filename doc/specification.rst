@@ -87,13 +87,14 @@ outputs after edge *n* + 7. Each stage ends in a register at the edge given belo
    * - S5 read
      - *n* + 4
      - Group mux, lookup row and engine row registers, the engine row's index in the other way,
-       held-row select.
+       held-row select, each tile's copy of the descriptor's key, MAC and function.
      - Band above each tile
    * - S6 match
      - *n* + 5
-     - Slot compares (key, MAC, function) in each tile and their reduction over the eight
-       tiles, stash and relocation register compares, read of the count of the descriptor's
-       function. The function is decoded and its limit read at S5.
+     - Slot compares (key, MAC, function) in each tile against its own copy of the descriptor
+       fields, and their reduction over the eight tiles, stash and relocation register compares,
+       read of the count of the descriptor's function. The function is decoded and its limit read
+       at S5.
      - Above the tiles, centre
    * - S7 policy
      - *n* + 6
@@ -192,6 +193,26 @@ therefore equals the key times *x*\ :sup:`9` modulo the polynomial.
      - *x*\ :sup:`9` + *x*\ :sup:`6` + *x*\ :sup:`4` + *x*\ :sup:`3` + 1
      - 0x259
      - 0x059
+
+Slot compare
+------------
+
+At S6 each tile compares the row that the lookup read in its way (the S5 lookup row register)
+with the descriptor's key, MAC and function. The three results of every tile (hit, MAC match and
+function match) and the hit slot's static flag, age, move count and function are reduced over the
+eight tiles into the core's S6 table registers.
+
+The descriptor fields come from a register in the tile, not from the core. Each tile loads its
+own copy of the key, MAC and function (98 bits) at S5 from the core's S4 descriptor register, at
+the same edge and from the same bits as the core's S5 register, in every cycle and without reset
+or enable. The copy therefore equals the core's S5 fields from the first clock edge after
+power-up or scan shift on. The tiles stand across the whole width of the block and the
+descriptor pipeline near the input ports, so the fields cross the block in a cycle of their own
+and the S6 cycle holds only the compare and the reduction. At placement in run r9 the compare
+fed from the core's register missed by 142.8 ps, with about 540 ps of wire before it. The stash,
+the relocation registers, the compares against the descriptor ahead and the count read still
+take the fields from the core's S5 register, which reaches them in one place near the centre and
+not across the block.
 
 Bank grant
 ----------
@@ -637,11 +658,13 @@ Budgets
    * - Item
      - Estimate
    * - Flops
-     - About 10,930. Tiles 5,330 (850 of them for the second held bucket and 72 for the engine
-       row's index), stash 1,750, policy 1,600, descriptor pipeline 1,000, the rest 1,250.
+     - About 11,710. Tiles 6,110 (850 of them for the second held bucket, 72 for the engine
+       row's index and 784 for the copies of the descriptor fields), stash 1,750, policy 1,600,
+       descriptor pipeline 1,000, the rest 1,250.
    * - Synthesized cells
      - 55,035 with 8 stash entries (run depth-8), before the tiles' victim index, which adds
-       about 960. Each stash entry adds about 494.
+       about 960, and before the copies of the descriptor fields (784 flops, not yet
+       synthesized). Each stash entry adds about 494.
    * - Cells as placed
      - 60,000 or more after scan, the tree, repair, hold buffers and taps
    * - Synthesized cell area

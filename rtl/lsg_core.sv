@@ -89,20 +89,26 @@ module lsg_core
     end
   end
 
-  // descriptor fields at S2, S6 and S7
+  // descriptor fields at S2, S5, S6 and S7
   logic [KEY_WIDTH-1:0]      key_s2;
+  logic [KEY_WIDTH-1:0]      key_s5;
   logic [KEY_WIDTH-1:0]      key_s6;
   logic [KEY_WIDTH-1:0]      key_s7;
+  logic [MAC_WIDTH-1:0]      mac_s5;
   logic [MAC_WIDTH-1:0]      mac_s6;
   logic [MAC_WIDTH-1:0]      mac_s7;
+  logic [FUNCTION_WIDTH-1:0] function_s5;
   logic [FUNCTION_WIDTH-1:0] function_s6;
   logic [FUNCTION_WIDTH-1:0] function_s7;
 
   assign key_s2 = {data[1][DESC_VLAN_LSB +: 12], data[1][DESC_IPV4_LSB +: 32]};
+  assign key_s5 = {data[4][DESC_VLAN_LSB +: 12], data[4][DESC_IPV4_LSB +: 32]};
   assign key_s6 = {data[5][DESC_VLAN_LSB +: 12], data[5][DESC_IPV4_LSB +: 32]};
   assign key_s7 = {data[6][DESC_VLAN_LSB +: 12], data[6][DESC_IPV4_LSB +: 32]};
+  assign mac_s5 = data[4][DESC_MAC_LSB +: 48];
   assign mac_s6 = data[5][DESC_MAC_LSB +: 48];
   assign mac_s7 = data[6][DESC_MAC_LSB +: 48];
+  assign function_s5 = data[4][DESC_FUNCTION_LSB +: 6];
   assign function_s6 = data[5][DESC_FUNCTION_LSB +: 6];
   assign function_s7 = data[6][DESC_FUNCTION_LSB +: 6];
 
@@ -355,9 +361,9 @@ module lsg_core
       .engine_cancel        (engine_first_s2[W] & ~owned),
       .engine_data          (engine_data),
       .engine_key           (engine_key),
-      .lookup_key           (key_s6),
-      .lookup_mac           (mac_s6),
-      .lookup_function      (function_s6),
+      .lookup_key           (key_s5),
+      .lookup_mac           (mac_s5),
+      .lookup_function      (function_s5),
       .hit                  (tile_hit[t]),
       .hit_mac_match        (tile_mac_match[t]),
       .hit_function_match   (tile_function_match[t]),
@@ -676,7 +682,7 @@ module lsg_core
     .clk                       (clk),
     .rst_n                     (reset_late_n),
     .limit                     (limit),
-    .s5_function               (data[4][DESC_FUNCTION_LSB +: 6]),
+    .s5_function               (function_s5),
     .s6_function               (function_s6),
     .s7_function               (function_s7),
     .s7_valid                  (valid[6]),

@@ -33,7 +33,7 @@ module lsg_tile
   input  row_t                      engine_data,
   input  logic [KEY_WIDTH-1:0]      engine_key,
 
-  // descriptor in its S6 cycle
+  // descriptor in its S5 cycle, registered here for the S6 compare
   input  logic [KEY_WIDTH-1:0]      lookup_key,
   input  logic [MAC_WIDTH-1:0]      lookup_mac,
   input  logic [FUNCTION_WIDTH-1:0] lookup_function,
@@ -265,10 +265,23 @@ module lsg_tile
     maintenance_index <= hash_index(engine_read_row.key, WAY == 0);
   end
 
+  // s5 descriptor copy
+  logic [KEY_WIDTH-1:0]      lookup_key_s5;
+  logic [MAC_WIDTH-1:0]      lookup_mac_s5;
+  logic [FUNCTION_WIDTH-1:0] lookup_function_s5;
+
+  // each tile keeps its own copy of the core's S5 fields, loaded from S4 in every cycle like the
+  // core's register, so the two are always equal and the wire across the block gets a whole cycle
+  always_ff @(posedge clk) begin
+    lookup_key_s5 <= lookup_key;
+    lookup_mac_s5 <= lookup_mac;
+    lookup_function_s5 <= lookup_function;
+  end
+
   // s6 lookup compare, registered by the core after the tile select
-  assign hit = lookup_row_s5.valid & (lookup_row_s5.key == lookup_key);
-  assign hit_mac_match = hit & (lookup_row_s5.mac == lookup_mac);
-  assign hit_function_match = hit & (lookup_row_s5.function_number == lookup_function);
+  assign hit = lookup_row_s5.valid & (lookup_row_s5.key == lookup_key_s5);
+  assign hit_mac_match = hit & (lookup_row_s5.mac == lookup_mac_s5);
+  assign hit_function_match = hit & (lookup_row_s5.function_number == lookup_function_s5);
   assign hit_static = hit & lookup_row_s5.static_flag;
   assign hit_aged = hit & (lookup_row_s5.age != 2'd0);
   assign hit_move_count = hit ? lookup_row_s5.move_count : '0;
