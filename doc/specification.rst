@@ -663,8 +663,8 @@ Budgets
        descriptor pipeline 1,000, the rest 1,250.
    * - Synthesized cells
      - 55,035 with 8 stash entries (run depth-8), before the tiles' victim index, which adds
-       about 960, and before the copies of the descriptor fields (784 flops, not yet
-       synthesized). Each stash entry adds about 494.
+       about 960, and before the copies of the descriptor fields, which add 784 flops and no
+       other cell in a generic synthesis. Each stash entry adds about 494.
    * - Cells as placed
      - 60,000 or more after scan, the tree, repair, hold buffers and taps
    * - Synthesized cell area

@@ -296,3 +296,15 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r9 (placement)
+     - c1c5c5a, flow 5230229
+     - placement of commit 4717f70; figures from its placement report (placement parasitics). Its
+       worst path, from the core's S5 descriptor register to the tiles' slot compare, led to RTL
+       change 3 (runs/closure-3.rst)
+     - -142.8
+     - -26,532
+     - -10.3 (ideal clocks)
+     - n/a
+     - n/a
+     - 76,062
+     - 10,506
