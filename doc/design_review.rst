@@ -312,3 +312,127 @@ new RTL over 1.37 million cycles, with 2,016 walk starts and 20,275 walk steps.
        follow bucket reads of both ways since the last core reset, and each read loads every tile
        of its way.
      - Not covered by a proof. No proof from power-up was run.
+
+Review of the tile-local lookup copies
+======================================
+
+RTL change 3 moved the descriptor fields of the slot compare into the tiles, because the worst
+setup path of placement r9 ran from the core's S5 register at the west end across the block into
+each tile's compare. Each tile now compares its lookup row against its own copy of the key, MAC
+and function, loaded from the core's S4 register at the edge that loads the core's S5 register.
+A reader with no part in the change tried to break it.
+
+In the flattened ``lsg_core`` each of the 784 copy bits is a plain register on the core clock,
+with no enable and no reset, and its input is the same net as the input of the core's S5 register
+bit of the same field. The core's S5 register has no enable, reset or clock gate either, so every
+copy equals it from the first clock edge on. The copies are read by the 24 slot compares and
+nothing else. The tiles' ``lookup_key``, ``lookup_mac`` and ``lookup_function`` inputs feed only
+the copies, and the core's S4 fields feed only the copies, the core's S5 register and the
+policy's function decode, from the same bits as before.
+
+The equivalence was proved apart from the proof in the change's record. In the new RTL each copy
+was replaced by the core's S5 register. Every register, clock gate and bank of both RTLs was then
+cut into an input and an output named after its net, and the combinational miter over the 9,176
+register bits, the clock-gate and macro pins and the ports of ``lsg_core`` is constant zero (Yosys
+and ABC ``iprove``, under a minute). With the register rule above, the two RTLs give the same
+outputs in every cycle after the first edge from any state in which their shared registers agree.
+Each broken variant below fails one of the two parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Register rule
+     - Miter
+     - Lockstep bench
+   * - Loaded from the core's S5 fields, one cycle late
+     - fails (784 bits)
+     - holds
+     - 12 of 12 runs differ, bench fails 12
+   * - Cleared by the core reset
+     - fails (784 bits)
+     - holds
+     - no run differs (C7)
+   * - Clocked through the tile's write-data clock gate
+     - fails (784 bits)
+     - holds
+     - not run
+   * - Function compare left on the tile's S4 input
+     - fails (48 bits)
+     - fails
+     - not run
+   * - Policy's S5 function taken from the S5 register
+     - holds
+     - fails
+     - not run
+
+The bench passes (16 of 16 items, learn intervals 21.9, 19.6 and 31.8 cycles). The twelve bench
+runs were also made with the old and the new RTL side by side from random start values, comparing
+the block's ports and 18 outputs of the core (verdict, counts, events, host results) in every
+cycle. Over 1.41 million core cycles, 172,146 of them with a tile hit for a valid descriptor,
+nothing differed. Nothing differed either when, in every cycle with no descriptor at S5, each
+tile's copy was set to its own lookup row (1.17 million cycles, 523,380 of them with a hit), so
+a copy's value reaches no port unless ``valid[5]`` is set. One bit stuck in one tile's copy fails
+4 to 10 of the twelve runs, in each of the five cases tried (key, MAC and function bits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C6
+     - After a scan shift the copies hold chain data until the first capture edge. If
+       descriptors follow with no core reset and the shift left ``valid[5]`` set, that
+       descriptor is compared against eight unrelated values where the old RTL used its S5
+       register. With every copy inverted for one such cycle at a hit, the event differs from the
+       old RTL's in 11 of the 12 runs, and in ``workload`` the count and the verdict follow one
+       and two edges later.
+     - low
+     - None in the RTL. The old RTL after the same shift acts on scan data in its table, stash
+       and counts, so a core reset must come between a shift and traffic in both. The
+       integration notes do not say so yet.
+     - The lockstep runs above. No bench run sends traffic after a shift.
+   * - C7
+     - The change's record gives a copy cleared by the core reset as a wrong copy that its
+       proof rejects. At the ports the RTL with that copy equals the old RTL after any reset,
+       because a core reset clears every valid bit and the table clear keeps descriptors out for
+       260 edges, long after the copy has reloaded. It differs in none of the twelve lockstep
+       runs, ``resets`` among them. The proof rejects it because it also compares the tiles' hit
+       signals, which differ in the cycle after a reset, when no descriptor is in the pipeline.
+     - low
+     - None made here. The record should name the late copy as the fault that the proof
+       catches, and the reset copy as a difference that no port shows.
+     - The lockstep runs above.
+   * - C8
+     - Section Slot compare of the specification says that each copy equals the core's fields
+       "from the first clock edge after power-up or scan shift on". During a shift the copies
+       hold chain data, and they match again only from the first capture edge (C6). The section
+       also has each tile compare "the row that the lookup read", but with bucket reuse the S5
+       lookup row register holds a held row that this lookup did not read.
+     - low
+     - Open. The text should name the first edge after ``scan_en`` falls, and the S5 lookup row
+       register, read or held.
+     - Not needed.
+   * - C9
+     - The flop line of the budgets gives about 11,710, which is 10,930 and the 784 copies.
+       Synthesis with every register kept counted 11,083 flops before the tiles' victim index
+       (closure-1 record), so with its 72 flops and the copies the block has about 11,940. The
+       gap of about 230 predates the change.
+     - low
+     - Open. The line should take the count of the next flow synthesis.
+     - The next synthesis.
+
+No flow synthesis, placement or timing of the changed RTL was run. The slack of the new path from
+the S4 register to the copies, the extra load that the copies put on the S4 function bits that
+also feed the policy's S5 limit read, the added area, and the copies' share of the 16 core scan
+chains (about 49 flops more in each) are therefore not known. That the flow keeps the eight copies
+apart was seen only on a small design through the flow's synthesis hook, where two equal copies
+keep 8 flops with the hook and are merged into 4 without it. Gate-level simulation, coverage and
+mutants were not run again. The four-state reset check could not run on the RTL, because Icarus 13
+stops at an internal assertion on line 98 of ``lsg_stash.sv``, which the change did not touch. No
+proof starts from power-up, and no scan shift was simulated, because the chains exist only in a
+netlist.
