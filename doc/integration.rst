@@ -87,6 +87,9 @@ keep sending during that time, and the classifier then sees a gap in the stream.
 reset the node serves frames from the next ring cycle. It raises no request to the core for 4 ring
 cycles, so a window access started at once completes a few cycles later than usual.
 
+Scan shift leaves every register of the block, the pipeline included, holding chain data. The
+chip must assert both resets after a scan test and before traffic.
+
 The sweep is stopped after a core reset. Software must write SWEEP_INTERVAL for bindings to age
 and for move counts to fall. A pass then takes at least 1,024 times SWEEP_INTERVAL core cycles,
 and an unused binding expires between 3 and 4 passes after its last permit.

@@ -308,3 +308,26 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r9
+     - c1c5c5a, flow and synthesis 5230229
+     - ``make global-route`` and ``make final`` at 12 threads, routed and signed off (signoff-3,
+       SIGNOFF OPEN); placement -142.8 ps and -26,532 ps (the path that led to RTL change 3), clock
+       step -181.3 ps, global route -133.0 ps after setup repair (runs/closure-3.rst)
+     - -140.9
+     - -40,030
+     - +0.4
+     - 0
+     - 0
+     - 82,136
+     - 11,347
+   * - b0-r9
+     - as r9
+     - B0 ECO on r9: repair (991 changes), global route, detailed route stopped in its third pass
+       by DRT-1231 (runs/closure-3.rst); figures are the repair's estimates
+     - -191.9
+     - -38,580
+     - +3.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
