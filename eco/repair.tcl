@@ -226,10 +226,16 @@ foreach line [split $text \n] {
   if { $pin eq "NULL" } {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   }
-  if { $pin ne "" } {
+  set net ""
+  if { $pin ne "" && $pin ne "NULL" } {
     set net [get_nets -quiet -of_objects $pin]
-  } else {
-    set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+  }
+  if { $net eq "" || $net eq "NULL" } {
+    # an output port is reported by its name and reached through its terminal's net
+    set bterm [$block findBTerm $name]
+    if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
+      set net [sta::find_net [[$bterm getNet] getName]]
+    }
   }
   if { $net ne "" && $net ne "NULL" } {
     dict set slew_nets [get_full_name $net] 1

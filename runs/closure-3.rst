@@ -91,6 +91,10 @@ from this round. The setup estimate of the repair (-191.9 ps) is worse than the 
 the slew step's buffers and the nets left without parasitics move the worst path to the output
 register ``desc_out_data[10]``, and whether that holds on the extraction was not measured.
 
+The slew step now reaches an output port's net through the port's terminal (eco/repair.tcl, after
+this run). The lookup alone was run on r9's routed database and finds ``scan_out[15]`` and
+``desc_out_data[27]`` and reports a made-up port as not found; no whole ECO run has used it yet.
+
 RTL change 3: tile-local lookup copies
 ======================================
 

@@ -94,8 +94,9 @@ the lookup fields, which no flow run has built yet.
   the stash bindings).
 - B0: the ECO's repair (991 changes, 1.2%) and global route ran on r9; the detailed route stopped
   in its third pass with DRT-1231 on the D pin of an untouched flop whose net kept its wires. No B0
-  database, GDS, change list, views or sign-off exist. The repair also misses output-port nets in
-  its slew step (it looks them up as pins). Release 1.0 is not declared.
+  database, GDS, change list, views or sign-off exist. The repair's slew step missed four
+  output-port nets in that run (it looked them up as pins); the lookup is fixed and tried alone on
+  r9, not yet in a whole ECO run. Release 1.0 is not declared.
 - The release run (`signoff run --release`) of A0 is recorded in runs/signoff-3.rst; B0's was not
   run, since B0 has no database.
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports. Copies with
