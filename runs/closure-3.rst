@@ -273,6 +273,18 @@ The four survivors are a clock gate's clock pin inverted in the window, the comm
 ``access_data`` in the window. None of them is in the changed logic, and no mutant of the draw fell
 in the new registers.
 
+Trial placement
+---------------
+
+``make place NUM_CORES=4`` on a clone of commit 5380103 (RTL change 3 merged), in a build folder of
+its own (t10). Synthesis gives 57,872 cells and 11,932 flops (784 more than r9). At placement, on
+the placement estimate, setup at SS is -54.9 ps with TNS -7.9 ns, against -142.8 ps and -26.5 ns
+for r9; no path into ``table_mac_function_match`` is among the failing ones. The worst path now
+runs from a stage-0 descriptor register into ``u_core.engine_first_s2[1]``, then the reset port
+into the tiles' ``s3_held`` (-46.5 ps); the stash bindings, output registers and policy counts
+lead the failing groups. The trial stopped at placement, so the clock step, route and sign-off of
+the change are still to come.
+
 Not done
 --------
 

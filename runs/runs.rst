@@ -331,3 +331,14 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - t10
+     - RTL change 3 (tile-local lookup copies), flow 5380103
+     - scratch build to placement, 4 threads; figures from its placement report (placement
+       estimate)
+     - -54.9
+     - -7,866
+     - -10.4 (ideal clocks)
+     - n/a
+     - n/a
+     - n/a
+     - n/a

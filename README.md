@@ -26,8 +26,8 @@ sign-off, signoff-3, ran `make signoff-a0` at commit 00d7650 on build r9 (RTL an
 electrical open, each on signoff/pending with its figure. The figures below come from signoff-3
 unless the row names another run; runs/runs.rst has every run. B0's ECO repaired r9 and routed it
 globally, and its detailed route stopped in the third pass on a pin without an access point
-(runs/closure-3.rst). Main after commit 00d7650 also holds RTL change 3, the tiles' own copies of
-the lookup fields, which no flow run has built yet.
+(runs/closure-3.rst). Main after commit ca73100 also holds RTL change 3, the tiles' own copies of
+the lookup fields, which a trial has taken to placement and no build has routed yet.
 
 | Target | Specification | A0, measured | Run, commit | B0 |
 |---|---|---|---|---|
@@ -84,8 +84,9 @@ the lookup fields, which no flow run has built yet.
   engine (its state register through about 40 levels of the sweep's select and compare into
   `sweep_expire`), and the stage-0 descriptor register through 22 repeaters into the table compare
   follows at -138.4 ps. RTL change 3 answers the second (each tile compares against its own copy
-  of the lookup fields); it is proved equal to the RTL before it and passes the bench, and it has
-  no flow run yet (runs/closure-3.rst).
+  of the lookup fields); it is proved equal to the RTL before it, passes the bench and an
+  independent review, and in a trial to placement (t10) took setup there from -142.8 to -54.9 ps
+  and TNS from -26.5 to -7.9 ns. It is not yet routed (runs/closure-3.rst).
 - Clock tree: insertion 488.9 ps and skew 126.0 ps against 400 and 30 ps, port-register skew
   75.5 ps against 44.5 ps. About 190 ps of the insertion is the eight repeaters from the west port
   to the root.
