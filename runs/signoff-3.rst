@@ -79,3 +79,20 @@ Own checks on r9's database (``make own-checks`` beside the run):
 
 The worst setup path at SS and the worst hold path at FF are in ``runs/signoff-3-paths.txt``.
 ``make signoff-a0`` ended with status 2 because the clock tree check failed.
+
+Release run
+===========
+
+``signoff run signoff/lifou_sg.toml --release -j 8 --out build/signoff/release_a0`` on r9's
+database, 30 minutes::
+
+    SIGNOFF FAIL lifou_sg (not signed off): 25 passed; failed: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run started at commit 00d7650 with this record's pending list, and RTL change 3 was merged
+into the checkout two minutes later, while it ran. Its design, bench, coverage, mutants and rtl
+items therefore read the RTL with change 3, and its layout items r9's files, so it is not a release
+run of one commit. With that RTL, rtl proved all 171 outputs and 2,299 macro inputs of r9's
+netlist and left 3,824 of 11,922 registers not shown equal (the 784 copies have no partner in r9);
+the bench passed its twelve runs and the mutants 28 of 30 and 18 of 20. The failed items are the
+misses on the pending list, which a release does not accept. The record check passed, every main
+figure within 2% of ``runs/signoff.csv``. No release run was made on one commit.

@@ -98,8 +98,10 @@ the lookup fields, which a trial has taken to placement and no build has routed 
   database, GDS, change list, views or sign-off exist. The repair's slew step missed four
   output-port nets in that run (it looked them up as pins); the lookup is fixed and tried alone on
   r9, not yet in a whole ECO run. Release 1.0 is not declared.
-- The release run (`signoff run --release`) of A0 is recorded in runs/signoff-3.rst; B0's was not
-  run, since B0 has no database.
+- `signoff run signoff/lifou_sg.toml --release` on r9 gives `SIGNOFF FAIL`, 25 passed, with rtl,
+  slack, clocks and electrical failed, since a release takes no pending row. RTL change 3 was
+  merged while it ran, so it read two commits and is not a release run of one (runs/signoff-3.rst).
+  B0's was not run, since B0 has no database.
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports. Copies with
   the limit gate's inverted clock, the park condition's decide-state term and the window's idle
   compare were built and pass all twelve runs (runs/bench-3.rst), and the class turn's reset value
@@ -125,8 +127,8 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 31.1 minutes at commit c1c5c5a on 4 cores of
-a loaded machine (3 of 3 steps passed). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 15.5 minutes at commit 02d27ed on 4 cores of
+a loaded machine (3 of 3 steps passed; later commits touch eco/, records and this file). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
 `make final NUM_CORES=12` builds the routed database and GDS from a clean checkout, and
