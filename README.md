@@ -74,10 +74,11 @@ the lookup fields, which a trial has taken to placement and no build has routed 
 - Specification, interface specification, integration notes (both revisions), review table and
   model-checking page in doc/.
 - Reference model in Python (model/) with 50 unit tests; a self-checking bench of twelve runs.
-- The flow from RTL to GDS by `make final`, the B0 ECO by `make eco`, hand-off views of both
-  revisions by `make views` (Liberty of each corner in a session of its own, LEF, netlist, SPEF
-  under each corner's name, SDC of each mode, GDS), pictures by `make pictures`, and `make signoff`,
-  which signs off A0 and then B0, each with the own checks.
+- The flow from RTL to GDS by `make final`; A0's hand-off views by `make views-a0` (Liberty of each
+  corner in a session of its own, LEF, netlist, SPEF under each corner's name, SDC of each mode,
+  GDS); pictures by `make pictures`; A0's sign-off with the own checks by `make signoff-a0`.
+  `make views` and `make signoff` also build and sign off B0 (`make eco`, `views-b0`,
+  `signoff-b0`), and that part has not yet run to its end, since B0's route stops.
 
 ### Open
 - A0 is not signed off. Setup misses by 140.9 ps at SS. The worst path now stays inside the
