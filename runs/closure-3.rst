@@ -47,6 +47,12 @@ at 12 threads against nine passes in 2 hours 51 minutes at 10 threads for r8; th
 is much as r8's (23.1% of free tracks used, no gcell over 100%), and the faster convergence was
 not traced to a cause.
 
+Correlation: after setup repair at global route the worst endpoint was
+``u_core.table_mac_function_match`` at -133.0 ps on the global routes; sign-off gives the same
+endpoint -138.4 ps on the extraction, 5.4 ps apart. Sign-off's worst endpoint,
+``u_core.u_engine.sweep_expire[0]`` at -140.9 ps, was not among the paths that the global route
+step printed, so no figure of its own stands beside it.
+
 B0 on r9
 ========
 
