@@ -67,7 +67,9 @@ the lookup fields, which a trial has taken to placement and no build has routed 
   output, and the own reset check's self-test passes.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
   signoff-3.
-- Routing time: the detailed route of r9 took 1 hour 11 minutes at 12 threads (36.4 GB).
+- Routing time: the detailed route of r9 took 1 hour 11 minutes at 12 threads (36.4 GB), against
+  2 hours 51 minutes for r8 at 10 threads; why it converged in six passes instead of nine was not
+  traced.
 - RTL freeze at commit 2a6269f; two changes after it in r9, each with its reason from a report, an
   independent reader's proof and the bench, mutant and learn-rate runs (doc/design_review.rst;
   runs/closure-1.rst and runs/closure-2.rst).
