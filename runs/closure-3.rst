@@ -99,7 +99,12 @@ register ``desc_out_data[10]``, and whether that holds on the extraction was not
 
 The slew step now reaches an output port's net through the port's terminal (eco/repair.tcl, after
 this run). The lookup alone was run on r9's routed database and finds ``scan_out[15]`` and
-``desc_out_data[27]`` and reports a made-up port as not found; no whole ECO run has used it yet.
+``desc_out_data[27]`` and reports a made-up port as not found. A second whole ECO run with it, at
+the same thread counts, offered 288 nets to the slew repair, the four port nets among them;
+repair_design changed none of the four, and the run came to the same 991 changes, the same 2,104
+nets to route, the same 8,508 and 1,457 violations after the first two passes and the same
+DRT-1231 on the same pin in the third. The stop is therefore repeatable, and ``scan_out[15]``
+stays over its limit in the repair's own timing.
 
 RTL change 3: tile-local lookup copies
 ======================================

@@ -99,8 +99,9 @@ the lookup fields, which a trial has taken to placement and no build has routed 
 - B0: the ECO's repair (991 changes, 1.2%) and global route ran on r9; the detailed route stopped
   in its third pass with DRT-1231 on the D pin of an untouched flop whose net kept its wires. No B0
   database, GDS, change list, views or sign-off exist. The repair's slew step missed four
-  output-port nets in that run (it looked them up as pins); the lookup is fixed and tried alone on
-  r9, not yet in a whole ECO run. Release 1.0 is not declared.
+  output-port nets in that run (it looked them up as pins); with the lookup fixed a second run
+  offered them, changed none of them, and stopped on the same pin in the same pass. Release 1.0 is
+  not declared.
 - `signoff run signoff/lifou_sg.toml --release` on r9 gives `SIGNOFF FAIL`, 25 passed, with rtl,
   slack, clocks and electrical failed, since a release takes no pending row. RTL change 3 was
   merged while it ran, so it read two commits and is not a release run of one (runs/signoff-3.rst).
