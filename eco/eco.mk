@@ -16,9 +16,10 @@ ECO_SDC_FUNC = $(CURDIR)/flow/constraints/lifou_sg_b0_func.sdc
 ECO_SPEF_SLOW ?= $(FLOW_RESULTS)/6_final.spef
 ECO_SPEF_FAST ?= $(ECO_SPEF_SLOW)
 
-# The detailed router held 30 GB on 12 threads for A0's whole route. Four threads keep the
-# ECO's route near 10 GB.
-ECO_CORES ?= 4
+# The detailed router held 36 GB on 12 threads for A0's whole route, and 35 GB on 12 threads for
+# the route of r9's touched nets, since its first pass visits the whole block. The ECO runs on
+# the flow's thread count.
+ECO_CORES ?= $(NUM_CORES)
 
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=b0 \
@@ -26,12 +27,15 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Repair targets and margins: clock pins are held 5 ps inside their 75 ps limit and repaired data
 # nets 5% inside theirs, since touched nets are timed on estimates until they are extracted again.
-# Setup repair gets what is left of the 6% budget after a reserve for the last hold pass.
-ECO_SETUP_ITERATIONS ?= 300
+# Setup repair gets what is left of the 6% budget after a reserve for the last hold pass and for
+# the cells that legalization moves (88 in r9's repair, which sized cells only).
+ECO_SETUP_ITERATIONS ?= 1500
+# what the detailed router routes (eco/global_route.tcl): all, or only the touched nets
+ECO_ROUTE_SCOPE ?= all
 ECO_REPAIR = LSG_ECO_START=$(ECO_START) LSG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) \
 	LSG_ECO_SPEF_FAST=$(ECO_SPEF_FAST) LSG_ECO_SDC=$(ECO_SDC_FUNC) LSG_ECO_CLOCK_SLEW=75 \
 	LSG_ECO_SLEW_MARGIN=5 LSG_ECO_CLOCK_ROUNDS=6 LSG_ECO_SLEW_MARGIN_PCT=5 \
-	LSG_ECO_BUDGET_PERCENT=6 LSG_ECO_HOLD_RESERVE=100 LSG_ECO_SETUP_MARGIN=10 \
+	LSG_ECO_BUDGET_PERCENT=6 LSG_ECO_HOLD_RESERVE=600 LSG_ECO_SETUP_MARGIN=10 \
 	LSG_ECO_TNS_PERCENT=20 LSG_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) LSG_ECO_HOLD_MARGIN=3
 
 .PHONY: eco
@@ -41,10 +45,11 @@ $(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl $(ECO_SDC_FUNC) flo
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_1_repair $(ECO_REPAIR)
 
 $(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute \
+	  LSG_ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE)
 
 # Detailed routing stops here when less memory is free than its first pass needs.
-ECO_ROUTE_FREE_GB ?= 14
+ECO_ROUTE_FREE_GB ?= 36
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_groute.odb eco/route.tcl
 	@free=$$(free -g | awk '/^Mem:/ { print $$7 }'); \
 	if [ $$free -lt $(ECO_ROUTE_FREE_GB) ]; then \

@@ -273,6 +273,7 @@ puts "data slew: [dict size $slew_nets] nets over their limit offered to repair"
 # On extracted parasitics the repair fails to build some of A0's nets into buffer trees (RSZ-0074,
 # a route found to 1 of 10 pins), so from here every net is timed on placement estimates.
 estimate_parasitics -placement
+puts "setup on placement estimates before the slew repair: [format %.1f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps"
 unset_dont_touch $clock_cells
 set_dont_touch $kept_nets
 repair_design -slew_margin $::env(LSG_ECO_SLEW_MARGIN_PCT) -verbose
@@ -281,15 +282,15 @@ set_dont_touch $clock_cells
 lsg_report_step slew $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"
 
-# Setup repair is limited to resizing cells in place and to the part of the budget that is left
-# after a reserve for the final hold pass.
+# Setup repair sizes cells and buffers nets within the part of the budget that is left after a
+# reserve for the final hold pass. An iteration can add more than one cell, so it gets half of
+# what is left. Cloning and pin swaps stay out, because they change the frozen logic.
 lassign [lsg_changes $start_cells] added resized
 set left [expr { $budget - $added - $resized - $::env(LSG_ECO_HOLD_RESERVE) }]
-set iterations [expr { min($::env(LSG_ECO_SETUP_ITERATIONS), max(0, $left)) }]
+set iterations [expr { min($::env(LSG_ECO_SETUP_ITERATIONS), max(0, $left / 2)) }]
 if { $iterations > 0 } {
   repair_timing -setup -setup_margin $::env(LSG_ECO_SETUP_MARGIN) -repair_tns $::env(LSG_ECO_TNS_PERCENT) \
-    -max_iterations $iterations -match_cell_footprint -skip_buffering -skip_gate_cloning \
-    -skip_pin_swap -skip_buffer_removal -verbose
+    -max_iterations $iterations -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 }
 lsg_report_step setup $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"

@@ -1,5 +1,5 @@
-# Detailed route of the nets without wires, then fill. Every other net keeps A0's wires, and the
-# router leaves them alone in its first three passes.
+# Detailed route of the nets without wires, then fill. Which nets those are is set in
+# eco/global_route.tcl: the touched ones, or all of them (B0's scope).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/eco_2_groute.odb
