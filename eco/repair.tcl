@@ -218,6 +218,7 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -max_count 10000000 -no_line_splits -digits 6
 set text [sta::redirect_string_end]
 set slew_nets [dict create]
+set slew_ports {}
 foreach line [split $text \n] {
   if { ![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
     continue
@@ -235,6 +236,7 @@ foreach line [split $text \n] {
     set bterm [$block findBTerm $name]
     if { $bterm ne "NULL" && [$bterm getNet] ne "NULL" } {
       set net [sta::find_net [[$bterm getNet] getName]]
+      lappend slew_ports $bterm
     }
   }
   if { $net ne "" && $net ne "NULL" } {
@@ -277,6 +279,36 @@ puts "setup on placement estimates before the slew repair: [format %.1f [expr { 
 unset_dont_touch $clock_cells
 set_dont_touch $kept_nets
 repair_design -slew_margin $::env(LSG_ECO_SLEW_MARGIN_PCT) -verbose
+
+# output ports over the limit
+
+# The repair takes no slew limit from a port, only its load, so it never splits a long wire that
+# ends on an output port and leaves these nets as they were. Each such port gets a buffer at its
+# pin instead, and a second repair buffers the wire that now ends on that buffer's input.
+set core [$block getCoreArea]
+set port_wires [dict create]
+foreach bterm $slew_ports {
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) }]
+  insert_buffer -net [sta::find_net [[$bterm getNet] getName]] \
+    -buffer_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0] -location [list [lsg_um $x] [lsg_um $y]] \
+    -buffer_name port_buffer -net_name port_wire
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  dict set port_wires [[[$buffer findITerm A] getNet] getName] [$bterm getName]
+}
+puts "data slew: [dict size $port_wires] output ports buffered at their pins"
+if { [dict size $port_wires] > 0 } {
+  set held {}
+  foreach net [get_nets -hierarchical *] {
+    if { ![dict exists $port_wires [get_full_name $net]] } {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  repair_design -slew_margin $::env(LSG_ECO_SLEW_MARGIN_PCT) -verbose
+  unset_dont_touch $held
+}
 unset_dont_touch $kept_nets
 set_dont_touch $clock_cells
 lsg_report_step slew $start_cells $budget
