@@ -29,7 +29,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # nets 5% inside theirs, since touched nets are timed on estimates until they are extracted again.
 # Setup repair gets what is left of the 6% budget after a reserve for the last hold pass and for
 # the cells that legalization moves (88 in r9's repair, which sized cells only).
-ECO_SETUP_ITERATIONS ?= 1500
+ECO_SETUP_ITERATIONS ?= 0
+ECO_GROUTE_SETUP_ITERATIONS ?= 600
 # what the detailed router routes (eco/global_route.tcl): all, or only the touched nets
 ECO_ROUTE_SCOPE ?= all
 ECO_REPAIR = LSG_ECO_START=$(ECO_START) LSG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) \
@@ -44,9 +45,9 @@ eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/changes.tsv
 $(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl $(ECO_SDC_FUNC) flow/constraints/lifou_sg_flow.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_1_repair $(ECO_REPAIR)
 
-$(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl
+$(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl $(ECO_SDC_FUNC)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute \
-	  LSG_ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE)
+	  LSG_ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) $(ECO_REPAIR)
 
 # Detailed routing stops here when less memory is free than its first pass needs.
 ECO_ROUTE_FREE_GB ?= 36

@@ -6,27 +6,20 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# The whole design is routed globally, which takes minutes. An incremental route of the changed
-# nets, started on A0's database, disabled a clock net's rule against congestion (GRT-0273),
-# which restarts its overflow passes, and had not ended after 80 minutes.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-# A0's database keeps the guides of every net. The detailed router assigns tracks to every net
-# with guides, also to one that still has its wires, and its first pass then runs into the old
-# wires. A net that keeps its wires therefore keeps no guides.
-#
 # LSG_ECO_ROUTE_SCOPE chooses what the detailed router routes:
 #   touched  only the nets that the repair touched (their wires are gone already);
-#   all      every signal and clock net again from this global route: all wires are removed and
-#            every net keeps its guides.
+#   all      every signal and clock net again from this global route.
 # Two runs of the touched scope on r9 stopped in the router's third pass with DRT-1231 on the D pin
 # of a flop that the repair had not touched, whose net kept its wires. The scope for B0 is all.
 set scope $::env(LSG_ECO_ROUTE_SCOPE)
 if { $scope ni {touched all} } {
   error "LSG_ECO_ROUTE_SCOPE is '$scope', not touched or all"
 }
+
+# In the scope all, every wire goes before the global route, because the global router skips a
+# net that still has wires, and such a net would then be timed below without any wire (on r9 the
+# worst path read -11 ps in place of about -140 ps).
 set block [ord::get_db_block]
-set wired 0
 set stripped 0
 set unrouted 0
 foreach net [$block getNets] {
@@ -37,12 +30,130 @@ foreach net [$block getNets] {
     if { $scope eq "all" } {
       odb::dbWire_destroy [$net getWire]
       incr stripped
-    } else {
-      $net clearGuides
-      incr wired
     }
   } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     incr unrouted
+  }
+}
+
+# The whole design is routed globally, which takes minutes. An incremental route of the changed
+# nets, started on A0's database, disabled a clock net's rule against congestion (GRT-0273),
+# which restarts its overflow passes, and had not ended after 80 minutes.
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# setup on the global routes
+
+# The repair step times on placement estimates, which read r9's worst path 44 ps worse than A0's
+# extraction and on another endpoint. The global routes read r9's two worst endpoints of the
+# extraction within 35 ps, and A0's flow repairs setup on them too, so setup is repaired here with
+# what is left of the budget, and hold once more after it. Only the new and grown cells are
+# placed again.
+set setup_iterations $::env(LSG_ECO_GROUTE_SETUP_ITERATIONS)
+if { $scope eq "all" && $setup_iterations > 0 } {
+  set ::clock_tree_built 1
+  set ::env(LSG_SDC_FUNC) $::env(LSG_ECO_SDC)
+  read_sdc $::env(LSG_SDC_FLOW)
+  estimate_parasitics -global_routing
+
+  set start_cells [dict create]
+  set in [open $::env(RESULTS_DIR)/eco_1_start.tsv]
+  foreach line [split [read $in] \n] {
+    lassign [split $line \t] name master
+    if { $name eq "budget" } {
+      set budget $master
+    } elseif { $name ne "" } {
+      dict set start_cells $name $master
+    }
+  }
+  close $in
+
+  proc lsg_groute_step { step start_cells budget } {
+    set added 0
+    set resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if { ![dict exists $start_cells $name] } {
+        incr added
+      } elseif { [dict get $start_cells $name] ne [[$inst getMaster] getName] } {
+        incr resized
+      }
+    }
+    puts [format "eco step %s: added %d, resized %d, %d of a budget of %d; setup %.1f ps, hold %.1f ps" \
+      $step $added $resized [expr { $added + $resized }] $budget \
+      [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::worst_slack_cmd min] * 1e12 }]]
+    return [expr { $added + $resized }]
+  }
+  set used [lsg_groute_step "global route" $start_cells $budget]
+
+  set clock_cells {}
+  foreach pin [get_pins -hierarchical *] {
+    if { [sta::pin_direction $pin] eq "output" && [sta::is_clock $pin] } {
+      lappend clock_cells [get_cells -of_objects $pin]
+    }
+  }
+  set clock_cells [lsort -unique $clock_cells]
+  set_dont_touch $clock_cells
+
+  set left [expr { $budget - $used - $::env(LSG_ECO_HOLD_RESERVE) }]
+  set iterations [expr { min($setup_iterations, max(0, $left / 2)) }]
+  if { $iterations > 0 } {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(LSG_ECO_SETUP_MARGIN) -repair_tns $::env(LSG_ECO_TNS_PERCENT) \
+      -max_iterations $iterations -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+  }
+  lsg_groute_step "setup at global route" $start_cells $budget
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $::env(LSG_ECO_HOLD_MARGIN) -verbose
+  global_route -end_incremental -allow_congestion
+  unset_dont_touch $clock_cells
+
+  # Cells that kept their outline are locked, and the new and grown ones are legalized.
+  set block [ord::get_db_block]
+  set status [dict create]
+  set free 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set status $name [$inst getPlacementStatus]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    if { ![dict exists $start_cells $name] } {
+      $inst setPlacementStatus PLACED
+      incr free
+    } elseif { [dict get $start_cells $name] ne [[$inst getMaster] getName] } {
+      if { [[$inst getMaster] getWidth] > [[[ord::get_db] findMaster [dict get $start_cells $name]] getWidth] } {
+        $inst setPlacementStatus PLACED
+        incr free
+      }
+    }
+  }
+  puts "placing $free new or grown cells"
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  foreach inst [$block getInsts] {
+    if { [dict exists $status [$inst getName]] } {
+      $inst setPlacementStatus [dict get $status [$inst getName]]
+    } else {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  lsg_groute_step "hold at global route" $start_cells $budget
+}
+
+# A0's database keeps the guides of every net. The detailed router assigns tracks to every net
+# with guides, also to one that still has its wires, and its first pass then runs into the old
+# wires. In the scope touched, a net that keeps its wires therefore keeps no guides.
+set wired 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    $net clearGuides
+    incr wired
   }
 }
 puts "route scope $scope: nets kept with their wires: $wired, wires removed here: $stripped,\

@@ -74,6 +74,14 @@ foreach inst [$block getInsts] {
 }
 set budget [expr { int($logic_start * $::env(LSG_ECO_BUDGET_PERCENT) / 100.0) }]
 
+# A0's cells and the budget, for the setup step at global route
+set out [open $::env(RESULTS_DIR)/eco_1_start.tsv w]
+puts $out "budget\t$budget"
+dict for {name cell} $start_cells {
+  puts $out "$name\t[lindex $cell 0]"
+}
+close $out
+
 proc lsg_changes { start_cells } {
   set added 0
   set resized 0
