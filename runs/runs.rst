@@ -342,3 +342,28 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - eco-r9-trials
+     - as r9
+     - scratch runs of B0's repair and global-route steps on a copy of r9 (runs/closure-4.rst):
+       setup repair with buffering on placement estimates, hybrid timing on A0's extraction
+       (crashed twice), and setup repair at global route after removing every wire; figures are
+       the global-route step's, no detailed route
+     - -116.9
+     - n/a
+     - +3.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r10
+     - 02d27ed (RTL change 3), flow and synthesis 5230229
+     - ``make global-route`` and ``make final`` at 12 threads, routed and signed off (signoff-4,
+       SIGNOFF OPEN); placement -54.9 ps, clock step -203.1 ps, global route -96.3 ps after setup
+       repair (runs/closure-4.rst)
+     - -123.6
+     - -43,530
+     - +4.9
+     - 0
+     - 0
+     - 83,337
+     - 11,606

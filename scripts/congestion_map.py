@@ -81,9 +81,16 @@ free = {}
 ratio = {}
 for name in LAYERS:
     blockage = usage[name] - demand[name]
-    if blockage.min() < 0:
-        sys.exit(f"congestion_map: {name} guides exceed the router's usage, "
+    # The incremental route after timing repair leaves a few gcells whose guides exceed the
+    # router's usage (2 to 23 of 181,194 a layer in r10). Those are taken as unblocked and printed.
+    # More than one in a thousand means the grid and the guides come from different runs.
+    short = int((blockage < 0).sum())
+    if short > blockage.size / 1000:
+        sys.exit(f"congestion_map: {name} guides exceed the router's usage in {short} gcells, "
                  "the grid and the guides are from different runs")
+    if short:
+        print(f"{name}: {short} gcells with guides over the router's usage, taken as unblocked")
+        blockage = numpy.maximum(blockage, 0)
     free[name] = capacity[name] - blockage
     with numpy.errstate(divide="ignore", invalid="ignore"):
         share = numpy.where(free[name] > 0, demand[name] / free[name], numpy.inf)
