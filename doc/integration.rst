@@ -12,7 +12,7 @@ outline.
 Revisions
 =========
 
-A0 is the block as routed and signed off from the RTL. B0 is a timing change on A0's routed
+A0 is the block as routed from the RTL. B0 is a timing change on A0's routed
 database under tighter rules: 10 ps of hold uncertainty at both corners instead of 5 ps, and
 transition limits of 100 ps on data nets and 75 ps on clock nets instead of the kit's 150 ps.
 B0 may resize cells in place, swap their threshold voltage, and add and place buffers, on at most
@@ -29,13 +29,17 @@ B0 may resize cells in place, swap their threshold voltage, and add and place bu
    * - Outline, LEF abstract, macros, power grid
      - Unchanged. The abstract is written again from B0's database and must equal A0's but for
        the date.
+   * - Routing
+     - Redone. B0's detailed route starts again from its global route for every net, so every
+       wire may differ from A0's, and B0's SPEF replaces A0's for every corner.
    * - Clock tree
      - Same topology and buffers in the same places; some tree buffers may be of a larger size.
        The insertion delay at the port changes by the resizes, and the Liberty views of B0 give
        the value as built.
    * - Port timing
      - Same budgets. The Liberty views of B0 replace A0's; arcs may differ by the resizes near
-       the ports.
+       the ports, and by a buffer that B0 may place at an output pin to meet the 100 ps limit
+       there.
    * - Power
      - Same supply pins and bumps. Leakage rises with each cell swapped to a faster threshold
        voltage, and the figure of each revision is in the README.

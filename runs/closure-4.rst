@@ -114,3 +114,53 @@ and grown cells only. On r9, at one thread, the step took the global-route figur
 of 4,929 (22 minutes). Setup repair on A0's extraction, which would avoid the estimate altogether,
 crashed the tool twice in this OpenROAD (signal 11 in ``repair_timing -setup`` after
 ``read_spef``, once with and once without an estimate before it).
+
+B0 on r10
+=========
+
+``make -f eco/eco.mk`` on r10's routed database at commit 1f6bfd5, the repair and the global
+route at 4 threads and the detailed route at 12, started by the same script as r10's sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - Start (A0's parasitics from the flow's final stage, B0's constraints)
+     - setup -123.6 ps, as signoff-4; hold -0.1 ps with the 10 ps uncertainty
+   * - Clock buffers
+     - 3 resized in place
+   * - Hold
+     - 13 buffers, hold +3.2 ps
+   * - Data slew over 95 ps
+     - 299 nets offered, 1 output port buffered at its pin; 158 cells added and 19 resized in the
+       step; setup -141.8 ps on placement estimates
+   * - Global route, every wire removed first
+     - setup -209.2 ps and hold -25.1 ps on the global routes
+   * - Setup at global route
+     - 1,138 resizes by the repair (773 by threshold voltage); -99.8 ps
+   * - Hold at global route and legalization
+     - 35 hold buffers, 452 new or grown cells placed; setup -100.3 ps, hold +3.4 ps
+   * - Detailed route (12 threads)
+     - 0 violations after nine passes in 1 hour 12 minutes, peak 37.0 GB (34,352, 7,389, 5,901,
+       145, 16, 3, 2, 2 and 0)
+   * - Change list (``changes.tsv``)
+     - 232 added, 872 resized, 99 moved, 0 removed: 1,203 of 83,354 instances (1.44%)
+
+The change list by kind: 58 hold buffers, 173 repeaters from the slew and setup repairs and one
+output-port buffer were added; 652 cells changed only their threshold voltage, 217 their size,
+and 3 clock buffers were resized where they stand; 99 cells were moved by legalization.
+B0's abstract LEF equals A0's but for its date (compared line by line).
+
+B0's detailed route made some unchanged nets much longer. The net from ``wire14506`` to
+``wire14505``, 20.8 um in A0, is 146.4 um in B0, and the net into ``wire7649`` grew from 81.4 to
+172.8 um. Its guides already wander 40 um south and back, so the detour comes from the ECO's global
+route. That route ran the whole block once and then three incremental passes (after setup repair,
+hold repair and legalization), each rerouting every net whose cells were resized, on a grid whose
+other nets were already fixed. In A0 the same nets kept the routes of the flow's global route, where
+fewer cells changed after the first pass. The ECO's global route printed no GRT messages, so its
+overflow is not known. B0's total wire (838,151 um) is close to A0's (839,669 um), so the detours
+are local. They are the likely cause of B0's 1,253 pins over 100 ps at SS (runs/signoff-b0-1.rst).
+They were found after the run, and no fix was tried. The next tries are one global route after
+all the repairs instead of incremental passes, and a slew repair on the global routes before the
+detailed route.

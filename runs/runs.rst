@@ -367,3 +367,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 83,337
      - 11,606
+   * - b0-r10
+     - as r10, eco/ 1f6bfd5
+     - B0 ECO on r10: repair on A0's extraction, setup and hold repair on the global routes, detailed
+       route of every net (0 violations, nine passes), GDS, views and sign-off (signoff-b0-1,
+       SIGNOFF FAIL with rtl, slack, clocks and electrical); 1,203 changes (1.44%)
+       (runs/closure-4.rst)
+     - -112.4
+     - -13,710
+     - +0.5
+     - n/a
+     - 0
+     - 83,569
+     - 11,641

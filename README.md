@@ -12,107 +12,120 @@ and one fakeram_256x64 event queue.
 
 ![Routed lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, signal wires by layer from M2 to M7](doc/images/route.png)
 
-The picture is the routed block of run r9 (commit 5230229), drawn from its final database by
-`scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
+The picture is the routed block of run r10 (RTL and flow of commit 02d27ed), drawn from its final
+database by `scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
 `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same build's global-route demand
-against free tracks (23.1% of free tracks used on M2 to M7, no gcell over 100%), and
-`doc/images/placement.png` the placement of run place-2.
+against free tracks (23.4% of free tracks used on M2 to M7), and `doc/images/placement.png` the
+placement of run place-2.
 
 ## Status
 
-A0 is routed and not signed off, B0 is not built, and release 1.0 is not declared. The latest
-sign-off, signoff-3, ran `make signoff-a0` at commit 00d7650 on build r9 (RTL and flow of commit
-5230229, runs/signoff-3.rst): `SIGNOFF OPEN`, 24 checks passed, and rtl, slack, clocks and
-electrical open, each on signoff/pending with its figure. The figures below come from signoff-3
-unless the row names another run; runs/runs.rst has every run. B0's ECO repaired r9 and routed it
-globally, and its detailed route stopped in the third pass on a pin without an access point
-(runs/closure-3.rst). Main after commit ca73100 also holds RTL change 3, the tiles' own copies of
-the lookup fields, which a trial has taken to placement and no build has routed yet.
+Neither revision is signed off. Release 1.0 is declared below as a hand-off that is not signed
+off, with every miss listed.
 
-| Target | Specification | A0, measured | Run, commit | B0 |
-|---|---|---|---|---|
-| Latency | constant, at most 9 cycles | 7 cycles in every bench run | signoff-3, r9 | not built |
-| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | signoff-3, r9 | not built |
-| Setup at SS | 889 ps, extracted, 5% OCV | -140.9 ps, 1,264 of 24,335 endpoints, -40.0 ns in all (the engine's state into its sweep compare); met at TT (+33.8 ps) and FF | signoff-3, r9 | ECO estimate -191.9 ps on r9, not routed |
-| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +23.5 ps at SS, +0.4 ps at FF | signoff-3, r9 | ECO estimate +3.0 ps with 10 ps, not routed |
-| Port-register skew | as the limits file gives | core_clk 75.5 ps against 44.5 ps at SS (2 of 752 port registers) | signoff-3, r9 | not built |
-| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | 1 pin over at each corner, the output port `scan_out[15]`, 238.8 ps at SS; clock pins at most 27.3 ps at TT | signoff-3, r9 | not built |
-| Insertion delay at SS | under 400 ps | 488.9 ps | signoff-3 own checks, r9 | not built |
-| Clock skew at SS | under 30 ps | 126.0 ps | signoff-3 own checks, r9 | not built |
-| Static IR drop | 3% | VDD 1.96% at the tile-7 bank, VSS 1.32% | signoff-3, r9 | not built |
-| Power | as the workload gives | 136.3 mW at SS | signoff-3, r9 | not built |
-| Hold buffers | under 6% of cell area (B0: 10%) | 2,596, 1.67% | signoff-3 own checks, r9 | not built |
-| SLVT share | under 25% at A0, cap 35% | 20.3% of cells | signoff-3 own checks, r9 | not built |
-| ECO budget | at most 6% of A0's instances | | | 991 changes (1.2%) in the repair on r9, not routed |
-| Cells | about 50,000, at most 100,000 | 57,295 after synthesis, 82,136 routed | signoff-3, r9 | not built |
-| Utilization | 54% at the floorplan | 60.8% routed (cells and macros over the core) | signoff-3 own checks, r9 | not built |
-| Outline | 2:1, at most 59,000 um2 | 341.28 x 172.8 um, 58,973 um2 | signoff-3, r9 | not built |
-| Routing | M1 to M7, no overflow | global route 0 overflow, 23.2% of free tracks; detailed route 0 violations after 6 passes in 1 hour 11 minutes; routing, drc and lvs pass | r9, signoff-3 | detailed route stopped (DRT-1231) |
-| Scan | 16 core chains and one ring chain | shift through every chain passes | signoff-3 own checks, r9 | not built |
-| Outputs known after reset | no control output unknown | passes on the routed netlist, and its self-test catches a fault behind `desc_out_valid` and `ring_out_valid` | signoff-3 own checks, r9 | not built |
-| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; lines 98.4%, branches 97.9%; 28 of 30 and 18 of 20 | signoff-3, r9 | not built |
-| Bench on gates | every run from four starts | 24 of 24 on the routed netlist | signoff-3, r9 | not built |
-| RTL against the netlist | every register shown equal | 3,854 of 11,093 registers not shown equal; all 171 outputs and 2,299 macro inputs proved | signoff-3, r9 | not built |
-| Protocol models | run to completion | both, 3.5 and 3.9 million states | make model, 272a1b7 | |
+- A0 is build r10, RTL change 3 routed (runs/closure-4.rst). Its sign-off, signoff-4
+  (`make signoff-a0` at commit 1f6bfd5, runs/signoff-4.rst), gives `SIGNOFF OPEN`: 24 checks
+  passed, and rtl, slack, clocks and electrical open, each on signoff/pending with its figure.
+- B0 is the timing ECO on r10's routed database (run b0-r10, eco/ as in commit 1f6bfd5). Its
+  sign-off (`make -f eco/eco.mk signoff-b0`, runs/signoff-b0-1.rst) gives `SIGNOFF FAIL`: 25
+  checks passed, frozen among them, and rtl, slack, clocks and electrical failed, since none of
+  them was on signoff/pending when it ran. They are listed there now, each with its figure.
+- The figures below come from those two runs unless a row names another. runs/runs.rst has every
+  run. RTL, flow and eco/ are unchanged from commit 1f6bfd5 to the commit that declares release
+  1.0, so `make signoff` there rebuilds these results.
+
+| Target | Specification | A0 (r10, signoff-4) | B0 (b0-r10) |
+|---|---|---|---|
+| Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (same RTL; gate-level bench 24 of 24) |
+| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | same RTL |
+| Setup at SS | 889 ps, extracted, 5% OCV | -123.6 ps, 1,306 of 25,903 endpoints, -43.5 ns in all (a tile's maintenance row into the stash's sweep compare); met at TT (+30.5 ps) and FF (+112.4 ps) | -112.4 ps, 474 endpoints, -13.7 ns (stash binding into `hit_mac_function_match`); TT +58.0 ps, FF +118.1 ps |
+| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +14.6 ps at SS, +4.9 ps at FF | +9.6 ps at SS, +0.5 ps at FF, with 10 ps |
+| Port-register skew | 44.5 ps | core_clk 51.6 ps at SS (143 of 752), 47.5 at TT, 51.4 at FF | 50.0 ps at SS (57 of 752); TT and FF met |
+| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | 18 clock leaf inputs over at SS, worst 217.5 ps | 1,253 pins over 100 ps at SS (59 at TT, 56 at FF), worst 257.4 ps; clock pins: 71 over 75 ps at SS, worst 144.0 ps (own check) |
+| Insertion delay at SS | under 400 ps | 511.7 ps | 515.3 ps |
+| Clock skew at SS | under 30 ps | 120.0 ps | 123.0 ps |
+| Static IR drop | 3% | VDD 1.97% at the tile-7 bank, VSS 1.33% | VDD 1.97% |
+| Power at SS | as the workload gives | 138.0 mW | 138.1 mW |
+| Hold buffers | under 6% of cell area (B0: 10%) | 3,951, 2.48% | 4,009, 2.53% |
+| SLVT share | under 25% at A0, cap 35% | 19.1% of cells | 19.9% of cells |
+| ECO budget | at most 6% of A0's instances | | 1,203 of 83,354 (1.44%): 232 added, 872 resized, 99 moved |
+| Cells | about 50,000, at most 100,000 | 57,855 after synthesis, 83,337 routed | 83,569 |
+| Utilization | 54% at the floorplan | 61.3% routed (cells and macros over the core) | 61.3% |
+| Outline | 2:1, at most 59,000 um2 | 341.28 x 172.8 um, 58,973 um2 | same (frozen check passes) |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 23.4% of free tracks; detailed route 0 violations after 8 passes in 1 hour 9 minutes; routing, drc and lvs pass | detailed route of every net again, 0 violations after 9 passes in 1 hour 12 minutes; routing, drc and lvs pass |
+| Scan | 16 core chains and one ring chain | shift through every chain passes | shift through every chain passes |
+| Outputs known after reset | no control output unknown | passes on the routed netlist, with its self-test | passes, with its self-test |
+| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; lines 98.4%, branches 97.9%; 28 of 30 and 18 of 20 | same RTL, same figures |
+| Bench on gates | every run from four starts | 24 of 24 on the routed netlist | 24 of 24 |
+| RTL against the netlist | every register shown equal | 3,814 of 11,922 registers not shown equal; all 171 outputs and 2,299 macro inputs proved | the same 3,814; equiv proves B0's netlist against A0's |
+| Protocol models | run to completion | both, 3.5 and 3.9 million states | make model, 272a1b7 |
+
+B0's change list (`build/eco/results/asap7/lifou_sg/b0/changes.tsv`, written by `eco/changes.py`)
+by kind: 58 hold buffers, 173 repeaters from the slew and setup repairs and one output-port buffer
+added; 652 cells changed to another threshold voltage, 217 to another size, and 3 clock buffers
+resized in place; 99 cells moved by legalization; none removed.
+
+### Release 1.0
+
+Release 1.0 is the hand-off of A0 (build r10) and B0 (run b0-r10) at the commit that declares it.
+The runs behind its figures used RTL and flow of commit 02d27ed and eco/ of commit 1f6bfd5, which
+that commit leaves unchanged. `make views` writes both revisions' GDS, LEF abstract, Liberty for
+SS and FF, netlist, SPEF under each corner's name and the SDC of each mode.
+
+It is not signed off. `signoff run --release` gives RELEASE_A0 on A0 and RELEASE_B0 on B0, since
+a release accepts no open item. Every miss is on signoff/pending:
+
+- A0: setup at SS (-123.6 ps), port-register skew (51.6 ps), 18 clock pins over 150 ps, 3,814
+  registers not shown equal, clock insertion (511.7 ps) and skew (120.0 ps).
+- B0: setup at SS (-112.4 ps), port-register skew (50.0 ps), 1,253 pins over 100 ps and 71 clock
+  pins over 75 ps at SS, the same 3,814 registers, clock insertion (515.3 ps) and skew (123.0 ps).
 
 ### Closed
 - Locked limits copied. CI runs `signoff run --only lock,design,bench,coverage,mutants`.
-- Hold at both corners (+0.4 ps at FF in signoff-3), repaired after global route with a 10 ps
-  margin; hold buffers 1.67% of cell area.
-- Setup at TT and FF (+33.8 and +106.1 ps in signoff-3).
-- Static IR drop: VDD 1.96% and VSS 1.32% in signoff-3, with four 2 um M8 straps per rail in every
-  25 um and 2 um M9 straps.
-- Outputs leave registers: synthesis keeps the registers that sample a register array
-  (`memory -nordff`), so `desc_out_valid` comes from `u_core.desc_out_valid`, rtl proves every
-  output, and the own reset check's self-test passes.
+- Hold at both corners in both revisions (A0 +4.9 ps at FF; B0 +0.5 ps at FF with 10 ps of
+  uncertainty); hold buffers 2.48% of cell area at A0.
+- Setup at TT and FF in both revisions.
+- Static IR drop: VDD 1.97% and VSS 1.33% in signoff-4, with four 2 um M8 straps per rail in
+  every 25 um and 2 um M9 straps.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
-  signoff-3.
-- Routing time: the detailed route of r9 took 1 hour 11 minutes at 12 threads (36.4 GB), against
-  2 hours 51 minutes for r8 at 10 threads; why it converged in six passes instead of nine was not
-  traced.
-- RTL freeze at commit 2a6269f; two changes after it in r9, each with its reason from a report, an
-  independent reader's proof and the bench, mutant and learn-rate runs (doc/design_review.rst;
-  runs/closure-1.rst and runs/closure-2.rst).
+  both revisions; frozen passes for B0 (ports, logic, clock tree, pins, pin order, outline), and
+  B0's abstract LEF equals A0's but for its date.
+- B0's ECO runs from make: repair on A0's extraction (clock buffers, hold, data slew with output
+  ports buffered at their pins), setup and hold repair on the global routes, then a detailed route
+  of the whole block (runs/closure-4.rst). 1.44% of A0's instances changed, within the 6% budget
+  (`scripts/check_eco_budget.py`).
+- Routing time: A0's detailed route 1 hour 9 minutes and B0's 1 hour 12 minutes at 12 threads.
+- Outputs leave registers: rtl proves every output in both revisions.
 - Specification, interface specification, integration notes (both revisions), review table and
-  model-checking page in doc/.
-- Reference model in Python (model/) with 50 unit tests; a self-checking bench of twelve runs.
-- The flow from RTL to GDS by `make final`; A0's hand-off views by `make views-a0` (Liberty of each
-  corner in a session of its own, LEF, netlist, SPEF under each corner's name, SDC of each mode,
-  GDS); pictures by `make pictures`; A0's sign-off with the own checks by `make signoff-a0`.
-  `make views` and `make signoff` also build and sign off B0 (`make eco`, `views-b0`,
-  `signoff-b0`), and that part has not yet run to its end, since B0's route stops.
+  model-checking page in doc/. Reference model in Python (model/) with 50 unit tests; a
+  self-checking bench of twelve runs.
 
 ### Open
-- A0 is not signed off. Setup misses by 140.9 ps at SS. The worst path now stays inside the
-  engine (its state register through about 40 levels of the sweep's select and compare into
-  `sweep_expire`), and the stage-0 descriptor register through 22 repeaters into the table compare
-  follows at -138.4 ps. RTL change 3 answers the second (each tile compares against its own copy
-  of the lookup fields); it is proved equal to the RTL before it, passes the bench and an
-  independent review, and in a trial to placement (t10) took setup there from -142.8 to -54.9 ps
-  and TNS from -26.5 to -7.9 ns. It is not yet routed (runs/closure-3.rst).
-- Clock tree: insertion 488.9 ps and skew 126.0 ps against 400 and 30 ps, port-register skew
-  75.5 ps against 44.5 ps. About 190 ps of the insertion is the eight repeaters from the west port
-  to the root.
-- Slew: the output port `scan_out[15]` at 238.8 ps against 150 ps.
-- rtl: 3,854 registers not shown equal (the tiles' held rows and write data, the policy counts,
+- Setup at SS in both revisions. A0's worst path starts at a tile's maintenance row register,
+  launched 463 ps into the cycle behind its clock gate, and crosses the block through eight
+  repeaters into the row select and the stash's sweep compare at `u_engine.sweep_expire[0]`.
+  It needs an RTL change (a register for the swept row or its select near the stash). A first
+  version of that change, registering the engine's row select one cycle ahead, sits on the
+  branch `rtl-change-4` with its own proofs and bench runs; in a trial placement it took setup
+  there from -54.9 to -33.7 ps but left a maintenance-row path into `sweep_expire` at -6.4 ps,
+  and it has had no independent review, so it is not merged. B0's ECO brings the total from
+  -43.5 to -13.7 ns but not the worst path.
+- Clock tree: insertion 511.7 ps and skew 120.0 ps against 400 and 30 ps, port-register skew
+  51.6 ps against 44.5 ps. About 180 ps of the insertion is the eight repeaters from the west
+  port to the root. In r10 one level-5 buffer drives 16 leaf buffers over 45 by 24 um, and 18
+  leaf inputs see up to 217.5 ps.
+- B0's data slew: its global route took some unchanged nets on long detours (20.8 to 146.4 um
+  for one repeater net), and 1,253 pins exceed 100 ps at SS. Its clock pins: 71 over 75 ps at SS,
+  since the clock step resized only 3 buffers.
+- rtl: 3,814 registers not shown equal (the tiles' held rows and write data, the policy counts,
   the stash bindings).
-- B0: the ECO's repair (991 changes, 1.2%) and global route ran on r9; the detailed route stopped
-  in its third pass with DRT-1231 on the D pin of an untouched flop whose net kept its wires. No B0
-  database, GDS, change list, views or sign-off exist. The repair's slew step missed four
-  output-port nets in that run (it looked them up as pins); with the lookup fixed a second run
-  offered them, changed none of them, and stopped on the same pin in the same pass. Release 1.0 is
-  not declared.
-- `signoff run signoff/lifou_sg.toml --release` on r9 gives `SIGNOFF FAIL`, 25 passed, with rtl,
-  slack, clocks and electrical failed, since a release takes no pending row. RTL change 3 was
-  merged while it ran, so it read two commits and is not a release run of one (runs/signoff-3.rst).
-  B0's was not run, since B0 has no database.
-- Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports. Copies with
-  the limit gate's inverted clock, the park condition's decide-state term and the window's idle
-  compare were built and pass all twelve runs (runs/bench-3.rst), and the class turn's reset value
-  only picks which class goes first after a reset. The sweep check of a key with a stash entry
-  (design review C1) is now reached in run `refresh_aging`. The victim case of the third bypass is
-  still reached by chance, about one round in ten, because the walk's last victim shows at no port
-  before it lands.
+- The ECO's setup repair on A0's extraction crashes this OpenROAD (signal 11); it runs on global
+  routes instead, which read r9's worst endpoints within about 35 ps of the extraction.
+- The output port buffer move that would fix A0's long port wires (found for `scan_out[15]` on
+  r9) is only in B0's ECO; A0's flow still places a port buffer where placement leaves it.
+- Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports
+  (runs/bench-3.rst). The victim case of the third bypass is still reached by chance, about one
+  round in ten.
 
 The block has one level, so flat timing is the sign-off timing itself.
 
