@@ -87,4 +87,15 @@ The worst setup path at SS and the worst hold path at FF are in ``runs/signoff-b
 Release runs
 ============
 
-RELEASE_TEXT
+``signoff run signoff/lifou_sg.toml --release -j 6 --out build/signoff/release_a0`` on r10 and
+``signoff run signoff/lifou_sg_b0.toml --release -j 4 --out build/signoff/release_b0`` on b0-r10,
+both started at commit b7fccd4 with RTL, flow and eco/ as in the sign-off runs above, without
+``--record``::
+
+    SIGNOFF FAIL lifou_sg (not signed off): 25 passed; failed: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL lifou_sg_b0 (not signed off): 26 passed; failed: rtl, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults
+
+A release accepts no pending row, so the four open checks of each revision fail, with the same
+figures as the sign-off runs. The record check passes in both, 20 of 20 figures equal to
+``runs/signoff.csv``. A first A0 release run, started beside B0's sign-off and B0's release run,
+was killed by the kernel's out-of-memory handler after 6 minutes and was run again alone.

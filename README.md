@@ -67,13 +67,16 @@ resized in place; 99 cells moved by legalization; none removed.
 
 ### Release 1.0
 
-Release 1.0 is the hand-off of A0 (build r10) and B0 (run b0-r10) at the commit that declares it.
+Release 1.0 is the hand-off of A0 (build r10) and B0 (run b0-r10) at the commit that adds this
+section, whose message names release 1.0.
 The runs behind its figures used RTL and flow of commit 02d27ed and eco/ of commit 1f6bfd5, which
 that commit leaves unchanged. `make views` writes both revisions' GDS, LEF abstract, Liberty for
 SS and FF, netlist, SPEF under each corner's name and the SDC of each mode.
 
-It is not signed off. `signoff run --release` gives RELEASE_A0 on A0 and RELEASE_B0 on B0, since
-a release accepts no open item. Every miss is on signoff/pending:
+It is not signed off. `signoff run --release` gives `SIGNOFF FAIL` on A0 (25 passed; rtl, slack, clocks and
+electrical failed) and on B0 (26 passed; the same four failed), since a release accepts no open
+item. Both release runs also pass the record check, which compares 20 figures with
+`runs/signoff.csv` (runs/signoff-b0-1.rst). Every miss is on signoff/pending:
 
 - A0: setup at SS (-123.6 ps), port-register skew (51.6 ps), 18 clock pins over 150 ps, 3,814
   registers not shown equal, clock insertion (511.7 ps) and skew (120.0 ps).
@@ -144,19 +147,21 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 15.5 minutes at commit 02d27ed on 4 cores of
-a loaded machine (3 of 3 steps passed; later commits touch eco/, records and this file). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 13.2 minutes at commit 67c6c6a on 4 cores of
+a loaded machine (3 of 3 steps passed; later commits touch records and this file). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
-`make final NUM_CORES=12` builds the routed database and GDS from a clean checkout, and
-`make signoff NUM_CORES=12` then writes the hand-off views of both revisions to build/views/a0 and
-build/views/b0 and runs the whole sign-off of A0 and then of B0, each with `--record` and the own
-checks (`make signoff-a0` and `make signoff-b0` run one revision). For r9 (signoff-3), stage by
-stage on this machine: synthesis 2 minutes, floorplan 1, placement 11, clock tree 8, global route
-16 at 12 threads, detailed route 1 hour 11 minutes at 12 threads (36.4 GB), fill, final stage and
-GDS 6, views and the sign-off run of A0 36 minutes at 8 threads. B0's repair took 11 minutes and
-its global route under a minute at 4 threads; its detailed route needs about 35 GB at 12 threads.
-Detailed routing needs most of a 48 GB machine.
+`make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout, and
+`make signoff NUM_CORES=12` then runs B0's ECO, writes the hand-off views of both revisions to
+build/views/a0 and build/views/b0, and runs the whole sign-off of A0 and then of B0, each with
+`--record` and the own checks (`make signoff-a0` and `make -f eco/eco.mk signoff-b0` run one
+revision). For r10 and b0-r10 on this machine: synthesis 2 minutes, floorplan 1, placement 11,
+clock tree 8 and global route 18 at 12 threads; detailed route 1 hour 9 minutes at 12 threads
+(36.4 GB); fill, final stage and GDS 5 minutes; A0's views and sign-off 33 minutes at 12 threads.
+B0's repair took 5 minutes and its global route with repair 11 minutes at 4 threads, its detailed
+route 1 hour 12 minutes at 12 threads (37.0 GB), its views 2 minutes and its sign-off 35 minutes.
+Detailed routing needs most of a 48 GB machine, and two sign-off runs beside a third ran it out
+of memory once.
 
 ## Layout of the repository
 
