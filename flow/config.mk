@@ -55,7 +55,7 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 20
 export LSG_PLACE_SETUP_MARGIN = 20
-export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # clock tree: port budgets are set again once the tree exists
