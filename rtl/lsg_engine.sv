@@ -319,15 +319,6 @@ module lsg_engine
 
   assign check_slot = first_set4(sweep_expire & ~sweep_checked);
 
-  always_comb begin
-    row_select = '0;
-    if (state == STATE_SWEEP_CHECK) begin
-      row_select[{sweep_visit[9], check_slot}] = 1'b1;
-    end else begin
-      row_select[{victim_way, victim_slot}] = 1'b1;
-    end
-  end
-
   // ownership of the committing entry
   logic owned;
   logic lost_now;
@@ -508,6 +499,50 @@ module lsg_engine
       sweep_counted[k] = summary_move_count[{sweep_visit[9], 2'(k)}] != 4'd0;
     end
     sweep_change = sweep_valid & (sweep_counted | (~sweep_static & ~sweep_old) | sweep_expire);
+  end
+
+  // The select is registered a cycle ahead, so the state decode no longer comes before the row
+  // mux across the block and the sweep's stash compare. It is read only in the commit decision,
+  // the walk read and the sweep check, and is loaded for the one of them that can follow.
+  logic       select_sweep;
+  logic [3:0] check_next;
+  logic [1:0] check_slot_next;
+  logic       victim_way_next;
+  logic [7:0] select_next;
+
+  assign select_sweep = (state == STATE_SWEEP_READ) | (state == STATE_SWEEP_CHECK);
+
+  always_comb begin
+    if (state == STATE_SWEEP_READ) begin
+      check_next = sweep_valid & ~sweep_static & sweep_old
+                 & {4{~lost_this_pass & ~lost_previous_pass}};
+    end else begin
+      check_next = sweep_expire & ~sweep_checked & ~(4'b0001 << check_slot);
+    end
+    check_slot_next = first_set4(check_next);
+  end
+
+  always_comb begin
+    // lfsr bits 2 to 0 are its next bits 3 to 1
+    if ((state == STATE_COMMIT_READ) || (state == STATE_COMMIT_DECIDE)) begin
+      victim_way_next = lfsr[0];
+    end else begin
+      victim_way_next = walk_way ^ walk_step;
+    end
+    select_next = '0;
+    if (select_sweep) begin
+      select_next[{sweep_visit[9], check_slot_next}] = 1'b1;
+    end else begin
+      select_next[{victim_way_next, lfsr[2:1]}] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_select <= '0;
+    end else begin
+      row_select <= select_next;
+    end
   end
 
   // a visit ends after its write, or at once when the bucket needs none
