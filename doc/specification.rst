@@ -319,6 +319,17 @@ the engine hashes only the key of a stash entry or a host command itself. The ha
 key therefore sits in the read cycle, after the bank access and the group mux, and not after the
 select across the block.
 
+The one-hot select of the row is an engine register, and only three states read it. The commit
+decision takes its victim from bit 1 (way) and bits 3 to 2 (slot) of the LFSR, the walk read takes
+the same slot bits in the walk's way, and the sweep check takes the lowest slot of the visited
+bucket that is still to be checked. At every edge the register is loaded for the state that can
+follow the current one, from the values that state will see. The LFSR shifts at every edge, and a
+walk step changes the walk's way, so both are taken at their next value. In the three states the
+select therefore equals a decode of the current state, and elsewhere it has no effect. No state
+decode stands between the engine's registers and the row mux across the block, the stash's compare
+of the sweep key and the sweep's expiry bits. In run signoff-3 that path was the worst at the slow
+corner, 140.9 ps late.
+
 Rules
 -----
 

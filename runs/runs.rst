@@ -342,3 +342,14 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - t11
+     - RTL change 4 (registered row select), flow as t10
+     - scratch build to placement, 1 thread; figures from its placement report (placement
+       estimate); the state register to ``sweep_expire`` +298.5 ps (runs/rtl-change-4.rst)
+     - -33.7
+     - -1,717
+     - -10.6 (ideal clocks)
+     - n/a
+     - n/a
+     - 75,715
+     - 10,656
