@@ -89,13 +89,16 @@ so the two differ there. Those values are never read, because a core reset must 
 from traffic, it clears ``relocation_valid``, and each register is loaded in the cycle that sets
 its valid bit.
 
-A full equivalence of the two engines in the wrapper was also started: Yosys ``equiv_induct -seq
-4`` over the 3,192 signals that ``equiv_make`` matched by name (the select, the selected row and
-index, the sweep key and hit and ``victim_index`` left out), and ABC's ``dprove`` and then
-``pdr`` on the sequential miter from a zero start. After ``equiv_simple`` 1,441 signals were
-proven. Neither run had finished when this record was written (the induction's first step had run
-for 30 minutes, and ``pdr`` had reached frame 5 in 384 s), so neither is counted. With ``scan_en``
-free, a first induction run failed on the relocation registers, as described above.
+A full equivalence of the two engines in the wrapper was also tried, and none of the attempts
+finished. Yosys ``equiv_induct -seq 4`` over the 3,192 signals that ``equiv_make`` matched by name
+(the select, the selected row and index, the sweep key and hit and ``victim_index`` left out) had
+1,441 proven after ``equiv_simple`` and was stopped after 50 minutes in its first induction step.
+ABC's ``dprove`` on the sequential miter from a zero start left the miter undecided, and ``pdr``
+on its reduced miter reached frame 6 in 1,100 s with no counterexample and stopped at its time
+limit. A second Yosys run against a copy of the new engine that takes the old decode in the three
+states (equal to the new engine by the proof above) was stopped after 20 minutes in
+``equiv_simple``. With ``scan_en`` free, an earlier induction run failed on the relocation
+registers, as described above.
 
 Lockstep simulation
 -------------------
@@ -175,6 +178,9 @@ the reference model's 50 tests (``python3 -m unittest discover -s model``), whic
      - 98.3%, 97.7%
      - 98.5%, 97.9%
 
+``--only lock,design`` on the same commit passes the design check (14 of 14 items). The lock
+check has nothing to compare in this build folder and was not applicable.
+
 The four survivors are those of closure-3 (a clock gate's clock pin inverted in the window, the
 commit-decide term of ``commit_park``, a reset constant of ``class_turn``, the idle test of
 ``access_data``), already built and run in runs/bench-3.rst. No mutant of the draw fell in the
@@ -231,6 +237,9 @@ Placement, on the placement estimate with ideal clocks:
      - not reported
      - +298.5 ps
 
+The floorplan check of CI (``make check-floorplan``) passes on the placed database: utilization
+0.563, and 11,940 scan flops on sixteen chains of 735 or 736 flops and one of 179.
+
 The worst path of signoff-3, from the state register, now has 298.5 ps to spare. The sweep's
 expiry bits are still among the 145 failing endpoints, at rank 94 with -6.4 ps, on a path that
 starts at tile 0's maintenance row register:
@@ -258,8 +267,16 @@ Not done
 
 - No clock tree, route or sign-off of the changed RTL. The trial stopped at placement, and its
   figures are placement estimates with ideal clocks.
-- The proof covers ``lsg_engine`` in a wrapper with free inputs, not the whole ``lsg_core``. No
-  lockstep of the whole block against the previous RTL was run, and the Murphi models were not run
-  again, because no cycle of the engine's protocol changed.
+- The proof covers ``lsg_engine`` in a wrapper with free inputs, not the whole ``lsg_core``. The
+  select is proved equal to the old decode where it is read, and that nothing else reads it rests
+  on the reading above and the lockstep runs, since no full equivalence of the engines finished.
+  No lockstep of the whole block against the previous RTL was run.
+- The Murphi models were not run again, because no cycle of the engine's protocol changed. The
+  CI flow script (``make test-flow``) was not run.
+- The bench does not catch a wrong next slot of the sweep check (second bench variant above). A
+  bucket with one aged key protected by a stash entry and one not, with EXPIRE_COUNT checked, is
+  still to be added to the bench.
+- The sweep's expiry bits still miss by 6.4 ps at placement, from the far tile's maintenance row.
+  The sweep key register described under Trial placement was not made.
 - No proof from power-up or after a scan shift. After reset the select is cleared and first read
   no earlier than the commit decision or the sweep check, both at least two edges later.
