@@ -396,6 +396,36 @@ module lsg_core
     end
   end
 
+  // keys of the bucket that the sweep visits, for the stash compare
+  logic                 sweep_load;
+  logic                 sweep_way;
+  logic [3:0]           sweep_slot;
+  logic                 sweep_clock;
+  logic [KEY_WIDTH-1:0] sweep_slot_key [4];
+  logic [KEY_WIDTH-1:0] sweep_key;
+
+  lsg_icg u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_load),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clock)
+  );
+
+  // The copies load in the cycle before the first check. The maintenance rows hold until the
+  // engine's next read, and the engine reads no bucket until the visit ends.
+  always_ff @(posedge sweep_clock) begin
+    for (int k = 0; k < 4; k++) begin
+      sweep_slot_key[k] <= sweep_way ? maintenance_row[4 + k].key : maintenance_row[k].key;
+    end
+  end
+
+  always_comb begin
+    sweep_key = '0;
+    for (int k = 0; k < 4; k++) begin
+      sweep_key = sweep_key | (sweep_slot[k] ? sweep_slot_key[k] : '0);
+    end
+  end
+
   // stash
   logic                      stash_hit;
   logic [STASH_DEPTH-1:0]    stash_hit_entry;
@@ -431,7 +461,6 @@ module lsg_core
   logic [STASH_DEPTH-1:0]    mark_written;
   logic [STASH_DEPTH-1:0]    pending_entries;
   logic                      any_free;
-  logic [KEY_WIDTH-1:0]      sweep_key;
   logic                      sweep_hit;
   logic                      aux_request;
   logic [1:0]                aux_kind;
@@ -874,7 +903,9 @@ module lsg_core
     .committing_entries     (committing_entries),
     .any_free               (any_free),
     .committing_replaced    (committing_replaced),
-    .sweep_key              (sweep_key),
+    .sweep_load             (sweep_load),
+    .sweep_way              (sweep_way),
+    .sweep_slot             (sweep_slot),
     .sweep_hit              (sweep_hit),
     .aux_request            (aux_request),
     .aux_kind               (aux_kind),

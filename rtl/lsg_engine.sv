@@ -59,7 +59,9 @@ module lsg_engine
   input  logic [STASH_DEPTH-1:0]    committing_entries,
   input  logic                      any_free,
   input  logic                      committing_replaced,
-  output logic [KEY_WIDTH-1:0]      sweep_key,
+  output logic                      sweep_load,
+  output logic                      sweep_way,
+  output logic [3:0]                sweep_slot,
   input  logic                      sweep_hit,
   output logic                      aux_request,
   output logic [1:0]                aux_kind,
@@ -314,7 +316,7 @@ module lsg_engine
     .index1 (hash1)
   );
 
-  // row select for victims and sweep checks
+  // slot of the sweep check
   logic [1:0] check_slot;
 
   assign check_slot = first_set4(sweep_expire & ~sweep_checked);
@@ -502,15 +504,36 @@ module lsg_engine
   end
 
   // The select is registered a cycle ahead, so the state decode no longer comes before the row
-  // mux across the block and the sweep's stash compare. It is read only in the commit decision,
-  // the walk read and the sweep check, and is loaded for the one of them that can follow.
-  logic       select_sweep;
-  logic [3:0] check_next;
-  logic [1:0] check_slot_next;
+  // mux across the block. It is read only in the commit decision and the walk read, and is loaded
+  // for the one of them that can follow.
   logic       victim_way_next;
   logic [7:0] select_next;
 
-  assign select_sweep = (state == STATE_SWEEP_READ) | (state == STATE_SWEEP_CHECK);
+  always_comb begin
+    // lfsr bits 2 to 0 are its next bits 3 to 1
+    if ((state == STATE_COMMIT_READ) || (state == STATE_COMMIT_DECIDE)) begin
+      victim_way_next = lfsr[0];
+    end else begin
+      victim_way_next = walk_way ^ walk_step;
+    end
+    select_next = '0;
+    select_next[{victim_way_next, lfsr[2:1]}] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_select <= '0;
+    end else begin
+      row_select <= select_next;
+    end
+  end
+
+  // The stash compares the sweep check's key from the core's copies of the visited bucket's keys.
+  // They load with the expiry bits, and the slot to check is registered a cycle ahead like the
+  // row select, so neither a row from across the block nor the state decode comes before the
+  // compare.
+  logic [3:0] check_next;
+  logic [1:0] check_slot_next;
 
   always_comb begin
     if (state == STATE_SWEEP_READ) begin
@@ -522,28 +545,16 @@ module lsg_engine
     check_slot_next = first_set4(check_next);
   end
 
-  always_comb begin
-    // lfsr bits 2 to 0 are its next bits 3 to 1
-    if ((state == STATE_COMMIT_READ) || (state == STATE_COMMIT_DECIDE)) begin
-      victim_way_next = lfsr[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_slot <= '0;
     end else begin
-      victim_way_next = walk_way ^ walk_step;
-    end
-    select_next = '0;
-    if (select_sweep) begin
-      select_next[{sweep_visit[9], check_slot_next}] = 1'b1;
-    end else begin
-      select_next[{victim_way_next, lfsr[2:1]}] = 1'b1;
+      sweep_slot <= 4'b0001 << check_slot_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      row_select <= '0;
-    end else begin
-      row_select <= select_next;
-    end
-  end
+  assign sweep_load = (state == STATE_SWEEP_READ) & have[sweep_visit[9]];
+  assign sweep_way = sweep_visit[9];
 
   // a visit ends after its write, or at once when the bucket needs none
   logic visit_end;
@@ -589,9 +600,6 @@ module lsg_engine
       aux_binding.move_count = '0;
     end
   end
-
-  assign sweep_key = selected_row.key;
-
 
   // operation key
   logic                 key_load;

@@ -144,8 +144,8 @@ module lsg_stash
     end
   end
 
-  // The sweep and the side write each have their own key compare. The sweep's key comes from a
-  // tile's maintenance row across the block, and must not reach the entry clock gates.
+  // The sweep and the side write each have their own key compare. The sweep's key is selected
+  // from the core's copies of the visited bucket's keys, and must not reach the entry clock gates.
   assign sweep_hit = |sweep_match;
 
   // side write: host static insert, failed walk victim, host delete
