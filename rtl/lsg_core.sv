@@ -402,7 +402,6 @@ module lsg_core
   logic [3:0]           sweep_slot;
   logic                 sweep_clock;
   logic [KEY_WIDTH-1:0] sweep_slot_key [4];
-  logic [KEY_WIDTH-1:0] sweep_key;
 
   lsg_icg u_sweep_gate (
     .clk         (clk),
@@ -416,13 +415,6 @@ module lsg_core
   always_ff @(posedge sweep_clock) begin
     for (int k = 0; k < 4; k++) begin
       sweep_slot_key[k] <= sweep_way ? maintenance_row[4 + k].key : maintenance_row[k].key;
-    end
-  end
-
-  always_comb begin
-    sweep_key = '0;
-    for (int k = 0; k < 4; k++) begin
-      sweep_key = sweep_key | (sweep_slot[k] ? sweep_slot_key[k] : '0);
     end
   end
 
@@ -520,7 +512,8 @@ module lsg_core
     .pending_entries           (pending_entries),
     .committing_entries        (committing_entries),
     .any_free                  (any_free),
-    .sweep_key                 (sweep_key),
+    .sweep_key                 (sweep_slot_key),
+    .sweep_slot                (sweep_slot),
     .sweep_hit                 (sweep_hit),
     .aux_request               (aux_request),
     .aux_kind                  (aux_kind),

@@ -63,7 +63,8 @@ module lsg_stash
   output logic [DEPTH-1:0]          pending_entries,
   output logic [DEPTH-1:0]          committing_entries,
   output logic                      any_free,
-  input  logic [KEY_WIDTH-1:0]      sweep_key,
+  input  logic [KEY_WIDTH-1:0]      sweep_key [4],
+  input  logic [3:0]                sweep_slot,
   output logic                      sweep_hit,
   input  logic                      aux_request,
   input  logic [1:0]                aux_kind,
@@ -84,7 +85,7 @@ module lsg_stash
 
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] lookup_match;
-  logic [DEPTH-1:0] sweep_match;
+  logic [DEPTH-1:0] sweep_match [4];
   logic [DEPTH-1:0] compare_match;
   logic [DEPTH-1:0] highest_free;
   logic [5:0]       free_count;
@@ -97,7 +98,9 @@ module lsg_stash
       committing_entries[j] = state[j] == ENTRY_COMMITTING;
       entry_pending_dynamic[j] = (state[j] == ENTRY_PENDING) & ~binding[j].static_flag;
       lookup_match[j] = occupied[j] & (binding[j].key == lookup_key);
-      sweep_match[j] = occupied[j] & (binding[j].key == sweep_key);
+      for (int k = 0; k < 4; k++) begin
+        sweep_match[k][j] = occupied[j] & (binding[j].key == sweep_key[k]);
+      end
       compare_match[j] = occupied[j] & (binding[j].key == aux_binding.key);
     end
   end
@@ -144,9 +147,18 @@ module lsg_stash
     end
   end
 
-  // The sweep and the side write each have their own key compare. The sweep's key is selected
-  // from the core's copies of the visited bucket's keys, and must not reach the entry clock gates.
-  assign sweep_hit = |sweep_match;
+  // The sweep and the side write each have their own key compare, and the sweep's keys must not
+  // reach the entry clock gates. Every key of the visited bucket is compared, and the slot of the
+  // check picks its result, so the slot select does not come before the compare.
+  logic [3:0] sweep_slot_hit;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sweep_slot_hit[k] = |sweep_match[k];
+    end
+  end
+
+  assign sweep_hit = |(sweep_slot & sweep_slot_hit);
 
   // side write: host static insert, failed walk victim, host delete
   logic                      compare_hit;
