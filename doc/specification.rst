@@ -319,16 +319,22 @@ the engine hashes only the key of a stash entry or a host command itself. The ha
 key therefore sits in the read cycle, after the bank access and the group mux, and not after the
 select across the block.
 
-The one-hot select of the row is an engine register, and only three states read it. The commit
-decision takes its victim from bit 1 (way) and bits 3 to 2 (slot) of the LFSR, the walk read takes
-the same slot bits in the walk's way, and the sweep check takes the lowest slot of the visited
-bucket that is still to be checked. At every edge the register is loaded for the state that can
-follow the current one, from the values that state will see. The LFSR shifts at every edge, and a
-walk step changes the walk's way, so both are taken at their next value. In the three states the
-select therefore equals a decode of the current state, and elsewhere it has no effect. No state
-decode stands between the engine's registers and the row mux across the block, the stash's compare
-of the sweep key and the sweep's expiry bits. In run signoff-3 that path was the worst at the slow
-corner, 140.9 ps late.
+The one-hot select of the row is an engine register, and only two states read it. The commit
+decision takes its victim from bit 1 (way) and bits 3 to 2 (slot) of the LFSR, and the walk read
+takes the same slot bits in the walk's way. At every edge the register is loaded for the state that
+can follow the current one, from the values that state will see. The LFSR shifts at every edge, and
+a walk step changes the walk's way, so both are taken at their next value. In the two states the
+select therefore equals a decode of the current state, and elsewhere it has no effect.
+
+The sweep check does not use the row mux. The core holds a copy of the four keys of the visited
+way (``sweep_slot_key``, 176 flops), loaded at the edge on which the sweep read sets its expiry
+bits. A tile's maintenance row changes only with an engine read of its way, and the engine issues
+no read from the start of a visit to its end, so the copies equal the rows in every check. The
+stash compares each copy with its eight entries, and a one-hot slot register of the engine
+(``sweep_slot``), loaded a cycle ahead with the lowest slot still to check, picks the result. No
+row from across the block and no state decode stands before the compare and the sweep's expiry
+bits. In run signoff-3 that path was the worst at the slow corner, 140.9 ps late, and in signoff-4
+it failed by 123.6 ps.
 
 Rules
 -----

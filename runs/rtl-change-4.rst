@@ -280,3 +280,84 @@ Not done
   The sweep key register described under Trial placement was not made.
 - No proof from power-up or after a scan shift. After reset the select is cleared and first read
   no earlier than the commit decision or the sweep check, both at least two edges later.
+
+Sweep key copies
+================
+
+Cause
+-----
+
+signoff-4 (r10) and t11 still failed at ``sweep_expire`` (-123.6 ps routed, -6.4 ps at t11), from
+a far tile's ``maintenance_row`` through the row mux into the stash's sweep compare. About 250 ps
+of that path is wire from the west end to the mux.
+
+Change
+------
+
+The core holds the four keys of the visited way (``sweep_slot_key``, 176 flops behind one clock
+gate), loaded at the edge on which the sweep read sets its expiry bits. The stash compares each
+copy with its entries, and the engine's one-hot ``sweep_slot`` register (4 flops, loaded a cycle
+ahead) picks the result. The row select now serves the victims only. A first version (cfd8b13,
+trial t12) muxed one key from the copies ahead of the compare, and ``sweep_expire`` failed by
+36.2 ps from ``sweep_slot`` through the key mux, so the compare was moved ahead of the select. A
+single key register loaded a cycle ahead was not made, because its select is the next check slot,
+which reaches the slot register with only about 100 ps to spare. Maintenance rows load only on an
+engine read, and no read is issued from the start of a visit to its end, so no learn, walk or
+refresh write can change a row during a visit.
+
+Proof and lockstep
+------------------
+
+SymbiYosys (k-induction, depth 6, 3 s) proved on cfd8b13 in a wrapper with the core's grant and
+read pipeline and the tiles' maintenance rows that in every sweep check the selected copy equals
+the key that the previous RTL compared. Its helper properties (each copy equals its row, and
+``sweep_slot`` is the check slot) cover the final version, whose hit is the previous hit by
+construction. The run of the final version itself was stopped at its 900 s limit under machine
+load and is not counted. Three broken copies fail the main assertion in bounded model checking:
+next slot without the current one (step 11), copies loaded at the sweep start (step 10), copies
+from the other way (step 10). The engine's clock gates are modeled as open.
+
+Whole-core lockstep of 8dbeff5 against cfd8b13 in Verilator: seed 1, 2,000,000 cycles, no output
+difference, 808 sweep checks (6 with a stash hit), no key difference. Seeds 2 to 8, the broken
+copies and the final version were not run to the end.
+
+Bench and trial
+---------------
+
+``--only bench,coverage,mutants -j 2`` on cfd8b13 passes (bench 16 of 16, coverage 7 of 7,
+mutants 2 of 2 with the four known survivors), learn intervals 21.9, 19.6 and 31.8 cycles. On the
+final version only ``--only bench -j 1`` was run: 16 of 16, same intervals. The alternating
+interval of 31.8 cycles is under the 32-cycle limit by 0.2 cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t11
+     - t12 (cfd8b13)
+     - t13 (final)
+   * - Setup WNS at SS
+     - -33.7 ps
+     - -50.4 ps
+     - -42.5 ps
+   * - Setup TNS
+     - -1.7 ns
+     - -6.8 ns
+     - -4.9 ns
+   * - ``sweep_expire``
+     - -6.4 ps
+     - -36.2 ps
+     - +102.0 ps
+   * - Cells
+     - 75,715
+     - 77,090
+     - 78,911
+
+t13's worst endpoint is ``g_tile[3].maintenance_index[4]`` from its bank (-42.5 ps), then
+``sweep_timer`` (-33.1 ps) and ``request_row`` (-41.7 ps), paths this change did not touch.
+
+Not done
+--------
+
+Coverage and mutants on the final version, its induction run, lockstep seeds beyond the first,
+the CI floorplan check on t12 and t13, clock tree, route and sign-off.

@@ -353,3 +353,14 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 75,715
      - 10,656
+   * - t13
+     - RTL change 4 (sweep key copies), flow as t10
+     - scratch build to placement, 2 threads; placement estimate; ``sweep_expire`` +102.0 ps
+       (runs/rtl-change-4.rst)
+     - -42.5
+     - -4,926
+     - -10.8 (ideal clocks)
+     - n/a
+     - n/a
+     - 78,911
+     - 11,089
