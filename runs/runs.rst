@@ -380,3 +380,25 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 83,569
      - 11,641
+   * - t11
+     - RTL change 4 (registered row select), flow as t10
+     - scratch build to placement, 1 thread; figures from its placement report (placement
+       estimate); the state register to ``sweep_expire`` +298.5 ps (runs/rtl-change-4.rst)
+     - -33.7
+     - -1,717
+     - -10.6 (ideal clocks)
+     - n/a
+     - n/a
+     - 75,715
+     - 10,656
+   * - t13
+     - RTL change 4 (sweep key copies), flow as t10
+     - scratch build to placement, 2 threads; placement estimate; ``sweep_expire`` +102.0 ps
+       (runs/rtl-change-4.rst)
+     - -42.5
+     - -4,926
+     - -10.8 (ideal clocks)
+     - n/a
+     - n/a
+     - 78,911
+     - 11,089
