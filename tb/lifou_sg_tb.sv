@@ -2367,10 +2367,15 @@ module lifou_sg_tb;
     logic [43:0] extra;
     logic [43:0] control;
     logic [43:0] held[$];
+    logic [43:0] filler[$];
+    logic [43:0] sheltered;
+    logic [43:0] exposed;
     logic [8:0]  way0_index [2];
     logic [8:0]  way1_index [2];
     logic [31:0] value;
     logic [31:0] expired;
+    logic [31:0] expired_start;
+    longint      expired_before;
     logic [31:0] lost;
     logic [31:0] walks_before;
     logic [31:0] walks_after;
@@ -2415,6 +2420,29 @@ module lifou_sg_tb;
       send_idle(30);
     end
     prng = main_prng;
+
+    // Two more keys on row 101 of way 0 are never hit, and only the first is moved with the six.
+    // The fourth pass then finds two aged slots in that bucket, one with a stash entry and one
+    // without, so the second check of the visit decides the outcome. Eight keys on row 150 of way 0
+    // and row 101 of way 1 group 1 fill both buckets first, which puts the two in way 0, and are
+    // deleted once the two are written.
+    main_prng = prng;
+    prng = new(64'h0008_C3F7_4A1B_8E60);
+    for (int i = 0; i < 8; i++) begin
+      key = bucket_key({1'b1, 8'd150}, {1'b1, 8'd101});
+      filler.push_back(key);
+      learn_key(key, random_mac(), 6'd38);
+    end
+    checkpoint(1);
+    sheltered = bucket_key({1'b0, 8'd101}, {1'b1, 8'd101});
+    learn_key(sheltered, random_mac(), 6'd39);
+    send_idle(30);
+    exposed = bucket_key({1'b0, 8'd101}, {1'b1, 8'd101});
+    learn_key(exposed, random_mac(), 6'd39);
+    checkpoint(1);
+    foreach (filler[i]) host_command(HOST_DELETE, filler[i], '0, '0, RESULT_DONE, result);
+    held.push_back(sheltered);
+    prng = main_prng;
     checkpoint(1);
 
     // With no descriptors a visit ends well within 64 cycles, so the visits keep the interval.
@@ -2423,14 +2451,20 @@ module lifou_sg_tb;
     if (result != OUTCOME_DONE) fail("SWEEP_INTERVAL write failed");
     register_written(REG_SWEEP_INTERVAL, INTERVAL, sweep_start, sweep_end);
 
-    // About 40 visits before the fourth pass reaches row 100 of way 0, the six keys are moved
+    // About 40 visits before the fourth pass reaches row 100 of way 0, the held keys are moved
     // while three flows hold the engine off group 1 of both ways. The moves cannot be written, so
-    // their stash entries stay until the flows stop, some 30 visits after that row. The keys of
-    // way 0 are then at age 3 with a stash entry, and the sweep must leave them.
+    // their stash entries stay until the flows stop, some 30 visits after rows 100 and 101. The
+    // held keys of way 0 are then at age 3 with a stash entry, and the sweep must leave them.
     while (cyc < sweep_start + (3 * SWEEP_PASS + 60) * INTERVAL) send_idle(1);
     main_prng = prng;
     prng = new(64'h0008_B1D5_28FA_6C4E);
     make_rotation(1'b1, 1'b1, 3);
+
+    // The flows' own learns are written before the flows start, or the flows would hold them in
+    // the stash too and leave no room for the seven moves.
+    value = 32'h0000_3F00;
+    for (int i = 0; i < 20 && value[13:8] != 0; i++) reg_read(REG_STATUS, value);
+    if (value[13:8] != 0) fail($sformatf("stash still in use ahead of the held moves (STATUS %h)", value));
     held_from = cyc;
     traffic_stop = 1'b0;
     fork
@@ -2439,7 +2473,10 @@ module lifou_sg_tb;
         foreach (held[i]) rotation_add(held[i], random_mac(), 6'd37);
         while (rotation_extra.size() > 0) wait_core(1);
         wait_core(20);
-        foreach (held[i]) entry_pinned[held[i]] = 1'b1;
+        foreach (held[i]) begin
+          if (last_verdict[held[i]][2:0] != ACT_MOVE) fail($sformatf("held key %h was not moved", held[i]));
+          entry_pinned[held[i]] = 1'b1;
+        end
         while (cyc < sweep_end + (3 * SWEEP_PASS + 130) * INTERVAL) wait_core(1);
         foreach (held[i]) begin
           b = lookup_model(held[i]);
@@ -2454,11 +2491,18 @@ module lifou_sg_tb;
     foreach (held[i]) entry_pinned.delete(held[i]);
     prng = main_prng;
     send_idle(100);
+    expired_before = expired_seen;
+    send_lookup(exposed);
+    send_idle(10);
     reg_read(REG_EXPIRE_COUNT, expired);
-    note($sformatf("moves of six aged keys held in the stash over visits %0d to %0d of the fourth pass, %0d expiries",
-                   (held_from - sweep_start) / INTERVAL - 3 * SWEEP_PASS,
+    note($sformatf("moves of %0d aged keys held in the stash over visits %0d to %0d of the fourth pass, %0d expiries",
+                   held.size(), (held_from - sweep_start) / INTERVAL - 3 * SWEEP_PASS,
                    (held_until - sweep_end) / INTERVAL - 3 * SWEEP_PASS, expired));
-    if (expired != 0) fail($sformatf("EXPIRE_COUNT %0d after the sweep passed aged bindings with stash entries", expired));
+    if (expired_seen != expired_before + 1) fail("the aged binding beside a held key did not expire");
+    if (expired != expired_seen) begin
+      fail($sformatf("EXPIRE_COUNT %0d after the sweep passed aged bindings with stash entries, %0d found expired",
+                     expired, expired_seen));
+    end
     while (cyc < sweep_start + (3 * SWEEP_PASS + 180) * INTERVAL) send_idle(1);
 
     // Hit each binding, then crowd the buckets so that the hit bindings move. The first hits are
@@ -2480,8 +2524,9 @@ module lifou_sg_tb;
     fork
       while (!traffic_stop) crowd_rotation(keys, 64, keys[0], 0, 0);
       begin
-        expired = 0;
-        while (expired == 0 && cyc < crowd_limit) reg_read(REG_EXPIRE_COUNT, expired);
+        reg_read(REG_EXPIRE_COUNT, expired_start);
+        expired = expired_start;
+        while (expired == expired_start && cyc < crowd_limit) reg_read(REG_EXPIRE_COUNT, expired);
         wait_core(64 * INTERVAL);
         traffic_stop = 1'b1;
       end
@@ -2495,16 +2540,17 @@ module lifou_sg_tb;
     send_idle(50);
     reg_read(REG_REFRESH_LOST, lost);
     if (lost != 0) fail($sformatf("%0d refresh requests lost, so expiries were held and the run shows nothing", lost));
-    reg_expect(REG_EXPIRE_COUNT, 1, 1, "EXPIRE_COUNT with every binding but one refreshed");
+    expired_before = expired_seen;
+    reg_expect(REG_EXPIRE_COUNT, expired_before + 1, expired_before + 1, "EXPIRE_COUNT with every binding but one refreshed");
     send_lookup(control);
     send_idle(10);
-    if (expired_seen != 1) fail("the binding that was never hit did not expire");
+    if (expired_seen != expired_before + 1) fail("the binding that was never hit did not expire");
     checkpoint(1);
     foreach (keys[i]) begin
       if (i < 16) send_lookup(keys[i]);
     end
     send_idle(10);
-    if (expired_seen != 1) fail("a refreshed binding expired");
+    if (expired_seen != expired_before + 1) fail("a refreshed binding expired");
   endtask
 
   task automatic test_host();
