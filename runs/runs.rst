@@ -380,3 +380,15 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 83,569
      - 11,641
+   * - bench-4
+     - 5100e79
+     - bench on RTL (runs/bench-4.rst): run ``refresh_aging`` builds an aged bucket with one key
+       held in the stash and one not; passes on main and on both parts of RTL change 4, fails on
+       copies whose sweep check compares the wrong slot's key
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
