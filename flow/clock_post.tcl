@@ -67,9 +67,11 @@ proc lsg_clock_net { name } {
   return $net
 }
 
-proc lsg_clock_buffer { name location } {
-  set buffer [odb::dbInst_create [ord::get_db_block] \
-    [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]] $name]
+proc lsg_clock_buffer { name location { master "" } } {
+  if { $master eq "" } {
+    set master [lindex $::env(CTS_BUF_LIST) 0]
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -232,6 +234,75 @@ proc lsg_move_up { pin } {
   $pin connect $upper
   return 1
 }
+
+proc lsg_centre { pins } {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  return [list [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]]
+}
+
+# The tree's repair put eight BUFx2 to BUFx4f repeaters 23 um apart between the west clock pin and
+# the roots. They took 161 ps at sign-off, nearly all of it cell delay, because the extracted
+# trunk has 19 ohm/um against the 57 of the clock estimate. They are replaced by a BUFx24 at the
+# pin and one about every 57 um after it.
+set port_net [$block findNet core_clk]
+set repeaters 0
+while { 1 } {
+  set repeater ""
+  foreach pin [$port_net getITerms] {
+    set inst [$pin getInst]
+    if { [regexp {^BUF} [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]] } {
+      set repeater $inst
+      break
+    }
+  }
+  if { $repeater eq "" } {
+    break
+  }
+  set output [[$repeater findITerm Y] getNet]
+  foreach pin [$output getITerms] {
+    if { [$pin getInst] ne $repeater } {
+      $pin disconnect
+      $pin connect $port_net
+    }
+  }
+  odb::dbInst_destroy $repeater
+  odb::dbNet_destroy $output
+  incr repeaters
+}
+
+set roots [$port_net getITerms]
+lassign [lsg_centre $roots] root_x root_y
+set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
+set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+set length [expr { abs($root_x - $pin_x) + abs($root_y - $pin_y) }]
+set start [lsg_dbu 5.0]
+set count [expr { max(1, int(ceil(($length - $start) / double([lsg_dbu 60.0])))) }]
+set spacing [expr { ($length - $start) / double($count) }]
+set upstream $port_net
+for {set index 0} {$index < $count} {incr index} {
+  set fraction [expr { ($start + $index * $spacing) / $length }]
+  set location [list [expr { round($pin_x + $fraction * ($root_x - $pin_x)) }] \
+    [expr { round($pin_y + $fraction * ($root_y - $pin_y)) }]]
+  set buffer [lsg_clock_buffer clkbuf_trunk_$index $location BUFx24_ASAP7_75t_SL]
+  set net [lsg_clock_net clknet_trunk_$index]
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  set upstream $net
+}
+foreach pin $roots {
+  $pin disconnect
+  $pin connect $upstream
+}
+estimate_parasitics -placement
+puts [format "lifou_sg trunk of %.1f um: %d repeaters replaced by %d BUFx24" [lsg_um $length] \
+  $repeaters $count]
 
 # The tree builder balances the clock gates' branches against the free ones only coarsely: the
 # registers of the 64 window gates came up to 60 ps before those of the tiles' gates. Every
