@@ -436,3 +436,217 @@ mutants were not run again. The four-state reset check could not run on the RTL,
 stops at an internal assertion on line 98 of ``lsg_stash.sv``, which the change did not touch. No
 proof starts from power-up, and no scan shift was simulated, because the chains exist only in a
 netlist.
+
+Review of RTL change 4
+======================
+
+RTL change 4 takes the state decode and the far tiles' rows off the sweep's expiry bits, in two
+parts. In the first (commit d6c9be1) the engine's one-hot row select became a register loaded a
+cycle ahead. In the second (commit cfd8b13) the stash's sweep compare reads a core copy of the
+visited bucket's four keys (``sweep_slot_key``), loaded through the clock gate ``u_sweep_gate``
+in the last sweep read cycle (``sweep_load``) and selected by a slot register (``sweep_slot``)
+loaded a cycle ahead, so the row select now serves the victims only. A reader with no part in the
+change tried to break it, on cfd8b13 against the RTL of main at 74cd98c.
+
+In both RTLs a sweep check compares the key of the visited way's maintenance row in the slot that
+``check_slot`` names. The two therefore agree when ``sweep_slot`` equals that slot in every check
+with a slot left, and when no maintenance row of the visited way loads between the copy and the
+last check. A tile loads its maintenance row only three edges after an engine read is granted, and
+the engine raises no request from the last sweep read cycle until the visit's write, so the rows
+hold through the checks. Every bucket write is the engine's own, so a learn, move, relocation,
+commit, refresh or delete can only land before the visit's read or after its write. A stash entry
+that is added or removed during the visit is seen at the same check cycle by both RTLs, because
+the stash side of the compare did not change. The relocation registers and the victim's index
+read the row select only in the commit decision and the walk read, where the register holds the
+old decode.
+
+Formal check
+------------
+
+``lsg_engine`` was checked in a wrapper that models the core's side of its requests as
+``lsg_core`` has it: the grant of an offered request when the core is active and a free input of
+its way allows it, the S2 registers, the read pipeline up to ``summary_ready``,
+``read_in_flight`` and ``first_done``. Every other input is free in every cycle, and the core
+reset is asserted in the first. The engine's clock gates were turned into register enables, which
+is what the cell does with an enable that is stable before the edge. The wrapper counts the loads
+of the visited way's maintenance rows (a read at its S4 stage) and takes the count when the copies
+load. Three assertions hold in every sweep check with a slot left:
+
+- ``sweep_slot`` is the one-hot of ``check_slot``.
+- The copies were loaded for the visit's way, and no row of that way has loaded since.
+- No engine request is valid (asserted in every sweep check).
+
+SymbiYosys (slang front end, Yices) proves them by k-induction at depth 16 in under 10 seconds.
+Two cover points, a second check of one visit and a check with a stash hit, are reached in 11
+steps from reset. Three broken copies of the engine fail in bounded checks from reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Fails at step
+     - Assertion
+   * - Next slot taken without excluding the slot checked now
+     - 11
+     - slot
+   * - Copies loaded in the first sweep check and not in the sweep read
+     - 10
+     - copy way and row loads
+   * - A second read of the visited way raised during the sweep read
+     - 13
+     - row loads
+
+The check covers the engine and a model of the core around it. That a tile loads its maintenance
+row exactly when ``read_s4`` of its way is set was taken from the RTL of ``lsg_tile`` and
+``lsg_core``, and not proved.
+
+Lockstep simulation
+-------------------
+
+The ``lsg_core`` of main and that of the change ran side by side in Verilator from one input
+stream. Every output of the core was compared in every cycle, and so were the engine state, the
+sweep's expiry, checked and visit registers, the relocation valid bits and the stash entry
+states. In every sweep check with a slot left, both cores' sweep keys were also compared with the
+key of the maintenance row that the old decode selects. The stimulus was biased to the cases of
+the change:
+
+- Keys crowded into 16 buckets (40 keys, or 96 in half of the seeds), so that walks and failed
+  walks are frequent.
+- One key in four left silent for 400,000 cycles at a time, so that bindings reach age 3 and
+  expire.
+- At the start of a visit, or in the idle cycles just before it, a move or a permit of a key that
+  the visited bucket holds at age 3, so that the stash gains an entry or the refresh queue a
+  request during the visit.
+- Host static inserts and deletes of the same keys.
+- ``SWEEP_INTERVAL`` of 0, 1, 2, 3, 5, 9 or up to 40, changed at resets and about every 30,000
+  cycles, also while a visit runs.
+- Core resets of 1 to 4 cycles, some of them started in a sweep check, and ``scan_en`` raised for
+  5 to 45 cycles and followed by a reset. The compare pauses from the rise of ``scan_en`` to the
+  end of that reset, because in shift mode the clock gates are open and the two RTLs load
+  different relocation bindings.
+- The event queue's accept low in one cycle in 20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Cycles
+     - Output differences
+     - Register or key differences
+     - Sweep checks, with a stash hit
+   * - The change, seeds 1 to 24, zero initial values
+     - 24 x 4,000,000
+     - 0
+     - 0
+     - 6,051, 2,352
+   * - The change, seeds 101 to 108, random initial values
+     - 8 x 2,000,000
+     - 0 after the first reset
+     - 0
+     - 898, 367
+   * - Next slot taken without excluding the slot checked now
+     - 2,000,000
+     - 24,966
+     - 58,334
+     - 286, 146
+   * - Copies loaded in the first sweep check
+     - 2,000,000
+     - 103,841
+     - 225,616
+     - 208, 8
+   * - Copies loaded from the other way
+     - 2,000,000
+     - 333,295
+     - 779,606
+     - 453, 3
+
+Over the 24 seeds the cores made 4.02 million visits, 2,556 expiries and 132,169 walk reads,
+with 9,126 descriptors aimed at an aged slot of the bucket being visited, 165 resets started in a
+sweep check and 139 scan shifts. In the random-start runs Verilator gives every register without
+reset, every bank word and every unknown read its own random value in each core, so that such a
+value reaching an output would show as a difference. Only ``event_data`` differed, in the first
+reset while ``event_valid`` was low, from registers that have no reset in either RTL.
+
+Bench, coverage and mutants
+---------------------------
+
+``signoff run signoff/lifou_sg.toml --only bench`` on cfd8b13 passes 16 of 16 items with the
+figures of the first part (learn intervals 21.9, 19.6 and 31.8 cycles, 59,397 bench cycles), and
+``--only coverage,mutants`` gives coverage 7 of 7 items, with no point of the new logic
+uncovered, and mutants 28 of 30 and 18 of 20 (the four survivors of closure-3, and no mutant of
+the draw in the new logic). The bench was also run on copies of cfd8b13 with one broken line
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Bench
+   * - Next slot taken without excluding the slot checked now
+     - passes 16 of 16 items
+   * - Copies loaded in the first sweep check
+     - fails ``refresh_aging`` (EXPIRE_COUNT 1 after the sweep passed aged bindings with stash
+       entries)
+   * - Copies loaded from the other way
+     - fails ``refresh_aging`` (EXPIRE_COUNT 4)
+
+Findings
+--------
+
+No case was found in which the RTL of the change differs from the RTL of main at the ports of
+``lsg_core``, and the bench, which checks the sweep against the specification, passes. The
+findings are on the change's documents and tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C10
+     - The specification's section Maintenance engine says that three states read the row
+       select, the sweep check among them, and that in those states it equals a decode of the
+       state. In cfd8b13 the sweep check does not read it, and in lockstep seed 3 it differs from
+       the old decode in 58 of the 64 sweep checks with a slot left. The change's record proves
+       that equality in the sweep check too, so that proof fails on the RTL as committed. Section
+       Stash, relocation registers and hit select still says that the sweep's key comes from a
+       tile's row register at the far end of the block.
+     - low
+     - Open. Both sections should say that the select is read in the commit decision and the
+       walk read, and that the sweep compares the core's copies of the visited bucket's keys,
+       loaded in the last sweep read cycle, through a slot register loaded a cycle ahead. The
+       record's proof should assert the select in the two states only.
+     - The lockstep count above. The formal check above covers the slot register.
+   * - C11
+     - The change's record (runs/rtl-change-4.rst) describes only the first part, and still lists
+       the sweep key register as not made. For the second part (180 flops and a clock gate) it
+       gives no proof, lockstep, bench, coverage, mutant or placement figure, and the slack of
+       -6.4 ps at ``sweep_expire`` that the part was made for is a placement of d6c9be1.
+     - low
+     - Open. The record should take the second part, with the runs of this review and a trial
+       placement of cfd8b13.
+     - This review's runs. No synthesis or placement of cfd8b13 was run.
+   * - C12
+     - The bench passes with the sweep check's next slot taken without excluding the slot
+       checked now, a fault that now sits in ``sweep_slot``. A bucket with two dynamic slots at
+       age 3, of which only the first has a stash entry, shows it: the second check compares the
+       first key again, hits, and protects the second slot, so EXPIRE_COUNT is one low. The
+       change's record names this gap for the first part, and it carries over unchanged.
+     - medium
+     - A bench run with a dynamic binding at age 3 and no stash entry beside a held one in the
+       visited bucket, and EXPIRE_COUNT checked after the visit. No RTL change.
+     - Open in the bench. The formal check and the lockstep above catch the fault.
+
+Not covered: the four-state reset check could not run on the RTL, because Icarus 13 stops at an
+internal assertion on line 98 of ``lsg_stash.sv``, and a copy with that array repacked stops again
+on line 339 and then in ``lsg_engine.sv``, none of them lines of the change. The random-start
+runs above stand in for it. No proof covers the whole ``lsg_core``. The formal cover points from
+reset reach only way 0, so way 1 visits were checked by induction and simulation alone. No
+synthesis, placement, timing, gate-level simulation, equivalence of a netlist or scan chain
+simulation of cfd8b13 was run, and the register window and ring node were left out of the
+lockstep, whose host commands drive the core's ports directly. The first part's select proof was
+not run again. The select was compared with the old decode in the commit decision and the walk
+read in every lockstep cycle, with no difference.
