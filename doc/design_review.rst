@@ -440,25 +440,27 @@ netlist.
 Review of RTL change 4
 ======================
 
-RTL change 4 takes the state decode and the far tiles' rows off the sweep's expiry bits, in two
-parts. In the first (commit d6c9be1) the engine's one-hot row select became a register loaded a
-cycle ahead. In the second (commit cfd8b13) the stash's sweep compare reads a core copy of the
-visited bucket's four keys (``sweep_slot_key``), loaded through the clock gate ``u_sweep_gate``
-in the last sweep read cycle (``sweep_load``) and selected by a slot register (``sweep_slot``)
-loaded a cycle ahead, so the row select now serves the victims only. A reader with no part in the
-change tried to break it, on cfd8b13 against the RTL of main at 74cd98c.
+RTL change 4 takes the state decode and the far tiles' rows off the sweep's expiry bits, in three
+commits. In the first (d6c9be1) the engine's one-hot row select became a register loaded a cycle
+ahead. In the second (cfd8b13) the sweep's key comes from a core copy of the visited bucket's four
+keys (``sweep_slot_key``), loaded through the clock gate ``u_sweep_gate`` in the last sweep read
+cycle (``sweep_load``), and a slot register (``sweep_slot``) loaded a cycle ahead names the slot
+to check, so the row select now serves the victims only. In the third (365e994) the stash compares
+each of the four copies with its entries, and ``sweep_slot`` picks the result of one. A reader with
+no part in the change tried to break it, on 365e994 (the RTL of e797bad) against the RTL of main
+at 74cd98c. The same runs on cfd8b13 gave the same results.
 
-In both RTLs a sweep check compares the key of the visited way's maintenance row in the slot that
-``check_slot`` names. The two therefore agree when ``sweep_slot`` equals that slot in every check
-with a slot left, and when no maintenance row of the visited way loads between the copy and the
-last check. A tile loads its maintenance row only three edges after an engine read is granted, and
-the engine raises no request from the last sweep read cycle until the visit's write, so the rows
-hold through the checks. Every bucket write is the engine's own, so a learn, move, relocation,
-commit, refresh or delete can only land before the visit's read or after its write. A stash entry
-that is added or removed during the visit is seen at the same check cycle by both RTLs, because
-the stash side of the compare did not change. The relocation registers and the victim's index
-read the row select only in the commit decision and the walk read, where the register holds the
-old decode.
+In the RTL of main a sweep check compares the key of the visited way's maintenance row in the slot
+that ``check_slot`` names. The change gives the same hit when ``sweep_slot`` is the one-hot of
+that slot in every check with a slot left, and when no maintenance row of the visited way loads
+between the copy and the last check. A tile loads its maintenance row only three edges after an
+engine read is granted, and the engine raises no read from the last sweep read cycle until the
+visit's write, so the rows hold through the checks. Every bucket write is the engine's own, so a
+learn, move, relocation, commit, refresh or delete can only land before the visit's read or after
+its write. A stash entry that is added or removed during the visit is seen in the same check cycle
+by both RTLs, because the entries' side of the compare did not change. The relocation registers
+and the victim's index read the row select only in the commit decision and the walk read, where
+the register holds the old decode.
 
 Formal check
 ------------
@@ -476,7 +478,8 @@ load. Three assertions hold in every sweep check with a slot left:
 - The copies were loaded for the visit's way, and no row of that way has loaded since.
 - No engine request is valid (asserted in every sweep check).
 
-SymbiYosys (slang front end, Yices) proves them by k-induction at depth 16 in under 10 seconds.
+SymbiYosys (slang front end, Yices) proves them by k-induction at depth 16 in under 10 seconds,
+on the engine of 365e994, which is that of cfd8b13.
 Two cover points, a second check of one visit and a check with a stash hit, are reached in 11
 steps from reset. Three broken copies of the engine fail in bounded checks from reset:
 
@@ -496,9 +499,11 @@ steps from reset. Three broken copies of the engine fail in bounded checks from 
      - 13
      - row loads
 
-The check covers the engine and a model of the core around it. That a tile loads its maintenance
-row exactly when ``read_s4`` of its way is set was taken from the RTL of ``lsg_tile`` and
-``lsg_core``, and not proved.
+The check covers the engine and a model of the core around it, and the engine is the same in
+cfd8b13 and 365e994. That a tile loads its maintenance row exactly when ``read_s4`` of its way is
+set was taken from the RTL of ``lsg_tile`` and ``lsg_core``, and not proved. So was the stash's
+pick of one of four compare results, which equals a compare of the picked copy because
+``sweep_slot`` is loaded with a one-hot value at every edge.
 
 Lockstep simulation
 -------------------
@@ -506,8 +511,9 @@ Lockstep simulation
 The ``lsg_core`` of main and that of the change ran side by side in Verilator from one input
 stream. Every output of the core was compared in every cycle, and so were the engine state, the
 sweep's expiry, checked and visit registers, the relocation valid bits and the stash entry
-states. In every sweep check with a slot left, both cores' sweep keys were also compared with the
-key of the maintenance row that the old decode selects. The stimulus was biased to the cases of
+states. In every sweep check with a slot left, ``sweep_slot`` was compared with the one-hot of
+``check_slot``, and the copy that it picks and main's sweep key with the key of the maintenance
+row that the old decode selects. The stimulus was biased to the cases of
 the change:
 
 - Keys crowded into 16 buckets (40 keys, or 96 in half of the seeds), so that walks and failed
@@ -559,6 +565,11 @@ the change:
      - 333,295
      - 779,606
      - 453, 3
+   * - Hit of any of the four copies, without the slot's pick
+     - 2,000,000
+     - 152,622
+     - 234,408
+     - 226, 102
 
 Over the 24 seeds the cores made 4.02 million visits, 2,556 expiries and 132,169 walk reads,
 with 9,126 descriptors aimed at an aged slot of the bucket being visited, 165 resets started in a
@@ -570,12 +581,12 @@ reset while ``event_valid`` was low, from registers that have no reset in either
 Bench, coverage and mutants
 ---------------------------
 
-``signoff run signoff/lifou_sg.toml --only bench`` on cfd8b13 passes 16 of 16 items with the
-figures of the first part (learn intervals 21.9, 19.6 and 31.8 cycles, 59,397 bench cycles), and
-``--only coverage,mutants`` gives coverage 7 of 7 items, with no point of the new logic
-uncovered, and mutants 28 of 30 and 18 of 20 (the four survivors of closure-3, and no mutant of
-the draw in the new logic). The bench was also run on copies of cfd8b13 with one broken line
-each:
+``signoff run signoff/lifou_sg.toml --only bench,coverage,mutants`` on 365e994 passes the bench
+(16 of 16 items, learn intervals 21.9, 19.6 and 31.8 cycles, 59,397 bench cycles, as for the
+first part) and coverage (7 of 7 items, no point of the new logic uncovered). Mutants pass with 28
+of 30 and 18 of 20. The four survivors are those of closure-3, and no mutant of the draw fell in
+the new logic. cfd8b13 gave the same bench, coverage and mutant results. The bench was also run on
+copies of cfd8b13 with one broken line each:
 
 .. list-table::
    :header-rows: 1
@@ -607,28 +618,25 @@ findings are on the change's documents and tests.
      - Fix
      - Covered by
    * - C10
-     - The specification's section Maintenance engine says that three states read the row
-       select, the sweep check among them, and that in those states it equals a decode of the
-       state. In cfd8b13 the sweep check does not read it, and in lockstep seed 3 it differs from
-       the old decode in 58 of the 64 sweep checks with a slot left. The change's record proves
-       that equality in the sweep check too, so that proof fails on the RTL as committed. Section
-       Stash, relocation registers and hit select still says that the sweep's key comes from a
-       tile's row register at the far end of the block.
+     - Until e797bad the specification's section Maintenance engine said that the sweep check
+       reads the row select and that the select then equals a decode of the state. Since
+       cfd8b13 it does not, and over the 24 lockstep seeds the select differs from the old decode
+       in 5,268 of the 6,051 sweep checks with a slot left, with no effect. e797bad rewrote that
+       section. Section Stash, relocation registers and hit select still says that the sweep's
+       key comes from a tile's row register at the far end of the block.
      - low
-     - Open. Both sections should say that the select is read in the commit decision and the
-       walk read, and that the sweep compares the core's copies of the visited bucket's keys,
-       loaded in the last sweep read cycle, through a slot register loaded a cycle ahead. The
-       record's proof should assert the select in the two states only.
-     - The lockstep count above. The formal check above covers the slot register.
+     - Settled in section Maintenance engine by e797bad. Open in section Stash, relocation
+       registers and hit select, which should name the core's copies of the visited bucket's
+       keys.
+     - The lockstep count above.
    * - C11
-     - The change's record (runs/rtl-change-4.rst) describes only the first part, and still lists
-       the sweep key register as not made. For the second part (180 flops and a clock gate) it
-       gives no proof, lockstep, bench, coverage, mutant or placement figure, and the slack of
-       -6.4 ps at ``sweep_expire`` that the part was made for is a placement of d6c9be1.
+     - Until e797bad the change's record described only d6c9be1. e797bad added the later
+       commits, but lists as not done the coverage, mutants, induction proof and lockstep of the
+       final RTL.
      - low
-     - Open. The record should take the second part, with the runs of this review and a trial
-       placement of cfd8b13.
-     - This review's runs. No synthesis or placement of cfd8b13 was run.
+     - Settled by e797bad and the runs of this review, which cover the final RTL (365e994, the
+       same RTL as e797bad).
+     - The formal check, lockstep and sign-off runs above.
    * - C12
      - The bench passes with the sweep check's next slot taken without excluding the slot
        checked now, a fault that now sits in ``sweep_slot``. A bucket with two dynamic slots at
@@ -640,13 +648,14 @@ findings are on the change's documents and tests.
        visited bucket, and EXPIRE_COUNT checked after the visit. No RTL change.
      - Open in the bench. The formal check and the lockstep above catch the fault.
 
-Not covered: the four-state reset check could not run on the RTL, because Icarus 13 stops at an
-internal assertion on line 98 of ``lsg_stash.sv``, and a copy with that array repacked stops again
-on line 339 and then in ``lsg_engine.sv``, none of them lines of the change. The random-start
+Not covered: the four-state reset check (``scripts/reset_known.py rtl``) could not run on the RTL,
+because Icarus 13 stops at an internal assertion on line 99 of ``lsg_stash.sv``. On cfd8b13 a copy
+with that array repacked stopped again at the relocation compare and then in ``lsg_engine.sv``,
+none of them lines of the change. The random-start
 runs above stand in for it. No proof covers the whole ``lsg_core``. The formal cover points from
 reset reach only way 0, so way 1 visits were checked by induction and simulation alone. No
 synthesis, placement, timing, gate-level simulation, equivalence of a netlist or scan chain
-simulation of cfd8b13 was run, and the register window and ring node were left out of the
+simulation of the change was run, and the register window and ring node were left out of the
 lockstep, whose host commands drive the core's ports directly. The first part's select proof was
 not run again. The select was compared with the old decode in the commit decision and the walk
 read in every lockstep cycle, with no difference.
