@@ -625,9 +625,9 @@ findings are on the change's documents and tests.
        section. Section Stash, relocation registers and hit select still says that the sweep's
        key comes from a tile's row register at the far end of the block.
      - low
-     - Settled in section Maintenance engine by e797bad. Open in section Stash, relocation
-       registers and hit select, which should name the core's copies of the visited bucket's
-       keys.
+     - Settled in section Maintenance engine by e797bad, and in section Stash, relocation
+       registers and hit select afterwards, which now names the core's copies of the visited
+       bucket's keys.
      - The lockstep count above.
    * - C11
      - Until e797bad the change's record described only d6c9be1. e797bad added the later
@@ -646,7 +646,8 @@ findings are on the change's documents and tests.
      - medium
      - A bench run with a dynamic binding at age 3 and no stash entry beside a held one in the
        visited bucket, and EXPIRE_COUNT checked after the visit. No RTL change.
-     - Open in the bench. The formal check and the lockstep above catch the fault.
+     - Bench run ``refresh_aging`` since its extension in runs/bench-4.rst, which fails on a copy
+       of cfd8b13 with this fault. The formal check and the lockstep above catch it too.
 
 Not covered: the four-state reset check (``scripts/reset_known.py rtl``) could not run on the RTL,
 because Icarus 13 stops at an internal assertion on line 99 of ``lsg_stash.sv``. On cfd8b13 a copy

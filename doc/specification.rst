@@ -251,9 +251,9 @@ Every lookup compares it at S6, and so does the engine. The engine has two compa
 against every entry, each with its own comparator. The sweep compares the key of the row that it
 checks, to protect a slot whose key has an entry. A side write compares its own key, to find the
 entry that it replaces or removes. The two never act in the same cycle, because a sweep starts only
-when no side write is pending and never starts one. The sweep's key comes from a tile's row
-register, which can be at the far end of the block, so it is kept away from the entries' write
-enables.
+when no side write is pending and never starts one. The sweep compares the core's copies of the
+visited bucket's four keys, loaded in the cycle before the first check, and a one-hot slot register
+picks the result. Its compare is kept away from the entries' write enables.
 
 .. list-table::
    :header-rows: 1
