@@ -414,3 +414,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r11
+     - d16f6c4 (RTL change 4 with the sweep key copies)
+     - ``make global-route`` and ``make final`` at 12 threads in a build folder of its own; port
+       buffers at their pins, clock trunk of three BUFx24; clock step -156.1 ps, global route
+       -121.1 ps after setup repair (worst ``u_engine.sweep_owed``), detailed route 0 violations in
+       1 hour 12 minutes; not signed off
+     - -121.1 (global route)
+     - -44,732
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a

@@ -32,7 +32,14 @@ off, with every miss listed.
   them was on signoff/pending when it ran. They are listed there now, each with its figure.
 - The figures below come from those two runs unless a row names another. runs/runs.rst has every
   run. RTL, flow and eco/ are unchanged from commit 1f6bfd5 to the commit that declares release
-  1.0, so `make signoff` there rebuilds these results.
+  1.0 (5100e79), so `make signoff` there rebuilds these results.
+- Since release 1.0, main carries RTL change 4 (the sweep compare reads the core's copies of the
+  visited bucket's keys, and the engine's row select is registered a cycle ahead;
+  runs/rtl-change-4.rst, reviewed in doc/design_review.rst, bench extended in runs/bench-4.rst),
+  port buffers placed at their pins, and a clock trunk of three BUFx24 in place of the tree
+  repair's eight repeaters. Its build r11 (commit d16f6c4) is routed with 0 violations, but its
+  global route read -121.1 ps after repair against r10's -96.3 ps, and it has not been signed
+  off. The table below is therefore not a measurement of main's RTL: it is release 1.0's.
 
 | Target | Specification | A0 (r10, signoff-4) | B0 (b0-r10) |
 |---|---|---|---|
