@@ -31,7 +31,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the cells that legalization moves (88 in r9's repair, which sized cells only).
 ECO_SETUP_ITERATIONS ?= 0
 ECO_GROUTE_SETUP_ITERATIONS ?= 600
-# what the detailed router routes (eco/global_route.tcl): all, or only the touched nets
+# What the detailed router routes: all, every net from the ECO's global route, or touched, only
+# the nets that the ECO changed, on A0's database with A0's wires on every other net.
 ECO_ROUTE_SCOPE ?= all
 ECO_REPAIR = LSG_ECO_START=$(ECO_START) LSG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) \
 	LSG_ECO_SPEF_FAST=$(ECO_SPEF_FAST) LSG_ECO_SDC=$(ECO_SDC_FUNC) LSG_ECO_CLOCK_SLEW=75 \
@@ -47,15 +48,41 @@ $(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl $(ECO_SDC_FUNC) flo
 
 $(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl $(ECO_SDC_FUNC)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute \
-	  LSG_ECO_ROUTE_SCOPE=$(ECO_ROUTE_SCOPE) LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) $(ECO_REPAIR)
+	  LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) $(ECO_REPAIR)
+
+# The touched scope puts the ECO's netlist and placement on A0's routed database. Nets that the
+# router could not reach with A0's wires in place are listed in eco_route_again.txt and lose their
+# wires too.
+ECO_AGAIN = $(ECO_RESULTS)/eco_route_again.txt
+ECO_TOUCHED = openroad -python -no_splash -exit $(CURDIR)/eco/touched.py -- $(ECO_START) \
+	$(ECO_RESULTS)/eco_2_groute.odb $(ECO_RESULTS)/eco_2_touched.odb --selftest \
+	$$(test -s $(ECO_AGAIN) && echo --touch $(ECO_AGAIN))
+$(ECO_RESULTS)/eco_2_touched.odb: $(ECO_RESULTS)/eco_2_groute.odb $(ECO_START) eco/touched.py
+	mkdir -p $(ECO_LOGS)
+	$(ECO_TOUCHED) > $(ECO_LOGS)/eco_2_touched.log 2>&1; status=$$?; cat $(ECO_LOGS)/eco_2_touched.log; exit $$status
+
+ECO_ROUTE_DB = $(ECO_RESULTS)/$(if $(filter touched,$(ECO_ROUTE_SCOPE)),eco_2_touched,eco_2_groute).odb
 
 # Detailed routing stops here when less memory is free than its first pass needs.
+# With A0's wires kept, the router can stop with DRT-1231 on a pin of a net that the ECO did not
+# touch, when it rips that net up and finds no access point of its own. Such a net loses its wires
+# as well and the route starts again from the ECO's database, up to ECO_ROUTE_TRIES times.
 ECO_ROUTE_FREE_GB ?= 36
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/eco_2_groute.odb eco/route.tcl
+ECO_ROUTE_TRIES ?= 4
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_ROUTE_DB) eco/route.tcl
 	@free=$$(free -g | awk '/^Mem:/ { print $$7 }'); \
 	if [ $$free -lt $(ECO_ROUTE_FREE_GB) ]; then \
 	  echo "eco: $$free GB free, the detailed route needs $(ECO_ROUTE_FREE_GB)"; exit 1; fi
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route
+	for try in $$(seq $(ECO_ROUTE_TRIES)); do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=eco_3_route \
+	    LSG_ECO_ROUTE_DB=$(ECO_ROUTE_DB) && exit 0; \
+	  cp $(ECO_LOGS)/eco_3_route.log $(ECO_LOGS)/eco_3_route_try$$try.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_3_route.log); \
+	  if [ -z "$$pins" ] || [ "$(ECO_ROUTE_SCOPE)" != touched ]; then exit 1; fi; \
+	  echo "eco: route $$try stopped with DRT-1231 on $$pins"; \
+	  echo "$$pins" >> $(ECO_AGAIN); \
+	  $(ECO_TOUCHED) > $(ECO_LOGS)/eco_2_touched_try$$try.log 2>&1 || exit 1; \
+	done; exit 1
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report

@@ -1,4 +1,4 @@
-# Global route of the repaired database, of which only the nets without wires keep their guides
+# Global route of the repaired database after every wire is removed
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/eco_1_repair.odb
@@ -6,19 +6,10 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# LSG_ECO_ROUTE_SCOPE chooses what the detailed router routes:
-#   touched  only the nets that the repair touched (their wires are gone already);
-#   all      every signal and clock net again from this global route.
-# Two runs of the touched scope on r9 stopped in the router's third pass with DRT-1231 on the D pin
-# of a flop that the repair had not touched, whose net kept its wires. The scope for B0 is all.
-set scope $::env(LSG_ECO_ROUTE_SCOPE)
-if { $scope ni {touched all} } {
-  error "LSG_ECO_ROUTE_SCOPE is '$scope', not touched or all"
-}
-
-# In the scope all, every wire goes before the global route, because the global router skips a
-# net that still has wires, and such a net would then be timed below without any wire (on r9 the
-# worst path read -11 ps in place of about -140 ps).
+# Every wire goes before the global route, because the global router skips a net that still has
+# wires, and such a net would then be timed below without any wire (on r9 the worst path read
+# -11 ps in place of about -140 ps). Which nets get A0's wires back is decided after this step
+# (eco/touched.py).
 set block [ord::get_db_block]
 set stripped 0
 set unrouted 0
@@ -27,10 +18,8 @@ foreach net [$block getNets] {
     continue
   }
   if { [$net getWire] ne "NULL" } {
-    if { $scope eq "all" } {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
   } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     incr unrouted
   }
@@ -49,7 +38,7 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_c
 # what is left of the budget, and hold once more after it. Only the new and grown cells are
 # placed again.
 set setup_iterations $::env(LSG_ECO_GROUTE_SETUP_ITERATIONS)
-if { $scope eq "all" && $setup_iterations > 0 } {
+if { $setup_iterations > 0 } {
   set ::clock_tree_built 1
   set ::env(LSG_SDC_FUNC) $::env(LSG_ECO_SDC)
   read_sdc $::env(LSG_SDC_FLOW)
@@ -146,17 +135,6 @@ if { $scope eq "all" && $setup_iterations > 0 } {
   lsg_groute_step "hold at global route" $start_cells $budget
 }
 
-# A0's database keeps the guides of every net. The detailed router assigns tracks to every net
-# with guides, also to one that still has its wires, and its first pass then runs into the old
-# wires. In the scope touched, a net that keeps its wires therefore keeps no guides.
-set wired 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-    $net clearGuides
-    incr wired
-  }
-}
-puts "route scope $scope: nets kept with their wires: $wired, wires removed here: $stripped,\
-  nets without wires from the repair: $unrouted"
+puts "wires removed here: $stripped, nets without wires from the repair: $unrouted"
 
 orfs_write_db $::env(RESULTS_DIR)/eco_2_groute.odb

@@ -1,8 +1,8 @@
-# Detailed route of the nets without wires, then fill. Which nets those are is set in
-# eco/global_route.tcl: the touched ones, or all of them (B0's scope).
+# Detailed route of the nets without wires, then fill. LSG_ECO_ROUTE_DB holds either every net
+# without wires (eco_2_groute.odb) or only the touched ones (eco_2_touched.odb).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_2_groute.odb
+read_db $::env(LSG_ECO_ROUTE_DB)
 source $::env(FLOW_DIR)/setup.tcl
 
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1 \
