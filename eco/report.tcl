@@ -16,14 +16,14 @@ puts [format "eco report %s hold_wns %.1f ps" $corner [expr { [sta::worst_slack_
 puts [format "eco report %s hold_tns %.1f ps" $corner [expr { [sta::total_negative_slack_cmd min] * 1e12 }]]
 puts [format "eco report %s hold_endpoints %d" $corner [sta::endpoint_violation_count min]]
 
-# transitions over the limit, told apart by the limit that applies to the pin
+# transitions over the limit, told apart by the limit that applies to the pin (in ps, as the SDC)
 sta::redirect_string_begin
 report_check_types -max_slew -violators -max_count 10000000 -no_line_splits -digits 6
 set text [sta::redirect_string_end]
 set over [dict create]
 foreach line [split $text \n] {
   if { [regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack] } {
-    dict incr over [format %.0f [expr { $limit * 1000 }]]
+    dict incr over [format %.0f $limit]
   }
 }
 foreach limit {75 100 150} {

@@ -380,3 +380,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 83,569
      - 11,641
+   * - eco-touched
+     - as r10, eco/ with the touched scope
+     - B0's ECO on r10 from b0-r10's global route, with A0's wires kept on 83,832 untouched nets and
+       818 nets routed again on 8 threads; one restart after DRT-1231 on three kept scan nets, 894
+       violations left after eleven passes; flow extraction and eco/report.tcl, no sign-off
+       (runs/eco-touched.rst)
+     - -99.6
+     - -25,663
+     - +2.8
+     - n/a
+     - 894
+     - 83,569
+     - n/a
