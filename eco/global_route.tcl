@@ -83,6 +83,16 @@ if { $setup_iterations > 0 } {
   set clock_cells [lsort -unique $clock_cells]
   set_dont_touch $clock_cells
 
+  # Slew on the global routes. The repair step offers A0's over-limit nets to repair_design on
+  # placement estimates, where most of them read under the limit (86 of 299 nets on r10, see
+  # runs/eco-touched.rst), so they kept their slew. Here every net has a global route, and
+  # repair_design sees the wires that the detailed router will follow. Clock cells stay untouched.
+  global_route -start_incremental
+  repair_design -slew_margin $::env(LSG_ECO_SLEW_MARGIN_PCT) -verbose
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set used [lsg_groute_step "slew at global route" $start_cells $budget]
+
   set left [expr { $budget - $used - $::env(LSG_ECO_HOLD_RESERVE) }]
   set iterations [expr { min($setup_iterations, max(0, $left / 2)) }]
   if { $iterations > 0 } {

@@ -440,3 +440,38 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 894
      - 83,569
      - n/a
+   * - cts-4 t1
+     - 02d27ed, flow 323b9aa
+     - scratch clock step and global route from r10's placed database, 2 threads (runs/cts-4.rst):
+       overloaded leaf drivers cloned, trunk rebuilt; core_clk registers 352.7 to 468.4 ps at
+       global route (skew 115.7 ps), clock step -196.0 ps
+     - -109.0
+     - -17,162
+     - +0.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - cts-4 t2, t4
+     - 02d27ed, scratch copies of flow 323b9aa
+     - scratch clock steps that also split level-3 tree buffers (over 75 and over 150 ps), stopped
+       after the clock step (runs/cts-4.rst); figures for t2, t4 had -212.8 ps and hold -27.2 ps
+     - -247.5
+     - -215,135
+     - -5.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-4 t3
+     - 02d27ed, scratch copy of flow 740cebf
+     - global route from t1's clock step with the clock step's pads removed and the branches to be
+       balanced again on the global routes; stopped at the first new pad (no buffer master in
+       that stage's environment)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
