@@ -43,10 +43,10 @@ ECO_REPAIR = LSG_ECO_START=$(ECO_START) LSG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) \
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/changes.tsv
 
-$(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl $(ECO_SDC_FUNC) flow/constraints/lifou_sg_flow.sdc
+$(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl eco/gate_nets.tcl $(ECO_SDC_FUNC) flow/constraints/lifou_sg_flow.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_1_repair $(ECO_REPAIR)
 
-$(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl $(ECO_SDC_FUNC)
+$(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl eco/gate_nets.tcl $(ECO_SDC_FUNC)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute \
 	  LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) $(ECO_REPAIR)
 
