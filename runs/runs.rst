@@ -475,3 +475,35 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - signoff-5
+     - 6e91329 on r11 (d16f6c4)
+     - ``make signoff-a0 NUM_CORES=12`` on r11 (runs/signoff-5.rst): SIGNOFF OPEN, 24 passed; hold
+       -16.4 ps at FF and 320.4 ps leaf slew behind a level-2 net of the clock-gate tree
+     - -99.6
+     - -31,230
+     - -16.4
+     - 0
+     - 0
+     - 87,366
+     - 12,038
+   * - cts-5 t14
+     - d16f6c4, ``CTS_ARGS`` with ``-macro_clustering_size 2``
+     - clock step and global route from r11's placed database, 2 threads (runs/cts-5.rst): gate
+       tree of 72 buffers, skew 243.1 ps, leaf slew 389.6 ps at global route; failed
+     - -169.1 (global route)
+     - -151,862
+     - -80.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - cts-5 t15
+     - d16f6c4, ``CTS_ARGS`` with ``-distance_between_buffers 40``
+     - the same tree as r11 at the clock step (36 gate-tree buffers); stopped in its global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
