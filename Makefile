@@ -111,7 +111,7 @@ $(PICTURES)/congestion.png: $(FLOW_RESULTS)/6_final.odb scripts/congestion_map.p
 # what it does not measure. Every check runs even when another one fails.
 # A0 is rebuilt and signed off first, then B0, its ECO.
 SIGNOFF_OUT ?= build/signoff/full
-OWN_CHECKS = check-scan check-reset check-cells check-clock check-layout
+OWN_CHECKS = check-scan check-reset check-cells check-clock check-layout check-rtl
 .PHONY: signoff signoff-a0 own-checks $(OWN_CHECKS)
 signoff: views
 	@status=0; \
@@ -145,6 +145,11 @@ check-scan: $(FLOW_RESULTS)/6_final.odb
 # cannot elaborate the RTL's arrays of structures)
 check-reset: $(FLOW_RESULTS)/6_final.odb
 	$(PYTHON) scripts/reset_known.py $(FLOW_RESULTS)/6_final.v --selftest
+
+# next state of every register and every output of the routed netlist proved equal to the RTL,
+# registers paired by name and scan_en held at 0
+check-rtl: $(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_rtl_registers.py $(FLOW_RESULTS)/6_final.v --work build/check_rtl --selftest
 
 # SLVT share of cells and hold-buffer share of cell area
 check-cells: $(FLOW_RESULTS)/6_final.odb

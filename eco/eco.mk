@@ -118,7 +118,7 @@ $(ECO_VIEWS)/lifou_sg.gds: $(ECO_RESULTS)/6_final.gds flow/views.tcl $(ECO_SDC_F
 # B0's database. Every check runs even when another one fails.
 ECO_SIGNOFF_OUT ?= build/signoff/b0
 ECO_OWN_CHECKS = check-b0-budget check-b0-clock-slew check-b0-scan check-b0-reset check-b0-cells \
-	check-b0-clock check-b0-layout
+	check-b0-clock check-b0-layout check-b0-rtl
 .PHONY: signoff-b0 own-checks-b0 $(ECO_OWN_CHECKS)
 signoff-b0: eco
 	@mkdir -p build/signoff; status=0; \
@@ -157,6 +157,9 @@ check-b0-scan: $(ECO_RESULTS)/6_final.odb
 
 check-b0-reset: $(ECO_RESULTS)/6_final.odb
 	$(PYTHON) scripts/reset_known.py $(ECO_RESULTS)/6_final.v --selftest
+
+check-b0-rtl: $(ECO_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_rtl_registers.py $(ECO_RESULTS)/6_final.v --work $(ECO_WORK)/check_rtl --selftest
 
 check-b0-cells: $(ECO_RESULTS)/6_final.odb
 	openroad -python -no_splash -exit scripts/check_cells.py -- $< --selftest
