@@ -83,7 +83,7 @@ if { $setup_iterations > 0 } {
   set clock_cells [lsort -unique $clock_cells]
   set_dont_touch $clock_cells
   source [file join [file dirname [info script]] gate_nets.tcl]
-  set gate_nets [lsg_lock_gate_nets $clock_cells]
+  set clock_gates [lsg_clock_gates $clock_cells]
 
   # Slew on the global routes. The repair step offers A0's over-limit nets to repair_design on
   # placement estimates, where most of them read under the limit (86 of 299 nets on r10, see
@@ -106,9 +106,8 @@ if { $setup_iterations > 0 } {
   }
   lsg_groute_step "setup at global route" $start_cells $budget
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(LSG_ECO_HOLD_MARGIN) -verbose
+  lsg_repair_hold $clock_gates $::env(LSG_ECO_HOLD_MARGIN)
   global_route -end_incremental -allow_congestion
-  lsg_unlock_gate_nets $gate_nets
   unset_dont_touch $clock_cells
 
   # Cells that kept their outline are locked, and the new and grown ones are legalized.

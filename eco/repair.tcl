@@ -216,9 +216,9 @@ foreach pin [get_pins -hierarchical *] {
 set clock_cells [lsort -unique $clock_cells]
 set_dont_touch $clock_cells
 source [file join [file dirname [info script]] gate_nets.tcl]
-set gate_nets [lsg_lock_gate_nets $clock_cells]
+set clock_gates [lsg_clock_gates $clock_cells]
 
-repair_timing -hold -hold_margin $::env(LSG_ECO_HOLD_MARGIN) -verbose
+lsg_repair_hold $clock_gates $::env(LSG_ECO_HOLD_MARGIN)
 lsg_report_step hold $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"
 
@@ -337,8 +337,7 @@ if { $iterations > 0 } {
 lsg_report_step setup $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"
 
-repair_timing -hold -hold_margin $::env(LSG_ECO_HOLD_MARGIN) -verbose
-lsg_unlock_gate_nets $gate_nets
+lsg_repair_hold $clock_gates $::env(LSG_ECO_HOLD_MARGIN)
 unset_dont_touch $clock_cells
 lsg_report_step final $start_cells $budget
 
