@@ -31,6 +31,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # the cells that legalization moves (88 in r9's repair, which sized cells only).
 ECO_SETUP_ITERATIONS ?= 0
 ECO_GROUTE_SETUP_ITERATIONS ?= 600
+# slew margin of the repair on the global routes, in percent of the limit
+ECO_GROUTE_SLEW_MARGIN ?= 5
 # What the detailed router routes: all, every net from the ECO's global route, or touched, only
 # the nets that the ECO changed, on A0's database with A0's wires on every other net.
 ECO_ROUTE_SCOPE ?= all
@@ -48,7 +50,8 @@ $(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl eco/gate_nets.tcl $
 
 $(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl eco/gate_nets.tcl $(ECO_SDC_FUNC)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute \
-	  LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) $(ECO_REPAIR)
+	  LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) \
+	  LSG_ECO_GROUTE_SLEW_MARGIN_PCT=$(ECO_GROUTE_SLEW_MARGIN) $(ECO_REPAIR)
 
 # The touched scope puts the ECO's netlist and placement on A0's routed database. Nets that the
 # router could not reach with A0's wires in place are listed in eco_route_again.txt and lose their

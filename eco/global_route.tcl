@@ -90,7 +90,7 @@ if { $setup_iterations > 0 } {
   # runs/eco-touched.rst), so they kept their slew. Here every net has a global route, and
   # repair_design sees the wires that the detailed router will follow. Clock cells stay untouched.
   global_route -start_incremental
-  repair_design -slew_margin $::env(LSG_ECO_SLEW_MARGIN_PCT) -verbose
+  repair_design -slew_margin $::env(LSG_ECO_GROUTE_SLEW_MARGIN_PCT) -verbose
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   set used [lsg_groute_step "slew at global route" $start_cells $budget]

@@ -87,7 +87,39 @@ number of sinks is 15``), so each last-level buffer still drives its leaves acro
 of the block, now with more of them and more pads behind the late branches. Neither trial is in
 the flow.
 
-The tree builder's options do not reach the cause. The next attempt is in the clock step's own
-script: split each gate-tree net whose far loads see over 75 ps into clones placed amid their
-own loads, as trial t1 of runs/cts-4.rst did for the register tree's leaf drivers, or build the
-gate tree's last level by hand from the gates' positions. Neither was run.
+The tree builder's options do not reach the cause.
+
+Trial t16 took the clock step's own script instead: the cloning step of branch ``clock-tree``
+(``flow/clock_post.tcl`` of commit 740cebf, runs/cts-4.rst trial t1), which splits each buffer
+whose leaf-buffer or clock-gate loads see over 75 ps into clones placed amid their own loads, on
+r11's placed database at three threads (``lifou_sg overloaded tree buffers cloned: 22``,
+``branches balanced to 456.7 ps: 893 buffers added, 8 branches moved up``, 5,674 hold buffers at
+the clock step). At global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - r11
+     - t16
+   * - core_clk registers
+     - 342.3 to 476.4 ps, skew 134.1 ps
+     - 324.2 to 493.1 ps, skew 169.0 ps
+   * - worst clock buffer input slew
+     - 299.1 ps (gate tree)
+     - 272.9 ps (``clkload20/A``), gate-tree leaves no longer among the worst
+   * - clock pins over 100 ps
+     - 19
+     - 33
+   * - worst setup, TNS
+     - -121.1 ps, -47.6 ns
+     - -123.9 ps, -102.4 ns
+   * - worst hold
+     - -16.9 ps
+     - -47.6 ps (RSZ-0064)
+
+t16 failed as well. The clones took the gate tree's long nets apart, but the balancing then
+padded more branches (893 pads against 367), the spread of the registers widened by 35 ps and
+hold got worse. The clones' upper nets were not read. A tree whose gate branches are balanced on
+the global routes, with the clones, is the attempt left; it was not run. None of the three
+trials is in the flow.

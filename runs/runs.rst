@@ -507,3 +507,38 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - cts-5 t16
+     - d16f6c4, ``flow/clock_post.tcl`` of 740cebf
+     - clock step with leaf-driver clones and global route from r11's placed database, 3 threads
+       (runs/cts-5.rst): skew 169.0 ps and 33 clock pins over 100 ps at global route; failed
+     - -123.9 (global route)
+     - -102,401
+     - -47.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - b0-r11
+     - as r11, eco/ 0bf7c3f
+     - B0 ECO on r11: repair on A0's extraction, slew, setup and hold repair on the global routes,
+       detailed route of every net (0 violations, 1 hour 15 minutes), sign-off signoff-b0-2
+       (SIGNOFF OPEN, 25 passed); 2,201 changes (2.52%) (runs/signoff-b0-2.rst)
+     - -90.8
+     - -11,970
+     - +1.9
+     - 0
+     - 0
+     - 88,498
+     - 12,149
+   * - eco-margin
+     - as r11, eco/ of branch eco-margin (adbfa6b)
+     - B0's global-route step again with a 25% slew margin (runs/eco-margin.rst): 2,384 slew
+       violations seen, 5,038 of the 5,242 changes used before legalization; stopped at the start
+       of the detailed route
+     - -80.9 (global route)
+     - n/a
+     - +3.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
