@@ -152,8 +152,8 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 13.2 minutes at commit 67c6c6a on 4 cores of
-a loaded machine (3 of 3 steps passed; later commits touch records and this file). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 13.5 minutes at commit 74ac8ae with 8 cores
+(3 of 3 steps passed; later commits touch only this file). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
 `make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout, and
