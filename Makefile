@@ -26,7 +26,7 @@ OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
 # Each stage runs its flow steps unconditionally and depends on our own files only. The flow's own
 # targets would rebuild synthesis whenever the constraints change.
-.PHONY: synth floorplan global-place place cts global-route route final
+.PHONY: synth floorplan global-place place cts global-route route hold final
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 global-place: $(FLOW_RESULTS)/3_3_place_gp.odb
@@ -34,6 +34,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
+hold: $(FLOW_RESULTS)/5_4_hold.odb
 final: $(FLOW_RESULTS)/6_final.odb
 
 $(FLOW_RESULTS)/1_synth.odb: $(RTL) $(FLOW_SETUP)
@@ -64,8 +65,18 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.tcl
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Hold is repaired on the extraction of the first detailed route, and the block is routed again.
+$(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_repair.tcl flow/route.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold_extracted \
+	  LSG_HOLD_STEP=extracted
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold LSG_HOLD_STEP=groute
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_hold.odb flow/hold_route.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_route.tcl RUN_LOG_NAME_STEM=5_5_route
+	$(ORFS) do-5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) clean_finish
