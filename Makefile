@@ -69,10 +69,13 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell
 
 # Hold is repaired on the extraction of the first detailed route, and the block is routed again.
-$(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_repair.tcl flow/route.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold_extracted \
-	  LSG_HOLD_STEP=extracted
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold LSG_HOLD_STEP=groute
+$(FLOW_RESULTS)/5_4_hold_extracted.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/hold_repair.tcl \
+		flow/hold_common.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl RUN_LOG_NAME_STEM=5_4_hold_extracted
+
+$(FLOW_RESULTS)/5_4_hold.odb: $(FLOW_RESULTS)/5_4_hold_extracted.odb flow/hold_groute.tcl \
+		flow/hold_common.tcl flow/route.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_groute.tcl RUN_LOG_NAME_STEM=5_4_hold
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_hold.odb flow/hold_route.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_route.tcl RUN_LOG_NAME_STEM=5_5_route
