@@ -542,3 +542,40 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - rtl-retry
+     - as r11
+     - ``signoff run --only rtl`` once more on r11 with signoff 1.6d: the same 3,890 of 12,071
+       registers reported not equal
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r12
+     - d16f6c4, flow d9eab1e
+     - hold stage from r11's first detailed route (runs/hold-1.rst): hold repaired on the
+       extraction (416 cells), every net routed again globally with the worst setup path and hold
+       repaired, second detailed route 0 violations in 1 hour 15 minutes; sign-off signoff-6
+       (``make signoff-a0 NUM_CORES=8``): SIGNOFF OPEN, 24 passed; hold met, 93 slew misses
+     - -74.1
+     - -7,702
+     - +9.0
+     - 0
+     - 0
+     - 87,822
+     - 12,077
+   * - r13
+     - d16f6c4, flow 5fb4717
+     - hold stage as r12 with the flow's slew repair on the new global routes (124 nets, 237
+       buffers), second detailed route 0 violations in 1 hour 13 minutes; sign-off signoff-7
+       (``make signoff-a0 NUM_CORES=12``, runs/hold-1.rst): SIGNOFF OPEN, 24 passed; hold met at
+       every corner, 5 clock leaf slew misses, insertion 411.0 ps, skew 99.5 ps
+     - -79.5
+     - -15,720
+     - +8.9
+     - 0
+     - 0
+     - 88,064
+     - 12,111

@@ -4,19 +4,19 @@ lifou_sg,bench_cycles,59397
 lifou_sg,bench_heavy_flow_learn_interval_cycles,19.6
 lifou_sg,bench_latency_cycles,7
 lifou_sg,bench_learn_interval_cycles,21.9
-lifou_sg,cell_area_um2,12037.5
+lifou_sg,cell_area_um2,12111.2
 lifou_sg,core_area_um2,56771
 lifou_sg,die_area_um2,58973.2
 lifou_sg,excepted_endpoints,340
 lifou_sg,exceptions,18
-lifou_sg,hold_slack_ns,-0.016397
+lifou_sg,hold_slack_ns,0.008934
 lifou_sg,max_delays_ns,0.889
 lifou_sg,period_ns,0.889
-lifou_sg,power_mw,134.188
-lifou_sg,setup_slack_ns,-0.099557
+lifou_sg,power_mw,134.331
+lifou_sg,setup_slack_ns,-0.079469
 lifou_sg,synth_cells,60133
 lifou_sg,timed_endpoints,52902
-lifou_sg,wire_length_um,867031
+lifou_sg,wire_length_um,876398
 lifou_sg_b0,bench_alternating_learn_interval_cycles,31.8
 lifou_sg_b0,bench_cycles,59397
 lifou_sg_b0,bench_heavy_flow_learn_interval_cycles,19.6

@@ -12,59 +12,68 @@ and one fakeram_256x64 event queue.
 
 ![Routed lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, signal wires by layer from M2 to M7](doc/images/route.png)
 
-The picture is the routed block of run r11 (RTL and flow of commit d16f6c4), drawn from its final
-database by `scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
-`doc/images/congestion.png` (`scripts/congestion_map.py`) is the same build's global-route demand
-against free tracks (24.1% of free tracks used on M2 to M7), and `doc/images/placement.png` the
-placement of run place-2.
+The picture is the routed block of run r13 (RTL of commit d16f6c4, flow of commit 5fb4717), drawn
+from its final database by `scripts/route_picture.py`: banks and the event queue outlined, wires
+by layer. `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same build's global-route
+demand against free tracks (24.4% of free tracks used on M2 to M7), and `doc/images/placement.png`
+the placement of run place-2.
 
 ## Status
 
-Neither revision is signed off. The table gives main's state: A0 is build r11 and B0 the timing
-ECO on r11's routed database. Release 1.0, declared further down, is the older pair r10 and b0-r10
-and keeps its own figures.
+Neither revision is signed off. A0 is build r13. B0 is still the timing ECO on the older build
+r11 (run b0-r11), because the ECO was not run on r13. Release 1.0, declared further down, is the
+older pair r10 and b0-r10 and keeps its own figures.
 
-- A0 is build r11 (commit d16f6c4): RTL change 4 (runs/rtl-change-4.rst), port buffers at their
-  pins and a clock trunk of three BUFx24. Its sign-off, signoff-5 (`make signoff-a0` at commit
-  6e91329, runs/signoff-5.rst), gives `SIGNOFF OPEN`: 24 checks passed, and rtl, slack, clocks and
-  electrical open, each on signoff/pending with its figure.
+- A0 is build r13: RTL of commit d16f6c4 (RTL change 4), flow of commit 5fb4717, which adds a hold
+  stage after the first detailed route (runs/hold-1.rst): hold repaired on its extraction, the
+  block routed again with the flow's slew, worst-path and hold repairs on the new global routes,
+  then a second detailed route. Its sign-off, signoff-7 (`make signoff-a0 NUM_CORES=12` at commit
+  5fb4717), gives `SIGNOFF OPEN`: 24 checks passed, and rtl, slack, clocks and electrical open,
+  each on signoff/pending with its figure. Hold is met at every corner.
 - B0 is the ECO on r11 (run b0-r11, eco/ of commit 0bf7c3f). Its sign-off, signoff-b0-2
   (`make -f eco/eco.mk signoff-b0` at commit f4d3683, runs/signoff-b0-2.rst), gives
-  `SIGNOFF OPEN`: 25 checks passed, frozen among them, and rtl, slack, clocks and electrical open, each on signoff/pending with its figure.
+  `SIGNOFF OPEN`: 25 checks passed, frozen among them, and rtl, slack, clocks and electrical
+  open, each on signoff/pending with its figure. `make signoff` now runs the ECO on r13's
+  database, which has not been done; an ECO on r12 (r13 without the slew repair) was stopped in its
+  global route when r13 was started.
+- RTL change 5 (runs/rtl-change-5.rst, reviewed in doc/design_review.rst) is merged after r13 and
+  has not been through the flow: the sweep timer as a down-count with its last edge flagged a
+  cycle ahead, and the tiles' cancel of an overtaken first write moved to S3. Bench, coverage and
+  mutants pass on it (28 of 30, 18 of 20); main's `make` therefore builds a block that no run has
+  measured yet.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal that exist under their RTL names with the RTL's next state. The
-  own check `scripts/check_rtl_registers.py` (`make check-rtl`, `make -f eco/eco.mk check-b0-rtl`)
+  command was run once more on r11 with signoff 1.6d and gave the same 3,890 registers. The own
+  check `scripts/check_rtl_registers.py` (`make check-rtl`, `make -f eco/eco.mk check-b0-rtl`)
   stands in and proves every register, output and macro input of the routed netlist equal to the
   RTL in one cycle from equal states (runs/rtl-proof-2.rst).
-- runs/runs.rst lists every run. The figures below come from signoff-5 and signoff-b0-2 and the own
-  checks beside them unless a row names another run. RTL and flow are unchanged from commit
-  d16f6c4 to the commit that adds this paragraph. eco/ since 0bf7c3f only adds the setting
-  `ECO_GROUTE_SLEW_MARGIN` of runs/eco-margin.rst, whose default is the 5% that b0-r11 used.
+- runs/runs.rst lists every run. A0's figures below come from signoff-7 and the own checks beside
+  it, B0's from signoff-b0-2, unless a row names another run.
 
-| Target | Specification | A0 (r11, signoff-5) | B0 (b0-r11, signoff-b0-2) |
+| Target | Specification | A0 (r13, signoff-7) | B0 (b0-r11, signoff-b0-2) |
 |---|---|---|---|
 | Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (same RTL; gate-level bench 24 of 24) |
 | Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn; 19.6 with one heavy flow, 31.8 with two alternating flows | same RTL |
-| Setup at SS | 889 ps, extracted, 5% OCV | -99.6 ps, 1,230 of 26,280 endpoints, -31.2 ns in all (the engine's sweep timer compare into `sweep_owed`); met at TT (+66.1 ps) and FF (+141.1 ps) | -90.8 ps, 593 endpoints, -12.0 ns (the engine's state register across the block into tile 7's data clock gate enable); TT +102.2 ps, FF +164.7 ps |
-| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +23.6 ps at SS, -16.4 ps at FF (131 endpoints; tile 0's maintenance row into its write data, captured late behind the clock-gate tree) | +17.1 ps at SS, +7.2 ps at TT, +1.9 ps at FF, with 10 ps |
-| Port-register skew | 44.5 ps | core_clk 67.5 ps at SS (285 of 765), 67.0 at TT, 67.2 at FF | 48.6 ps at SS (72 of 765), 44.7 at TT, 46.1 at FF |
-| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | 14 clock buffer inputs over at SS (13 at TT and FF), worst 320.4 ps | 926 pins over 100 ps at SS (908 data pins, worst 118.1 ps; 18 clock buffer inputs, worst 181.6 ps), 18 at TT and FF; clock pins: 28 over 75 ps at SS (own check); one register clock pin at 74.8 ps at TT against the clocks check's 60 ps |
-| Insertion delay at SS | under 400 ps | 452.3 ps | 414.5 ps |
-| Clock skew at SS | under 30 ps | 140.5 ps | 104.6 ps |
+| Setup at SS | 889 ps, extracted, 5% OCV | -79.5 ps, 717 of 26,280 endpoints, -15.7 ns in all (the stash's MAC and function compare into `hit_mac_function_match`, then the engine's hash into `request_row` and the sweep timer compare into `sweep_owed`); met at TT and FF | -90.8 ps, 593 endpoints, -12.0 ns (the engine's state register across the block into tile 7's data clock gate enable); TT +102.2 ps, FF +164.7 ps |
+| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +21.4 ps at SS, +12.7 ps at TT, +8.9 ps at FF, after the hold stage (runs/hold-1.rst) | +17.1 ps at SS, +7.2 ps at TT, +1.9 ps at FF, with 10 ps |
+| Port-register skew | 44.5 ps | core_clk 49.5 ps at SS (85 of 765), 41.4 at TT, 37.2 at FF | 48.6 ps at SS (72 of 765), 44.7 at TT, 46.1 at FF |
+| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | 5 clock buffer inputs over at SS (3 at TT and FF), worst 203.5 ps, leaves of the clock-gate tree; one register clock pin at 84.2 ps at TT against the clocks check's 60 ps | 926 pins over 100 ps at SS (908 data pins, worst 118.1 ps; 18 clock buffer inputs, worst 181.6 ps), 18 at TT and FF; clock pins: 28 over 75 ps at SS (own check); one register clock pin at 74.8 ps at TT against the clocks check's 60 ps |
+| Insertion delay at SS | under 400 ps | 411.0 ps | 414.5 ps |
+| Clock skew at SS | under 30 ps | 99.5 ps | 104.6 ps |
 | Static IR drop | 3% | VDD 1.96% at the tile-7 bank, VSS 1.20% | VDD 1.96%, VSS 1.20% |
-| Power at SS | as the workload gives | 134.2 mW | 134.4 mW |
-| Hold buffers | under 6% of cell area (B0: 10%) | 5,228, 3.17% | 5,577, 3.43% |
-| SLVT share | under 25% at A0, cap 35% | 18.4% of cells | 19.1% of cells |
+| Power at SS | as the workload gives | 134.3 mW | 134.4 mW |
+| Hold buffers | under 6% of cell area (B0: 10%) | 5,694, 3.43% | 5,577, 3.43% |
+| SLVT share | under 25% at A0, cap 35% | 18.9% of cells | 19.1% of cells |
 | ECO budget | at most 6% of A0's instances | | 2,201 of 87,383 (2.52%): 1,132 added, 951 resized, 118 moved |
-| Cells | about 50,000, at most 100,000 | 60,133 after synthesis, 87,366 routed | 88,498 |
-| Utilization | 54% at the floorplan | 62.0% routed (cells and macros over the core) | 62.2% |
+| Cells | about 50,000, at most 100,000 | 60,133 after synthesis, 88,064 routed | 88,498 |
+| Utilization | 54% at the floorplan | 62.2% routed (cells and macros over the core) | 62.2% |
 | Outline | 2:1, at most 59,000 um2 | 341.28 x 172.8 um, 58,973 um2 | same (frozen check passes) |
-| Routing | M1 to M7, no overflow | global route 0 overflow, 24.1% of free tracks; detailed route 0 violations in 1 hour 12 minutes; routing, drc and lvs pass | detailed route of every net again, 0 violations in 1 hour 15 minutes; routing, drc and lvs pass |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 24.4% of free tracks; two detailed routes (the hold stage's 0 violations in 1 hour 13 minutes); routing, drc and lvs pass | detailed route of every net again, 0 violations in 1 hour 15 minutes; routing, drc and lvs pass |
 | Scan | 16 core chains and one ring chain | shift through every chain passes | shift through every chain passes |
 | Outputs known after reset | no control output unknown | passes on the routed netlist, with its self-test | passes, with its self-test |
 | Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; lines 98.5%, branches 97.9%; 28 of 30 and 18 of 20 | same RTL, same figures |
 | Bench on gates | every run from four starts | 24 of 24 on the routed netlist | 24 of 24 |
-| RTL against the netlist | every register shown equal | the command: 3,890 of 12,071 not shown equal ('tool:'); own check `scripts/check_rtl_registers.py --selftest` on r11's routed netlist (runs/rtl-proof-2.rst, run outside signoff-5): 12,120 registers paired, every next state, output and macro input proved | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,120 registers paired, 14,597 points proved, self-test caught |
+| RTL against the netlist | every register shown equal | the command: 3,889 of 12,071 not shown equal ('tool:'); own check `make check-rtl` beside signoff-7 passes (every register paired, every next state, output and macro input proved, self-test caught) | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,120 registers paired, 14,597 points proved, self-test caught |
 | Protocol models | run to completion | both, 3.5 and 3.9 million states | make model, 272a1b7 |
 
 B0's change list (`build/eco/results/asap7/lifou_sg/b0/changes.tsv`, written by `eco/changes.py`)
@@ -91,39 +100,45 @@ accepts no open item. Its misses:
   clock pins over 75 ps at SS, the same 3,814 registers, clock insertion 515.3 ps and skew
   123.0 ps.
 
-Main has moved on since: RTL change 4, the flow changes of r11 and the ECO's changes of b0-r11
-are not in release 1.0, and no release has been declared on them.
+Main has moved on since: RTL changes 4 and 5, the flow changes of r11 and r13 (the hold stage)
+and the ECO's changes of b0-r11 are not in release 1.0, and no release has been declared on them.
 
 ### Closed
 - Locked limits copied. CI runs `signoff run --only lock,design,bench,coverage,mutants`.
-- Setup at TT and FF in both revisions; hold at SS in both revisions.
-- Static IR drop: VDD 1.96% and VSS 1.20% in signoff-5, with four 2 um M8 straps per rail in
+- Setup at TT and FF in both revisions. Hold at SS, TT and FF in both revisions: A0 by the hold
+  stage after the first detailed route (r13, runs/hold-1.rst), B0 with its 10 ps by the ECO.
+- Static IR drop: VDD 1.96% and VSS 1.20% in signoff-7, with four 2 um M8 straps per rail in
   every 25 um and 2 um M9 straps.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
-  A0 (signoff-5) and B0 (signoff-b0-2), and frozen passes for B0 (ports, logic, clock tree, pins, pin order, outline).
+  A0 (signoff-7) and B0 (signoff-b0-2), and frozen passes for B0 (ports, logic, clock tree, pins, pin order, outline).
 - RTL against the netlist, by the own check (`scripts/check_rtl_registers.py`, 5 minutes, with a
   self-test that plants an inverted register) in place of the command's rtl item.
 - B0's ECO runs from make: repair on A0's extraction (clock buffers, hold, data slew), slew, setup
   and hold repair on the global routes, then a detailed route of the whole block. 2.52% of A0's
   instances changed, within the 6% budget (`scripts/check_eco_budget.py`).
-- Routing time: A0's detailed route 1 hour 12 minutes and B0's 1 hour 15 minutes at 12 threads.
+- Routing: A0's two detailed routes 1 hour 12 and 1 hour 13 minutes, B0's 1 hour 15 minutes, each
+  at 12 threads with 0 violations. The hold stage's second route doubles A0's routing time.
 - Outputs leave registers: every output is proved in both revisions.
 - Specification, interface specification, integration notes (both revisions), review table and
   model-checking page in doc/. Reference model in Python (model/) with 50 unit tests; a
   self-checking bench of twelve runs.
 
 ### Open
-- Setup at SS. A0's worst path is now inside the engine: the sweep timer's compare, fourteen OR
-  levels from `sweep_timer` into `sweep_owed`, launched 113 ps after its capture clock. A
-  registered compare (the timer's terminal count taken a cycle early) is the RTL answer and was
-  not made. B0's ECO repairs that path. Its own worst path (-90.8 ps) runs from the engine's state register across the block into tile 7's data clock gate enable, for which an enable registered in the tile is the RTL answer.
-- Hold at FF in A0 (-16.4 ps), slew at 14 clock buffer inputs and port-register skew (67.5 ps) all
-  come from the clock-gate tree: the tree builder leaves it two H-tree levels, so one level-2 net
-  spans 108 um and its far leaves see 320 ps (runs/signoff-5.rst). The global route shows the same
-  (299 ps, hold -16.9 ps). Two trials of the tree builder's options failed (runs/cts-5.rst). B0's
-  ECO repairs the hold but may only resize clock buffers.
-- Clock tree: insertion 452.3 ps and skew 140.5 ps at SS against 400 and 30 ps. Balancing on the
-  global routes (runs/cts-4.rst, trial t3) is untried.
+- Setup at SS. A0's worst paths (r13, -79.5 ps) are the stash's MAC and function compare into
+  `hit_mac_function_match`, the engine's hash into `request_row` (-70.9 ps) and the sweep timer's
+  compare into `sweep_owed` (-70.0 ps). RTL change 5, merged after r13 and not yet built, takes the
+  timer compare out and moves the write cancel off B0's worst path (-90.8 ps, the engine's state
+  register across the block into tile 7's data clock gate enable). The stash and hash paths have
+  no answer yet.
+- Slew at 5 clock buffer inputs (worst 203.5 ps) and port-register skew at SS (49.5 ps) come from
+  the clock-gate tree: the tree builder leaves it two H-tree levels, so its level-2 nets span
+  about 108 um (runs/signoff-5.rst). Three trials of the clock step failed at global route
+  (runs/cts-5.rst). B0's ECO may only resize clock buffers. One register clock pin of tile 5 is at
+  84.2 ps at TT against the clocks check's 60 ps in r13, met in r11, and was not looked into.
+- Clock tree: insertion 411.0 ps and skew 99.5 ps at SS against 400 and 30 ps (r13; 452.3 and
+  140.5 ps in r11, before the hold stage routed the clock nets again). Balancing on the global
+  routes (runs/cts-4.rst, trial t3) is untried.
+- B0 has not been run on r13 or on RTL change 5.
 - B0's slew: 908 data pins at 100 to 118.1 ps at SS, repaired to 95 ps on global routes that read lower than the extraction (runs/eco-margin.rst has the trial of a wider margin), and 28 clock pins over 75 ps, worst 181.6 ps, whose drivers are over the limit at every size, so that within the ECO's rules they need other wires. One register clock pin is at 74.8 ps at TT against the clocks check's 60 ps.
 - rtl in both revisions: the command's item stays open as a 'tool:' row on signoff/pending, with
   the own register proof standing in (runs/rtl-proof-2.rst). Why the command does not pair these
@@ -132,7 +147,7 @@ are not in release 1.0, and no release has been declared on them.
   routes instead. Its hold repair stops with RSZ-3009 when a clock gate is locked, so the gates
   are released for the hold repair alone (`eco/gate_nets.tcl`).
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports
-  (runs/bench-3.rst). The victim case of the third bypass is still reached by chance, about one
+  (runs/bench-3.rst). RTL change 5's new survivor is caught by the races run's held-row case. The victim case of the third bypass is still reached by chance, about one
   round in ten.
 
 The block has one level, so flat timing is the sign-off timing itself.
@@ -160,11 +175,12 @@ protocol models (Debian package rumur), outside CI.
 `make signoff NUM_CORES=12` then runs B0's ECO, writes the hand-off views of both revisions to
 build/views/a0 and build/views/b0, and runs the whole sign-off of A0 and then of B0, each with
 `--record` and the own checks (`make signoff-a0` and `make -f eco/eco.mk signoff-b0` run one
-revision). For r11 and b0-r11 on this machine: synthesis 2 minutes, floorplan 1, placement 16,
-clock tree 8 and global route 26 at 12 threads; detailed route 1 hour 12 minutes at 12 threads
-(38.3 GB); fill, final stage and GDS 5 minutes; A0's views and sign-off 33 minutes at 12 threads.
-B0's repair took 5 minutes and its global route with repair 13 minutes at 12 threads, its
-detailed route 1 hour 15 minutes at 12 threads (36.5 GB), and its extraction and GDS 5 minutes.
+revision). For r13 on this machine: synthesis 2 minutes, floorplan 1, placement 16, clock tree 8
+and global route 26 at 12 threads; first detailed route 1 hour 12 minutes at 12 threads (38.3 GB,
+r11's, which r13 reuses); hold stage 9 and 16 minutes and its detailed route 1 hour 13 minutes
+(37.2 GB); fill, final stage and GDS 8 minutes; A0's views and sign-off 27 minutes at 12 threads.
+For b0-r11: repair 5 minutes, global route with repair 13 minutes, detailed route 1 hour 15
+minutes at 12 threads (36.5 GB), extraction and GDS 5 minutes.
 Detailed routing needs most of a 48 GB machine, and two sign-off runs beside a third ran it out
 of memory once.
 
