@@ -288,12 +288,17 @@ Aging
 -----
 
 The sweep runs while SWEEP_INTERVAL is not 0. It starts one bucket visit every SWEEP_INTERVAL core
-cycles, and 1,024 visits form a pass, so a pass takes at least 1,024 x SWEEP_INTERVAL cycles. Each
-visit lowers every nonzero move count in the bucket by one, adds one to the age of every dynamic
-binding below age 3, and expires a dynamic binding that is already at age 3. A permit from a table
-copy refreshes the binding to age 0. A dynamic binding therefore expires between 3 and 4 passes
-after its last permit. An expiry returns one unit to its function, counts in EXPIRE_COUNT and posts
-no event. Static bindings never expire, and stash copies do not age.
+cycles, and 1,024 visits form a pass, so a pass takes at least 1,024 x SWEEP_INTERVAL cycles. A
+write that changes SWEEP_INTERVAL restarts the count, so the next visit is due SWEEP_INTERVAL
+cycles after the core takes the write, whether the interval was raised or lowered. A write of the
+value it already holds leaves the count running. A due visit waits until the engine is free, and
+due visits do not add up, so when a visit takes longer than SWEEP_INTERVAL cycles, as it always
+does at 1, the sweep runs as fast as the engine allows. A stop and a new interval continue the pass
+where it stopped. Each visit lowers every nonzero move count in the bucket by one, adds one to the
+age of every dynamic binding below age 3, and expires a dynamic binding that is already at age 3. A
+permit from a table copy refreshes the binding to age 0. A dynamic binding therefore expires
+between 3 and 4 passes after its last permit. An expiry returns one unit to its function, counts in
+EXPIRE_COUNT and posts no event. Static bindings never expire, and stash copies do not age.
 
 A binding is not expired while its key has a stash entry, while a refresh for it is queued, or
 while a descriptor that read its bucket is still in the pipeline. When a refresh request is lost
@@ -517,7 +522,8 @@ reset returns every core register to its reset value.
      - SWEEP_INTERVAL
      - RW
      - 0
-     - [31:0] core cycles between bucket visits. 0 stops the sweep.
+     - [31:0] core cycles between bucket visits. 0 stops the sweep. A new value restarts the
+       count.
    * - 0x082
      - HOST_CMD
      - RW

@@ -336,6 +336,13 @@ row from across the block and no state decode stands before the compare and the 
 bits. In run signoff-3 that path was the worst at the slow corner, 140.9 ps late, and in signoff-4
 it failed by 123.6 ps.
 
+The sweep timer counts SWEEP_INTERVAL edges down in ``sweep_remaining``, and the edge at which the
+count ends is flagged a cycle ahead in ``sweep_due``. The window flags a write that changed the
+interval in ``sweep_restart``, which is registered with the new value. The owed flag therefore sees
+only registers and a compare of the interval with 1, and the count's decrement ends at the counter
+itself. In run signoff-5 the previous up-counter's add-and-compare into the owed flag was the worst
+path at the slow corner, 99.6 ps late.
+
 Rules
 -----
 
@@ -440,6 +447,16 @@ one to the age. A protected slot at age 3 stays at 3. A slot is protected when i
 refresh, when a lookup in S3 to S7 has read its bucket, when its key has a stash entry, or when a
 refresh request was lost in this pass or the one before. An expiry returns one unit to its
 function and posts no event.
+
+The count of SWEEP_INTERVAL starts again at the edge that writes a new value. With an interval of
+*N*, a visit is owed at the *N*-th edge after that write and at every *N*-th edge after it, so an
+interval of 1 owes a visit at every edge. A write that raises or lowers the interval restarts the
+count in the same way, a write of the value already held changes nothing, and a write of 0 stops
+the count. The owed visit is a single flag. It waits while the engine serves other work, owed
+edges that fall while it is set are not kept, and the edge that ends a visit clears it, even when
+that edge is also owed. A visit that is owed when 0 is written stays owed and starts as soon as a
+new interval is written. The visit order carries on across a stop, and only a core reset returns it
+to way 0 group 0 row 0.
 
 Table clear
 -----------

@@ -33,6 +33,7 @@ module lifou_sg (
   logic [64*13-1:0]   limit;
   logic [3:0]         flap_threshold;
   logic [31:0]        sweep_interval;
+  logic               sweep_restart;
   logic [5:0]         count_read_function;
   logic [12:0]        count_read_value;
   logic               host_cmd_valid;
@@ -94,6 +95,7 @@ module lifou_sg (
     .limit                 (limit),
     .flap_threshold        (flap_threshold),
     .sweep_interval        (sweep_interval),
+    .sweep_restart         (sweep_restart),
     .count_read_function   (count_read_function),
     .count_read_value      (count_read_value),
     .host_cmd_valid        (host_cmd_valid),
@@ -149,6 +151,7 @@ module lifou_sg (
     .limit                 (limit),
     .flap_threshold        (flap_threshold),
     .sweep_interval        (sweep_interval),
+    .sweep_restart         (sweep_restart),
     .count_read_function   (count_read_function),
     .count_read_value      (count_read_value),
     .host_cmd_valid        (host_cmd_valid),

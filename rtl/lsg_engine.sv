@@ -8,6 +8,7 @@ module lsg_engine
   input  logic                      scan_en,
   input  logic                      active,
   input  logic [31:0]               sweep_interval,
+  input  logic                      sweep_restart,
 
   // host command
   input  logic                      host_cmd_valid,
@@ -168,7 +169,8 @@ module lsg_engine
   logic [REFRESH_DEPTH-1:0]  queue_current;
 
   // sweep
-  logic [31:0]               sweep_timer;
+  logic [31:0]               sweep_remaining;
+  logic                      sweep_due;
   logic                      sweep_owed;
   logic [9:0]                sweep_visit;
   logic                      lost_this_pass;
@@ -418,6 +420,16 @@ module lsg_engine
     end
     refresh_dropped = refresh_valid & ~refresh_merged & (&queue_valid);
   end
+
+  // sweep timer
+  // The count runs down to the edge that owes a visit, and that edge is flagged a cycle ahead in
+  // sweep_due. In the cycle after a write that changed the interval, the count starts again from
+  // the new value.
+  logic [31:0] sweep_count;
+  logic        sweep_tick;
+
+  assign sweep_count = sweep_restart ? sweep_interval : sweep_remaining;
+  assign sweep_tick = sweep_restart ? (sweep_interval == 32'd1) : sweep_due;
 
   // operation choice
   logic       can_start;
@@ -701,7 +713,8 @@ module lsg_engine
       host_cmd_done <= 1'b0;
       host_cmd_result <= '0;
       host_found <= 1'b0;
-      sweep_timer <= '0;
+      sweep_remaining <= '0;
+      sweep_due <= 1'b0;
       sweep_owed <= 1'b0;
       sweep_visit <= '0;
       sweep_expire <= '0;
@@ -762,13 +775,18 @@ module lsg_engine
       end
 
       // sweep timer
-      if (sweep_interval == 32'd0) begin
-        sweep_timer <= '0;
-      end else if (sweep_timer + 32'd1 >= sweep_interval) begin
-        sweep_timer <= '0;
+      if (sweep_tick) begin
         sweep_owed <= active;
+      end
+      if (sweep_interval == 32'd0) begin
+        sweep_remaining <= '0;
+        sweep_due <= 1'b0;
+      end else if (sweep_tick) begin
+        sweep_remaining <= sweep_interval;
+        sweep_due <= (sweep_interval == 32'd1);
       end else begin
-        sweep_timer <= sweep_timer + 32'd1;
+        sweep_remaining <= sweep_count - 32'd1;
+        sweep_due <= (sweep_count == 32'd2);
       end
 
       // refresh requests, merged per slot

@@ -13,6 +13,7 @@ module lsg_window (
   output logic [64*13-1:0] limit,
   output logic [3:0]       flap_threshold,
   output logic [31:0]      sweep_interval,
+  output logic             sweep_restart,
   output logic [5:0]       count_read_function,
   input  logic [12:0]      count_read_value,
   output logic             host_cmd_valid,
@@ -384,6 +385,16 @@ module lsg_window (
       if (misc_select[MISC_HOST_FUNCTION[2:0]]) begin
         host_function <= access_data[5:0];
       end
+    end
+  end
+
+  // A write that changes the interval restarts the engine's count. The flag is registered with
+  // the new value, so the engine never compares intervals itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweep_restart <= 1'b0;
+    end else begin
+      sweep_restart <= misc_write & misc_select[MISC_SWEEP_INTERVAL[2:0]] & (access_data != sweep_interval);
     end
   end
 
