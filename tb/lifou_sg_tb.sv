@@ -2553,6 +2553,192 @@ module lifou_sg_tb;
     if (expired_seen != expired_before + 1) fail("a refreshed binding expired");
   endtask
 
+  // Move count probes of one binding time the sweep's visits to its bucket. With FLAP_THRESHOLD 1
+  // a mismatch is flap-locked until a visit lowers the move count, and the first probe after the
+  // visit's write is a move, which sets the count to 1 again.
+  task automatic sweep_probe(input logic [43:0] key, input longint first, input longint last, output longint seen);
+    binding_t    b;
+    logic [47:0] mac;
+    b = lookup_model(key);
+    mac = random_mac();
+    while (mac == b.mac) mac = random_mac();
+    while (cyc < first) send_idle(1);
+    last_verdict[key] = 8'hFF;
+    seen = -1;
+    while (seen < 0 && cyc <= last) begin
+      send_key(key, mac, b.func);
+      if (last_verdict[key][2:0] == ACT_MOVE) seen = cyc;
+    end
+    for (int i = 0; i < 10 && seen < 0; i++) begin
+      send_idle(1);
+      if (last_verdict[key][2:0] == ACT_MOVE) seen = cyc;
+    end
+    send_idle(10);
+  endtask
+
+  // The write's data goes to the node ahead, so that the access itself is one frame started at a
+  // ring edge, and its core edge follows start_cycle by a nearly fixed delay.
+  task automatic sweep_stage(input logic [31:0] interval);
+    if (node_window_address != REG_SWEEP_INTERVAL) node_write(NODE_WIN_ADDR, {16'd0, REG_SWEEP_INTERVAL});
+    if (node_window_wdata != interval) node_write(NODE_WIN_WDATA, interval);
+  endtask
+
+  task automatic sweep_write(input logic [31:0] interval, output longint start_cycle);
+    logic [31:0] unused;
+    int          result;
+    longint      end_cycle;
+    sweep_stage(interval);
+    @(negedge ring_clk);
+    window_access(1'b1, REG_SWEEP_INTERVAL, interval, unused, result, start_cycle, end_cycle);
+    if (result != OUTCOME_DONE) fail($sformatf("SWEEP_INTERVAL write of %0d failed", interval));
+    register_written(REG_SWEEP_INTERVAL, interval, start_cycle, end_cycle);
+  endtask
+
+  task automatic sweep_expect(input string what, input longint seen, input longint low, input longint high);
+    note($sformatf("%s: visit seen at cycle %0d, expected %0d to %0d", what, seen, low, high));
+    if (seen < low || seen > high) fail($sformatf("%s: visit seen at cycle %0d, expected %0d to %0d", what, seen, low, high));
+  endtask
+
+  // A new interval is written once the previous visit of the key is in, and the key's next visit
+  // is expected after the visits still owed at the old interval and the rest of the pass at the
+  // new one. The write's core edge is known to within SWEEP_SLACK cycles from the first visit.
+  localparam int SWEEP_SLACK = 3;
+  localparam int SWEEP_WINDOW = 40;
+
+  task automatic sweep_new_interval(input logic [43:0] key, input longint previous, input int old_interval,
+                                    input int interval, input int next_interval, input longint delay,
+                                    output longint seen);
+    longint written;
+    longint counted;
+    longint owed;
+    longint expected;
+    sweep_write(interval, written);
+    counted = written - previous + delay;
+    owed = counted / old_interval;
+    if (counted % old_interval < SWEEP_SLACK || counted % old_interval > old_interval - SWEEP_SLACK) begin
+      fail($sformatf("write of interval %0d too near an owed edge (%0d cycles counted)", interval, counted));
+    end
+    expected = written + delay + (SWEEP_PASS - owed) * interval;
+    sweep_stage(next_interval);
+    sweep_probe(key, expected - SWEEP_WINDOW, expected + SWEEP_WINDOW, seen);
+    sweep_expect($sformatf("pass after interval %0d changed to %0d, %0d cycles counted", old_interval, interval, counted),
+                 seen, expected - SWEEP_SLACK, expected + SWEEP_SLACK);
+  endtask
+
+  task automatic test_sweep_timing();
+    localparam logic [5:0] FUNC = 6'd12;
+    localparam int INTERVAL = 100;
+    localparam int RAISED = 150;
+    localparam int LOWERED = 32;
+    logic [43:0] key;
+    longint      written;
+    longint      seen;
+    longint      previous;
+    longint      delay;
+    longint      pass_one [2];
+    longint      pass_two;
+    int          visit;
+
+    // a core reset returns the pass to its first bucket
+    drain_core_queue();
+    core_reset_hold = 1'b1;
+    wait_core(4);
+    core_reset_hold = 1'b0;
+    while (cyc <= clear_end + 2) @(negedge core_clk);
+
+    overflow_policy = OVERFLOW_BOUNDED;
+    reg_write(REG_FLAP_THRESHOLD, 1);
+    key = bucket_key(9'd0, 9'd0);
+    learn_key(key, random_mac(), FUNC);
+    send_key(key, random_mac(), FUNC);
+    send_idle(10);
+    if (last_verdict[key][2:0] != ACT_MOVE) fail("first mismatch of the probe key was not a move");
+    checkpoint(1);
+
+    // From a stopped sweep the key's bucket is visit 0 or visit 512 of the pass, depending on its
+    // way. The delay from the write's start to the probe's move is measured here and expected
+    // again after every later write.
+    sweep_write(INTERVAL, written);
+    sweep_probe(key, written, written + (SWEEP_PASS / 2 + 20) * INTERVAL, seen);
+    if (seen < 0) begin
+      fail("no visit of the probe key's bucket after the sweep started");
+      return;
+    end
+    visit = (seen - written > SWEEP_PASS / 4 * INTERVAL) ? SWEEP_PASS / 2 : 0;
+    delay = seen - written - (visit + 1) * INTERVAL;
+    note($sformatf("probe key in visit %0d of the pass, %0d cycles from the write's start to the move", visit, delay));
+    if (delay + 20 >= INTERVAL) fail($sformatf("write and visit take %0d cycles, too long for this run", delay));
+
+    // one pass at a steady interval is exactly 1,024 intervals
+    previous = seen;
+    sweep_stage(RAISED);
+    sweep_probe(key, previous + SWEEP_PASS * INTERVAL - SWEEP_WINDOW, previous + SWEEP_PASS * INTERVAL + SWEEP_WINDOW, seen);
+    sweep_expect($sformatf("pass at interval %0d", INTERVAL), seen, previous + SWEEP_PASS * INTERVAL,
+                 previous + SWEEP_PASS * INTERVAL);
+
+    // A raised interval written partway through an interval restarts the count. Counting on from
+    // the previous visit would bring the key's next visit forward by the cycles counted before.
+    previous = seen;
+    sweep_new_interval(key, previous, INTERVAL, RAISED, LOWERED, delay, seen);
+
+    // A cut below the cycles already counted restarts the count too, where owing a visit at once
+    // would bring the key's next visit one interval sooner. The raise that follows comes after a
+    // visit owed at the cut interval, which counts in the pass.
+    previous = seen;
+    sweep_new_interval(key, previous, RAISED, LOWERED, INTERVAL, delay, seen);
+    previous = seen;
+    sweep_new_interval(key, previous, LOWERED, INTERVAL, INTERVAL, delay, seen);
+
+    // the same value written again leaves the count running
+    previous = seen;
+    send_idle(INTERVAL / 2);
+    sweep_write(INTERVAL, written);
+    sweep_stage(0);
+    sweep_probe(key, previous + SWEEP_PASS * INTERVAL - SWEEP_WINDOW, previous + SWEEP_PASS * INTERVAL + SWEEP_WINDOW, seen);
+    sweep_expect("pass with the interval written again", seen, previous + SWEEP_PASS * INTERVAL,
+                 previous + SWEEP_PASS * INTERVAL);
+
+    // Interval 0 stops the sweep within the interval after the visit, so nothing is owed. The
+    // next write starts the count afresh and the pass goes on from the following bucket.
+    previous = seen;
+    sweep_write(0, written);
+    sweep_stage(INTERVAL);
+    sweep_probe(key, previous + SWEEP_PASS * INTERVAL - SWEEP_WINDOW, previous + SWEEP_PASS * INTERVAL + SWEEP_WINDOW, seen);
+    if (seen >= 0) fail($sformatf("visit at cycle %0d with the sweep stopped", seen));
+    sweep_write(INTERVAL, written);
+    sweep_stage(1);
+    sweep_probe(key, written + delay + SWEEP_PASS * INTERVAL - SWEEP_WINDOW, written + delay + SWEEP_PASS * INTERVAL + SWEEP_WINDOW, seen);
+    sweep_expect("pass after a stop", seen, written + delay + SWEEP_PASS * INTERVAL - SWEEP_SLACK,
+                 written + delay + SWEEP_PASS * INTERVAL + SWEEP_SLACK);
+
+    // At interval 1 a visit is owed at every edge and the engine sets the pace. Two passes take
+    // the same time, at least one cycle a visit and no longer than at interval 2.
+    sweep_write(1, written);
+    sweep_probe(key, written + SWEEP_PASS, written + 32 * SWEEP_PASS, seen);
+    if (seen < 0) fail("no visit of the probe key within 32 cycles a visit at interval 1");
+    for (int k = 0; k < 2 && seen >= 0; k++) begin
+      previous = seen;
+      sweep_probe(key, previous + SWEEP_PASS, previous + 32 * SWEEP_PASS, seen);
+      pass_one[k] = seen - previous;
+    end
+    if (seen >= 0) begin
+      note($sformatf("passes at interval 1: %0d and %0d cycles", pass_one[0], pass_one[1]));
+      if (pass_one[0] != pass_one[1]) fail($sformatf("passes at interval 1 of %0d and %0d cycles", pass_one[0], pass_one[1]));
+      if (pass_one[0] < SWEEP_PASS) fail($sformatf("pass of %0d cycles at interval 1", pass_one[0]));
+    end
+    sweep_write(2, written);
+    sweep_probe(key, written + 2 * SWEEP_PASS, written + 32 * SWEEP_PASS, seen);
+    previous = seen;
+    if (seen >= 0) sweep_probe(key, previous + 2 * SWEEP_PASS, previous + 32 * SWEEP_PASS, seen);
+    pass_two = seen - previous;
+    note($sformatf("pass at interval 2: %0d cycles", pass_two));
+    if (seen < 0 || previous < 0) fail("no visit of the probe key at interval 2");
+    else if (pass_two < 2 * SWEEP_PASS || pass_two < pass_one[0]) fail($sformatf("pass of %0d cycles at interval 2", pass_two));
+
+    sweep_write(0, written);
+    checkpoint(1);
+  endtask
+
   task automatic test_host();
     logic [31:0] value;
     logic [31:0] out_header;
@@ -3426,7 +3612,7 @@ module lifou_sg_tb;
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 150_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 100_000; end
-      "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 400_000; end
+      "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
       "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
@@ -3477,7 +3663,11 @@ module lifou_sg_tb;
       "resets":        test_resets();
       "relocation":    test_relocation();
       "migration":     test_migration();
-      "expiry_count":  test_expiry_count();
+      "expiry_count": begin
+        test_expiry_count();
+        prng = new(64'h000E_B5D7_F31A_284C);
+        test_sweep_timing();
+      end
       "refresh_aging": test_refresh_aging();
       "host":          test_host();
       "races": begin
