@@ -236,6 +236,16 @@ reach its next-state logic. At placement (run place-3) that path was 893 ps long
 A granted request therefore stays in the engine's request register for one more cycle, in which
 it is not offered.
 
+The first table write of a stash entry is dropped when S7 has replaced that entry since the
+commit read it. The tiles' S3 bank registers and their write-data clock gates take the write
+without this test. The core registers the test at S2 for each way (``write_cancel_s3``), and each
+tile applies it at S3 to the banks' chip enable and write enable and to the held-row update. The
+stash compare behind the test therefore reaches no tile in the S2 cycle, and the write data of a
+cancelled write is loaded but never written or forwarded. In run signoff-b0-2 the compare's path
+from the engine's state register into tile 7's data clock gate was the worst at the slow corner,
+90.8 ps late, and the same path into the tiles' bank enable and write registers failed by up to
+62.9 ps.
+
 Under random traffic the engine gets about half of each way's cycles. One flow at full rate, or
 two flows alternating cycle by cycle, repeat held buckets and leave the engine every cycle. Three
 or more flows that rotate cycle by cycle with buckets in the same groups still hold the engine

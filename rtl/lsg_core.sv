@@ -278,16 +278,19 @@ module lsg_core
   // the first table write of a stash entry is dropped if S7 replaced the entry meanwhile
   assign owned = |(read_entry & committing_entries);
 
-  logic first_done;
-  logic first_canceled;
+  logic       first_done;
+  logic       first_canceled;
+  logic [1:0] write_cancel_s3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_done <= 1'b0;
       first_canceled <= 1'b0;
+      write_cancel_s3 <= '0;
     end else begin
       first_done <= |engine_first_s2;
       first_canceled <= (|engine_first_s2) & ~owned;
+      write_cancel_s3 <= engine_first_s2 & ~{2{owned}};
     end
   end
 
@@ -359,7 +362,7 @@ module lsg_core
       .engine_source        (engine_source_s2[W]),
       .engine_expire        (engine_expire_s2[W][K]),
       .engine_held_hit      (engine_held_hit_s2[W]),
-      .engine_cancel        (engine_first_s2[W] & ~owned),
+      .write_cancel         (write_cancel_s3[W]),
       .engine_data          (engine_data),
       .engine_key           (engine_key),
       .lookup_key           (key_s5),

@@ -29,7 +29,7 @@ module lsg_tile
   input  logic [1:0]                engine_source,
   input  logic                      engine_expire,
   input  logic [1:0]                engine_held_hit,
-  input  logic                      engine_cancel,
+  input  logic                      write_cancel,
   input  row_t                      engine_data,
   input  logic [KEY_WIDTH-1:0]      engine_key,
 
@@ -59,10 +59,13 @@ module lsg_tile
 );
 
   // s3 bank registers
+  logic [1:0]       read_enable;
+  logic [1:0]       write_request;
   logic [1:0]       bank_enable;
   logic [1:0]       bank_write;
   logic [7:0]       bank_address [2];
   row_t             write_data;
+  logic [1:0]       forward_request;
   logic [1:0]       forward;
 
   // s4 and s5 pipeline
@@ -93,7 +96,10 @@ module lsg_tile
   row_t             sweep_row;
 
   // s3 write data
-  assign write_enable = engine_valid & engine_write & engine_slot_write & ~engine_cancel;
+  // A first write that S7 has overtaken is cancelled a cycle late, in S3, by the core's
+  // registered write_cancel. The S2 registers and the data gate therefore see no stash compare,
+  // and the write data also loads for a write that is then cancelled, where nothing reads it.
+  assign write_enable = engine_valid & engine_write & engine_slot_write;
   assign data_load = clear_active | write_enable;
 
   always_comb begin
@@ -146,20 +152,20 @@ module lsg_tile
   // s3 bank control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_enable <= '0;
-      bank_write <= '0;
-      forward <= '0;
+      read_enable <= '0;
+      write_request <= '0;
+      forward_request <= '0;
       s3_held <= 1'b0;
       s3_fill <= 1'b0;
       s3_engine_read <= 1'b0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        bank_enable[g] <= clear_active
+        read_enable[g] <= clear_active
                         | (lookup_read & (lookup_group == g[0]))
-                        | (engine_valid & (engine_group == g[0]) & (~engine_write | write_enable));
-        bank_write[g] <= clear_active | (write_enable & (engine_group == g[0]));
+                        | (engine_valid & (engine_group == g[0]) & ~engine_write);
+        write_request[g] <= clear_active | (write_enable & (engine_group == g[0]));
       end
-      forward <= {2{write_enable & ~clear_active}} & engine_held_hit;
+      forward_request <= {2{write_enable & ~clear_active}} & engine_held_hit;
       s3_held <= lookup_held;
       s3_fill <= lookup_fill;
       s3_engine_read <= engine_valid & ~engine_write;
@@ -181,6 +187,11 @@ module lsg_tile
     s3_fill_slot <= lookup_fill_slot;
     s3_engine_group <= engine_group;
   end
+
+  // s3 cancel of an overtaken first write
+  assign bank_enable = read_enable | (write_request & ~{2{write_cancel}});
+  assign bank_write = write_request & ~{2{write_cancel}};
+  assign forward = forward_request & ~{2{write_cancel}};
 
   // banks of group 0 and 1
   for (genvar g = 0; g < 2; g++) begin : g_bank
