@@ -2645,6 +2645,7 @@ module lifou_sg_tb;
     wait_core(4);
     core_reset_hold = 1'b0;
     while (cyc <= clear_end + 2) @(negedge core_clk);
+    relocation_fails_seen = 0;
 
     overflow_policy = OVERFLOW_BOUNDED;
     reg_write(REG_FLAP_THRESHOLD, 1);
