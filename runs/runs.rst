@@ -542,3 +542,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - rtl-change-5
+     - 2084113 and 7fdd18e (RTL change 5)
+     - bench, coverage and mutants on RTL (runs/rtl-change-5.rst): sweep timer as a down-count with
+       its owed edge registered a cycle ahead, and the first write's cancel moved to S3; run
+       ``expiry_count`` times the sweep's visits to the cycle and fails on four broken copies; no
+       flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
