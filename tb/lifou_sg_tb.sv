@@ -3282,6 +3282,38 @@ module lifou_sg_tb;
     bypass_victim(250);
   endtask
 
+  // A move that overtakes a learn's first table write cancels that write at S3. Each trial starts
+  // from a core reset, so the key's first lookup fills held row 0 of both ways, and the engine's
+  // choice of way follows the cycle count from the reset. A held row that took the cancelled write
+  // keeps a copy of the key after the engine has placed it in the other way, so after a second
+  // move the first move's MAC would be permitted again.
+  task automatic test_held_cancel();
+    localparam logic [5:0] FUNC = 6'd21;
+    logic [43:0] key;
+    logic [47:0] mac [3];
+
+    for (int lead = 0; lead < 16; lead++) begin
+      for (int overtake = 8; overtake <= 11; overtake++) begin
+        drain_core_queue();
+        core_reset_hold = 1'b1;
+        wait_core(4);
+        core_reset_hold = 1'b0;
+        while (cyc <= clear_end + 2) @(negedge core_clk);
+        relocation_fails_seen = 0;
+
+        key = random_key();
+        for (int i = 0; i < 3; i++) mac[i] = random_mac();
+        send_idle(lead);
+        for (int i = 0; i < overtake; i++) send_key(key, mac[0], FUNC);
+        for (int i = 0; i < 40; i++) send_key(key, mac[1], FUNC);
+        for (int i = 0; i < 40; i++) send_key(key, mac[2], FUNC);
+        for (int i = 0; i < 4; i++) send_key(key, mac[1], FUNC);
+        send_idle(12);
+      end
+    end
+    checkpoint(1);
+  endtask
+
   task automatic test_policy();
     logic [43:0] key;
     logic [43:0] limited[$];
@@ -3675,6 +3707,8 @@ module lifou_sg_tb;
         test_races();
         prng = new(64'h000D_A4C6_E209_173B);
         test_bypass();
+        prng = new(64'h000F_C6E8_0425_3B5D);
+        test_held_cancel();
       end
       "policy":        test_policy();
       "model_cases":   test_model_cases();
