@@ -660,3 +660,277 @@ simulation of the change was run, and the register window and ring node were lef
 lockstep, whose host commands drive the core's ports directly. The first part's select proof was
 not run again. The select was compared with the old decode in the commit decision and the walk
 read in every lockstep cycle, with no difference.
+
+Review of RTL change 5
+======================
+
+RTL change 5 makes two cuts on the slow corner's worst paths. In b48b6a1 the engine's sweep timer
+counts down in ``sweep_remaining`` with its last edge flagged a cycle ahead in ``sweep_due``, and
+the window registers ``sweep_restart`` with a value of SWEEP_INTERVAL that differs from the one
+held, so a changed interval starts the count again. In 7fdd18e the cancel of an overtaken first
+write is registered in the core (``write_cancel_s3``) and applied in S3 to the banks' chip and
+write enables and to the held-row update, and the tiles' S2 registers and data clock gates no
+longer see it. A reader with no part in the change tried to break it, on 2a8344f (the RTL of
+7fdd18e) against the RTL of main at f41119c.
+
+Sweep timer
+-----------
+
+The window loads ``sweep_interval`` and ``sweep_restart`` at the same edge, under the same
+``misc_write`` of address 0x081, from the same ``access_data``. That register is the core's copy
+of the ring node's write data, taken when the synchronized request is seen in the idle state, so
+the restart flag adds no crossing and the core never sees a new value without its flag, or the
+flag without the value. The one exception is the window's own reset, which clears the interval to
+0 without a flag one cycle after the engine's reset. The engine then holds its count at 0, so the
+order is harmless. The engine's count would start from 2^32 - 1 if it were reset while the window
+kept a nonzero interval, which the shared core reset does not allow.
+
+The core lockstep below checks the owed flag of the change against a reference written from the
+specification (section Sweep): a changed value starts the count at its write edge, a visit is owed
+every interval after it, a write of the value held changes nothing, a write of 0 stops the count
+and keeps a visit already owed, owed edges do not add up, and a visit end or an inactive core
+clears the flag. The reference runs next to the engine in every cycle, and any owed edge of the
+reference that differs from ``sweep_tick`` while the core is active, or any cycle in which the
+flag differs from ``sweep_owed``, counts as a fault. In the second mode of the lockstep,
+SWEEP_INTERVAL took one of 0, 1, 2, 3, 5, 9 or 1 to 40 about every 400 cycles, so writes landed
+at every phase of the count, at its last edge and next to visits that the engine delayed, and one
+write in two core resets landed in the edge that started the reset. The harness drives the
+interval and the restart flag as the window does: no write while the table clears, and both
+cleared a cycle after each core reset.
+
+No owed edge differs from the specification in 12 million cycles (table below).
+
+The same reference was then proved on the RTL of ``lsg_engine`` and ``lsg_window`` together. The
+wrapper resets the window a cycle after the engine, as ``lifou_sg`` does, models the core's side
+of the engine's requests as in the review of RTL change 4, and leaves every other input of both
+free, with ``active`` free from the fourth cycle after a reset. It asserts that ``sweep_owed``
+equals the reference's flag in every cycle and that, while the core is active, ``sweep_tick`` is
+set exactly at the reference's owed edges. Three helper assertions let the induction close: the
+restart flag is set exactly when the interval register changed at the last edge other than by the
+window's reset, and outside a restart cycle with a nonzero interval the count plus the reference's
+count equals the interval, the count is not 0, and ``sweep_due`` is set exactly when the count is
+1. SymbiYosys (slang front end, Yices) proves all of them by k-induction at depth 8 in about 1 s.
+Two cover points, a restart to interval 2 and an owed edge at interval 3, are reached in 38 and
+40 steps from reset, after the window's 32-cycle startup. Broken copies fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Bounded check from reset, owed-edge assertion only
+     - Lockstep, seed 2, 1,000,000 cycles
+   * - Restart ignored (``sweep_tick`` is ``sweep_due`` alone)
+     - fails at step 38
+     - first difference at cycle 306, a write of 1 over another value
+   * - ``sweep_due`` loaded one edge late (count equal to 1)
+     - fails at step 39
+     - first difference at cycle 495, interval 5
+   * - Window restarts the count only for a write over 0
+     - fails at step 43
+     - not run
+
+Write cancel
+------------
+
+The tiles of main and of the change were compared in a SymbiYosys miter (slang front end,
+Yices). Both tiles share every input, including ``scan_en`` and a reset that can fall in any
+cycle. The change's tile takes the cancel through a reset register, as the core gives it, and
+main's tile takes it unregistered. The banks were cut out and their read data made one free input
+shared by both tiles. The clock gates became register enables, each opened by its enable or by
+``scan_en``. Every register without a reset starts at zero in both tiles. In every cycle after
+the first, the miter asserts that:
+
+- Each bank's chip enable, masked by ``scan_en`` as the SRAM wrapper does, is the same.
+- While it is enabled, the write enable and address are the same, and while it is written, the
+  write data is the same.
+- The held-row update and both held rows are the same.
+- Every tile output (compare results, summaries, maintenance row and index) is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Result
+   * - k-induction, depth 8, no cancel in a clear cycle
+     - proved in 12 s
+   * - Bounded, depth 24 from reset, no cancel in a clear cycle
+     - passes in 152 s
+   * - Bounded, depth 12, cancel free in every cycle
+     - fails at step 2: a cancel in a clear cycle drops the clear's write to both banks
+   * - Bounded, the change's tile with mutant 4 (held row 0 updated under a cancel)
+     - fails at step 2 on the held-row update
+
+The rule that no cancel falls in a clear cycle comes from the core. A cancel needs a grant in the
+cycle before, the core grants nothing while ``active`` is low, and ``active`` and the clear are
+exclusive until the next reset. The data clock gate's only register is ``write_data``. It now
+loads for a cancelled write too, and the proof shows that no bank or held row takes it, because
+every write and every held-row update loads its own data at the same edge.
+
+Core lockstep
+-------------
+
+The ``lsg_core`` of main and that of the change ran side by side in Verilator, with the harness
+of the review of RTL change 4. The first mode keeps to interval writes that both timers treat
+alike (a write over 0, a write of 0 and a write of the value held) and compares every core output,
+the engine state and sweep registers, the relocation valid bits and the stash states, and in every
+tile each bank's enable, write enable, address and write data as the macro sees them, the held-row
+update and both held rows. The stimulus added to that of the previous review a learn of a fresh
+key followed 6 to 13 cycles later by a move of it, half of them with the key sent in every cycle
+between so that its buckets stay held, which gives a move that overtakes the learn's first write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Differences
+     - Cancels, into a held row
+     - Interval writes
+   * - Mode 1 (equal timers), seeds 1 to 6
+     - 6 x 2,000,000
+     - 0 at the ports, 0 at the macros and held rows
+     - 854, 225
+     - 452 (251 changed, 42 at a reset edge)
+   * - Mode 2 (owed-flag reference), seeds 1 to 6
+     - 6 x 2,000,000
+     - none of 4,006,492 owed edges
+     - 650, 162
+     - 29,660 (27,216 changed)
+   * - Mode 1, random initial values, seeds 101 and 102
+     - 2 x 1,000,000
+     - 0 after the first reset
+     - 127, 20
+     - 74
+   * - Held-row update without the cancel in every tile
+     - 1,000,000
+     - 197 at the held rows, 0 at the ports
+     - 186, 36
+     - 41
+   * - Chip enable without the cancel in every tile
+     - 1,000,000
+     - 186 at the macros, 0 at the ports
+     - 186, 36
+     - 41
+   * - Write enable without the cancel in every tile
+     - 1,000,000
+     - 0
+     - 186, 36
+     - 41
+
+In the first mode the cores made 356,971 visits and 18,888 walk reads, with 23 scan shifts and
+2,650,458 owed edges. No cancel fell in a clear cycle in any run. A chip enable without the cancel
+only reads the row, so it changes no port, and a write enable without the cancel is not seen at
+all, because the chip enable stays low. In the random-start runs only ``event_data`` differed,
+in the first reset, as in the previous review, and the held rows were compared once each had
+loaded after the reset.
+
+Surviving mutant 4
+------------------
+
+The cancelled write carries the entry as S7 left it, because the write data is read from the
+stash in the S2 cycle, after the move that replaced the entry. With mutant 4 the held row of
+slot 0 therefore takes the key's newest binding, not an older one. When the entry's next commit
+chooses the other way, both copies are equal and hit select, which ORs the tiles, permits as it
+should. The copy in the held row is only wrong after a second move of the key has been committed
+to the other way while the bucket stays held. A lookup with the first move's MAC then matches the
+held copy and is permitted, where it must be a move.
+
+Run ``races`` now ends with 64 trials of that case, each after a core reset, so that the key's
+first lookup fills held row 0 of both ways and the engine's choice of way follows the cycle count
+from the reset. A trial sends a fresh key 8 to 11 times with one MAC after 0 to 15 idle cycles,
+then 40 times with a second MAC, 40 times with a third and 4 times with the second. The run passes
+on the change and on main with equal verdict counts, and grows from 381,225 to 412,788 cycles.
+With mutant 4 copied into tile 0 it fails, first at core cycle 387,932 with a permit for the
+second MAC where a move is due. The bench keeps its twelve runs.
+
+``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 2`` on 78d5cc0:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  coverage     7 of 7 items passed, 196 s
+   PASS  bench        16 of 16 items passed, 196 s
+   PASS  mutants      2 of 2 items passed, 910 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 7fdd18e (change's record)
+     - 78d5cc0
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Learn interval: workload, heavy flow, alternating
+     - 21.9, 19.6, 31.8 cycles
+     - 21.9, 19.6, 31.8 cycles
+   * - Latency
+     - 7 cycles
+     - 7 cycles
+   * - Mutants caught: all, control
+     - 27 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+   * - Coverage: lines, branches
+     - 98.49%, 97.92%
+     - 98.48%, 97.92%
+
+Mutant 4 is caught by run ``races``. The survivors are the four of rtl-change-4 (8, 15, 104 and
+105), and no uncovered point lies in a line of the change.
+
+Findings
+--------
+
+No case was found in which the change differs from main at the ports of ``lsg_core``, at a macro
+pin or in a held row, or in which the sweep owes a visit on another edge than the specification
+gives. The findings are on the record, the specification and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C13
+     - The change's record says that with mutant 4 a cancelled write puts a stale binding into
+       the held row, which shows when the entry's next commit goes to the other way. In a trial
+       of the held-row case with the mutant (no idle cycles, nine descriptors with the first MAC,
+       then the second), the cancel loads held row 0 of tile 0 with the second MAC, the move's
+       own, and every verdict of the trial is right. A next commit in the other way leaves
+       two equal copies, so the case that the record asks for cannot catch the mutant, and its
+       own attempt did not.
+     - low
+     - The record's account of survivor 4 should say that the held row takes the newest binding
+       and is only wrong after a second move. No RTL change.
+     - Run ``races`` (held-row trials), which catches mutant 4 at the ports.
+   * - C14
+     - The tiles now mask the clear's bank writes with the cancel. A cancel in a clear cycle
+       would drop the clear's write to both banks of the tile (the miter's free-cancel task,
+       step 2). The core never raises one, because a cancel needs a grant and the core grants
+       nothing while the table clears, but section Bank grant does not say so.
+     - low
+     - Section Bank grant should state that no cancel falls in a clear cycle and that the tiles
+       rely on it. No RTL change.
+     - The miter's proof under that rule, and the lockstep, with no cancel in a clear cycle.
+   * - C15
+     - Survivor 4 of the change's record: a held-row update of tile 0 without the cancel passed
+       every bench run.
+     - medium
+     - A bench case, settled by 78d5cc0. No RTL change.
+     - Run ``races`` since 78d5cc0, which catches mutant 4 (mutants 28 of 30).
+
+Not covered: no synthesis, placement or timing of the change was run. The new cancel runs from a
+core register across the block into every tile's bank chip and write enables and into the enables
+of the held-row clock gates, a path with little logic but a long wire, whose setup and hold slack
+is not known. The four-state reset check (``scripts/reset_known.py rtl``) still stops in Icarus 13
+at line 99 of ``lsg_stash.sv``, not a line of the change, and the random-start runs stand in for
+it. The register window and ring node were not in the lockstep, whose harness drives the interval
+and restart flag as the window does. The window's flag was proved together with the engine, with
+the ring node's side of the handshake left free. No proof covers the whole
+``lsg_core``, and the rule that no cancel falls in a clear cycle was taken from the core's grant
+and not proved. No gate-level simulation, netlist equivalence, register-pair check, crossing
+check, scan chain simulation or B0 frozen check of the change was run, and the Murphi models were
+not run.
