@@ -840,8 +840,8 @@ first lookup fills held row 0 of both ways and the engine's choice of way follow
 from the reset. A trial sends a fresh key 8 to 11 times with one MAC after 0 to 15 idle cycles,
 then 40 times with a second MAC, 40 times with a third and 4 times with the second. The run passes
 on the change and on main with equal verdict counts, and grows from 381,225 to 412,788 cycles.
-With mutant 4 copied into tile 0 it fails, first at core cycle 387,932 with a permit for the
-second MAC where a move is due. The bench keeps its twelve runs.
+With mutant 4 copied into tile 0 it fails in 8 of the 64 trials, first at core cycle 387,932
+with a permit for the second MAC where a move is due. The bench keeps its twelve runs.
 
 ``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 2`` on 78d5cc0:
 
