@@ -241,7 +241,9 @@ commit read it. The tiles' S3 bank registers and their write-data clock gates ta
 without this test. The core registers the test at S2 for each way (``write_cancel_s3``), and each
 tile applies it at S3 to the banks' chip enable and write enable and to the held-row update. The
 stash compare behind the test therefore reaches no tile in the S2 cycle, and the write data of a
-cancelled write is loaded but never written or forwarded. In run signoff-b0-2 the compare's path
+cancelled write is loaded but never written or forwarded. The tiles also mask the table clear's
+bank writes with the test, so the core must never raise it in a clear cycle. It cannot, because
+the test needs a grant and the core grants nothing while the table clears. In run signoff-b0-2 the compare's path
 from the engine's state register into tile 7's data clock gate was the worst at the slow corner,
 90.8 ps late, and the same path into the tiles' bank enable and write registers failed by up to
 62.9 ps.

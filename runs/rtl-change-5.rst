@@ -314,19 +314,15 @@ On 7fdd18e a fifth mutant survives, in the new S3 gate of tile 0's first held ro
    of u_core.g_tile[0].u_tile.forward (Yosys's $not, pin Y, bit 0 of 2)
 
 The tile lockstep catches a held-row update without the cancel (its table above), and the bench
-does not. With
-the mutant, a cancelled first write to a held bucket puts the stale binding into the held copy of
-slot 0. Lookups of that bucket then find the key twice, in the held copy and in its stash entry,
-and hit select takes the stash entry. The entry's next commit reads the banks, finds the slot free
-and normally writes the same slot, which replaces the stale copy. The held copy shows only when the
-next commit places the key in the other way while the bucket stays held, and hit select then
-takes the stale copy. A case was tried in run ``races`` that learns 128 keys, each alone in its two
-buckets after a core reset, and moves each 0 to 15 descriptors after its learn while its own
-lookups hold both buckets. With the case, 25 cancelled writes in that run reached a held bucket,
-four of them tile 0's first held row, and a copy with the mutant in every tile of way 0 still
-passed, so the stale copy was always replaced or not selected. The case was not kept, and the mutant
-stays open as a miss. A case that catches it needs the entry's next commit to choose the other
-way (``lfsr[0]``) and a lookup to select the stale copy before a write to that slot.
+of this commit does not. With the mutant, a cancelled first write to a held bucket still updates
+the held copy of slot 0. The write data is read from the stash after the move has replaced the
+entry, so the held copy takes the newest binding, not a stale one, and a commit into the other
+way only leaves two equal copies. The copy goes wrong only after a second move of the same key,
+which the held copy then misses. A case tried in run ``races`` (128 keys, each moved 0 to 15
+descriptors after its learn while its own lookups hold both buckets) had no second move, so a copy
+with the mutant in every tile of way 0 passed, and the case was not kept. The design review of
+this change (doc/design_review.rst, finding C15) added the second move to ``races``, which then
+catches the mutant in 8 of its 64 trials.
 
 Not done
 ========
