@@ -236,6 +236,18 @@ reach its next-state logic. At placement (run place-3) that path was 893 ps long
 A granted request therefore stays in the engine's request register for one more cycle, in which
 it is not offered.
 
+The first table write of a stash entry is dropped when S7 has replaced that entry since the
+commit read it. The tiles' S3 bank registers and their write-data clock gates take the write
+without this test. The core registers the test at S2 for each way (``write_cancel_s3``), and each
+tile applies it at S3 to the banks' chip enable and write enable and to the held-row update. The
+stash compare behind the test therefore reaches no tile in the S2 cycle, and the write data of a
+cancelled write is loaded but never written or forwarded. The tiles also mask the table clear's
+bank writes with the test, so the core must never raise it in a clear cycle. It cannot, because
+the test needs a grant and the core grants nothing while the table clears. In run signoff-b0-2 the compare's path
+from the engine's state register into tile 7's data clock gate was the worst at the slow corner,
+90.8 ps late, and the same path into the tiles' bank enable and write registers failed by up to
+62.9 ps.
+
 Under random traffic the engine gets about half of each way's cycles. One flow at full rate, or
 two flows alternating cycle by cycle, repeat held buckets and leave the engine every cycle. Three
 or more flows that rotate cycle by cycle with buckets in the same groups still hold the engine
@@ -335,6 +347,13 @@ stash compares each copy with its eight entries, and a one-hot slot register of 
 row from across the block and no state decode stands before the compare and the sweep's expiry
 bits. In run signoff-3 that path was the worst at the slow corner, 140.9 ps late, and in signoff-4
 it failed by 123.6 ps.
+
+The sweep timer counts SWEEP_INTERVAL edges down in ``sweep_remaining``, and the edge at which the
+count ends is flagged a cycle ahead in ``sweep_due``. The window flags a write that changed the
+interval in ``sweep_restart``, which is registered with the new value. The owed flag therefore sees
+only registers and a compare of the interval with 1, and the count's decrement ends at the counter
+itself. In run signoff-5 the previous up-counter's add-and-compare into the owed flag was the worst
+path at the slow corner, 99.6 ps late.
 
 Rules
 -----
@@ -440,6 +459,16 @@ one to the age. A protected slot at age 3 stays at 3. A slot is protected when i
 refresh, when a lookup in S3 to S7 has read its bucket, when its key has a stash entry, or when a
 refresh request was lost in this pass or the one before. An expiry returns one unit to its
 function and posts no event.
+
+The count of SWEEP_INTERVAL starts again at the edge that writes a new value. With an interval of
+*N*, a visit is owed at the *N*-th edge after that write and at every *N*-th edge after it, so an
+interval of 1 owes a visit at every edge. A write that raises or lowers the interval restarts the
+count in the same way, a write of the value already held changes nothing, and a write of 0 stops
+the count. The owed visit is a single flag. It waits while the engine serves other work, owed
+edges that fall while it is set are not kept, and the edge that ends a visit clears it, even when
+that edge is also owed. A visit that is owed when 0 is written stays owed and starts as soon as a
+new interval is written. The visit order carries on across a stop, and only a core reset returns it
+to way 0 group 0 row 0.
 
 Table clear
 -----------
