@@ -33,12 +33,12 @@ older pair r10 and b0-r10 and keeps its own figures.
 - B0 is the ECO on r11 (run b0-r11, eco/ of commit 0bf7c3f). Its sign-off, signoff-b0-2
   (`make -f eco/eco.mk signoff-b0` at commit f4d3683, runs/signoff-b0-2.rst), gives
   `SIGNOFF OPEN`: 25 checks passed, frozen among them, and rtl, slack, clocks and electrical
-  open, each on signoff/pending with its figure. `make signoff` now runs the ECO on r13's
-  database, which has not been done; an ECO on r12 (r13 without the slew repair) was stopped in its
-  global route when r13 was started.
-- RTL change 5 (runs/rtl-change-5.rst, reviewed in doc/design_review.rst) is merged after r13 and
-  has not been through the flow: the sweep timer as a down-count with its last edge flagged a
-  cycle ahead, and the tiles' cancel of an overtaken first write moved to S3. Bench, coverage and
+  open, each on signoff/pending with its figure. `make signoff` now runs the ECO on the A0 that
+  main builds, which no run has done yet; an ECO on r12 (r13 without the slew repair) was stopped
+  in its global route when r13 was started.
+- RTL change 5 (runs/rtl-change-5.rst, reviewed in doc/design_review.rst) is merged after r13
+  (commit b789c97) and has not been through the flow: the sweep timer as a down-count with its
+  last edge flagged a cycle ahead, and the tiles' cancel of an overtaken first write moved to S3. Bench, coverage and
   mutants pass on it (28 of 30, 18 of 20); main's `make` therefore builds a block that no run has
   measured yet.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
@@ -167,7 +167,7 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 13.5 minutes at commit 74ac8ae with 8 cores
+failed. `.ci/run` runs it on a clean checkout, in 11.4 minutes at commit b789c97 with 12 cores
 (3 of 3 steps passed; later commits touch only this file). `make model` runs the
 protocol models (Debian package rumur), outside CI.
 
