@@ -34,8 +34,10 @@ lsg_report_hold "slew repaired on the global routes"
 
 # The new routes read the worst setup path about 55 ps worse than the extraction of the first
 # route, so the worst path is repaired again as after the flow's global route, and then hold.
+# The last-gasp phase aborted this OpenROAD in its journal (commitEco, signal 6) on RTL change 5's
+# block, so it is skipped here.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 400 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 400 -skip_last_gasp -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_setup.rpt
