@@ -592,3 +592,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 88,064
      - 12,111
+   * - r14
+     - 6c1f0fd (RTL change 5), flow a06992e
+     - whole flow from a clean build folder; hold stage setup repair aborted in its last-gasp phase
+       and ran again without it; two detailed routes 0 violations in 1 hour 11 and 1 hour 9
+       minutes; sign-off signoff-8 (``make signoff-a0 NUM_CORES=12``, runs/signoff-8.rst): SIGNOFF
+       OPEN, 24 passed; hold met, setup worse than r13 on the engine's write data into tile 0
+     - -129.6
+     - -65,520
+     - +8.1
+     - 0
+     - 0
+     - 85,466
+     - 12,028

@@ -811,7 +811,8 @@ def flip_register(netlist, copy, name):
         raise CheckError(f"selftest: register {name} not found in {netlist}")
     source = match.group(4)
     text = text[:match.start()] + match.group(1) + match.group(2) + ".D(selftest_flipped)" + text[match.end():]
-    insertion = (f"  wire selftest_flipped;\n  INVx1_ASAP7_75t_R selftest_inverter (.A({source}), "
+    # an escaped name ends at white space, so the source is followed by a blank
+    insertion = (f"  wire selftest_flipped;\n  INVx1_ASAP7_75t_R selftest_inverter (.A({source} ), "
                  f".Y(selftest_flipped));\n")
     end = text.rfind("endmodule")
     Path(copy).write_text(text[:end] + insertion + text[end:])
