@@ -304,27 +304,171 @@ estimate_parasitics -placement
 puts [format "lifou_sg trunk of %.1f um: %d repeaters replaced by %d BUFx24" [lsg_um $length] \
   $repeaters $count]
 
-# The tree builder balances the clock gates' branches against the free ones only coarsely: the
-# registers of the 64 window gates came up to 60 ps before those of the tiles' gates. Every
-# branch is brought to the 90th percentile of the register arrivals. Early ones get one buffer
-# more per pass, ahead of the clock gate where the whole gate's branch is over 20 ps early,
-# which also delays the gate's enable check, and otherwise ahead of a leaf's registers from
-# 7 ps early. A buffer adds about 40 ps at a gate and 25 ps at a leaf. A leaf over 15 ps late
-# moves one level up the tree, once, unless that puts it on a clock gate's output. A late gate
-# stays where it is: moved up, its clock wire hung on a long net of the gates' tree, and its
-# registers came 150 ps late.
+# A register clustered with far-off registers hangs on a long tail of their leaf net (84.2 ps of
+# transition at TT in r13, 46 um from the leaf). Such a pin of the ungated tree moves to the
+# nearest ungated leaf.
+set rehomed 0
+set far_limit [lsg_dbu 20.0]
+foreach leaf $leaves {
+  lassign $leaf inst leaf_x leaf_y
+  foreach pin [[[$inst findITerm Y] getNet] getITerms] {
+    if { [$pin isOutputSignal] || ![lsg_is_register [$pin getInst]] } {
+      continue
+    }
+    lassign [lsg_centre [list $pin]] pin_x pin_y
+    if { abs($pin_x - $leaf_x) + abs($pin_y - $leaf_y) <= $far_limit } {
+      continue
+    }
+    set best ""
+    set best_distance 0
+    foreach other $leaves {
+      lassign $other other_inst x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $other_inst
+        set best_distance $distance
+      }
+    }
+    if { $best ne $inst } {
+      $pin disconnect
+      $pin connect [[$best findITerm Y] getNet]
+      incr rehomed
+    }
+  }
+}
+puts "lifou_sg register clock pins moved to a nearer leaf: $rehomed"
+
+# The flow's clock wire value is fitted to leaf nets, which end on M2 and M3, and it reads the
+# tree's long nets far too slow (level-5 inputs 67 to 113 ps late against r13's extraction). The
+# tree is timed at 20 ohm/um, as M5 and M6 extract, for the rest of the step.
+set_wire_rc -clock -resistance 2.0E-02 -capacitance 1.69395E-01
+estimate_parasitics -placement
+
+# The gates' tree has its level-2 buffers near the middle of the block and drives some leaves over
+# 100 um away, which made the tiles' gates the latest branches of r13. Such a leaf (over 80 um from
+# its driver) moves to the input net of the register tree's nearest level-3 buffer, if that is
+# within 40 um. The rule is by distance because estimates misread these stages by over 30 ps.
+set taps {}
+foreach leaf $leaves {
+  set level5 [lsg_driver [[[lindex $leaf 0] findITerm A] getNet]]
+  if { $level5 eq "" } {
+    continue
+  }
+  set level3 [lsg_driver [[$level5 findITerm A] getNet]]
+  if { $level3 eq "" || ![regexp {^BUF} [[$level3 getMaster] getName]] || [lsearch -exact $taps $level3] >= 0 } {
+    continue
+  }
+  lappend taps $level3
+}
+set retapped 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" } {
+    continue
+  }
+  set drives_gate 0
+  foreach pin [$output getITerms] {
+    if { [string match ICG* [[[$pin getInst] getMaster] getName]] } {
+      set drives_gate 1
+    }
+  }
+  set input [[$inst findITerm A] getNet]
+  set driver [lsg_driver $input]
+  if { !$drives_gate || $driver eq "" || ![lsg_ungated $input] } {
+    continue
+  }
+  lassign [$inst getLocation] leaf_x leaf_y
+  lassign [$driver getLocation] x y
+  set wire [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+  if { $wire <= [lsg_dbu 80.0] } {
+    continue
+  }
+  set best ""
+  set best_distance 0
+  foreach tap $taps {
+    lassign [$tap getLocation] x y
+    set distance [expr { abs($x - $leaf_x) + abs($y - $leaf_y) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" || $best_distance > [lsg_dbu 40.0] } {
+    continue
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [[$best findITerm A] getNet]
+  puts [format "lifou_sg gate tree leaf %s moved from %.1f um of wire to %s, %.1f um away" \
+    [$inst getName] [lsg_um $wire] [[[$best findITerm A] getNet] getName] [lsg_um $best_distance]]
+  incr retapped
+}
+puts "lifou_sg gate tree leaves moved to the register tree: $retapped"
+estimate_parasitics -placement
+
+# The tree builder leaves some level-5 buffers well off their leaves, and those leaves came 70 ps
+# late at r13's sign-off. A level-5 buffer over 15 um from the centre of its loads moves there when
+# that does not lengthen its input wire.
+set level5_drivers {}
+foreach leaf $leaves {
+  set driver [lsg_driver [[[lindex $leaf 0] findITerm A] getNet]]
+  if { $driver ne "" && [lsearch -exact $level5_drivers $driver] < 0 } {
+    lappend level5_drivers $driver
+  }
+}
+foreach driver $level5_drivers {
+  set parent [lsg_driver [[$driver findITerm A] getNet]]
+  set loads {}
+  foreach pin [[[$driver findITerm Y] getNet] getITerms] {
+    if { ![$pin isOutputSignal] } {
+      lappend loads $pin
+    }
+  }
+  if { $parent eq "" || [llength $loads] == 0 } {
+    continue
+  }
+  lassign [lsg_centre $loads] centre_x centre_y
+  lassign [lsg_centre [list [$driver findITerm A]]] x y
+  lassign [lsg_centre [list [$parent findITerm Y]]] parent_x parent_y
+  set offset [expr { abs($centre_x - $x) + abs($centre_y - $y) }]
+  set input_before [expr { abs($parent_x - $x) + abs($parent_y - $y) }]
+  set input_after [expr { abs($parent_x - $centre_x) + abs($parent_y - $centre_y) }]
+  if { $offset <= [lsg_dbu 15.0] || $input_after > $input_before } {
+    continue
+  }
+  lassign [$driver getLocation] corner_x corner_y
+  $driver setLocation [expr { round($corner_x + $centre_x - $x) }] [expr { round($corner_y + $centre_y - $y) }]
+  puts [format "lifou_sg %s moved %.1f um to the centre of its %d loads" [$driver getName] \
+    [lsg_um $offset] [llength $loads]]
+}
+estimate_parasitics -placement
+
+# Every branch is brought to the median of the ungated registers, which most gated registers talk
+# to. A higher target is set by the late branches themselves and pads the rest up to them. Early
+# gates get one buffer (about 21 ps at SS) per pass ahead of the gate while their registers are
+# over 10 ps early, which also delays the gate's enable check. Then, in passes of their own, a leaf
+# over 15 ps late moves one level up, once, unless that puts it on a gate's output, and early
+# leaves get a buffer ahead of their registers from 7 ps early. A late gate stays where it is:
+# moved up, its clock wire hung on a long net of the gates' tree and its registers came 150 ps late.
 set arrivals {}
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+  if { [string match *u_macro* [get_full_name $pin]] } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { ![lsg_ungated [$iterm getNet]] } {
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
-  if { ![string match *u_macro* [get_full_name $pin]] && $arrival ne "" && $arrival ne "INF" } {
+  if { $arrival ne "" && $arrival ne "INF" } {
     lappend arrivals [expr { $arrival * 1.0 }]
   }
 }
 set arrivals [lsort -real $arrivals]
-set target [lindex $arrivals [expr { int([llength $arrivals] * 0.9) }]]
+set target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
 set ::lsg_pad_count 0
-set moved 0
-set leaves_done 0
 for {set pass 0} {$pass < 6} {incr pass} {
   set changed 0
   foreach inst [$block getInsts] {
@@ -335,47 +479,53 @@ for {set pass 0} {$pass < 6} {incr pass} {
     if { [llength $branch] == 0 } {
       continue
     }
-    set early [expr { $target - [lsg_mean $branch] }]
-    if { $early > 20 } {
+    if { $target - [lsg_mean $branch] > 10 } {
       lsg_pad [list [$inst findITerm CLK]] [$inst getLocation]
       incr changed
     }
-  }
-  if { $changed == 0 } {
-    foreach net [lsg_core_clock_nets] {
-      set driver [lsg_driver $net]
-      if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-        continue
-      }
-      set registers {}
-      set branch {}
-      foreach pin [$net getITerms] {
-        if { ![$pin isOutputSignal] && [lsg_is_register [$pin getInst]] } {
-          lappend registers $pin
-          set branch [concat $branch [lsg_arrival $pin]]
-        }
-      }
-      if { [llength $branch] == 0 } {
-        continue
-      }
-      set early [expr { $target - [lsg_mean $branch] }]
-      if { !$leaves_done && $early < -15 } {
-        incr moved [lsg_move_up [$driver findITerm A]]
-        incr changed
-      } elseif { $early > 7 } {
-        lsg_pad $registers [$driver getLocation]
-        incr changed
-      }
-    }
-    set leaves_done 1
   }
   if { $changed == 0 } {
     break
   }
   estimate_parasitics -placement
 }
-puts [format "lifou_sg branches balanced to %.1f ps: %d buffers added, %d branches moved up" \
-  $target $::lsg_pad_count $moved]
+set gate_pads $::lsg_pad_count
+
+set moved 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set changed 0
+  foreach net [lsg_core_clock_nets] {
+    set driver [lsg_driver $net]
+    if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      continue
+    }
+    set registers {}
+    set branch {}
+    foreach pin [$net getITerms] {
+      if { ![$pin isOutputSignal] && [lsg_is_register [$pin getInst]] } {
+        lappend registers $pin
+        set branch [concat $branch [lsg_arrival $pin]]
+      }
+    }
+    if { [llength $branch] == 0 } {
+      continue
+    }
+    set early [expr { $target - [lsg_mean $branch] }]
+    if { $pass == 0 && $early < -15 } {
+      incr moved [lsg_move_up [$driver findITerm A]]
+      incr changed
+    } elseif { $early > 7 } {
+      lsg_pad $registers [$driver getLocation]
+      incr changed
+    }
+  }
+  if { $changed == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "lifou_sg branches balanced to %.1f ps: %d buffers added at gates, %d at leaves, %d branches moved up" \
+  $target $gate_pads [expr { $::lsg_pad_count - $gate_pads }] $moved]
 
 # Only hold is repaired here, at both corners. Setup repair of every failing endpoint took over
 # 20 minutes for 400 moves on this tree, so it waits for the global route's parasitics.

@@ -592,3 +592,28 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 88,064
      - 12,111
+   * - cts-6 t1
+     - d16f6c4, scratch copy of ``flow/clock_post.tcl``
+     - clock step and global route from r13's placed database, 3 threads (runs/cts-6.rst): branches
+       balanced to the median of the ungated registers in passes of their own, tree timed at
+       20 ohm/um; one level-5 net read 434 ps of slew at the route, registers 351.1 to 553.8 ps,
+       hold -117.1 ps (RSZ-0064); failed
+     - -82.9 (global route)
+     - -35,431
+     - -117.1
+     - 0
+     - n/a
+     - 85,767
+     - n/a
+   * - cts-6 t2
+     - d16f6c4, flow of this record
+     - as t1, with far leaves of the gates' tree moved to the register tree and five level-5
+       buffers moved to their loads (runs/cts-6.rst): core_clk registers 357.5 to 433.1 ps at
+       global route (skew 75.6 ps, r13 134.1), hold met; not routed in detail
+     - -100.1 (global route)
+     - -27,731
+     - +10.0
+     - 0
+     - n/a
+     - 84,550
+     - n/a
