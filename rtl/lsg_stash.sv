@@ -322,11 +322,16 @@ module lsg_stash
   end
 
   // lookup compare
-  binding_t lookup_binding;
+  // Each entry's MAC and function are compared beside its key, and the key match picks the result,
+  // so the two compares are not in series. This needs a key to have at most one entry.
+  logic [DEPTH-1:0] lookup_mac_function_match;
+  binding_t         lookup_binding;
 
   always_comb begin
     lookup_binding = '0;
     for (int j = 0; j < DEPTH; j++) begin
+      lookup_mac_function_match[j] = (binding[j].mac == lookup_mac)
+                                   & (binding[j].function_number == lookup_function);
       lookup_binding = lookup_binding | (lookup_match[j] ? binding[j] : '0);
     end
   end
@@ -334,32 +339,45 @@ module lsg_stash
   always_ff @(posedge clk) begin
     hit <= |lookup_match;
     hit_entry <= lookup_match;
-    hit_mac_function_match <= (lookup_binding.mac == lookup_mac)
-                            & (lookup_binding.function_number == lookup_function);
+    hit_mac_function_match <= |(lookup_match & lookup_mac_function_match);
     hit_static <= lookup_binding.static_flag;
     hit_move_count <= lookup_binding.move_count;
     hit_function <= lookup_binding.function_number;
   end
 
-  // relocation register compare
+  // relocation register compare, in the same form
   logic [1:0] relocation_match;
+  logic [1:0] relocation_mac_function_each;
   binding_t   relocation_selected;
 
   always_comb begin
     relocation_selected = '0;
     for (int r = 0; r < 2; r++) begin
       relocation_match[r] = relocation_valid[r] & (relocation_binding[r].key == lookup_key);
+      relocation_mac_function_each[r] = (relocation_binding[r].mac == lookup_mac)
+                                      & (relocation_binding[r].function_number == lookup_function);
       relocation_selected = relocation_selected | (relocation_match[r] ? relocation_binding[r] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     relocation_hit <= |relocation_match;
-    relocation_mac_function_match <= (relocation_selected.mac == lookup_mac)
-                                   & (relocation_selected.function_number == lookup_function);
+    relocation_mac_function_match <= |(relocation_match & relocation_mac_function_each);
     relocation_static <= relocation_selected.static_flag;
     relocation_move_count <= relocation_selected.move_count;
     relocation_function <= relocation_selected.function_number;
+  end
+
+  // one entry and one relocation register at most for a key
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = i + 1; j < DEPTH; j++) begin
+          assert (!(occupied[i] && occupied[j] && (binding[i].key == binding[j].key)));
+        end
+      end
+      assert (!((relocation_valid == 2'b11) && (relocation_binding[0].key == relocation_binding[1].key)));
+    end
   end
 
   // side write compare for the bypass
