@@ -255,6 +255,7 @@ module lsg_core
 
   // engine write data, one data write in flight at a time
   binding_t             stash_read_binding;
+  logic [INDEX_WIDTH-1:0] stash_read_index [2];
   logic                 stash_read_move;
   logic [1:0]           relocation_valid;
   binding_t             relocation_binding [2];
@@ -494,6 +495,7 @@ module lsg_core
     .s7_write                  (stash_write),
     .s7_entry                  (stash_target),
     .s7_binding                (stash_binding),
+    .s7_index                  (index[6]),
     .s7_move                   (stash_move),
     .entry_free                (entry_free),
     .entry_pending_dynamic     (entry_pending_dynamic),
@@ -512,6 +514,7 @@ module lsg_core
     .mark_written              (mark_written),
     .read_entry                (read_entry),
     .read_binding              (stash_read_binding),
+    .read_index                (stash_read_index),
     .read_move                 (stash_read_move),
     .pending_entries           (pending_entries),
     .committing_entries        (committing_entries),
@@ -896,6 +899,7 @@ module lsg_core
     .mark_written           (mark_written),
     .read_entry             (read_entry),
     .read_binding           (stash_read_binding),
+    .read_index             (stash_read_index),
     .read_move              (stash_read_move),
     .pending_entries        (pending_entries),
     .committing_entries     (committing_entries),

@@ -55,6 +55,7 @@ module lsg_engine
   output logic [STASH_DEPTH-1:0]    mark_written,
   output logic [STASH_DEPTH-1:0]    read_entry,
   input  binding_t                  read_binding,
+  input  logic [INDEX_WIDTH-1:0]    read_index [2],
   input  logic                      read_move,
   input  logic [STASH_DEPTH-1:0]    pending_entries,
   input  logic [STASH_DEPTH-1:0]    committing_entries,
@@ -303,17 +304,15 @@ module lsg_engine
     assign relocation_binding[r] = stored;
   end
 
-  // indices of the entry key, the victim index from its tile
-  logic [KEY_WIDTH-1:0]   hash_key;
+  // indices of a host delete's key (a stash entry keeps its own, a victim's come from its tile)
   logic [INDEX_WIDTH-1:0] hash0;
   logic [INDEX_WIDTH-1:0] hash1;
   logic [INDEX_WIDTH-1:0] victim_index;
 
-  assign hash_key = host_pending ? host_key_held : read_binding.key;
   assign victim_index = selected_index;
 
   lsg_hash u_hash (
-    .key    (hash_key),
+    .key    (host_key_held),
     .index0 (hash0),
     .index1 (hash1)
   );
@@ -841,10 +840,10 @@ module lsg_engine
             request_valid <= 2'b11;
             request_write <= 2'b00;
             request_first <= 2'b00;
-            request_group[0] <= hash0[8];
-            request_row[0] <= hash0[7:0];
-            request_group[1] <= hash1[8];
-            request_row[1] <= hash1[7:0];
+            request_group[0] <= read_index[0][8];
+            request_row[0] <= read_index[0][7:0];
+            request_group[1] <= read_index[1][8];
+            request_row[1] <= read_index[1][7:0];
             request_clear[0] <= '0;
             request_clear[1] <= '0;
             have <= '0;

@@ -37,6 +37,7 @@ module lsg_stash
   input  logic                      s7_write,
   input  logic [DEPTH-1:0]          s7_entry,
   input  binding_t                  s7_binding,
+  input  logic [INDEX_WIDTH-1:0]    s7_index [2],
   input  logic                      s7_move,
   output logic [DEPTH-1:0]          entry_free,
   output logic [DEPTH-1:0]          entry_pending_dynamic,
@@ -59,6 +60,7 @@ module lsg_stash
   input  logic [DEPTH-1:0]          mark_written,
   input  logic [DEPTH-1:0]          read_entry,
   output binding_t                  read_binding,
+  output logic [INDEX_WIDTH-1:0]    read_index [2],
   output logic                      read_move,
   output logic [DEPTH-1:0]          pending_entries,
   output logic [DEPTH-1:0]          committing_entries,
@@ -82,6 +84,7 @@ module lsg_stash
   logic [1:0]       countdown [DEPTH];
   binding_t         binding [DEPTH];
   logic [DEPTH-1:0] move;
+  logic [INDEX_WIDTH-1:0] entry_index [DEPTH][2];
 
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] lookup_match;
@@ -140,9 +143,13 @@ module lsg_stash
   // engine read port
   always_comb begin
     read_binding = '0;
+    read_index[0] = '0;
+    read_index[1] = '0;
     read_move = 1'b0;
     for (int j = 0; j < DEPTH; j++) begin
       read_binding = read_binding | (read_entry[j] ? binding[j] : '0);
+      read_index[0] = read_index[0] | (read_entry[j] ? entry_index[j][0] : '0);
+      read_index[1] = read_index[1] | (read_entry[j] ? entry_index[j][1] : '0);
       read_move = read_move | (read_entry[j] & move[j]);
     end
   end
@@ -252,12 +259,25 @@ module lsg_stash
   end
 
   // entries; one write a cycle, S7 first
-  logic [DEPTH-1:0] write_entry;
-  binding_t         write_binding;
-  logic             write_move;
+  // Each entry keeps the two table indices of its key, so that a commit takes its bucket rows
+  // without a hash after the entry select. S7 writes the descriptor's indices from the S2 hash,
+  // and a side write hashes its own key, which comes from engine registers.
+  logic [DEPTH-1:0]       write_entry;
+  binding_t               write_binding;
+  logic [INDEX_WIDTH-1:0] write_index [2];
+  logic [INDEX_WIDTH-1:0] aux_index [2];
+  logic                   write_move;
+
+  lsg_hash u_aux_hash (
+    .key    (aux_binding.key),
+    .index0 (aux_index[0]),
+    .index1 (aux_index[1])
+  );
 
   assign write_entry = s7_write ? s7_entry : aux_offer;
   assign write_binding = s7_write ? s7_binding : aux_binding;
+  assign write_index[0] = s7_write ? s7_index[0] : aux_index[0];
+  assign write_index[1] = s7_write ? s7_index[1] : aux_index[1];
   assign write_move = s7_write & s7_move;
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
@@ -270,15 +290,18 @@ module lsg_stash
       .gated_clk   (entry_clock)
     );
 
-    binding_t stored;
-    logic     stored_move;
+    binding_t               stored;
+    logic [INDEX_WIDTH-1:0] stored_index [2];
+    logic                   stored_move;
 
     always_ff @(posedge entry_clock) begin
       stored <= write_binding;
+      stored_index <= write_index;
       stored_move <= write_move;
     end
 
     assign binding[j] = stored;
+    assign entry_index[j] = stored_index;
     assign move[j] = stored_move;
 
     always_ff @(posedge clk) begin
