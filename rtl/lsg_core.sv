@@ -462,6 +462,7 @@ module lsg_core
   logic                      aux_request;
   logic [1:0]                aux_kind;
   binding_t                  aux_binding;
+  logic [INDEX_WIDTH-1:0]    aux_index [2];
   logic                      aux_accept;
   logic                      aux_done;
   logic [1:0]                aux_status;
@@ -525,6 +526,7 @@ module lsg_core
     .aux_request               (aux_request),
     .aux_kind                  (aux_kind),
     .aux_binding               (aux_binding),
+    .aux_index                 (aux_index),
     .aux_accept                (aux_accept),
     .aux_done                  (aux_done),
     .aux_status                (aux_status),
@@ -912,6 +914,7 @@ module lsg_core
     .aux_request            (aux_request),
     .aux_kind               (aux_kind),
     .aux_binding            (aux_binding),
+    .aux_index              (aux_index),
     .aux_accept             (aux_accept),
     .aux_done               (aux_done),
     .aux_status             (aux_status),

@@ -68,6 +68,7 @@ module lsg_engine
   output logic                      aux_request,
   output logic [1:0]                aux_kind,
   output binding_t                  aux_binding,
+  output logic [INDEX_WIDTH-1:0]    aux_index [2],
   input  logic                      aux_accept,
   input  logic                      aux_done,
   input  logic [1:0]                aux_status,
@@ -286,9 +287,14 @@ module lsg_engine
   assign relocation_load[0] = walk_start | (walk_step & current);
   assign relocation_load[1] = walk_step & ~current;
 
+  // The indices of each relocation register's key are registered a cycle after it loads, for a
+  // failed walk's side write into the stash, which is requested later than that.
+  logic [INDEX_WIDTH-1:0] relocation_index [2][2];
+
   for (genvar r = 0; r < 2; r++) begin : g_relocation
-    logic     relocation_clock;
-    binding_t stored;
+    logic                   relocation_clock;
+    binding_t               stored;
+    logic [INDEX_WIDTH-1:0] hashed [2];
 
     lsg_icg u_relocation_gate (
       .clk         (clk),
@@ -302,6 +308,16 @@ module lsg_engine
     end
 
     assign relocation_binding[r] = stored;
+
+    lsg_hash u_relocation_hash (
+      .key    (stored.key),
+      .index0 (hashed[0]),
+      .index1 (hashed[1])
+    );
+
+    always_ff @(posedge clk) begin
+      relocation_index[r] <= hashed;
+    end
   end
 
   // indices of a host delete's key (a stash entry keeps its own, a victim's come from its tile)
@@ -316,6 +332,15 @@ module lsg_engine
     .index0 (hash0),
     .index1 (hash1)
   );
+
+  // The same indices a cycle later for a static insert's side write, which is requested no
+  // earlier than the cycle after the command registers load.
+  logic [INDEX_WIDTH-1:0] host_index [2];
+
+  always_ff @(posedge clk) begin
+    host_index[0] <= hash0;
+    host_index[1] <= hash1;
+  end
 
   // slot of the sweep check
   logic [1:0] check_slot;
@@ -603,12 +628,14 @@ module lsg_engine
   always_comb begin
     if (aux_from_relocation) begin
       aux_binding = relocation_binding[current];
+      aux_index = relocation_index[current];
     end else begin
       aux_binding.key = host_key_held;
       aux_binding.mac = host_mac_held;
       aux_binding.function_number = host_function_held;
       aux_binding.static_flag = 1'b1;
       aux_binding.move_count = '0;
+      aux_index = host_index;
     end
   end
 

@@ -71,6 +71,7 @@ module lsg_stash
   input  logic                      aux_request,
   input  logic [1:0]                aux_kind,
   input  binding_t                  aux_binding,
+  input  logic [INDEX_WIDTH-1:0]    aux_index [2],
   output logic                      aux_accept,
   output logic                      aux_done,
   output logic [1:0]                aux_status,
@@ -261,18 +262,11 @@ module lsg_stash
   // entries; one write a cycle, S7 first
   // Each entry keeps the two table indices of its key, so that a commit takes its bucket rows
   // without a hash after the entry select. S7 writes the descriptor's indices from the S2 hash,
-  // and a side write hashes its own key, which comes from engine registers.
+  // and a side write takes those that the engine registered for its key.
   logic [DEPTH-1:0]       write_entry;
   binding_t               write_binding;
   logic [INDEX_WIDTH-1:0] write_index [2];
-  logic [INDEX_WIDTH-1:0] aux_index [2];
   logic                   write_move;
-
-  lsg_hash u_aux_hash (
-    .key    (aux_binding.key),
-    .index0 (aux_index[0]),
-    .index1 (aux_index[1])
-  );
 
   assign write_entry = s7_write ? s7_entry : aux_offer;
   assign write_binding = s7_write ? s7_binding : aux_binding;
