@@ -279,8 +279,18 @@ picks the result. Its compare is kept away from the entries' write enables.
      - Learn, move, static insert or relocation victim.
    * - binding
      - Key, MAC, function, static, age and move count.
+   * - indices
+     - The key's bucket index in way 0 and in way 1, written with the binding.
    * - release countdown
      - Cycles left before a written entry is freed.
+
+A lookup compares the MAC and function of every entry beside its key, and the key match picks the
+result, so the two compares are not in series. The relocation registers are compared the same way.
+Both rely on a key having at most one entry, as stated below, and at most one relocation register.
+The second holds because a walk step loads a register with a victim from the bucket that receives
+the other register's binding, and the table holds a key once. The RTL asserts both in
+simulation. In run r13 (signoff-7) the MAC and function compare
+after the selected entry was the worst setup path at the slow corner, 79.5 ps late.
 
 One entry is always kept free for the victim of a relocation that fails. A learn or a move
 therefore finds the stash full when only that entry is free. A key has at most one entry, and
@@ -326,10 +336,19 @@ selected row.
 
 A tile that reads a row for the engine also hashes the row's key in the same cycle into its index
 in the other way, the only index a victim needs, and registers it with the row. A victim's index
-is taken from that register of the victim's tile, through the same one-hot select as the row, and
-the engine hashes only the key of a stash entry or a host command itself. The hash of a victim's
-key therefore sits in the read cycle, after the bank access and the group mux, and not after the
-select across the block.
+is taken from that register of the victim's tile, through the same one-hot select as the row. The
+hash of a victim's key therefore sits in the read cycle, after the bank access and the group mux,
+and not after the select across the block.
+
+A stash entry keeps the indices of its key. S7 writes the descriptor's indices from the S2 hash,
+which travel down the pipeline with the descriptor. A side write of the engine takes indices that
+the engine has registered for its key: each relocation register's key is hashed into a register
+in the cycle after the relocation register loads, and the host key's indices are registered in
+the cycle after the command registers load. A side write is requested no earlier than the cycle
+after the register that holds its key loads, so these indices are always current. A commit takes
+its two bucket rows from the selected entry's indices, and no hash follows the entry select. A
+host delete takes its rows from the hash of the command's key. In run r13 (signoff-7) the entry
+select and the hash into the request rows missed setup at the slow corner by 70.9 ps.
 
 The one-hot select of the row is an engine register, and only two states read it. The commit
 decision takes its victim from bit 1 (way) and bits 3 to 2 (slot) of the LFSR, and the walk read
@@ -706,9 +725,10 @@ Budgets
    * - Item
      - Estimate
    * - Flops
-     - About 11,710. Tiles 6,110 (850 of them for the second held bucket, 72 for the engine
-       row's index and 784 for the copies of the descriptor fields), stash 1,750, policy 1,600,
-       descriptor pipeline 1,000, the rest 1,250.
+     - About 11,910. Tiles 6,110 (850 of them for the second held bucket, 72 for the engine
+       row's index and 784 for the copies of the descriptor fields), stash 1,890 (144 of them for
+       the entries' indices), policy 1,600, descriptor pipeline 1,000, the rest 1,300 (54 of them
+       for the indices of the relocation registers and the host key).
    * - Synthesized cells
      - 55,035 with 8 stash entries (run depth-8), before the tiles' victim index, which adds
        about 960, and before the copies of the descriptor fields, which add 784 flops and no
