@@ -592,3 +592,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 88,064
      - 12,111
+   * - rtl-change-6
+     - 069469f, fc8e040 and ffefe3f (RTL change 6)
+     - bench, coverage and mutants on RTL and synthesis of the block alone (runs/rtl-change-6.rst):
+       the stash's MAC and function compared per entry beside the key, each stash entry keeping its
+       key's indices for the commit's request rows, the side write's indices registered in the
+       engine; proofs of the stash lookup and of the indices; bench 12 of 12, learn intervals 21.9,
+       19.6 and 31.8 cycles unchanged, mutants 28 of 30 and 18 of 20 (second draw 26 of 30 and 18
+       of 20); no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

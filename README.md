@@ -41,6 +41,10 @@ older pair r10 and b0-r10 and keeps its own figures.
   last edge flagged a cycle ahead, and the tiles' cancel of an overtaken first write moved to S3. Bench, coverage and
   mutants pass on it (28 of 30, 18 of 20); main's `make` therefore builds a block that no run has
   measured yet.
+- RTL change 6 (runs/rtl-change-6.rst) follows RTL change 5: the stash's MAC and
+  function compare per entry beside the key, and the two table indices of each entry's key stored
+  with it (198 flops), so that neither the lookup nor a commit start has a second compare or a hash
+  after the entry select. No cycle changes. It has not been through the flow.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal that exist under their RTL names with the RTL's next state. The
   command was run once more on r11 with signoff 1.6d and gave the same 3,890 registers. The own
@@ -128,8 +132,10 @@ and the ECO's changes of b0-r11 are not in release 1.0, and no release has been 
   `hit_mac_function_match`, the engine's hash into `request_row` (-70.9 ps) and the sweep timer's
   compare into `sweep_owed` (-70.0 ps). RTL change 5, merged after r13 and not yet built, takes the
   timer compare out and moves the write cancel off B0's worst path (-90.8 ps, the engine's state
-  register across the block into tile 7's data clock gate enable). The stash and hash paths have
-  no answer yet.
+  register across the block into tile 7's data clock gate enable). RTL change 6, not yet
+  built, compares each stash entry's MAC and function beside its key and
+  stores each entry's table indices, which takes the second compare and the hash off the stash and
+  engine paths.
 - Slew at 5 clock buffer inputs (worst 203.5 ps) and port-register skew at SS (49.5 ps) come from
   the clock-gate tree: the tree builder leaves it two H-tree levels, so its level-2 nets span
   about 108 um (runs/signoff-5.rst). Three trials of the clock step failed at global route
