@@ -376,7 +376,8 @@ depth 4, 1 s) that ``current`` is the inverse of bit 0 of ``moves`` throughout a
 side write from a relocation register comes from register 1. Register 0's indices are therefore
 never written into the stash. They are kept so that the side write takes the indices of whichever
 register it takes the binding from, and do not tie the RTL to an even move limit. The other five
-survivors lie in logic that this change does not touch. The second draw was not run on main.
+survivors are those of the same draw on main (6c1f0fd, ``-j 2``), which catches 27 of 30 and 18
+of 20.
 
 Not done
 ========
@@ -391,7 +392,7 @@ Not done
 - The Murphi models were not run. They have no compare structure and no hash, so neither change
   reaches them.
 - Survivor 9 of the second draw has no test, because it cannot change an output (above). The
-  other five survivors of that draw are left for the bench's owner.
+  other five survive the same draw on main and have no better test yet.
 - The hash is synthesized as a chain of about fourteen XOR levels, where a balanced tree of a
   22-input parity needs five. That shape also sets the S1 hash and the tiles' victim index, and
   was not looked into.

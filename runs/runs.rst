@@ -599,7 +599,7 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
        key's indices for the commit's request rows, the side write's indices registered in the
        engine; proofs of the stash lookup and of the indices; bench 12 of 12, learn intervals 21.9,
        19.6 and 31.8 cycles unchanged, mutants 28 of 30 and 18 of 20 (second draw 26 of 30 and 18
-       of 20); no flow run
+       of 20, main 27 of 30 and 18 of 20); no flow run
      - n/a
      - n/a
      - n/a
