@@ -1981,6 +1981,7 @@ module lifou_sg_tb;
 
     relocation_victim_moves(4);
     relocation_full_stash(2);
+    relocation_cross_spoofs(2);
   endtask
 
   // A failing walk with the stash full. Seven learns of new keys on the crowded pair take every
@@ -2186,6 +2187,77 @@ module lifou_sg_tb;
     reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
+  // Nine static keys of one function on one empty bucket pair keep the walks failing. Five share a
+  // MAC and four have their own. Between plain lookups, one of the four is sent with the shared
+  // MAC, or a key with its own MAC and a second function. While the key is in a relocation
+  // register, the MAC and function of such a lookup can match the other register, or its MAC alone
+  // can match its own register, and every one must still be a spoof drop.
+  task automatic relocation_cross_spoofs(input int rounds);
+    localparam logic [5:0] FUNCTION = 6'd44;
+    localparam logic [5:0] SECOND_FUNCTION = 6'd45;
+    logic [43:0] keys[$];
+    logic [47:0] macs[$];
+    logic [43:0] key;
+    logic [47:0] shared_mac;
+    logic [63:0] value;
+    logic [8:0]  way0_index;
+    logic [8:0]  way1_index;
+    logic [31:0] fails_start;
+    logic [31:0] fails_end;
+    longint      spoofs_start;
+    bit          crowded;
+    int          result;
+    int          turn;
+
+    for (int round = 0; round < rounds; round++) begin
+      keys.delete();
+      macs.delete();
+
+      // a pair that holds no earlier binding, so that the walks stay on it
+      crowded = 1'b1;
+      while (crowded) begin
+        value = prng.next();
+        way0_index = value[8:0];
+        way1_index = value[24:16];
+        crowded = 1'b0;
+        foreach (present_list[i]) begin
+          if (index0(present_list[i]) == way0_index || index1(present_list[i]) == way1_index) crowded = 1'b1;
+        end
+      end
+      shared_mac = random_mac();
+      reg_read(REG_RELOC_FAIL, fails_start);
+      for (int i = 0; i < 9; i++) begin
+        key = bucket_key(way0_index, way1_index);
+        keys.push_back(key);
+        macs.push_back((i < 4) ? random_mac() : shared_mac);
+        host_command(HOST_INSERT, key, macs[i], FUNCTION, RESULT_DONE, result);
+      end
+
+      spoofs_start = expect_spoof;
+      for (int c = 0; c < 2000; c++) begin
+        turn = c / 2;
+        if (c % 2 == 0) begin
+          send_lookup(keys[turn % 9]);
+        end else if (turn % 2 == 0) begin
+          send_key(keys[turn % 4], shared_mac, FUNCTION);
+        end else begin
+          send_key(keys[turn % 9], macs[turn % 9], SECOND_FUNCTION);
+        end
+      end
+      send_idle(10);
+      reg_read(REG_RELOC_FAIL, fails_end);
+      if (fails_end == fails_start) fail("nine static keys on eight slots gave no relocation failure");
+      if (expect_spoof != spoofs_start + 1000) begin
+        fail($sformatf("%0d spoof drops for 1000 lookups of static keys with another field", expect_spoof - spoofs_start));
+      end
+      note($sformatf("round %0d: %0d failed walks under 1000 lookups with another MAC or function",
+                     round, fails_end - fails_start));
+
+      foreach (keys[i]) host_command(HOST_DELETE, keys[i], '0, '0, RESULT_DONE, result);
+      checkpoint(1);
+    end
+  endtask
+
   task automatic test_migration();
     logic [43:0] key;
     logic [47:0] mac [5];
@@ -2254,6 +2326,70 @@ module lifou_sg_tb;
     if (expect_move != moves_before + 1) fail("migration with a blocked engine gave more than one move");
     checkpoint(1);
     pop_all_events();
+
+    stash_cross_moves(27);
+  endtask
+
+  // Six fresh keys learned in consecutive cycles wait in the stash, and each is then sent once with
+  // the MAC and function of the next one, or with a new function or a new MAC of its own. The
+  // lookup's key matches one entry and its MAC and function can match another, and it must be
+  // judged on its own entry, so every one is a move. The idle gap after the learns places the
+  // lookups on the S6 compare, the bypass of the descriptor ahead and the stash after commits.
+  task automatic stash_cross_moves(input int rounds);
+    logic [43:0] keys [6];
+    logic [47:0] macs [6];
+    logic [5:0]  functions [6];
+    logic [63:0] value;
+    logic [31:0] status;
+    longint      moves_before;
+    int          kind;
+    int          next;
+    int          tries;
+
+    reg_write(REG_FLAP_THRESHOLD, 15);
+    for (int round = 0; round < rounds; round++) begin
+      value = prng.next();
+      for (int i = 0; i < 6; i++) begin
+        keys[i] = random_key();
+        macs[i] = random_mac();
+        functions[i] = 6'(value[5:0] + 6'(7 * i));
+      end
+      kind = round % 3;
+      moves_before = expect_move;
+      foreach (keys[i]) send_key(keys[i], macs[i], functions[i]);
+      send_idle((round / 3) % 9);
+
+      for (int i = 0; i < 6; i++) begin
+        next = (i + 1) % 6;
+        case (kind)
+          0: send_key(keys[i], macs[next], functions[next]);
+          1: send_key(keys[i], macs[i], functions[next]);
+          default: send_key(keys[i], macs[next], functions[i]);
+        endcase
+      end
+      send_idle(10);
+      for (int c = 0; c < 24; c++) send_lookup(keys[c % 6]);
+      send_idle(10);
+      if (expect_move != moves_before + 6) begin
+        fail($sformatf("round %0d of stash cross moves: %0d moves for six keys", round, expect_move - moves_before));
+      end
+
+      // the next round's learns need the stash empty again
+      tries = 0;
+      reg_read(REG_STATUS, status);
+      while (status[13:8] != 0 && tries < 20) begin
+        wait_core(50);
+        reg_read(REG_STATUS, status);
+        tries++;
+      end
+      if (round % 9 == 8) begin
+        checkpoint(1);
+        pop_all_events();
+      end
+    end
+    checkpoint(1);
+    pop_all_events();
+    reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
   // expiries of one function while the same function learns, then counts against bindings
@@ -3643,8 +3779,8 @@ module lifou_sg_tb;
       "heavy_flow":    begin prng = new(64'h0002_77C1_3E55_0B01); timeout_ns = 400_000; end
       "alternating":   begin prng = new(64'h0003_9D2F_4C61_2A07); timeout_ns = 400_000; end
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
-      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 150_000; end
-      "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 100_000; end
+      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 200_000; end
+      "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
       "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
