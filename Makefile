@@ -212,6 +212,33 @@ $(MODEL_WORK)/%: murphi/%.m
 	rumur --threads $(MODEL_THREADS) --output $@.c $<
 	cc -std=c11 -O2 -mcx16 -o $@ $@.c -lpthread
 
+# proofs of the side-write indices in the engine and the stored indices in the stash, run outside
+# CI. Each broken copy must fail, or the target fails.
+FORMAL_WORK ?= $(CURDIR)/build/formal
+FORMAL_PROOFS = engine_side_write stash_index
+
+.PHONY: formal
+formal:
+	rm -rf $(FORMAL_WORK)
+	mkdir -p $(FORMAL_WORK)
+	cp rtl/lsg_pkg.sv formal/*.sv formal/*.sby $(FORMAL_WORK)/
+	$(PYTHON) formal/prepare_copies.py rtl $(FORMAL_WORK)
+	@failed=0; \
+	for proof in $(FORMAL_PROOFS); do \
+	  (cd $(FORMAL_WORK) && sby -f $$proof.sby > $$proof.log 2>&1); \
+	  for folder in $(FORMAL_WORK)/$${proof}_*/; do \
+	    task=$$(basename $$folder); \
+	    status=$$(cat $$folder/status 2>/dev/null | cut -d' ' -f1); \
+	    case $$task in \
+	      *_broken_*) expected=FAIL ;; \
+	      *) expected=PASS ;; \
+	    esac; \
+	    echo "$$task: $${status:-ERROR}, expected $$expected"; \
+	    if [ "$$status" != "$$expected" ]; then failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
 # tests run by CI
 .PHONY: test test-model test-bench test-flow
 TESTS = test-model test-bench test-flow

@@ -162,7 +162,7 @@ The block has one level, so flat timing is the sign-off timing itself.
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its asap7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog for the own netlist checks, Python 3, Rumur for `make model` and, for the layout picture, KLayout's Python module in
+Verilator, Icarus Verilog for the own netlist checks, Python 3, Rumur for `make model`, SymbiYosys with Yices for `make formal` and, for the layout picture, KLayout's Python module in
 `$PYTHON_EXE`.
 
 ## Test
@@ -175,7 +175,10 @@ chains stitched, the early sign-off run on the placed database, a supply check o
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
 failed. `.ci/run` runs it on a clean checkout, in 11.4 minutes at commit b789c97 with 12 cores
 (3 of 3 steps passed; later commits touch only this file). `make model` runs the
-protocol models (Debian package rumur), outside CI.
+protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
+stash, that a side write carries the indices of its own key, that a failed walk's victim is always
+taken from relocation register 1, and that every stash entry holds the indices of its key, and
+checks that each broken copy of the units fails. It runs outside CI, in about 15 seconds.
 
 `make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout, and
 `make signoff NUM_CORES=12` then runs B0's ECO, writes the hand-off views of both revisions to
@@ -198,6 +201,7 @@ of memory once.
 | tb/ | the top-level bench |
 | model/ | the reference model and its tests |
 | murphi/ | protocol models |
+| formal/ | property proofs of the engine and the stash, and their broken copies |
 | doc/ | specification, interface, integration notes, review table |
 | flow/ | flow settings, Tcl stages and constraints by mode |
 | eco/ | the B0 timing ECO on A0's routed database, by step |
