@@ -934,3 +934,259 @@ the ring node's side of the handshake left free. No proof covers the whole
 and not proved. No gate-level simulation, netlist equivalence, register-pair check, crossing
 check, scan chain simulation or B0 frozen check of the change was run, and the Murphi models were
 not run.
+
+Review of RTL change 6
+======================
+
+RTL change 6 takes the stash's second compare and its hash off the slow corner's worst paths, in
+three RTL commits. In 069469f every stash entry and every relocation register compares its own MAC and
+function beside its key, and the key match picks the result (``hit_mac_function_match``,
+``relocation_mac_function_match``). In fc8e040 and ffefe3f every entry keeps the two table
+indices of its key (``entry_index``), written with the binding, so a commit takes its bucket rows
+from the selected entry (``read_index``) without a hash. S7 writes the descriptor's indices from
+the S2 hash, and a side write takes indices that the engine registers a cycle after the register
+that holds its key loads (``relocation_index``, ``host_index``). This review, made apart from the
+change's writing, is on af9a29b against the RTL of main at 6c1f0fd.
+
+Rule of one entry per key
+-------------------------
+
+The new compare equals the old one only while a lookup key matches at most one stash entry and at
+most one relocation register. Every place where the stash or a register is written was worked
+through against that rule.
+
+- S7 writes in place when the S6 compare, the bypass of the descriptor ahead or the side-write
+  bypass found the key, and otherwise into the lowest free entry. A hit entry cannot change its key
+  between S6 and S7, because an occupied entry is only written in place with its own key, and an
+  entry freed by a host delete in that cycle is caught by ``aux_removed``.
+- A side write (static insert or failed walk victim) is taken only in a cycle in which S7 writes
+  no entry, and compares its key with every occupied entry in the cycle that it writes. A side
+  write that S7 holds off sees S7's entry in the next cycle. An S7 write one cycle after a side
+  write of its key finds it through ``aux_key_match``, which is registered from the key of the
+  same cycle as ``aux_last``.
+- A victim whose key has an entry is dropped (``AUX_DROPPED``), so a failed walk adds no second
+  entry. A host delete frees the entry and never writes one.
+- A walk loads a relocation register only when it is invalid, with a victim of the bucket that
+  receives the other register's binding. That binding has left the table, so the two registers
+  hold different keys while the table holds every key once. A walk that is abandoned clears both.
+- A core reset frees every entry and clears both registers. The table clear writes neither.
+
+No case was found that breaks the rule. It is asserted in ``lsg_stash`` in every bench run on RTL
+and assumed by the change's stash miter. It is not proved for ``lsg_core``.
+
+Stored indices
+--------------
+
+The S7 indices ``index[6]`` are the hash of ``data[1]``'s key registered with ``data[2]`` and
+shifted beside the descriptor without enable or reset, so they belong to ``key_s7``. An in-place
+write carries the same key, so it writes the same indices. The candidate read at a commit start is
+at most one cycle older than the pending entries, and an entry leaves the pending state without a
+write only through a host delete, and the engine starts no commit until two edges after one, when
+the candidate has been chosen again. The relocation and
+host indices are registered at every edge. A failed walk raises its side write at a walk read that
+follows the step that loaded the register, and a static insert at the edge after the command
+registers load, so the stash can first take either in the cycle after the indices load. A host
+delete hashes the held key directly, as before.
+
+Copies of the RTL with one fault each were run through the bench with
+``signoff run signoff/lifou_sg.toml --only bench -j 1`` (af9a29b's bench, 12 runs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Broken copy
+     - Bench
+   * - Host indices loaded only with the command registers (a static insert takes the previous
+       command's indices)
+     - 4 runs fail (relocation, host, races, policy), hit bit clear for a bound key
+   * - Relocation hash with the ways swapped
+     - 3 runs fail (relocation, refresh_aging, races)
+   * - Side write of register 0's indices whatever register holds the victim
+     - 2 runs fail (relocation, refresh_aging)
+   * - Side write taking the S7 indices
+     - 5 runs fail
+   * - Relocation registers compared on the MAC alone
+     - all 12 runs pass
+   * - Stash MAC and function match taken from any occupied entry (key match and MAC match
+       from different entries)
+     - all 12 runs pass
+   * - Relocation MAC and function match taken from either valid register
+     - all 12 runs pass
+
+The last three compares are the ones that the change rewrote, and the bench could not tell them
+from the design. Run ``migration`` now ends with 27 rounds in which six fresh keys are learned in
+consecutive cycles and, after 0 to 8 idle cycles, each is sent once with the MAC and function of
+the next key, with its own MAC and the next key's function, or with the next key's MAC and its own
+function. Every such lookup must be a move. Run ``relocation`` now ends with two rounds of nine
+static keys of one function on an empty bucket pair, five with a shared MAC and four with their
+own, so that the walks keep failing. For 2,000 cycles of each round every other descriptor is a
+key of the four with the shared MAC or a key with its own MAC and a second function. Whenever
+that key is in a relocation register, its MAC and function can match the other register, or its
+MAC alone its own, and each of these 1,000 lookups must still be a spoof drop.
+
+The three copies that passed now fail: the stash copy in run ``migration`` in its first round
+(verdict 50, a permit where a move is due), the two relocation copies in run ``relocation`` in the
+first round of static spoofs (verdict 70, a permit where a spoof drop is due). The four copies
+that failed before fail ahead of the new cases, which therefore do not change their outcome.
+
+``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 2`` on 5997473:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 197 s
+   PASS  coverage     7 of 7 items passed, 199 s
+   PASS  mutants      2 of 2 items passed, 866 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - af9a29b (change's record)
+     - 5997473
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+   * - Cycles of runs ``migration`` and ``relocation``
+     - 76,888 and 144,728
+     - 172,496 and 178,711
+   * - Learn interval: workload, heavy flow, alternating
+     - 21.9, 19.6, 31.8 cycles
+     - 21.9, 19.6, 31.8 cycles
+   * - Latency
+     - 7 cycles
+     - 7 cycles
+   * - Coverage: lines, branches
+     - 98.51%, 97.93%
+     - 98.51%, 97.93%
+   * - Mutants caught: all, control
+     - 28 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The draw is the first draw of the change's record. Its survivors are the four of main (7, 15, 104
+and 105), and mutant 17, a bit of ``relocation_match & relocation_mac_function_each`` stuck at 1,
+is caught by run ``relocation``. No uncovered point lies in a line of the change.
+
+Proofs
+------
+
+The change's proofs and broken copies, which were not in the repository at af9a29b, were run
+again with SymbiYosys and Yices on the RTL of af9a29b, after checking that their converted copies
+of ``lsg_engine`` and ``lsg_stash`` equal the RTL of the branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Proof
+     - Assumes
+     - Result
+   * - Stash miter, main against the change: every register, every output, and each MAC and
+       function match under its hit, equal in every cycle
+     - both stashes on shared free inputs, ``scan_en`` low, registers at zero, and a lookup key
+       that matches at most one entry and one relocation register
+     - proved by k-induction at depth 2; without the key assumption fails at step 1; the copy
+       that compares the MAC alone fails at step 2
+   * - Engine: while a side write is requested, its indices are those of its key; a failed
+       walk's victim is always in register 1
+     - the engine alone, free inputs, reset in the first cycle, ``scan_en`` low, the stash's
+       handshake (accepted only while requested, done a cycle later), the hash replaced by a
+       projection of key bits
+     - proved at depth 4; the copies with stale host indices and with swapped relocation ways
+       fail at steps 2 and 6
+   * - Stash: every entry occupied now or in the cycle before holds its key's indices, and the
+       read port returns them
+     - free inputs, ``scan_en`` low, S7 indices and side-write indices equal to the projection of
+       their keys, the stash's own assertions removed
+     - proved at depth 2; the copies with swapped S7 ways and with S7 indices on side writes fail
+       at step 1
+
+The two index proofs state properties of the RTL as it stands, and the records of RTL change 6
+rest on them, so they are now in ``formal/`` with ``make formal``, which converts the engine and
+the stash from ``rtl/`` at each run, makes the broken copies from them and fails unless every
+proof passes and every broken copy fails. The register-1 property now has a broken copy of its
+own, a walk that starts in register 1, which fails at step 5. ``make formal`` passes in about 15
+seconds, and each broken copy fails. The miter compares with main's stash, which is no longer in
+the tree, so it stays a record of the change and the RTL assertion stands in for it.
+
+What the proofs leave out: ``lsg_core`` as a whole, the rule of one entry per key (assumed by the
+miter and asserted in simulation only), that ``index[6]`` is the hash of ``key_s7`` (read from the
+RTL), and the CRC, which is replaced by a projection. The replacement is sound for these
+properties because neither unit computes with the index bits and the core, the engine and the
+relocation registers use the one ``lsg_hash`` module.
+
+Relocation register 0's indices
+-------------------------------
+
+A walk starts in register 0 at move 1 (``walk_start``), alternates at every step and fails at
+``MOVE_LIMIT``, 16, so its last victim is in register 1. A retry after a full stash keeps register
+1, and the coverage exclusions already state that the retry cannot happen. The engine proof above
+shows it in every reachable state. Register 0's hash, its 18 index flops and the register-0 side
+of the ``aux_binding`` and ``aux_index`` mux therefore never reach the stash, which is why
+survivor 9 of the second draw cannot be caught. The specification fixes the limit at 16 moves and
+says that the registers are used in turn, but not which register a walk starts in or which holds
+its last victim, so it neither requires nor forbids the logic. Measured against the rule that
+every cell serves the function, it is dead logic. Keeping it for an odd move limit serves a
+parameter that the specification does not offer.
+
+The specification should say, in section Stash, relocation registers and hit select, that a walk
+loads register 0 first and that a failed walk's victim is therefore always in register 1, from
+which its side write takes the binding and the indices. The RTL can then drop register 0's hash
+and index flops and the register-0 side of the mux, and ``make formal`` keeps the rule checked.
+
+Findings
+--------
+
+No functional fault of the change was found. The change equals main at the stash's ports under
+the rule of one entry per key, and no case was found in which the stored or registered indices
+differ from the hash of their key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C16
+     - A stash compare that takes the MAC and function match from any occupied entry passes every
+       bench run. Two entries K1 (M1, F1) and K2 (M2, F2), and a lookup of K1 with M2 and F2, is
+       a permit with that copy where a move is due.
+     - medium
+     - Bench case. No RTL change.
+     - Run ``migration`` (stash cross moves).
+   * - C17
+     - A relocation compare that takes the match from either valid register, or that compares the
+       MAC alone, passes every bench run. A key in one register sent with the MAC of the key in
+       the other register, or with its own MAC and another function, is a permit with those copies
+       where a move is due.
+     - medium
+     - Bench case. No RTL change.
+     - Run ``relocation`` (walk copies sent with the shared MAC and with a second function).
+   * - C18
+     - Relocation register 0's hash, its 18 index flops and the register-0 side of the side-write
+       mux never reach the stash, because a failed walk always ends in register 1 (survivor 9 of
+       the second draw).
+     - low
+     - Section Stash, relocation registers and hit select should state that a failed walk's
+       victim is in register 1. The RTL can then drop register 0's index logic. Neither applied.
+     - ``make formal`` (register-1 property and its broken copy).
+   * - C19
+     - The records of RTL change 6 cite proofs whose wrappers, conversions and broken copies were
+       not in the repository, so no checkout could run them again.
+     - low
+     - The two index proofs and the register-1 property in ``formal/``, run by ``make formal``
+       with a broken copy each. The stash miter stays a record.
+     - ``make formal``.
+
+Not covered: no synthesis, placement or timing of the change was run. No gate-level simulation,
+netlist equivalence, register-pair check, crossing check or scan simulation of the change was run,
+and the Murphi models were not run. The rule of one entry per key rests on the cases above and on
+the simulation assertion, and no proof covers ``lsg_core``. The bench reaches the relocation
+registers only through the ports, so the number of cross lookups that met two valid registers was
+not counted. The broken copies were run through the bench and the proofs, not through the mutant
+draw, which was left as it is.

@@ -44,7 +44,10 @@ older pair r10 and b0-r10 and keeps its own figures.
 - RTL change 6 (runs/rtl-change-6.rst) follows RTL change 5: the stash's MAC and
   function compare per entry beside the key, and the two table indices of each entry's key stored
   with it (198 flops), so that neither the lookup nor a commit start has a second compare or a hash
-  after the entry select. No cycle changes. It has not been through the flow.
+  after the entry select. No cycle changes. It has not been through the flow. Its review
+  (doc/design_review.rst, findings C16 to C19) found no functional fault. Runs `migration` and
+  `relocation` gained cases that catch three copies of the new compares that the bench passed,
+  and `make formal` runs the change's index proofs.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal that exist under their RTL names with the RTL's next state. The
   command was run once more on r11 with signoff 1.6d and gave the same 3,890 registers. The own
