@@ -37,6 +37,7 @@ module lsg_stash
   input  logic                      s7_write,
   input  logic [DEPTH-1:0]          s7_entry,
   input  binding_t                  s7_binding,
+  input  logic [INDEX_WIDTH-1:0]    s7_index [2],
   input  logic                      s7_move,
   output logic [DEPTH-1:0]          entry_free,
   output logic [DEPTH-1:0]          entry_pending_dynamic,
@@ -59,6 +60,7 @@ module lsg_stash
   input  logic [DEPTH-1:0]          mark_written,
   input  logic [DEPTH-1:0]          read_entry,
   output binding_t                  read_binding,
+  output logic [INDEX_WIDTH-1:0]    read_index [2],
   output logic                      read_move,
   output logic [DEPTH-1:0]          pending_entries,
   output logic [DEPTH-1:0]          committing_entries,
@@ -69,6 +71,7 @@ module lsg_stash
   input  logic                      aux_request,
   input  logic [1:0]                aux_kind,
   input  binding_t                  aux_binding,
+  input  logic [INDEX_WIDTH-1:0]    aux_index [2],
   output logic                      aux_accept,
   output logic                      aux_done,
   output logic [1:0]                aux_status,
@@ -82,6 +85,7 @@ module lsg_stash
   logic [1:0]       countdown [DEPTH];
   binding_t         binding [DEPTH];
   logic [DEPTH-1:0] move;
+  logic [INDEX_WIDTH-1:0] entry_index [DEPTH][2];
 
   logic [DEPTH-1:0] occupied;
   logic [DEPTH-1:0] lookup_match;
@@ -140,9 +144,13 @@ module lsg_stash
   // engine read port
   always_comb begin
     read_binding = '0;
+    read_index[0] = '0;
+    read_index[1] = '0;
     read_move = 1'b0;
     for (int j = 0; j < DEPTH; j++) begin
       read_binding = read_binding | (read_entry[j] ? binding[j] : '0);
+      read_index[0] = read_index[0] | (read_entry[j] ? entry_index[j][0] : '0);
+      read_index[1] = read_index[1] | (read_entry[j] ? entry_index[j][1] : '0);
       read_move = read_move | (read_entry[j] & move[j]);
     end
   end
@@ -252,12 +260,18 @@ module lsg_stash
   end
 
   // entries; one write a cycle, S7 first
-  logic [DEPTH-1:0] write_entry;
-  binding_t         write_binding;
-  logic             write_move;
+  // Each entry keeps the two table indices of its key, so that a commit takes its bucket rows
+  // without a hash after the entry select. S7 writes the descriptor's indices from the S2 hash,
+  // and a side write takes those that the engine registered for its key.
+  logic [DEPTH-1:0]       write_entry;
+  binding_t               write_binding;
+  logic [INDEX_WIDTH-1:0] write_index [2];
+  logic                   write_move;
 
   assign write_entry = s7_write ? s7_entry : aux_offer;
   assign write_binding = s7_write ? s7_binding : aux_binding;
+  assign write_index[0] = s7_write ? s7_index[0] : aux_index[0];
+  assign write_index[1] = s7_write ? s7_index[1] : aux_index[1];
   assign write_move = s7_write & s7_move;
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
@@ -270,15 +284,18 @@ module lsg_stash
       .gated_clk   (entry_clock)
     );
 
-    binding_t stored;
-    logic     stored_move;
+    binding_t               stored;
+    logic [INDEX_WIDTH-1:0] stored_index [2];
+    logic                   stored_move;
 
     always_ff @(posedge entry_clock) begin
       stored <= write_binding;
+      stored_index <= write_index;
       stored_move <= write_move;
     end
 
     assign binding[j] = stored;
+    assign entry_index[j] = stored_index;
     assign move[j] = stored_move;
 
     always_ff @(posedge clk) begin
@@ -322,11 +339,16 @@ module lsg_stash
   end
 
   // lookup compare
-  binding_t lookup_binding;
+  // Each entry's MAC and function are compared beside its key, and the key match picks the result,
+  // so the two compares are not in series. This needs a key to have at most one entry.
+  logic [DEPTH-1:0] lookup_mac_function_match;
+  binding_t         lookup_binding;
 
   always_comb begin
     lookup_binding = '0;
     for (int j = 0; j < DEPTH; j++) begin
+      lookup_mac_function_match[j] = (binding[j].mac == lookup_mac)
+                                   & (binding[j].function_number == lookup_function);
       lookup_binding = lookup_binding | (lookup_match[j] ? binding[j] : '0);
     end
   end
@@ -334,32 +356,45 @@ module lsg_stash
   always_ff @(posedge clk) begin
     hit <= |lookup_match;
     hit_entry <= lookup_match;
-    hit_mac_function_match <= (lookup_binding.mac == lookup_mac)
-                            & (lookup_binding.function_number == lookup_function);
+    hit_mac_function_match <= |(lookup_match & lookup_mac_function_match);
     hit_static <= lookup_binding.static_flag;
     hit_move_count <= lookup_binding.move_count;
     hit_function <= lookup_binding.function_number;
   end
 
-  // relocation register compare
+  // relocation register compare, in the same form
   logic [1:0] relocation_match;
+  logic [1:0] relocation_mac_function_each;
   binding_t   relocation_selected;
 
   always_comb begin
     relocation_selected = '0;
     for (int r = 0; r < 2; r++) begin
       relocation_match[r] = relocation_valid[r] & (relocation_binding[r].key == lookup_key);
+      relocation_mac_function_each[r] = (relocation_binding[r].mac == lookup_mac)
+                                      & (relocation_binding[r].function_number == lookup_function);
       relocation_selected = relocation_selected | (relocation_match[r] ? relocation_binding[r] : '0);
     end
   end
 
   always_ff @(posedge clk) begin
     relocation_hit <= |relocation_match;
-    relocation_mac_function_match <= (relocation_selected.mac == lookup_mac)
-                                   & (relocation_selected.function_number == lookup_function);
+    relocation_mac_function_match <= |(relocation_match & relocation_mac_function_each);
     relocation_static <= relocation_selected.static_flag;
     relocation_move_count <= relocation_selected.move_count;
     relocation_function <= relocation_selected.function_number;
+  end
+
+  // one entry and one relocation register at most for a key
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        for (int j = i + 1; j < DEPTH; j++) begin
+          assert (!(occupied[i] && occupied[j] && (binding[i].key == binding[j].key)));
+        end
+      end
+      assert (!((relocation_valid == 2'b11) && (relocation_binding[0].key == relocation_binding[1].key)));
+    end
   end
 
   // side write compare for the bypass

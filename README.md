@@ -41,6 +41,13 @@ older pair r10 and b0-r10 and keeps its own figures.
   last edge flagged a cycle ahead, and the tiles' cancel of an overtaken first write moved to S3. Bench, coverage and
   mutants pass on it (28 of 30, 18 of 20); main's `make` therefore builds a block that no run has
   measured yet.
+- RTL change 6 (runs/rtl-change-6.rst) follows RTL change 5: the stash's MAC and
+  function compare per entry beside the key, and the two table indices of each entry's key stored
+  with it (198 flops), so that neither the lookup nor a commit start has a second compare or a hash
+  after the entry select. No cycle changes. It has not been through the flow. Its review
+  (doc/design_review.rst, findings C16 to C19) found no functional fault. Runs `migration` and
+  `relocation` gained cases that catch three copies of the new compares that the bench passed,
+  and `make formal` runs the change's index proofs.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal that exist under their RTL names with the RTL's next state. The
   command was run once more on r11 with signoff 1.6d and gave the same 3,890 registers. The own
@@ -128,8 +135,10 @@ and the ECO's changes of b0-r11 are not in release 1.0, and no release has been 
   `hit_mac_function_match`, the engine's hash into `request_row` (-70.9 ps) and the sweep timer's
   compare into `sweep_owed` (-70.0 ps). RTL change 5, merged after r13 and not yet built, takes the
   timer compare out and moves the write cancel off B0's worst path (-90.8 ps, the engine's state
-  register across the block into tile 7's data clock gate enable). The stash and hash paths have
-  no answer yet.
+  register across the block into tile 7's data clock gate enable). RTL change 6, not yet
+  built, compares each stash entry's MAC and function beside its key and
+  stores each entry's table indices, which takes the second compare and the hash off the stash and
+  engine paths.
 - Slew at 5 clock buffer inputs (worst 203.5 ps) and port-register skew at SS (49.5 ps) come from
   the clock-gate tree: the tree builder leaves it two H-tree levels, so its level-2 nets span
   about 108 um (runs/signoff-5.rst). Three trials of the clock step failed at global route
@@ -156,7 +165,7 @@ The block has one level, so flat timing is the sign-off timing itself.
 
 The project needs the installed sign-off command `signoff` (only SIGNOFF PASS is signed off),
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME` and its asap7 platform, Yosys with read_slang,
-Verilator, Icarus Verilog for the own netlist checks, Python 3, Rumur for `make model` and, for the layout picture, KLayout's Python module in
+Verilator, Icarus Verilog for the own netlist checks, Python 3, Rumur for `make model`, SymbiYosys with Yices for `make formal` and, for the layout picture, KLayout's Python module in
 `$PYTHON_EXE`.
 
 ## Test
@@ -169,7 +178,10 @@ chains stitched, the early sign-off run on the placed database, a supply check o
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
 failed. `.ci/run` runs it on a clean checkout, in 11.4 minutes at commit b789c97 with 12 cores
 (3 of 3 steps passed; later commits touch only this file). `make model` runs the
-protocol models (Debian package rumur), outside CI.
+protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
+stash, that a side write carries the indices of its own key, that a failed walk's victim is always
+taken from relocation register 1, and that every stash entry holds the indices of its key, and
+checks that each broken copy of the units fails. It runs outside CI, in about 15 seconds.
 
 `make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout, and
 `make signoff NUM_CORES=12` then runs B0's ECO, writes the hand-off views of both revisions to
@@ -192,6 +204,7 @@ of memory once.
 | tb/ | the top-level bench |
 | model/ | the reference model and its tests |
 | murphi/ | protocol models |
+| formal/ | property proofs of the engine and the stash, and their broken copies |
 | doc/ | specification, interface, integration notes, review table |
 | flow/ | flow settings, Tcl stages and constraints by mode |
 | eco/ | the B0 timing ECO on A0's routed database, by step |
