@@ -388,6 +388,9 @@ Not done
 - The proofs cover the stash and the engine in wrappers, not ``lsg_core``, and the index proofs
   use a projection in place of the CRC. That the candidate was pending and that ``index[6]`` is the
   hash of ``key_s7`` rest on reading the RTL and on the bench, not on a proof.
+- The stash miter compares against main's stash of commit 6c1f0fd and is not in the repository;
+  the RTL assertion that a key matches at most one entry stands in for its assumption. The two
+  index proofs and their broken copies are in formal/ and run with ``make formal``.
 - No gate-level simulation, equivalence or register check of a netlist.
 - The Murphi models were not run. They have no compare structure and no hash, so neither change
   reaches them.
