@@ -44,6 +44,17 @@ global_route -end_incremental -allow_congestion \
 estimate_parasitics -global_routing
 lsg_report_hold "setup repaired on the global routes"
 
+# The setup repair sizes up the loads of the slew repair's buffers (BUFx3 to BUFx6f behind
+# load_slew23417 in run r14, whose five pins then read 172 ps at sign-off), so slew is repaired
+# once more.
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_slew_setup.rpt
+estimate_parasitics -global_routing
+lsg_report_hold "slew repaired after the setup repair"
+
 global_route -start_incremental
 set known [dict create]
 foreach inst [$block getInsts] {
