@@ -87,9 +87,10 @@ part of this path that the clock owes. It has not been routed.
 Slew
 ====
 
-The five data pins over the limit are the inputs of one net that the hold stage's setup repair
-built (``load_slew23417``, a BUFx12f with 33.6 fF). The stage repairs slew before its setup
-repair and not after it. The two clock leaf inputs are on the clock-gate tree's level-2 nets,
+The five data pins over the limit are the inputs of one net that the hold stage's slew repair
+built (``load_slew23417``, a BUFx12f with 33.6 fF, absent from ``5_3_fillcell.odb``). Its setup
+repair then sized up the loads (``_078542_`` from BUFx3 to BUFx6f), and the stage repaired no slew
+after it. Commit ad0b008 adds a slew repair after the setup repair; it has not been run. The two clock leaf inputs are on the clock-gate tree's level-2 nets,
 as in r13.
 
 Own checks

@@ -71,7 +71,7 @@ its own figures. Main has moved on since r14 with two changes that no run has bu
 | Setup at SS | 889 ps, extracted, 5% OCV | -129.6 ps, 1,774 of 26,288 endpoints, -65.5 ns in all (the engine's write data into tile 0, then tiles 0 and 1's write data and maintenance index); met at TT (+35.0) and FF (+109.7); best so far -79.5 ps on r13 (signoff-7) | -90.8 ps, 593 endpoints, -12.0 ns (the engine's state register across the block into tile 7's data clock gate enable); TT +102.2 ps, FF +164.7 ps |
 | Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +16.4 ps at SS, +10.4 ps at TT, +8.1 ps at FF, after the hold stage (runs/hold-1.rst) | +17.1 ps at SS, +7.2 ps at TT, +1.9 ps at FF, with 10 ps |
 | Port-register skew | 44.5 ps | core_clk 48.0 ps at SS (53 of 768), 37.5 at TT, 32.6 at FF | 48.6 ps at SS (72 of 765), 44.7 at TT, 46.1 at FF |
-| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | 7 pins over at SS (6 at TT and FF): five inputs of one net of the hold stage's setup repair, worst 172.0 ps, and two clock leaf inputs, worst 160.9 ps; register clock pins met at TT (57.6 ps against 60) | 926 pins over 100 ps at SS (908 data pins, worst 118.1 ps; 18 clock buffer inputs, worst 181.6 ps), 18 at TT and FF; clock pins: 28 over 75 ps at SS (own check); one register clock pin at 74.8 ps at TT against the clocks check's 60 ps |
+| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | 7 pins over at SS (6 at TT and FF): five inputs of one net of the hold stage's slew repair whose loads its setup repair sized up, worst 172.0 ps, and two clock leaf inputs, worst 160.9 ps; register clock pins met at TT (57.6 ps against 60) | 926 pins over 100 ps at SS (908 data pins, worst 118.1 ps; 18 clock buffer inputs, worst 181.6 ps), 18 at TT and FF; clock pins: 28 over 75 ps at SS (own check); one register clock pin at 74.8 ps at TT against the clocks check's 60 ps |
 | Insertion delay at SS | under 400 ps | 429.4 ps | 414.5 ps |
 | Clock skew at SS | under 30 ps | 103.4 ps | 104.6 ps |
 | Static IR drop | 3% | VDD 1.96% at the tile-7 bank, VSS 1.61% | VDD 1.96%, VSS 1.20% |
@@ -151,8 +151,9 @@ release has been declared on them.
   change 6, and the clock step of cts-6 balances gated and ungated registers to one median; both
   are merged and neither is routed. The engine-to-tile write data has no RTL answer yet; a
   register stage near the tiles would cost a cycle of the write path.
-- Slew at SS: the five inputs of one net that the hold stage's setup repair builds (worst
-  172.0 ps), since the stage repairs slew before its setup repair and not after it, and two
+- Slew at SS: the five inputs of one net of the hold stage's slew repair (worst 172.0 ps), whose
+  loads its setup repair then sized up (commit ad0b008 repairs slew again after the setup repair;
+  not yet run), and two
   clock leaf inputs of the clock-gate tree (160.9 ps), whose level-2 nets span about 108 um
   (runs/signoff-5.rst); cts-6 moves far gate-tree leaves onto the register tree.
 - Port-register skew at SS: 48.0 ps against 44.5 ps (r14), met at TT and FF.
