@@ -644,3 +644,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r15 (to global route)
+     - 71061ae (RTL change 6), flow 71061ae (clock step of cts-6)
+     - ``make global-route NUM_CORES=12`` from a clean build folder, to judge RTL change 6 and the
+       new clock step together: placement worst setup +4.8 ps and no negative total (r14 -23.9 ps),
+       clock step -137.5 ps and -16.6 ns (r14 -135.9 and -50.0 ns), global route after its repairs
+       -84.9 ps (r14 -134.1) with hold met at 10 ps and 0 overflow; core_clk registers 357.6 to
+       469.8 ps on global routes (``scripts/check_clock_tree.tcl``), skew 112.2 ps; worst endpoint a
+       stash entry's clock gate enable; not routed in detail
+     - -84.9 (global route)
+     - -45,965
+     - +10.0
+     - 0
+     - n/a
+     - 84,645
+     - n/a

@@ -55,6 +55,10 @@ its own figures. Main has moved on since r14 with two changes that no run has bu
     findings C16 to C19) found no functional fault; runs `migration` and `relocation` gained
     cases that catch three copies of the new compares that the bench passed, and `make formal`
     runs the change's index proofs.
+  - A build of both to global route (run r15 to global route, runs/runs.rst) gave -84.9 ps of
+    setup at SS after the route's repairs (r14 -134.1 ps at the same step), hold met with 10 ps
+    and no overflow; core_clk registers 357.6 to 469.8 ps on global routes, skew 112.2 ps. It was
+    not routed in detail.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal (2,930 of 12,114 on r14) that exist under their RTL names with
   the RTL's next state. The own check `scripts/check_rtl_registers.py` (`make check-rtl`,
