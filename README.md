@@ -22,8 +22,8 @@ the placement of run place-2.
 
 Neither revision is signed off. A0 is build r14, B0 is still the timing ECO on the older build
 r11 (run b0-r11), and release 1.0, declared further down, is the older pair r10 and b0-r10 with
-its own figures. Main has moved on since r14 with two changes that no run has built, so main's
-`make` builds a block that has not been measured.
+its own figures. Main has moved on since r14 with three changes that no run has built through
+sign-off, so main's `make` builds a block that has not been measured.
 
 - A0 is build r14: RTL of commit 6c1f0fd (RTL change 5), flow of commit a06992e (r13's flow with
   the hold stage, whose setup repair now skips its last-gasp phase after that phase aborted
@@ -42,6 +42,7 @@ its own figures. Main has moved on since r14 with two changes that no run has bu
   `SIGNOFF OPEN`: 25 checks passed, frozen among them, and rtl, slack, clocks and electrical
   open, each on signoff/pending with its figure. No ECO has run on r13 or r14.
 - Merged after r14 and not yet through the flow:
+  - a second slew repair in the hold stage, after its setup repair (commit ad0b008).
   - the clock step of cts-6 (commit f7136d7, runs/cts-6.rst): gated and ungated registers
     balanced to the median of the ungated ones in passes of their own, the tree timed at
     20 ohm/um, far gate-tree leaves moved onto the register tree, level-5 buffers moved to their
