@@ -1136,6 +1136,10 @@ loads register 0 first and that a failed walk's victim is therefore always in re
 which its side write takes the binding and the indices. The RTL can then drop register 0's hash
 and index flops and the register-0 side of the mux, and ``make formal`` keeps the rule checked.
 
+The specification now says so in that section. The RTL still holds register 0's hash, index flops
+and mux side. They have no effect on function, and taking them out needs another routed build and
+its sign-off.
+
 Findings
 --------
 

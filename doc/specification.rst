@@ -311,7 +311,9 @@ written entry in place, with the decrement above when it is a pending dynamic vi
 writes a second entry for the key.
 
 Two relocation registers hold the bindings that a relocation has evicted and not yet written back.
-They are used in turn along a walk, and every lookup compares them at S6.
+They are used in turn along a walk, and every lookup compares them at S6. A walk loads register 0
+at its first move, so the victim of move 16, the last victim of a walk that fails, is always in
+register 1, and the side write of that victim takes its binding and indices from register 1.
 
 Hit select chooses one copy among those found at S6: the eight table slots, the stash entries, the
 bypasses and the two relocation registers. A static copy comes first. Among copies of the same kind,
