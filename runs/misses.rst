@@ -1,0 +1,851 @@
+==========================================
+Remaining misses and the attempts on each
+==========================================
+
+Neither revision is signed off. A0 is build r14 (RTL change 5, sign-off signoff-8) and B0 is the
+timing ECO on r11 (run b0-r11, sign-off signoff-b0-2), and every open miss of the two is a row of
+``signoff/pending``. A target may stay missed when three different, well-founded attempts have
+missed it, each recorded, and its row gives its best figure and cause (*Lifou-SG statement of
+work*, section Verification and sign-off). A fault of the command stands on its row in the same
+way, without the attempts.
+
+An attempt is counted here when a change was made for the miss, or for the cause that a record
+gives for it, and a record says what came of it. A change run again on another database or in a
+later build is counted once, and a trial that stopped before any outcome is listed and not
+counted. Changes made for another miss that moved the figure are listed with the reason they are
+not counted. Every figure is quoted from the record named in its row, with the run that gave it,
+and no run was made for this record. Placement and global-route figures are the flow's estimates,
+not sign-off figures. The rows named r15 are for build r15 (RTL change 6 and the clock step of
+cts-6) and wait for the figures of signoff-9.
+
+The names cts-4 t1 to t4 below are the trials of ``runs/cts-4.rst`` on r10. The row ``cts-4 (r5)``
+of ``runs/runs.rst`` is another run, the clock tree of route-2.
+
+A0
+==
+
+Setup at SS
+-----------
+
+signoff-8 gives -129.6 ps at SS on r14, with 1,774 of 26,288 endpoints failing and -65.5 ns in
+all. The worst path starts at ``u_engine.state[0]``, fans out through the select buffers of the
+engine's write data and crosses the west half of the block through seven repeaters into
+``g_tile[0].u_tile.write_data[82]``. It is launched at 378.7 ps through two balancing pads and
+captured behind tile 0's data clock gate at 293.0 ps, so it loses 86 ps to the clock and about
+240 ps to the wire. Tiles 0 and 1's write data and maintenance index from the engine follow. The
+clock step of cts-6 is the change for the clock's part of this path. No change has been made for
+its wire, and ``README.md`` (Open) notes that a register stage near the tiles would cost a cycle of
+the write path.
+
+The RTL changes made on placement timing before the first sign-off (commits 96e4811, 5f003f2 and
+2a6269f, in ``runs/place-1.rst`` and ``runs/place-5.rst``) came before the miss was measured and
+are not in the table.
+
+.. list-table:: A0 setup at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - RTL change 1
+     - ``runs/closure-1.rst``, ``runs/signoff-2.rst``
+     - the sweep and the side write get their own key compares in the stash (the first RTL change
+       after freeze)
+     - -325.7 ps (signoff-1, route-2)
+     - -319.5 ps (signoff-2, r8)
+     - yes
+   * - setup repair after global route
+     - ``runs/closure-2.rst``
+     - repair of the worst path inside an incremental global route
+     - -326.8 ps (r8, global route)
+     - -293.3 ps (r8-setup)
+     - yes
+   * - RTL change 2
+     - ``runs/closure-2.rst``
+     - each tile hashes its engine row's key into the victim's index
+     - -279.2 ps (r8, clock step)
+     - -264.1 ps (t9, clock step)
+     - yes
+   * - r9
+     - ``runs/closure-3.rst``, ``runs/signoff-3.rst``
+     - the two rows above built together, with the synthesis of register arrays
+     - -319.5 ps (signoff-2, r8)
+     - -140.9 ps (signoff-3, r9)
+     - no (the two rows above)
+   * - RTL change 3
+     - ``runs/closure-3.rst``, ``runs/closure-4.rst``
+     - each tile registers its own copy of the lookup key, MAC and function
+     - -142.8 ps at placement (r9) and -140.9 ps (signoff-3, r9)
+     - -54.9 ps at placement (t10) and -123.6 ps (signoff-4, r10)
+     - yes
+   * - RTL change 4, row select
+     - ``runs/rtl-change-4.rst``
+     - the engine's row select registered a cycle ahead
+     - -140.9 ps into ``sweep_expire[0]`` (signoff-3, r9)
+     - +298.5 ps on that path at placement (t11)
+     - yes
+   * - RTL change 4, sweep key copies
+     - ``runs/rtl-change-4.rst``, ``runs/signoff-5.rst``
+     - the core holds the visited way's four keys for the sweep compare
+     - -6.4 ps into ``sweep_expire`` at placement (t11) and -123.6 ps (signoff-4, r10)
+     - +102.0 ps at placement (t13) and -99.6 ps (signoff-5, r11)
+     - yes
+   * - hold stage
+     - ``runs/hold-1.rst``
+     - hold repaired after the first detailed route, with the worst setup path repaired on new
+       global routes
+     - -99.6 ps (signoff-5, r11)
+     - -74.1 ps (signoff-6, r12)
+     - no (made for hold)
+   * - RTL change 5
+     - ``runs/rtl-change-5.rst``, ``runs/signoff-8.rst``
+     - the sweep timer counts down with its owed edge registered a cycle ahead, for signoff-5's
+       path into ``sweep_owed``
+     - -79.5 ps (signoff-7, r13)
+     - -129.6 ps (signoff-8, r14)
+     - yes
+   * - RTL change 6
+     - ``runs/rtl-change-6.rst``
+     - stash entries compare their own MAC and function and keep their key's table indices
+     - +174.1 and +163.2 ps in synthesis (6c1f0fd), -79.5 and -70.9 ps routed (signoff-7, r13)
+     - +443.6 and +316.9 ps in synthesis (ffefe3f)
+     - yes
+   * - cts-6 t2
+     - ``runs/cts-6.rst``
+     - gated and ungated branches balanced to one median, far gate-tree leaves moved
+     - -121.1 ps (r13, global route)
+     - -100.1 ps (t2, global route)
+     - yes
+   * - r15
+     - ``runs/runs.rst``
+     - RTL change 6 and the clock step of cts-6, from a clean build
+     - -129.6 ps (signoff-8, r14)
+     - to be filled from signoff-9
+     - no (the two rows above)
+
+Nine distinct attempts are counted, each recorded. RTL changes 1 to 5 and the setup repair after
+global route were routed and signed off. RTL change 6 and the clock step of cts-6 have reached
+global route only, where r15 reads -84.9 ps after the route's repairs against -134.1 ps for r14
+(``runs/runs.rst``). The row on ``signoff/pending`` gives r14's figure with this cause and calls
+-79.5 ps on r13 the best so far, but signoff-6 recorded -74.1 ps on r12 (``runs/hold-1.rst``).
+
+Port-register skew at SS
+------------------------
+
+signoff-8 gives the core_clk port registers 48.0 ps from the mean at SS against 44.5 ps (53 of 768
+registers, worst ``u_core.data[0][220]``, early), met at TT (37.5 ps) and FF (32.6 ps). No record
+gives a cause for r14's figure. The last cause recorded is that of signoff-5 on r11 (67.5 ps),
+which traces the latest port registers to the clock-gate tree. That tree is clustered in groups of
+four, so each level-2 buffer drives up to nine leaf buffers over a quarter of the block.
+
+.. list-table:: A0 port-register skew at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - cts-3 trial 14
+     - ``runs/cts-3.rst``, ``runs/closure-1.rst``
+     - balancing pads, SLVT tree buffers, late leaves moved up, each bank's buffer at its pin
+     - 98.6 ps (signoff-1, route-2)
+     - 47.8 ps (signoff-2, r8)
+     - no (made for insertion and skew)
+   * - clock trunk
+     - ``runs/cts-4.rst``, ``runs/signoff-5.rst``
+     - three BUFx24 from the clock pin to the roots
+     - 51.6 ps (signoff-4, r10)
+     - 67.5 ps (signoff-5, r11)
+     - no (made for insertion)
+   * - cts-5 t14
+     - ``runs/cts-5.rst``
+     - clock-gate tree clustered in pairs
+     - 67.5 ps (signoff-5, r11)
+     - not read, failed at global route (skew 243.1 ps)
+     - yes
+   * - cts-5 t16
+     - ``runs/cts-5.rst``
+     - the leaf-driver clones of cts-4 t1 on r11
+     - 67.5 ps (signoff-5, r11)
+     - not read, failed at global route (skew 169.0 ps)
+     - no (cts-4 t1 again)
+   * - hold stage
+     - ``runs/hold-1.rst``
+     - every net routed again after the hold repair, clock nets included
+     - 67.5 ps (signoff-5, r11)
+     - 50.1 ps (signoff-6, r12)
+     - no (made for hold)
+   * - cts-6 t2
+     - ``runs/cts-6.rst``
+     - far gate-tree leaves moved onto the register tree, branches balanced to one median
+     - port registers 348.6 to 473.6 ps (r13, global route)
+     - 358.2 to 427.0 ps (t2, global route)
+     - yes
+   * - r15
+     - ``runs/runs.rst``
+     - the clock step of cts-6 in a clean build
+     - 48.0 ps (signoff-8, r14)
+     - to be filled from signoff-9
+     - no (cts-6 t2 again)
+
+No record makes a change for the port-register skew itself. Two distinct attempts were made on
+the cause that signoff-5 gives, cts-5 t14 and cts-6 t2, both recorded, and neither read the
+port-register skew at sign-off. The port registers of cts-6 are a sample of 298 found by its own
+rule, where the sign-off counts 765. This class has fewer than three recorded attempts. Its row on
+``signoff/pending`` gives r14's figure and no cause, and signoff-2 recorded 47.8 ps on r8.
+
+Slew at SS
+----------
+
+signoff-8 gives 7 pins over the 150 ps limit at SS and 6 at TT and FF. Five are the inputs of one
+net that the hold stage's slew repair built (``load_slew23417``, a BUFx12f with 33.6 fF), whose
+loads its setup repair then sized up (``_078542_`` from BUFx3 to BUFx6f) with no slew repair after
+it. The worst is ``_078542_/A`` at 172.0 ps. The other two are clock leaf inputs on the clock-gate
+tree's level-2 nets, ``clkbuf_leaf_20_core_clk/A`` at 160.9 ps and ``clkbuf_leaf_26_core_clk/A`` at
+150.5 ps. Commit ad0b008 adds a slew repair after the setup repair and has not been run.
+
+.. list-table:: A0 slew at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - repair target
+     - ``runs/closure-1.rst``, ``runs/signoff-2.rst``
+     - the flow repairs to 100 ps on data pins and 75 ps on clock pins
+     - 1,311 pins, worst 311.5 ps (signoff-1, route-2)
+     - 4 pins, worst 226 ps (signoff-2, r8)
+     - yes
+   * - cts-4 t1
+     - ``runs/cts-4.rst``
+     - overloaded leaf drivers cloned and placed amid their loads
+     - worst tree buffer input 260.1 ps (r10, global route)
+     - 204.9 ps (t1, global route)
+     - yes
+   * - cts-4 t2, t4
+     - ``runs/cts-4.rst``
+     - level-3 buffers split as well, over 75 ps (t2) and over 150 ps (t4)
+     - setup -196.0 ps and hold +5.7 ps (t1, clock step)
+     - setup -247.5 and -212.8 ps, hold -5.0 and -27.2 ps (clock step), stopped
+     - yes
+   * - cts-5 t14
+     - ``runs/cts-5.rst``
+     - clock-gate tree clustered in pairs
+     - worst gate-tree leaf input 299.1 ps (r11, global route)
+     - 389.6 ps (t14, global route)
+     - yes
+   * - cts-5 t15
+     - ``runs/cts-5.rst``
+     - cluster diameter and buffer distance given to the tree builder
+     - r11's tree
+     - the same tree as r11, stopped in global route
+     - no (no outcome)
+   * - cts-5 t16
+     - ``runs/cts-5.rst``
+     - the leaf-driver clones of cts-4 t1 on r11
+     - 19 clock pins over 100 ps, worst 299.1 ps (r11, global route)
+     - 33, worst 272.9 ps (t16, global route)
+     - no (cts-4 t1 again)
+   * - hold stage slew repair
+     - ``runs/hold-1.rst``
+     - the flow's slew repair on the hold stage's new global routes
+     - 93 pins, worst 409.4 ps (signoff-6, r12)
+     - 5 pins, worst 203.5 ps (signoff-7, r13)
+     - yes
+   * - cts-6 t2
+     - ``runs/cts-6.rst``
+     - gate-tree leaves over 80 um from their driver moved onto the register tree
+     - clock cell inputs over 100 ps 21, worst 299.1 ps (r13, global route)
+     - 17, worst 169.5 ps (t2, global route)
+     - yes
+   * - second slew repair
+     - ``runs/signoff-8.rst``
+     - slew repaired again after the hold stage's setup repair (ad0b008)
+     - 7 pins, worst 172.0 ps (signoff-8, r14)
+     - not run
+     - no (no outcome)
+   * - r15
+     - ``runs/runs.rst``
+     - the clock step of cts-6 in a clean build
+     - 7 pins, worst 172.0 ps (signoff-8, r14)
+     - to be filled from signoff-9
+     - no (cts-6 t2 again)
+
+Six distinct attempts are counted, each recorded. The repair target and the hold stage's slew
+repair were signed off, and the clock trials reached the clock step or global route only. By
+cause, the five data pins of r14 have had no attempt that ran, and the clock-gate tree's leaves
+have had two (cts-5 t14 and cts-6 t2). The row on ``signoff/pending`` gives r14's figure with both
+causes.
+
+Clock insertion delay at SS
+---------------------------
+
+``make check-clock`` beside signoff-8 gives core_clk 429.4 ps at SS against 400 ps on r14, and
+411.0 ps on r13. signoff-8 gives no cause. cts-6, on r13's tree, gives three. The clock step pads
+every branch towards the 90th percentile of the arrivals on placement estimates, which the late
+branches themselves set. The placement estimate reads the tree's long stages too slow, so padded
+branches end 20 to 25 ps late at sign-off. On the clock-gate tree ``clkbuf_2_3_0_core_clk`` drives
+leaf buffers up to 115 um away in a stage of 98 ps, and the gates of tiles 0 to 2 on it alone miss
+the insertion limit. The clock steps of ``runs/cts-1.rst`` and ``runs/cts-2.rst`` came before any
+routed figure and are not in the table. cts-2 removed the tree builder's delay buffers, which the
+flow still does.
+
+.. list-table:: A0 clock insertion delay at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - cts-3 trial 14
+     - ``runs/cts-3.rst``, ``runs/closure-1.rst``
+     - balancing pads, SLVT tree buffers, late leaves moved up, each bank's buffer at its pin
+     - 508.4 ps at placement (r5) and 489.7 ps (signoff-1, route-2)
+     - 393.0 ps at placement (trial 14) and 498.6 ps (signoff-2, r8)
+     - yes
+   * - c8
+     - ``runs/closure-2.rst``
+     - gate and leaf branches balanced in alternate passes
+     - 560.1 ps (r8, clock step)
+     - 558.2 ps (c8, clock step)
+     - no (made for skew)
+   * - cts-4 t1
+     - ``runs/cts-4.rst``
+     - overloaded leaf drivers cloned, trunk rebuilt as three BUFx24
+     - 562.1 ps (r10, global route)
+     - 468.4 ps (t1, global route)
+     - yes
+   * - clock trunk
+     - ``runs/cts-4.rst``, ``runs/signoff-5.rst``
+     - the trunk of cts-4 t1 alone, built in r11
+     - 511.7 ps (signoff-4, r10)
+     - 452.3 ps (signoff-5, r11)
+     - no (part of cts-4 t1)
+   * - cts-4 t3
+     - ``runs/cts-4.rst``
+     - pads removed and branches balanced again on the global routes
+     - t1's clock step
+     - stopped at the first new pad
+     - no (no outcome)
+   * - cts-5 t14
+     - ``runs/cts-5.rst``
+     - clock-gate tree clustered in pairs
+     - 476.4 ps (r11, global route)
+     - 602.5 ps (t14, global route)
+     - no (made for the gate tree)
+   * - hold stage
+     - ``runs/hold-1.rst``
+     - every net routed again after the hold repair, clock nets included
+     - 452.3 ps (signoff-5, r11)
+     - 415.2 ps (signoff-6, r12)
+     - no (made for hold)
+   * - cts-6 t1
+     - ``runs/cts-6.rst``
+     - balance to the median of the ungated registers, tree timed at 20 ohm/um, far pins moved
+     - 476.4 ps (r13, global route)
+     - 553.8 ps (t1, global route)
+     - yes
+   * - cts-6 t2
+     - ``runs/cts-6.rst``
+     - t1 with far gate-tree leaves and five level-5 buffers moved
+     - 476.4 ps (r13, global route)
+     - 433.1 ps (t2, global route)
+     - yes
+   * - r15
+     - ``runs/runs.rst``
+     - the clock step of cts-6 in a clean build
+     - 429.4 ps (r14, ``make check-clock``)
+     - to be filled from signoff-9
+     - no (cts-6 t2 again)
+
+Four distinct attempts are counted, each recorded, two of them the trials of cts-6. Only trial 14
+(in r8) and the trunk (in r11) were routed and signed off. r15 reads 469.8 ps on its global routes
+(``runs/runs.rst``). The row on ``signoff/pending`` gives r14's figure and r13's 411.0 ps, the
+lowest routed figure, and no cause.
+
+Clock skew at SS
+----------------
+
+``make check-clock`` beside signoff-8 gives a core_clk skew of 103.4 ps at SS against 30 ps on r14,
+and 99.5 ps on r13. The causes are those of the insertion delay above (cts-6). cts-6 adds that the
+eight leaves below ``clkbuf_5_25_0_core_clk_regs`` hang on about 30 um of wire and see their input
+at 356 to 358 ps against 280 to 345 ps elsewhere.
+
+.. list-table:: A0 clock skew at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - cts-3 trial 14
+     - ``runs/cts-3.rst``, ``runs/closure-1.rst``
+     - balancing pads, SLVT tree buffers, late leaves moved up, each bank's buffer at its pin
+     - 134.3 ps at placement (r5) and 149.2 ps (signoff-1, route-2)
+     - 26.9 ps at placement (trial 14) and 100.5 ps (signoff-2, r8)
+     - yes
+   * - c8
+     - ``runs/closure-2.rst``
+     - gate and leaf branches balanced in alternate passes
+     - 93.9 ps (r8, clock step)
+     - 42.0 ps (c8, clock step), setup -290.2 ps against -279.2 ps
+     - yes
+   * - cts-4 t1
+     - ``runs/cts-4.rst``
+     - overloaded leaf drivers cloned, trunk rebuilt as three BUFx24
+     - 117.6 ps (r10, global route)
+     - 115.7 ps (t1, global route)
+     - yes
+   * - clock trunk
+     - ``runs/cts-4.rst``, ``runs/signoff-5.rst``
+     - the trunk of cts-4 t1 alone, built in r11
+     - 120.0 ps (signoff-4, r10)
+     - 140.5 ps (signoff-5, r11)
+     - no (part of cts-4 t1)
+   * - cts-4 t3
+     - ``runs/cts-4.rst``
+     - pads removed and branches balanced again on the global routes
+     - t1's clock step
+     - stopped at the first new pad
+     - no (no outcome)
+   * - cts-5 t14
+     - ``runs/cts-5.rst``
+     - clock-gate tree clustered in pairs
+     - 134.1 ps (r11, global route)
+     - 243.1 ps (t14, global route)
+     - no (made for the gate tree)
+   * - cts-5 t16
+     - ``runs/cts-5.rst``
+     - the leaf-driver clones of cts-4 t1 on r11
+     - 134.1 ps (r11, global route)
+     - 169.0 ps (t16, global route)
+     - no (cts-4 t1 again)
+   * - hold stage
+     - ``runs/hold-1.rst``
+     - every net routed again after the hold repair, clock nets included
+     - 140.5 ps (signoff-5, r11)
+     - 102.9 ps (signoff-6, r12)
+     - no (made for hold)
+   * - cts-6 t1
+     - ``runs/cts-6.rst``
+     - balance to the median of the ungated registers, tree timed at 20 ohm/um, far pins moved
+     - 134.1 ps (r13, global route)
+     - 202.7 ps (t1, global route)
+     - yes
+   * - cts-6 t2
+     - ``runs/cts-6.rst``
+     - t1 with far gate-tree leaves and five level-5 buffers moved
+     - 134.1 ps (r13, global route)
+     - 75.6 ps (t2, global route)
+     - yes
+   * - r15
+     - ``runs/runs.rst``
+     - the clock step of cts-6 in a clean build
+     - 103.4 ps (r14, ``make check-clock``)
+     - to be filled from signoff-9
+     - no (cts-6 t2 again)
+
+Five distinct attempts are counted, each recorded, two of them the trials of cts-6. Only trial 14
+was routed and signed off. c8 was not taken into the flow because setup got worse, and r15 reads
+112.2 ps on its global routes (``runs/runs.rst``). The row on ``signoff/pending`` gives r14's figure
+and r13's 99.5 ps, the lowest routed figure, and no cause.
+
+RTL against the netlist (tool)
+------------------------------
+
+The command's rtl item on r14 reports 2,930 of 12,114 registers with next states that differ, and
+proves every output, clock, reset and macro input (signoff-8). ``runs/rtl-proof-2.rst`` found on
+r11 that every register of the command's list exists in the final netlist under its RTL name,
+behind the same clock gate, with the RTL's next state, so the row is marked 'tool:' as a fault of
+the command. ``scripts/check_rtl_registers.py`` (``make check-rtl``) stands in, and on r14 it
+paired 12,124 registers and proved 14,601 points. Why the command does not pair these registers
+was not looked into.
+
+.. list-table:: A0 rtl item
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - keep
+     - ``runs/closure-1.rst``
+     - ``keep`` on every register cell before synthesis
+     - 6,254 of 10,860 registers (signoff-1, route-2)
+     - the merge of the bank address registers stayed
+     - yes
+   * - map and keep
+     - ``runs/closure-1.rst``, ``runs/signoff-2.rst``
+     - memories mapped to registers first, then every register kept
+     - 6,254 of 10,860 registers (signoff-1, route-2)
+     - 3,855 of 11,036 (trial synthesis) and 3,859 of 11,037 (signoff-2, r8)
+     - yes
+   * - rename
+     - ``runs/closure-1.rst``
+     - the same with ``rename -wire`` on the registers
+     - 6,254 of 10,860 registers (signoff-1, route-2)
+     - 3,870 of 11,038 (trial synthesis)
+     - yes
+   * - array registers
+     - ``runs/closure-3.rst``, ``runs/signoff-3.rst``
+     - synthesis no longer merges the registers sampling an array into its read port
+     - 3,859 of 11,037, ``desc_out_valid`` differs (signoff-2, r8)
+     - 3,854 of 11,093, all 171 outputs proved (signoff-3, r9)
+     - yes
+   * - register proof
+     - ``runs/rtl-proof-2.rst``
+     - the listed registers compared with the RTL by a one-step proof of their own
+     - 3,890 of 12,071 (signoff-5, r11)
+     - every listed register equal, own check written
+     - no (the command's figure is unchanged)
+   * - rtl-retry
+     - ``runs/runs.rst``
+     - ``signoff run --only rtl`` once more on r11 with signoff 1.6d
+     - 3,890 of 12,071 (signoff-5, r11)
+     - 3,890 of 12,071 (rtl-retry)
+     - no (rerun)
+   * - r15
+     - ``runs/runs.rst``
+     - a new netlist of RTL change 6
+     - 2,930 of 12,114 (signoff-8, r14)
+     - to be filled from signoff-9
+     - no (no change for this item)
+
+Four distinct attempts are counted, each recorded, and ``runs/closure-1.rst`` leaves the item
+open after its three. The row stands as a fault of the command, for which the rule asks a row with
+the best figure and cause and no count of attempts. The row on ``signoff/pending`` gives r14's
+2,930, the lowest count, and the own check's proof as the cause, with the cause inside the command
+not known.
+
+B0
+==
+
+Setup at SS
+-----------
+
+signoff-b0-2 gives -90.8 ps at SS on b0-r11, with 593 of 26,280 endpoints failing and -12.0 ns in
+all. The worst path runs from the engine's state register through the decode of the write and
+across the block into tile 7's data clock gate enable (``u_core.g_tile[7].u_tile.u_data_gate``),
+and tile 7's bank enable and write registers follow. The record gives an enable registered in the
+tile as the RTL answer. RTL change 5 moved the write cancel to S3 instead, and B0 has not been run
+on it, nor on r13 or r14.
+
+.. list-table:: B0 setup at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - ECO on r8
+     - ``runs/closure-2.rst``
+     - setup resizing within what is left of the 6% budget, after hold and data slew
+     - -319.5 ps (start, r8's extraction)
+     - -245.3 ps (repair log), route not finished
+     - yes
+   * - b0-r9
+     - ``runs/closure-3.rst``
+     - the same eco/ on r9
+     - -140.9 ps (start, r9's extraction)
+     - -191.9 ps (repair estimate), route stopped by DRT-1231
+     - no (ECO on r8 again)
+   * - buffering on estimates
+     - ``runs/closure-4.rst``
+     - setup repair on placement estimates with buffering allowed
+     - -191.9 ps (sizing only, r9)
+     - -176.2 ps (eco-r9-trials)
+     - yes
+   * - repair on the extraction
+     - ``runs/closure-4.rst``
+     - setup repair on A0's extraction
+     - -140.9 ps (signoff-3, r9)
+     - OpenROAD crashed twice (signal 11)
+     - no (no outcome)
+   * - repair at global route
+     - ``runs/closure-4.rst``, ``runs/signoff-b0-1.rst``
+     - every wire removed, setup repaired after the ECO's global route
+     - -171.7 ps (r9, global route) and -123.6 ps (signoff-4, r10)
+     - -116.9 ps (eco-r9-trials) and -112.4 ps (signoff-b0-1, b0-r10)
+     - yes
+   * - eco-touched
+     - ``runs/eco-touched.rst``
+     - A0's wires kept on untouched nets
+     - -112.4 ps (b0-r10)
+     - -99.6 ps (eco-touched, 894 route violations)
+     - no (made for data slew)
+   * - slew on global routes
+     - ``runs/signoff-b0-2.rst``
+     - data slew repaired on the global routes ahead of setup
+     - -99.6 ps (start, r11's extraction)
+     - -90.8 ps (signoff-b0-2, b0-r11)
+     - no (made for data slew)
+   * - eco-margin
+     - ``runs/eco-margin.rst``
+     - slew margin of 25% on the global routes
+     - -88.4 ps (b0-r11, global route)
+     - -80.9 ps (eco-margin, global route), stopped
+     - no (made for data slew)
+   * - write cancel at S3
+     - ``runs/rtl-change-5.rst``
+     - the cancel of an overtaken first write registered in the core and applied in S3
+     - -90.8 ps (signoff-b0-2, b0-r11)
+     - no B0 run
+     - no (no outcome)
+
+Three distinct attempts are counted, each recorded. None of them was made for the present worst
+path, and the one change made for it (the write cancel) has no B0 run. Only the repair at global
+route was routed and signed off. The row on ``signoff/pending`` gives b0-r11's figure and its path,
+the lowest signed-off B0 figure.
+
+Slew at SS, data and clock pins
+-------------------------------
+
+signoff-b0-2 gives 926 pins over B0's 100 ps at SS and 18 at TT and FF. 908 are data pins, worst
+118.1 ps, which the ECO repaired to 95 ps on the global routes, where the extraction reads up to
+24% more on these nets. The other 18 are clock buffer inputs, worst ``clkbuf_leaf_27_core_clk/A``
+at 181.6 ps on the clock-gate tree's long level-2 net. Against the 75 ps clock limit,
+``scripts/check_clock_slew.tcl`` counts 28 clock pins at SS, and TT and FF were not run.
+``runs/eco-touched.rst`` shows that the drivers of these nets are over the limit at every size, so
+that within the ECO's rules, which allow a clock buffer only to be resized in place, the nets need
+other wires.
+
+.. list-table:: B0 slew at SS
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - repair target (data)
+     - ``runs/closure-1.rst``, ``runs/closure-2.rst``
+     - A0's flow repairs to B0's 100 ps on data pins and 75 ps on clock pins
+     - about 4,760 data-slew changes (ECO on route-2)
+     - 287 nets over their limit, 161 cells added and 16 resized (ECO on r8)
+     - yes
+   * - ECO slew step (data)
+     - ``runs/closure-4.rst``, ``runs/signoff-b0-1.rst``
+     - nets over their limit on A0's extraction offered to ``repair_design``
+     - 299 nets over 95 ps (r10's extraction)
+     - 1,253 pins over 100 ps, worst 257.4 ps (signoff-b0-1, b0-r10)
+     - yes
+   * - output ports (data)
+     - ``runs/closure-4.rst``
+     - a buffer at each offered output port's pin
+     - ``scan_out[15]`` 356.9 ps (r9, placement estimate)
+     - 45.7 ps (r9, placement estimate)
+     - yes
+   * - eco-touched (data)
+     - ``runs/eco-touched.rst``
+     - A0's wires kept on untouched nets, to remove the detours
+     - 1,223 data pins over 100 ps (b0-r10)
+     - 1,191 (eco-touched, 894 route violations)
+     - yes
+   * - slew on global routes (data)
+     - ``runs/signoff-b0-2.rst``
+     - data slew repaired on the global routes ahead of setup
+     - 1,253 pins, worst 257.4 ps (signoff-b0-1, b0-r10)
+     - 908 data pins, worst 118.1 ps (signoff-b0-2, b0-r11)
+     - yes
+   * - eco-margin (data)
+     - ``runs/eco-margin.rst``
+     - slew margin of 25% on the global routes
+     - 308 violations seen, 2,083 changes (b0-r11, global route)
+     - 2,384 violations seen, 5,038 changes, stopped before the detailed route
+     - yes
+   * - driver resizing (clock)
+     - ``runs/closure-2.rst``, ``runs/signoff-b0-2.rst``
+     - clock drivers resized in place a size a round, put back when still over
+     - 320.4 ps at ``clkbuf_leaf_27_core_clk/A`` (signoff-5, r11)
+     - 181.6 ps at the same pin after a new route, its driver put back from BUFx24 (signoff-b0-2)
+     - yes
+   * - eco-touched (clock)
+     - ``runs/eco-touched.rst``
+     - A0's clock wires kept, and BUFx24 timed on the two worst drivers
+     - 71 over 75 ps, worst 144.0 ps (b0-r10)
+     - 67, worst 217.1 ps, 207.1 ps with BUFx24 (eco-touched)
+     - no (made for data slew)
+
+For the data pins, six distinct attempts are counted, each recorded. The margin trial gave no
+extracted figure because it used 96% of the change budget and was stopped. For the clock pins, one
+attempt is counted, the resizing in place, which every B0 run has made since the ECO on r8. The
+other wires that ``runs/eco-touched.rst`` names were not routed. The clock pins have fewer than
+three recorded attempts. The rows on ``signoff/pending`` (``lifou_sg_b0:electrical`` and
+``b0_clock_slew``) give b0-r11's figures with these causes.
+
+Port-register skew
+------------------
+
+signoff-b0-2 gives the core_clk port registers 48.6 ps from the mean at SS against 44.5 ps (72 of
+765, worst ``u_engine.queue_current[7]``, early), 44.7 ps at TT and 46.1 ps at FF. It ties the fall
+from A0's 67.5 ps to the new route that the ECO gave ``clknet_2_3_0_core_clk``, the level-2 net of
+the clock-gate tree. The same row carries one register clock pin at 74.8 ps at TT against the
+clocks check's 60 ps (``u_core.g_tile[5].u_tile.bank_address[0][0]``), whose net was not looked
+at.
+
+.. list-table:: B0 port-register skew
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - b0-r10
+     - ``runs/signoff-b0-1.rst``
+     - the ECO on r10, 3 clock buffers resized in place and every net routed again
+     - 51.6 ps (signoff-4, r10)
+     - 50.0 ps (signoff-b0-1)
+     - no (made for setup, hold and slew)
+   * - b0-r11
+     - ``runs/signoff-b0-2.rst``
+     - the ECO on r11, 5 clock drivers resized in place and every net routed again
+     - 67.5 ps (signoff-5, r11)
+     - 48.6 ps (signoff-b0-2)
+     - no (made for setup, hold and slew)
+
+No attempt has been made for B0's port-register skew. This class has fewer than three recorded
+attempts, none at all. Its row on ``signoff/pending`` gives b0-r11's figure and no cause.
+
+Clock insertion and skew
+------------------------
+
+``scripts/check_clock_tree.tcl`` on b0-r11 gives core_clk 309.9 to 414.5 ps at SS, an insertion
+delay of 414.5 ps against 400 ps and a skew of 104.6 ps against 30 ps. B0 keeps A0's clock tree.
+The frozen check holds its topology, and a clock buffer may only be resized in place, so B0's
+figures follow the A0 base and the few drivers that the ECO resizes.
+
+.. list-table:: B0 clock insertion and skew
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - b0-r10
+     - ``runs/signoff-b0-1.rst``
+     - the ECO on r10
+     - 511.7 and 120.0 ps (signoff-4, r10)
+     - 515.3 and 123.0 ps (signoff-b0-1)
+     - no (made for setup, hold and slew)
+   * - b0-r11
+     - ``runs/signoff-b0-2.rst``
+     - the ECO on r11
+     - 452.3 and 140.5 ps (signoff-5, r11)
+     - 414.5 and 104.6 ps (signoff-b0-2)
+     - no (made for setup, hold and slew)
+
+No B0 record makes a change for the insertion delay or the skew. The A0 attempts above reach B0
+only through a new A0 base, and B0 has not been run on r13 or r14. This class has fewer than
+three recorded attempts, none of its own. The rows on ``signoff/pending`` (``b0_clock_insertion``
+and ``b0_clock_skew``) give b0-r11's figures and no cause.
+
+RTL against the netlist (tool)
+------------------------------
+
+B0 keeps every register and its name, and the frozen logic check passes. The command reports the
+same registers as for A0 as not equal. ``make -f eco/eco.mk check-b0-rtl`` on b0-r11 paired 12,120
+registers and proved 14,597 points (signoff-b0-2). No B0 record makes a change for this item. The
+four A0 attempts above were made on the synthesis that B0's netlist comes from. This class has
+fewer than three recorded attempts of its own, none at all. The row stands as a fault of the
+command and points to the A0 row and ``runs/rtl-proof-2.rst`` for its cause.
+
+Count by class
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 14 22
+
+   * - Class
+     - Row on ``signoff/pending``
+     - Attempts counted
+     - Three or more
+   * - A0 setup at SS
+     - ``lifou_sg:slack``
+     - 9
+     - yes
+   * - A0 port-register skew at SS
+     - ``lifou_sg:clocks``
+     - 2
+     - no
+   * - A0 slew at SS
+     - ``lifou_sg:electrical``
+     - 6
+     - yes
+   * - A0 clock insertion delay at SS
+     - ``clock_insertion``
+     - 4
+     - yes
+   * - A0 clock skew at SS
+     - ``clock_skew``
+     - 5
+     - yes
+   * - A0 rtl
+     - ``lifou_sg:rtl`` ('tool:')
+     - 4
+     - yes (a fault of the command)
+   * - B0 setup at SS
+     - ``lifou_sg_b0:slack``
+     - 3
+     - yes
+   * - B0 slew at SS, data pins
+     - ``lifou_sg_b0:electrical``
+     - 6
+     - yes
+   * - B0 slew at SS, clock pins
+     - ``lifou_sg_b0:electrical``, ``b0_clock_slew``
+     - 1
+     - no
+   * - B0 port-register skew
+     - ``lifou_sg_b0:clocks``
+     - 0
+     - no
+   * - B0 clock insertion and skew
+     - ``b0_clock_insertion``, ``b0_clock_skew``
+     - 0
+     - no
+   * - B0 rtl
+     - ``lifou_sg_b0:rtl`` ('tool:')
+     - 0 of its own
+     - no (a fault of the command)
+
+Not checked
+===========
+
+No run was made for this record, and no figure was measured again. Most clock trials stopped at
+the clock step or at global route, so their figures are estimates that were never extracted. The
+port-register skew was not read in any clock trial. The rows for ``lifou_sg:clocks``,
+``clock_insertion``, ``clock_skew``, ``lifou_sg_b0:clocks``, ``b0_clock_insertion`` and
+``b0_clock_skew`` give no cause, and two rows give a figure that an earlier record bettered
+(``lifou_sg:slack`` and ``lifou_sg:clocks``, above).
