@@ -629,6 +629,7 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - n/a
      - 84,550
+     - n/a
    * - rtl-change-6
      - 069469f, fc8e040 and ffefe3f (RTL change 6)
      - bench, coverage and mutants on RTL and synthesis of the block alone (runs/rtl-change-6.rst):
