@@ -57,7 +57,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_3_place_gp.odb flow/resize_pre.tc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report \
 		LSG_REPORT_ODB=3_place.odb LSG_REPORT_SDC=3_place.sdc
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_post.tcl
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/clock.tcl flow/clock_post.tcl \
+		flow/clock_ports.tcl
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 

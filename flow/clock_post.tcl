@@ -347,7 +347,10 @@ estimate_parasitics -placement
 # The gates' tree has its level-2 buffers near the middle of the block and drives some leaves over
 # 100 um away, which made the tiles' gates the latest branches of r13. Such a leaf (over 80 um from
 # its driver) moves to the input net of the register tree's nearest level-3 buffer, if that is
-# within 40 um. The rule is by distance because estimates misread these stages by over 30 ps.
+# within 50 um. The rule is by distance because estimates misread these stages by over 30 ps. At
+# 40 um, clkbuf_leaf_20_core_clk stayed 111 um from its driver and 49 um from the nearest level-3
+# buffer, and at global route it saw 314 ps of transition and put a register of tile 7 80 ps after
+# the mean.
 set taps {}
 foreach leaf $leaves {
   set level5 [lsg_driver [[[lindex $leaf 0] findITerm A] getNet]]
@@ -396,7 +399,7 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  if { $best eq "" || $best_distance > [lsg_dbu 40.0] } {
+  if { $best eq "" || $best_distance > [lsg_dbu 50.0] } {
     continue
   }
   [$inst findITerm A] disconnect
@@ -410,7 +413,31 @@ estimate_parasitics -placement
 
 # The tree builder leaves some level-5 buffers well off their leaves, and those leaves came 70 ps
 # late at r13's sign-off. A level-5 buffer over 15 um from the centre of its loads moves there when
-# that does not lengthen its input wire.
+# that does not lengthen its input wire, or when a macro lies between them. The router takes clock
+# nets around the event queue macro rather than over it. In r15 the net of
+# clkbuf_5_26_0_core_clk_regs, east of the macro with its 12 leaves west of it, went 30 um south
+# around it, and its leaves saw 240 ps of transition and came 60 ps later than the estimate. Around
+# the macro, the single-load input wire costs less.
+set ::lsg_macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::lsg_macro_boxes [$inst getBBox]
+  }
+}
+
+proc lsg_crosses_macro { x0 y0 x1 y1 } {
+  foreach box $::lsg_macro_boxes {
+    for {set step 0} {$step <= 20} {incr step} {
+      set x [expr { $x0 + ($x1 - $x0) * $step / 20.0 }]
+      set y [expr { $y0 + ($y1 - $y0) * $step / 20.0 }]
+      if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set level5_drivers {}
 foreach leaf $leaves {
   set driver [lsg_driver [[[lindex $leaf 0] findITerm A] getNet]]
@@ -435,13 +462,21 @@ foreach driver $level5_drivers {
   set offset [expr { abs($centre_x - $x) + abs($centre_y - $y) }]
   set input_before [expr { abs($parent_x - $x) + abs($parent_y - $y) }]
   set input_after [expr { abs($parent_x - $centre_x) + abs($parent_y - $centre_y) }]
-  if { $offset <= [lsg_dbu 15.0] || $input_after > $input_before } {
+  set across [lsg_crosses_macro $x $y $centre_x $centre_y]
+  if { $offset <= [lsg_dbu 15.0] || ($input_after > $input_before && !$across) } {
     continue
   }
   lassign [$driver getLocation] corner_x corner_y
   $driver setLocation [expr { round($corner_x + $centre_x - $x) }] [expr { round($corner_y + $centre_y - $y) }]
-  puts [format "lifou_sg %s moved %.1f um to the centre of its %d loads" [$driver getName] \
-    [lsg_um $offset] [llength $loads]]
+
+  # the tree builder's dummy loads go with the buffer, so that its net stays on one side
+  foreach pin $loads {
+    if { [string match clkload* [[$pin getInst] getName]] } {
+      [$pin getInst] setLocation {*}[$driver getLocation]
+    }
+  }
+  puts [format "lifou_sg %s moved %.1f um to the centre of its %d loads%s" [$driver getName] \
+    [lsg_um $offset] [llength $loads] [expr { $across ? ", across a macro" : "" }]]
 }
 estimate_parasitics -placement
 
@@ -526,6 +561,8 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 puts [format "lifou_sg branches balanced to %.1f ps: %d buffers added at gates, %d at leaves, %d branches moved up" \
   $target $gate_pads [expr { $::lsg_pad_count - $gate_pads }] $moved]
+
+source $::env(FLOW_DIR)/clock_ports.tcl
 
 # Only hold is repaired here, at both corners. Setup repair of every failing endpoint took over
 # 20 minutes for 400 moves on this tree, so it waits for the global route's parasitics.
