@@ -660,3 +660,29 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 84,645
      - n/a
+   * - port-skew t1
+     - 71061ae (RTL change 6), branch port-skew with the 40 um tap of cts-6
+     - clock step and global route from r15's placed database, 3 threads (runs/port-skew-1.rst):
+       level-5 buffers with the event queue macro between them and their leaves moved to the
+       leaves, port registers over 20 ps from the mean moved to a fitting leaf; port registers
+       -31.1 to +79.7 ps from the mean at global route (r15 +71.9), one outside behind a gates'
+       tree leaf with 314.5 ps of transition; failed
+     - -59.0 (global route)
+     - -14,052
+     - +10.0
+     - 0
+     - n/a
+     - 84,351
+     - n/a
+   * - port-skew t2
+     - 71061ae (RTL change 6), flow f313697
+     - as t1, with the gates' tree leaf tap at 50 um (runs/port-skew-1.rst): all 767 port
+       registers within 44.5 ps of the mean at global route (-16.5 to +42.4 ps, r15 8 outside),
+       core_clk registers 363.8 to 443.8 ps (skew 79.9 ps, r15 112.2); not routed in detail
+     - -54.6 (global route)
+     - -11,881
+     - +10.0
+     - 0
+     - n/a
+     - 84,116
+     - n/a
