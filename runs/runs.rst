@@ -686,3 +686,17 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 84,116
      - n/a
+   * - r15
+     - 71061ae (RTL change 6), flow 71061ae to global route, 116df9a after it
+     - r15's global route continued with ``make final NUM_CORES=12``: two detailed routes with 0
+       violations in 1 hour 5 and 1 hour 8 minutes; sign-off signoff-9 (``make signoff-a0
+       NUM_CORES=12``, runs/signoff-9.rst): SIGNOFF OPEN, 24 passed; setup -95.7 ps over 691
+       endpoints, hold -7.6 ps at FF on one scan input, 13 clock leaf inputs over 150 ps, one port
+       register over 44.5 ps, all on three clock nets
+     - -95.7
+     - -12,040
+     - -7.6
+     - 0
+     - 0
+     - 85,039
+     - 12,082
