@@ -160,6 +160,20 @@ proc lsg_clock_pins_over { limit } {
   return $drivers
 }
 
+# A clock buffer keeps its origin, so a larger size must still end inside its row. Next to a
+# macro's channel the row can end within a cell width (r15, stash entry 1's leaf buffer).
+proc lsg_fits_row { inst master } {
+  set box [$inst getBBox]
+  set right [expr { [$box xMin] + [$master getWidth] }]
+  foreach row [[ord::get_db_block] getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= $right } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clock_resized [dict create]
 for { set round 1 } { $round <= $::env(LSG_ECO_CLOCK_ROUNDS) } { incr round } {
   set drivers [lsg_clock_pins_over $clock_slew_limit]
@@ -171,6 +185,10 @@ for { set round 1 } { $round <= $::env(LSG_ECO_CLOCK_ROUNDS) } { incr round } {
     set inst [sta::sta_to_db_inst $cell]
     set larger [lsg_larger_size $sizes [[$inst getMaster] getName]]
     if { $larger eq "" } {
+      continue
+    }
+    if { ![lsg_fits_row $inst [[ord::get_db] findMaster $larger]] } {
+      puts "clock driver [$inst getName] kept: $larger would leave its row"
       continue
     }
     if { ![dict exists $clock_resized [$inst getName]] } {
