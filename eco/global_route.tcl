@@ -75,9 +75,14 @@ if { $setup_iterations > 0 } {
   set used [lsg_groute_step "global route" $start_cells $budget]
 
   set clock_cells {}
+  set clock_nets {}
   foreach pin [get_pins -hierarchical *] {
     if { [sta::pin_direction $pin] eq "output" && [sta::is_clock $pin] } {
       lappend clock_cells [get_cells -of_objects $pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" && $net ne "NULL" } {
+        lappend clock_nets $net
+      }
     }
   }
   set clock_cells [lsort -unique $clock_cells]
@@ -89,8 +94,15 @@ if { $setup_iterations > 0 } {
   # placement estimates, where most of them read under the limit (86 of 299 nets on r10, see
   # runs/eco-touched.rst), so they kept their slew. Here every net has a global route, and
   # repair_design sees the wires that the detailed router will follow. Clock cells stay untouched.
+  # The clock gates are released and the clock nets kept instead, as in the hold repair, since the
+  # repair stops with RSZ-3006 when a net that it buffers ends on a kept gate's enable (r15, stash
+  # entry 0's enable).
   global_route -start_incremental
+  unset_dont_touch $clock_gates
+  set_dont_touch $clock_nets
   repair_design -slew_margin $::env(LSG_ECO_GROUTE_SLEW_MARGIN_PCT) -verbose
+  unset_dont_touch $clock_nets
+  set_dont_touch $clock_gates
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   set used [lsg_groute_step "slew at global route" $start_cells $budget]
