@@ -480,6 +480,94 @@ foreach driver $level5_drivers {
 }
 estimate_parasitics -placement
 
+# The tree builder cuts a gated tree's sink region into rectangles without regard to macros, and a
+# leaf whose rectangle centre falls on the event queue macro is legalized to the macro's west edge.
+# In r15 eight leaves of the stash entries' trees stood there at x = 197 um with most of their
+# registers 20 to 30 um east of the macro. The placement estimate runs these nets over the macro,
+# the router takes them around it, and which of them it takes the long way changes from run to run
+# (entry 3's leaf at signoff-9 with 137.4 ps at its register clock pins at TT, entry 4's at
+# port-skew-1's global route with 147.4 ps). Registers that a leaf reaches only across a macro, by
+# either L-shaped path, get a buffer of their own at their centre, fed from the leaf's input net. A
+# leaf with no register left on its own side moves to its registers instead, with its dummy loads.
+proc lsg_macro_between { x0 y0 x1 y1 } {
+  set first [expr { [lsg_crosses_macro $x0 $y0 $x1 $y0] || [lsg_crosses_macro $x1 $y0 $x1 $y1] }]
+  set second [expr { [lsg_crosses_macro $x0 $y0 $x0 $y1] || [lsg_crosses_macro $x0 $y1 $x1 $y1] }]
+  return [expr { $first && $second }]
+}
+
+set split 0
+set shifted 0
+foreach net [lsg_core_clock_nets] {
+  set driver [lsg_driver $net]
+  if { $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+    continue
+  }
+  lassign [lsg_centre [list [$driver findITerm Y]]] x y
+  set near {}
+  set far {}
+  foreach pin [$net getITerms] {
+    if { [$pin isOutputSignal] || ![lsg_is_register [$pin getInst]] } {
+      continue
+    }
+    lassign [lsg_centre [list $pin]] pin_x pin_y
+    if { [lsg_macro_between $x $y $pin_x $pin_y] } {
+      lappend far $pin
+    } else {
+      lappend near $pin
+    }
+  }
+  if { [llength $far] == 0 } {
+    continue
+  }
+
+  # a centre that falls on a macro takes the nearest far register instead
+  lassign [lsg_centre $far] centre_x centre_y
+  foreach box $::lsg_macro_boxes {
+    if { $centre_x > [$box xMin] && $centre_x < [$box xMax] && $centre_y > [$box yMin] && $centre_y < [$box yMax] } {
+      set best_distance ""
+      foreach pin $far {
+        lassign [lsg_centre [list $pin]] pin_x pin_y
+        set distance [expr { abs($pin_x - $centre_x) + abs($pin_y - $centre_y) }]
+        if { $best_distance eq "" || $distance < $best_distance } {
+          set best_distance $distance
+          set best_x $pin_x
+          set best_y $pin_y
+        }
+      }
+      set centre_x $best_x
+      set centre_y $best_y
+    }
+  }
+
+  if { [llength $near] == 0 } {
+    lassign [$driver getLocation] corner_x corner_y
+    $driver setLocation [expr { round($corner_x + $centre_x - $x) }] [expr { round($corner_y + $centre_y - $y) }]
+    foreach pin [$net getITerms] {
+      if { [string match clkload* [[$pin getInst] getName]] } {
+        [$pin getInst] setLocation {*}[$driver getLocation]
+      }
+    }
+    puts [format "lifou_sg %s moved %.1f um across a macro to its %d registers" [$driver getName] \
+      [lsg_um [expr { abs($centre_x - $x) + abs($centre_y - $y) }]] [llength $far]]
+    incr shifted
+    continue
+  }
+  incr split
+  set buffer [lsg_clock_buffer clkbuf_side_$split [list [expr { round($centre_x) }] [expr { round($centre_y) }]]]
+  set side_net [lsg_clock_net clknet_side_$split]
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $side_net
+  foreach pin $far {
+    $pin disconnect
+    $pin connect $side_net
+  }
+  puts [format "lifou_sg %s: %d of %d registers across a macro moved to %s at (%.1f, %.1f)" \
+    [$driver getName] [llength $far] [expr { [llength $far] + [llength $near] }] [$buffer getName] \
+    [lsg_um $centre_x] [lsg_um $centre_y]]
+}
+puts "lifou_sg leaves across a macro: $split split, $shifted moved to their registers"
+estimate_parasitics -placement
+
 # Every branch is brought to the median of the ungated registers, which most gated registers talk
 # to. A higher target is set by the late branches themselves and pads the rest up to them. Early
 # gates get one buffer (about 21 ps at SS) per pass ahead of the gate while their registers are
