@@ -700,3 +700,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 85,039
      - 12,082
+   * - gated-leaves t1
+     - 71061ae (RTL change 6), flow 82f1260
+     - clock step and global route from r15's placed database, 3 threads (runs/gated-leaves-1.rst):
+       registers that a stash entry's leaf reaches only across the event queue macro get a buffer
+       of their own, or the leaf moves to them (3 split, 5 moved); no leaf net across a macro,
+       worst register clock pin 44.8 ps at TT (port-skew t2 147.4), core_clk registers 363.9 to
+       415.6 ps (skew 51.7 ps), port registers -16.1 to +24.4 ps from the mean; worst endpoint
+       stash entry 0's gate enable, hold +6.7 ps on one scan input; not routed in detail
+     - -77.9 (global route)
+     - -5,251
+     - +6.7
+     - 0
+     - n/a
+     - 84,368
+     - n/a
