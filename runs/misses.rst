@@ -213,6 +213,38 @@ gates' tree leaf ``clkbuf_leaf_20_core_clk`` whose input reads 199.8 ps. port-sk
 leaf, and it has not been routed. The lowest routed figure is 47.8 ps on r8 (signoff-2), with
 more registers outside than r15's one.
 
+Register clock pin slew at TT
+-----------------------------
+
+The clocks item also holds every register clock pin to 60 ps at TT. signoff-6 read 90.0 ps on r12
+at ``g_tile[5].u_tile.bank_address[0][0]`` and signoff-7 84.2 ps on r13, and r14 met it with
+57.6 ps (signoff-8). On r15 (signoff-9) ten pins are over, worst 137.4 ps at
+``u_stash.binding[462]``, on the leaf net of stash entry 3's gated clock. Its buffer stands at the
+west edge of the event queue macro and most of its registers lie east of it, so the router takes
+the net around the macro, while the placement estimate runs it straight over.
+
+.. list-table:: A0 register clock pin slew at TT
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - gated-leaves-1 t1
+     - ``runs/gated-leaves-1.rst``
+     - registers that a leaf reaches only across a macro get a leaf buffer of their own, and a leaf
+       with no register left on its side moves to its registers
+     - 147.4 ps at TT, 11 pins over 60 ps (port-skew-1 t2, global route)
+     - 44.8 ps at TT, none over 60 ps (t1, global route)
+     - yes
+
+One attempt is counted, made on r15's cause and judged at global route only. No record names a
+change for the item before r14 met it. This class has fewer than three recorded attempts on its
+present cause.
+
 Slew at SS
 ----------
 
@@ -817,6 +849,10 @@ Count by class
      - ``lifou_sg:clocks``
      - 3
      - yes
+   * - A0 register clock pin slew at TT
+     - ``lifou_sg:clocks``
+     - 1
+     - no
    * - A0 slew at SS
      - ``lifou_sg:electrical``
      - 6
