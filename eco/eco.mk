@@ -134,7 +134,7 @@ signoff-b0: eco
 own-checks-b0:
 	@passed=0; failed=0; \
 	for check in $(ECO_OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "own check failed: $$check"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
