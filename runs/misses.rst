@@ -590,8 +590,19 @@ not known.
 B0
 ==
 
+B0 is now the ECO on r15 (run b0-r15, eco/ of commit 4acccdf, sign-off signoff-b0-3). Its figures
+and the causes traced in ``runs/signoff-b0-3.rst`` come first in each section below, and the
+earlier text gives b0-r11's (signoff-b0-2), from which the attempts are counted.
+
 Setup at SS
 -----------
+
+signoff-b0-3 gives -61.8 ps at SS on b0-r15, with 312 of 26,684 endpoints failing and -5.9 ns in
+all, the best B0 figure so far. The worst path runs from a stash entry register
+(``u_stash.binding[590]``) through the stash lookup into ``u_stash.hit``. Hold misses by 7.8 ps at
+FF with B0's 10 ps on 5 endpoints, into stash registers whose leaf net crosses the event queue
+macro and reads 213 ps of transition at their clock pins.
+
 
 signoff-b0-2 gives -90.8 ps at SS on b0-r11, with 593 of 26,280 endpoints failing and -12.0 ns in
 all. The worst path runs from the engine's state register through the decode of the write and
@@ -672,6 +683,15 @@ the lowest signed-off B0 figure.
 
 Slew at SS, data and clock pins
 -------------------------------
+
+signoff-b0-3 gives 1,002 pins over B0's 100 ps at SS on b0-r15 (48 at TT, 44 at FF): 952 data
+pins, worst 116.6 ps, and 50 clock pins, worst ``clkbuf_leaf_20_core_clk/A`` at 224.2 ps and the
+stash registers behind the leaves that cross the event queue macro at up to 216.6 ps.
+``scripts/check_clock_slew.tcl`` counts 73 clock pins over 75 ps at SS. The two leaf buffers of
+stash entries 1 and 3 stand at the end of their rows, so the ECO cannot size them up in place,
+and the other drivers are over the limit at every size. The clock steps of port-skew-1 and
+gated-leaves-1, merged after r15, move or split these nets in A0.
+
 
 signoff-b0-2 gives 926 pins over B0's 100 ps at SS and 18 at TT and FF. 908 are data pins, worst
 118.1 ps, which the ECO repaired to 95 ps on the global routes, where the extraction reads up to
@@ -816,7 +836,9 @@ figures follow the A0 base and the few drivers that the ECO resizes.
      - no (made for setup, hold and slew)
 
 No B0 record makes a change for the insertion delay or the skew. The A0 attempts above reach B0
-only through a new A0 base, and B0 has not been run on r13 or r14. This class has fewer than
+only through a new A0 base. On b0-r15 ``make -f eco/eco.mk check-b0-clock`` gives core_clk 324.3 to
+434.4 ps, an insertion delay of 434.4 ps and a skew of 110.1 ps, later and wider than r15's 416.0
+and 86.6 ps. Which branch sets the late end on b0-r15 was not read. This class has fewer than
 three recorded attempts, none of its own. The rows on ``signoff/pending`` (``b0_clock_insertion``
 and ``b0_clock_skew``) give b0-r11's figures and no cause.
 
