@@ -715,3 +715,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - 84,368
      - n/a
+   * - b0-r15
+     - as r15, eco/ 4acccdf
+     - B0 ECO on r15 after two fixes to eco/ (a clock buffer is not grown past its row's end; the
+       slew repair on global routes releases the clock gates): detailed route of every net
+       (0 violations, 1 hour 14 minutes), sign-off signoff-b0-3 (SIGNOFF OPEN, 25 passed); 3,609
+       changes (4.24%) (runs/signoff-b0-3.rst)
+     - -61.8
+     - -5,856
+     - -7.8
+     - 0
+     - 0
+     - 87,736
+     - 12,349
