@@ -44,11 +44,12 @@ and no release has been declared on r15.
   passed 6 of 8: the clock slew check (73 pins over 75 ps) and the clock tree check fail.
 - runs/misses.rst lists each open miss with its cause, its recorded attempts and their figures.
   A0's setup, slew, port-register skew, insertion delay and skew have had three or more; the
-  register clock pin slew at TT, new in r15, has had one on its present cause, and B0's clock figures have
-  fewer than three of their own, since B0 keeps A0's tree and may only resize its buffers in place.
+  register clock pin slew at TT, new in r15, has had one on its present cause, and B0's clock
+  figures have fewer than three of their own, since B0 keeps A0's tree and may only resize its
+  buffers in place. Neither issue of closure is therefore done by that rule.
 - Merged after r15 and not yet routed: the clock steps of port-skew-1 (commit 2d837f3,
-  runs/port-skew-1.rst) and gated-leaves-1 (commit 64b23ca, runs/gated-leaves-1.rst). The first It moves level-5 buffers that have the event queue macro between them and
-  their loads, moves gates' tree leaves from 50 um instead of 40, and moves port registers far from
+  runs/port-skew-1.rst) and gated-leaves-1 (commit 64b23ca, runs/gated-leaves-1.rst). The first
+  moves level-5 buffers that have the event queue macro between them and their loads, moves gates' tree leaves from 50 um instead of 40, and moves port registers far from
   the mean to a fitting leaf. On r15's placement at global route every port register is within
   44.5 ps of the mean (r15: 8 outside), skew is 79.9 ps (112.2) and setup after the route's repair
   -54.6 ps (-84.9). The second gives registers that a clock leaf reaches only across a macro a
