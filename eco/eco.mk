@@ -36,11 +36,23 @@ ECO_GROUTE_SLEW_MARGIN ?= 5
 # What the detailed router routes: all, every net from the ECO's global route, or touched, only
 # the nets that the ECO changed, on A0's database with A0's wires on every other net.
 ECO_ROUTE_SCOPE ?= all
+
+# Clock tree resizing aims at B0's insertion limit and the sign-off's port-register window, less
+# a margin, and keeps a size only when it gains at least ECO_CLOCK_GAIN ps. One round slows the
+# branch of the earliest registers.
+ECO_CLOCK_INSERTION ?= 400
+ECO_PORT_SKEW ?= 44.5
+ECO_CLOCK_MARGIN ?= 5
+ECO_CLOCK_GAIN ?= 0.5
+ECO_CLOCK_EARLY_ROUNDS ?= 1
 ECO_REPAIR = LSG_ECO_START=$(ECO_START) LSG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) \
 	LSG_ECO_SPEF_FAST=$(ECO_SPEF_FAST) LSG_ECO_SDC=$(ECO_SDC_FUNC) LSG_ECO_CLOCK_SLEW=75 \
 	LSG_ECO_SLEW_MARGIN=5 LSG_ECO_CLOCK_ROUNDS=6 LSG_ECO_SLEW_MARGIN_PCT=5 \
 	LSG_ECO_BUDGET_PERCENT=6 LSG_ECO_HOLD_RESERVE=600 LSG_ECO_SETUP_MARGIN=10 \
-	LSG_ECO_TNS_PERCENT=20 LSG_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) LSG_ECO_HOLD_MARGIN=3
+	LSG_ECO_TNS_PERCENT=20 LSG_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) LSG_ECO_HOLD_MARGIN=3 \
+	LSG_ECO_CLOCK_INSERTION=$(ECO_CLOCK_INSERTION) LSG_ECO_PORT_SKEW=$(ECO_PORT_SKEW) \
+	LSG_ECO_CLOCK_MARGIN=$(ECO_CLOCK_MARGIN) LSG_ECO_CLOCK_GAIN=$(ECO_CLOCK_GAIN) \
+	LSG_ECO_CLOCK_EARLY_ROUNDS=$(ECO_CLOCK_EARLY_ROUNDS)
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/changes.tsv

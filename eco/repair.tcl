@@ -160,18 +160,44 @@ proc lsg_clock_pins_over { limit } {
   return $drivers
 }
 
+# clock tree cells by row
+set clock_tree_rows [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if { [sta::pin_direction $pin] ne "input" || ![sta::is_clock $pin] } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if { [regexp {^(BUF|INV|CKINVDC|ICG)} [[$inst getMaster] getName]] } {
+    dict set clock_tree_rows [[$inst getBBox] yMin] [$inst getName] $inst
+  }
+}
+
 # A clock buffer keeps its origin, so a larger size must still end inside its row. Next to a
-# macro's channel the row can end within a cell width (r15, stash entry 1's leaf buffer).
+# macro's channel the row can end within a cell width (r15, stash entry 1's leaf buffer). It may
+# cover other cells, which are legalized around it, but never another clock tree cell, because
+# that cell would then move (b0-r15 moved clkbuf_pad_275 from under clkbuf_3_4_0_core_clk_regs).
 proc lsg_fits_row { inst master } {
   set box [$inst getBBox]
   set right [expr { [$box xMin] + [$master getWidth] }]
+  set inside 0
   foreach row [[ord::get_db_block] getRows] {
     set row_box [$row getBBox]
     if { [$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= $right } {
-      return 1
+      set inside 1
     }
   }
-  return 0
+  if { !$inside } {
+    return 0
+  }
+  if { [dict exists $::clock_tree_rows [$box yMin]] } {
+    dict for {name other} [dict get $::clock_tree_rows [$box yMin]] {
+      set other_box [$other getBBox]
+      if { $other ne $inst && [$other_box xMin] < $right && [$other_box xMax] > [$box xMin] } {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 set clock_resized [dict create]
@@ -188,7 +214,7 @@ for { set round 1 } { $round <= $::env(LSG_ECO_CLOCK_ROUNDS) } { incr round } {
       continue
     }
     if { ![lsg_fits_row $inst [[ord::get_db] findMaster $larger]] } {
-      puts "clock driver [$inst getName] kept: $larger would leave its row"
+      puts "clock driver [$inst getName] kept: $larger would leave its row or cover a clock cell"
       continue
     }
     if { ![dict exists $clock_resized [$inst getName]] } {
@@ -220,6 +246,340 @@ dict for {cell pins} $drivers {
 }
 puts "clock drivers resized: [dict size $clock_resized]"
 lsg_report_step clock $start_cells $budget
+
+# clock insertion, skew and port registers
+
+# The late end of core_clk sits on long clock nets whose far loads stay over the slew limit at
+# every size, so the slew step above puts their drivers back. A size between the two can still
+# cut the stage delay. Such drivers above late registers step up one size at a time while the
+# latest register below them gets earlier. The branch that holds the earliest registers goes to
+# a slower threshold voltage instead. Figures are late arrivals at the slow corner on A0's
+# extraction, and port registers are judged against the mean of every core_clk register.
+proc lsg_register_clock_pins { } {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    if { ![string match *u_macro* [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc lsg_late_arrivals { pins } {
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [expr { [get_property $pin arrival_max_rise] * 1.0 }]
+  }
+  return $arrivals
+}
+
+proc lsg_clock_input { cell } {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if { [sta::is_clock $pin] } {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc lsg_clock_driver { pin } {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if { $driver eq "" } {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+# clock cells from a register's clock pin up to the root, nearest first
+proc lsg_clock_ancestors { pin } {
+  set cells {}
+  while { [set cell [lsg_clock_driver $pin]] ne "" } {
+    lappend cells $cell
+    set pin [lsg_clock_input $cell]
+    if { $pin eq "" } {
+      break
+    }
+  }
+  return $cells
+}
+
+proc lsg_registers_below { cell } {
+  set found {}
+  set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if { $net eq "" || $net eq "NULL" } {
+    return {}
+  }
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set load [get_cells -of_objects $pin]
+    set name [get_property $load ref_name]
+    if { [regexp {^(SDF|DFF)} $name] } {
+      if { ![string match *u_macro* [get_full_name $pin]] } {
+        lappend found $pin
+      }
+    } elseif { [regexp {^(BUF|ICG|INV|CKINVDC)} $name] } {
+      set found [concat $found [lsg_registers_below $load]]
+    }
+  }
+  return $found
+}
+
+# port registers as the functional mode sees them, with scan_en held at 0
+proc lsg_port_register_pins { register_pins } {
+  set core [dict create]
+  foreach pin $register_pins {
+    dict set core [get_full_name $pin] $pin
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni {core_clk ring_clk scan_en} } {
+      lappend inputs $port
+    }
+  }
+  set found [dict create]
+  foreach delay {max min} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay $delay -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+      lappend ends [get_property $path endpoint]
+    }
+    foreach path [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 100000 \
+        -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+      lappend ends [get_property $path startpoint]
+    }
+    foreach end $ends {
+      set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+      if { $clock_pin ne "" && [dict exists $core [get_full_name $clock_pin]] } {
+        dict set found [get_full_name $clock_pin] [dict get $core [get_full_name $clock_pin]]
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  return [dict values $found]
+}
+
+# insertion, skew, port registers furthest before and after the mean, and those outside the limit
+proc lsg_clock_figures { register_pins port_pins port_limit } {
+  set arrivals [lsg_late_arrivals $register_pins]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  set early 0.0
+  set late 0.0
+  set outside 0
+  foreach arrival [lsg_late_arrivals $port_pins] {
+    set offset [expr { $arrival - $mean }]
+    set early [expr { min($early, $offset) }]
+    set late [expr { max($late, $offset) }]
+    if { abs($offset) > $port_limit } {
+      incr outside
+    }
+  }
+  set high [tcl::mathfunc::max {*}$arrivals]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  return [list $high [expr { $high - $low }] $early $late $outside $mean]
+}
+
+proc lsg_vt_variant { master vt } {
+  regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$vt" other
+  if { [[ord::get_db] findMaster $other] eq "NULL" } {
+    return ""
+  }
+  return $other
+}
+
+proc lsg_clock_resize { cell master } {
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+}
+
+set clock_margin $::env(LSG_ECO_CLOCK_MARGIN)
+set clock_gain $::env(LSG_ECO_CLOCK_GAIN)
+set insertion_limit $::env(LSG_ECO_CLOCK_INSERTION)
+set port_limit $::env(LSG_ECO_PORT_SKEW)
+set register_pins [lsg_register_clock_pins]
+set port_pins [lsg_port_register_pins $register_pins]
+set tree_before [lsg_clock_figures $register_pins $port_pins $port_limit]
+set slew_before 0
+dict for {cell pins} [lsg_clock_pins_over $clock_slew_limit] {
+  incr slew_before [llength $pins]
+}
+set tree_resized [dict create]
+
+# late branches: registers past the insertion aim and port registers past the skew aim
+lassign $tree_before - - - - - mean
+set late_pins {}
+foreach pin $register_pins arrival [lsg_late_arrivals $register_pins] {
+  if { $arrival > $insertion_limit - $clock_margin } {
+    lappend late_pins $pin
+  }
+}
+foreach pin $port_pins arrival [lsg_late_arrivals $port_pins] {
+  if { $arrival - $mean > $port_limit - $clock_margin } {
+    lappend late_pins $pin
+  }
+}
+set slow_drivers [lsg_clock_pins_over $clock_slew_limit]
+set candidates [dict create]
+foreach pin $late_pins {
+  foreach cell [lsg_clock_ancestors $pin] {
+    if { [dict exists $slow_drivers $cell] && [regexp {^BUF} [get_property $cell ref_name]] } {
+      dict set candidates [get_full_name $cell] $cell
+    }
+  }
+}
+dict for {name cell} $candidates {
+  set inst [sta::sta_to_db_inst $cell]
+  set below [lsg_registers_below $cell]
+  set best [tcl::mathfunc::max {*}[lsg_late_arrivals $below]]
+  lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion - - late_port
+  set start [get_property $cell ref_name]
+  set current $start
+  set tried {}
+  set faster [lsg_vt_variant $current SL]
+  if { $faster ne "" && $faster ne $current } {
+    lappend tried $faster
+  }
+  while { [llength $tried] || [set larger [lsg_larger_size $sizes $current]] ne "" } {
+    if { [llength $tried] } {
+      set next [lindex $tried 0]
+      set tried {}
+    } else {
+      set next $larger
+    }
+    if { ![lsg_fits_row $inst [[ord::get_db] findMaster $next]] } {
+      break
+    }
+    lsg_clock_resize $cell $next
+    set latest [tcl::mathfunc::max {*}[lsg_late_arrivals $below]]
+    lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion_now - - late_port_now
+    if { $latest > $best - $clock_gain || $insertion_now > $insertion + 0.1 || $late_port_now > $late_port + 0.1 } {
+      lsg_clock_resize $cell $current
+      break
+    }
+    set current $next
+    set best $latest
+    set insertion $insertion_now
+    set late_port $late_port_now
+  }
+  if { $current ne $start } {
+    dict set tree_resized [$inst getName] $start
+    if { ![dict exists $clock_resized [$inst getName]] } {
+      dict set clock_resized [$inst getName] $start
+    }
+  }
+  puts [format "clock late branch %s: %s to %s, latest register below %.1f ps" [$inst getName] $start $current $best]
+}
+
+# Port registers still late get their own branch sped up, from the buffer nearest the register
+# up to its clock gate, one size each. Above the gate a buffer serves whole tiles, and the step
+# above has already sized those.
+proc lsg_offset { pin register_pins } {
+  set arrivals [lsg_late_arrivals $register_pins]
+  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+  return [expr { [lindex [lsg_late_arrivals [list $pin]] 0] - $mean }]
+}
+
+proc lsg_pins_over_count { limit } {
+  set count 0
+  dict for {cell pins} [lsg_clock_pins_over $limit] {
+    incr count [llength $pins]
+  }
+  return $count
+}
+
+lassign [lsg_clock_figures $register_pins $port_pins $port_limit] - - - - - mean
+set late_ports {}
+foreach pin $port_pins arrival [lsg_late_arrivals $port_pins] {
+  if { $arrival - $mean > $port_limit - $clock_margin } {
+    lappend late_ports [list [expr { $arrival - $mean }] $pin]
+  }
+}
+foreach entry [lsort -real -decreasing -index 0 $late_ports] {
+  set pin [lindex $entry 1]
+  foreach cell [lsg_clock_ancestors $pin] {
+    set offset [lsg_offset $pin $register_pins]
+    if { $offset <= $port_limit - $clock_margin || ![regexp {^BUF} [get_property $cell ref_name]] } {
+      break
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set start [get_property $cell ref_name]
+    set larger [lsg_larger_size $sizes $start]
+    if { $larger eq "" || ![lsg_fits_row $inst [[ord::get_db] findMaster $larger]] } {
+      continue
+    }
+    lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion
+    set slow_pins [lsg_pins_over_count $clock_slew_limit]
+    lsg_clock_resize $cell $larger
+    set offset_now [lsg_offset $pin $register_pins]
+    lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion_now
+    if { $offset_now > $offset - $clock_gain || $insertion_now > $insertion + 0.1 ||
+         [lsg_pins_over_count $clock_slew_limit] > $slow_pins } {
+      lsg_clock_resize $cell $start
+      continue
+    }
+    if { ![dict exists $tree_resized [$inst getName]] } {
+      dict set tree_resized [$inst getName] $start
+    }
+    if { ![dict exists $clock_resized [$inst getName]] } {
+      dict set clock_resized [$inst getName] $start
+    }
+    puts [format "clock port register %s: %s to %s, %+.1f to %+.1f ps from the mean" \
+      [get_full_name $pin] $start $larger $offset $offset_now]
+  }
+}
+
+# early branch: the highest buffer whose registers all arrive before the mean
+for { set round 1 } { $round <= $::env(LSG_ECO_CLOCK_EARLY_ROUNDS) } { incr round } {
+  lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion skew early_port - - mean
+  set earliest ""
+  foreach pin $register_pins arrival [lsg_late_arrivals $register_pins] {
+    if { $earliest eq "" || $arrival < $earliest_arrival } {
+      set earliest $pin
+      set earliest_arrival $arrival
+    }
+  }
+  set branch ""
+  foreach cell [lsg_clock_ancestors $earliest] {
+    if { ![regexp {^BUF} [get_property $cell ref_name]] } {
+      continue
+    }
+    if { [tcl::mathfunc::max {*}[lsg_late_arrivals [lsg_registers_below $cell]]] >= $mean } {
+      break
+    }
+    set branch $cell
+  }
+  if { $branch eq "" } {
+    break
+  }
+  set inst [sta::sta_to_db_inst $branch]
+  set start [get_property $branch ref_name]
+  set slower [lsg_vt_variant $start [dict get {SL L L R R ""} [regsub {.*_ASAP7_75t_} $start ""]]]
+  if { $slower eq "" } {
+    break
+  }
+  lsg_clock_resize $branch $slower
+  lassign [lsg_clock_figures $register_pins $port_pins $port_limit] - skew_now early_port_now
+  if { $skew_now > $skew - $clock_gain || $early_port_now < $early_port - 0.1 } {
+    lsg_clock_resize $branch $start
+    break
+  }
+  if { ![dict exists $tree_resized [$inst getName]] } {
+    dict set tree_resized [$inst getName] $start
+  }
+  if { ![dict exists $clock_resized [$inst getName]] } {
+    dict set clock_resized [$inst getName] $start
+  }
+  puts [format "clock early branch %s: %s to %s, skew %.1f to %.1f ps" [$inst getName] $start $slower $skew $skew_now]
+}
+
+# one line for each class
+lassign $tree_before insertion skew early_port late_port outside
+lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion_now skew_now early_port_now late_port_now outside_now
+puts [format "clock class insertion: %.1f to %.1f ps (limit %.0f ps)" $insertion $insertion_now $insertion_limit]
+puts [format "clock class skew: %.1f to %.1f ps" $skew $skew_now]
+puts [format "clock class port registers: %d, %+.1f and %+.1f ps to %+.1f and %+.1f ps from the mean, %d to %d outside %.1f ps" \
+  [llength $port_pins] $early_port $late_port $early_port_now $late_port_now $outside $outside_now $port_limit]
+puts [format "clock class slew: %d to %d clock pins over %.0f ps" $slew_before \
+  [lsg_pins_over_count $clock_slew_limit] $clock_slew_limit]
+puts "clock tree buffers resized for insertion and skew: [dict size $tree_resized]"
+lsg_report_step tree $start_cells $budget
 
 # hold, data slew and setup
 
