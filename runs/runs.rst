@@ -728,3 +728,17 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 87,736
      - 12,349
+   * - b0-clock-1
+     - as r15, eco/ of b0-clock-1
+     - eco_1_repair alone on r15's routed database, 3 threads (runs/b0-clock-1.rst): clock buffers
+       resized in place for the late and early branches and the late port registers (5, with 2
+       from the slew step); on A0's extraction insertion 416.0 to 409.2 ps, skew 86.6 to 74.7 ps,
+       port registers within 44.5 ps at SS, TT and FF (+49.4 to +40.6 ps at SS); no clock cell
+       moved; 2,064 changes (2.43%) at this stage; not routed or signed off
+     - -132.6 (repair stage)
+     - n/a
+     - +3.0 (repair stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
