@@ -2,9 +2,9 @@
 Remaining misses and the attempts on each
 ==========================================
 
-Neither revision is signed off. A0 is build r15 (RTL change 6, sign-off signoff-9), and every
-open miss is a row of ``signoff/pending``. The sections below give the cause that each record
-found, r14's (signoff-8) first and then r15's. A target may stay missed when three different, well-founded attempts have
+Neither revision is signed off. A0 is build r16 (RTL change 6 with the clock steps of port-skew-1
+and gated-leaves-1, sign-off signoff-10), and every open miss is a row of ``signoff/pending``. The
+sections below give the cause that each record found, the earlier builds' first and then r16's. A target may stay missed when three different, well-founded attempts have
 missed it, each recorded, and its row gives its best figure and cause (*Lifou-SG statement of
 work*, section Verification and sign-off). A fault of the command stands on its row in the same
 way, without the attempts.
@@ -15,8 +15,9 @@ later build is counted once, and a trial that stopped before any outcome is list
 counted. Changes made for another miss that moved the figure are listed with the reason they are
 not counted. Every figure is quoted from the record named in its row, with the run that gave it,
 and no run was made for this record. Placement and global-route figures are the flow's estimates,
-not sign-off figures. The rows named r15 are for build r15 (RTL change 6 and the clock step of
-cts-6) and wait for the figures of signoff-9.
+not sign-off figures. On r16 the port-register skew, the register clock pin slew at TT, the slew
+at SS, the insertion delay and hold at every corner are met. Their sections are kept with the
+attempts that led there.
 
 The names cts-4 t1 to t4 below are the trials of ``runs/cts-4.rst`` on r10. The row ``cts-4 (r5)``
 of ``runs/runs.rst`` is another run, the clock tree of route-2.
@@ -126,6 +127,12 @@ are not in the table.
      - -129.6 ps (signoff-8, r14)
      - -95.7 ps, 691 endpoints, -12.0 ns (signoff-9, r15)
      - no (the two rows above)
+   * - r16
+     - ``runs/signoff-10.rst``
+     - the clock steps of port-skew-1 and gated-leaves-1, routed
+     - -95.7 ps (signoff-9, r15)
+     - -85.1 ps, 970 endpoints, -23.3 ns (signoff-10, r16)
+     - no (made for the clock tree)
 
 Nine distinct attempts are counted, each recorded. RTL changes 1 to 6, the setup repair after
 global route and the clock step of cts-6 were routed and signed off. On r15 (signoff-9) the worst
@@ -134,6 +141,13 @@ into the clock gate enable of stash entry 1, whose clock pin is reached at 220.1
 check loses the depth of the gate's own tree, about 140 ps here. The stash entries' enables, the
 engine's request rows and the policy queue follow. r15 has the lowest total (-12.0 ns over 691
 endpoints), and r12 (signoff-6) the least worst slack, -74.1 ps over 437 endpoints and -7.7 ns.
+
+On r16 (signoff-10) setup reads -85.1 ps over 970 endpoints and -23.3 ns. The worst path starts at
+``u_stash.binding[65]`` of stash entry 7, clocked at 377.7 ps behind the entry's gate and its own
+tree, and runs through the stash's move compare into ``u_stash.hit_move_count[2]``, clocked at
+312.1 ps. It has 872 ps of logic and wire and loses 66 ps to the clock. The enables of stash entry
+gates 2, 0 and 1 follow at -80.4 to -68.4 ps. Both lead paths start or end at a stash entry, whose
+registers are the latest of the tree (385.3 ps) and whose gates sit above their own trees.
 
 Port-register skew at SS
 ------------------------
@@ -203,6 +217,12 @@ four, so each level-2 buffer drives up to nine leaf buffers over a quarter of th
      - 8 of 767 outside, worst +71.9 ps (r15, global route)
      - 0 of 767 outside, worst +42.4 ps (t2, global route)
      - yes
+   * - r16
+     - ``runs/signoff-10.rst``
+     - the clock steps of port-skew-1 and gated-leaves-1, routed
+     - 49.4 ps, 1 of 767 (signoff-9, r15)
+     - 26.3 ps, 0 of 767 (signoff-10, r16)
+     - no (port-skew-1 again)
 
 Two distinct attempts were made on the cause that signoff-5 gives, cts-5 t14 and cts-6 t2, and a
 third, port-skew-1, on the port registers themselves, each recorded. The port registers of cts-6
@@ -210,8 +230,8 @@ are a sample of 298 found by its own rule, where the sign-off counts 765. port-s
 as the sign-off does and was checked against signoff-8's figures. On r15 (signoff-9) one port
 register misses, ``g_tile[7].u_tile.g_held[1].stored[2]`` at 49.4 ps after the mean, behind the
 gates' tree leaf ``clkbuf_leaf_20_core_clk`` whose input reads 199.8 ps. port-skew-1 moves that
-leaf, and it has not been routed. The lowest routed figure is 47.8 ps on r8 (signoff-2), with
-more registers outside than r15's one.
+leaf. On r16 (signoff-10), with port-skew-1 routed, every port register lies within 26.3 ps of
+the mean at SS (23.9 at TT, 22.9 at FF), and the clocks item passes. The class is met.
 
 Register clock pin slew at TT
 -----------------------------
@@ -240,10 +260,16 @@ the net around the macro, while the placement estimate runs it straight over.
      - 147.4 ps at TT, 11 pins over 60 ps (port-skew-1 t2, global route)
      - 44.8 ps at TT, none over 60 ps (t1, global route)
      - yes
+   * - r16
+     - ``runs/signoff-10.rst``
+     - the clock steps of port-skew-1 and gated-leaves-1, routed
+     - 137.4 ps at TT, 10 pins over 60 ps (signoff-9, r15)
+     - 48.1 ps at TT, none over (signoff-10, r16)
+     - no (gated-leaves-1 t1 again)
 
-One attempt is counted, made on r15's cause and judged at global route only. No record names a
-change for the item before r14 met it. This class has fewer than three recorded attempts on its
-present cause.
+One attempt is counted, made on r15's cause. Routed in r16 (signoff-10), it leaves no leaf net
+across the event queue, and the worst register clock pin reads 48.1 ps at TT
+(``u_stash.binding[601]``). The class is met.
 
 Slew at SS
 ----------
@@ -325,6 +351,12 @@ tree's level-2 nets, ``clkbuf_leaf_20_core_clk/A`` at 160.9 ps and ``clkbuf_leaf
      - 7 pins, worst 172.0 ps (signoff-8, r14)
      - 13 clock leaf inputs, worst 199.8 ps, no data pin (signoff-9, r15)
      - no (cts-6 t2 again)
+   * - r16
+     - ``runs/signoff-10.rst``
+     - the clock steps of port-skew-1 and gated-leaves-1, routed
+     - 13 pins, worst 199.8 ps (signoff-9, r15)
+     - none over at any corner, worst 121.1 ps at SS (signoff-10, r16)
+     - yes (made for the two nets that r15's record names)
 
 Six distinct attempts are counted, each recorded. The repair target and the hold stage's slew
 repair were signed off, and the clock trials reached the clock step or global route only. On r15
@@ -333,7 +365,9 @@ All 13 pins over it are clock leaf inputs: ``clkbuf_leaf_20_core_clk`` and
 ``clkbuf_leaf_22_core_clk`` on a level-2 net of the gates' tree about 110 um long (199.8 and
 183.4 ps), and 11 leaves of ``clkbuf_5_26_0_core_clk_regs`` and its neighbour, placed east of the
 event queue macro with their leaves west of it (worst 161.8 ps). port-skew-1 moves both kinds of
-buffer and has not been routed. The lowest routed count is 5 pins on r13 (signoff-7).
+buffer. On r16 (signoff-10), with both clock steps routed, no pin is over the limit at any
+corner, and the worst is a data pin at 121.1 ps at SS (``u_engine.engine_key[31]/D``). The
+class is met.
 
 Clock insertion delay at SS
 ---------------------------
@@ -418,13 +452,20 @@ flow still does.
      - 429.4 ps (r14, ``make check-clock``)
      - 416.0 ps (r15, ``make check-clock``)
      - no (cts-6 t2 again)
+   * - r16
+     - ``runs/signoff-10.rst``
+     - the clock steps of port-skew-1 and gated-leaves-1, routed
+     - 416.0 ps (r15, ``make check-clock``)
+     - 385.3 ps (r16, ``make check-clock``)
+     - yes (made for the two nets that r15's record names)
 
 Four distinct attempts are counted, each recorded, two of them the trials of cts-6. Trial 14
 (in r8), the trunk (in r11) and cts-6 (in r15) were routed and signed off. r15 reads 469.8 ps on
 its global routes and 416.0 ps routed. The lowest routed figure is 411.0 ps on r13. On r15 the
 latest registers sit behind the gates' tree leaf ``clkbuf_leaf_20_core_clk`` (input at 199.8 ps)
 and the leaves of ``clkbuf_5_26_0_core_clk_regs`` that the router takes around the event queue
-macro, the two nets that port-skew-1 moves.
+macro, the two nets that port-skew-1 moves. On r16 the latest register reads 385.3 ps, and the
+insertion delay is met.
 
 Clock skew at SS
 ----------------
@@ -510,12 +551,22 @@ at 356 to 358 ps against 280 to 345 ps elsewhere.
      - 103.4 ps (r14, ``make check-clock``)
      - 86.6 ps (r15, ``make check-clock``)
      - no (cts-6 t2 again)
+   * - r16
+     - ``runs/signoff-10.rst``
+     - the clock steps of port-skew-1 and gated-leaves-1, routed
+     - 86.6 ps (r15, ``make check-clock``)
+     - 52.3 ps (r16, ``make check-clock``)
+     - yes (made for the late end that r15's record names)
 
-Five distinct attempts are counted, each recorded, two of them the trials of cts-6. Trial 14 and
-cts-6 (in r15) were routed and signed off. c8 was not taken into the flow because setup got worse.
+Five distinct attempts were counted before r16, each recorded, two of them the trials of cts-6.
+Trial 14 and cts-6 (in r15) were routed and signed off. c8 was not taken into the flow because setup got worse.
 r15 reads 112.2 ps on its global routes and 86.6 ps routed (329.4 to 416.0 ps), the lowest routed
-skew so far, with the late end set by the two nets named under the insertion delay. port-skew-1
-reads 79.9 ps at global route and has not been routed.
+skew then, with the late end set by the two nets named under the insertion delay. r16 routes the
+clock steps of port-skew-1 and gated-leaves-1, which move those nets, and reads 52.3 ps (333.0
+to 385.3 ps), the lowest routed skew so far. Its early end is the engine's registers on the
+register tree's leaves ``clkbuf_leaf_84_core_clk_regs`` and ``clkbuf_leaf_87_core_clk_regs``,
+and its late end the registers of stash entries 2, 4 and 5 behind their gates' own trees. Six
+distinct attempts are counted.
 
 RTL against the netlist (tool)
 ------------------------------
@@ -579,6 +630,12 @@ was not looked into.
      - a new netlist of RTL change 6
      - 2,930 of 12,114 (signoff-8, r14)
      - 3,077 of 12,312 (signoff-9, r15)
+     - no (no change for this item)
+   * - r16
+     - ``runs/signoff-10.rst``
+     - r15's netlist with a new clock tree
+     - 3,077 of 12,312 (signoff-9, r15)
+     - 3,083 of 12,312 (signoff-10, r16)
      - no (no change for this item)
 
 Four distinct attempts are counted, each recorded, and ``runs/closure-1.rst`` leaves the item
@@ -868,24 +925,24 @@ Count by class
      - 9
      - yes
    * - A0 port-register skew at SS
-     - ``lifou_sg:clocks``
+     - none (removed)
      - 3
-     - yes
+     - met on r16 (signoff-10)
    * - A0 register clock pin slew at TT
-     - ``lifou_sg:clocks``
+     - none (removed)
      - 1
-     - no
+     - met on r16 (signoff-10)
    * - A0 slew at SS
-     - ``lifou_sg:electrical``
-     - 6
-     - yes
+     - none (removed)
+     - 7
+     - met on r16 (signoff-10)
    * - A0 clock insertion delay at SS
-     - ``clock_insertion``
-     - 4
-     - yes
+     - none (removed)
+     - 5
+     - met on r16 (``make check-clock``)
    * - A0 clock skew at SS
      - ``clock_skew``
-     - 5
+     - 6
      - yes
    * - A0 rtl
      - ``lifou_sg:rtl`` ('tool:')

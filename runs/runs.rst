@@ -742,3 +742,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r16
+     - 71061ae (RTL change 6), r15's placement, flow dfb0e0e from the clock step
+     - ``make final NUM_CORES=12`` on r15's placed database with the clock steps of port-skew-1 and
+       gated-leaves-1: global route -77.9 ps after its repair, two detailed routes with 0
+       violations in 1 hour 8 and 1 hour 6 minutes; sign-off signoff-10 (runs/signoff-10.rst):
+       clocks, electrical and hold pass, port registers within 26.3 ps, register clock pins 48.1
+       ps at TT, no pin over 150 ps, insertion 385.3 ps and skew 52.3 ps; setup -85.1 ps over 970
+       endpoints into the stash's move count
+     - -85.1
+     - -23,260
+     - +5.3
+     - 0
+     - 0
+     - 84,770
+     - 12,062
