@@ -647,12 +647,20 @@ not known.
 B0
 ==
 
-B0 is now the ECO on r15 (run b0-r15, eco/ of commit 4acccdf, sign-off signoff-b0-3). Its figures
-and the causes traced in ``runs/signoff-b0-3.rst`` come first in each section below, and the
-earlier text gives b0-r11's (signoff-b0-2), from which the attempts are counted.
+B0 is now the ECO on r16 (run b0-r16, eco/ of commit 389e007, sign-off signoff-b0-4). Its figures
+come first in each section below, then b0-r15's (signoff-b0-3) and b0-r11's (signoff-b0-2). B0
+keeps A0's clock tree, and the ECO may only resize its buffers in place. A change to A0's clock
+step that was made for a cause that a B0 record gives is therefore counted for B0's class as
+well, with B0's figures before and after it.
 
 Setup at SS
 -----------
+
+signoff-b0-4 gives -66.7 ps at SS on b0-r16, with 362 of 26,684 endpoints failing and -6.9 ns in
+all. The worst path runs from the engine's state register ``u_engine.state[3]`` into tile 0's
+write data (``g_tile[0].u_tile.write_data[105]``), r14's A0 path. Hold misses by 0.7 ps at FF
+with B0's 10 ps on one endpoint, ``desc_out_data[100]`` into the scan input of
+``desc_out_data[101]`` (see Hold at FF below).
 
 signoff-b0-3 gives -61.8 ps at SS on b0-r15, with 312 of 26,684 endpoints failing and -5.9 ns in
 all, the best B0 figure so far. The worst path runs from a stash entry register
@@ -732,14 +740,27 @@ on it, nor on r13 or r14.
      - -90.8 ps (signoff-b0-2, b0-r11)
      - no B0 run
      - no (no outcome)
+   * - b0-r16
+     - ``runs/signoff-b0-4.rst``
+     - the ECO on r16, with the clock buffer resizing of b0-clock-1, which changed nothing on r16
+     - -61.8 ps (signoff-b0-3, b0-r15)
+     - -66.7 ps, 362 endpoints, -6.9 ns (signoff-b0-4)
+     - no (made for the clock tree)
 
 Three distinct attempts are counted, each recorded. None of them was made for the present worst
 path, and the one change made for it (the write cancel) has no B0 run. Only the repair at global
-route was routed and signed off. The row on ``signoff/pending`` gives b0-r11's figure and its path,
-the lowest signed-off B0 figure.
+route was routed and signed off. The row on ``signoff/pending`` gives b0-r16's figure and its path,
+and the least worst signed-off B0 figure is b0-r15's -61.8 ps (signoff-b0-3).
 
 Slew at SS, data and clock pins
 -------------------------------
+
+signoff-b0-4 gives 963 pins over B0's 100 ps at SS on b0-r16, 7 at TT and 4 at FF, worst
+``_077506_/B`` at 121.3 ps. ``scripts/check_clock_slew.tcl`` counts 20 clock pins over 75 ps at SS,
+worst ``clkbuf_leaf_363_core_clk_regs/A`` at 108.3 ps, every one a leaf buffer's input on a
+level-5 net of the register tree. The four of them over 100 ps are among the 963, so about 959 are
+data pins. The ECO's clock step reports the drivers of these nets as not repaired, because their
+far leaves stay over the limit at every size.
 
 signoff-b0-3 gives 1,002 pins over B0's 100 ps at SS on b0-r15 (48 at TT, 44 at FF): 952 data
 pins, worst 116.6 ps, and 50 clock pins, worst ``clkbuf_leaf_20_core_clk/A`` at 224.2 ps and the
@@ -817,16 +838,42 @@ other wires.
      - 71 over 75 ps, worst 144.0 ps (b0-r10)
      - 67, worst 217.1 ps, 207.1 ps with BUFx24 (eco-touched)
      - no (made for data slew)
+   * - port-skew-1 (clock)
+     - ``runs/port-skew-1.rst``, ``runs/signoff-b0-4.rst``
+     - A0's gates'-tree leaves moved from 50 um, which takes ``clkbuf_leaf_20_core_clk`` (224.2 ps in b0-r15) onto the register tree
+     - 73 over 75 ps, worst 224.2 ps (b0-r15)
+     - 20 over 75 ps, worst 108.3 ps (b0-r16, with the row below)
+     - yes
+   * - gated-leaves-1 (clock)
+     - ``runs/gated-leaves-1.rst``, ``runs/signoff-b0-4.rst``
+     - A0's stash leaves no longer cross the event queue, where b0-r15's route took them around the macro (stash registers at up to 216.6 ps)
+     - 73 over 75 ps (b0-r15)
+     - 20 over 75 ps (b0-r16, with the row above)
+     - yes
+   * - b0-r16 (data)
+     - ``runs/signoff-b0-4.rst``
+     - the ECO on r16
+     - 952 data pins over 100 ps (b0-r15)
+     - about 959 (b0-r16)
+     - no (no change for data slew)
 
 For the data pins, six distinct attempts are counted, each recorded. The margin trial gave no
 extracted figure because it used 96% of the change budget and was stopped. For the clock pins, one
-attempt is counted, the resizing in place, which every B0 run has made since the ECO on r8. The
-other wires that ``runs/eco-touched.rst`` names were not routed. The clock pins have fewer than
-three recorded attempts. The rows on ``signoff/pending`` (``lifou_sg_b0:electrical`` and
-``b0_clock_slew``) give b0-r11's figures with these causes.
+attempt was counted up to b0-r15, the resizing in place, which every B0 run has made since the ECO
+on r8. The clock steps of port-skew-1 and gated-leaves-1 were made in A0 for the two causes that
+signoff-b0-3 gives, and b0-r16 reads 20 clock pins over 75 ps against 73, so three distinct
+attempts are counted for the clock pins. What is left are leaves of level-5 nets of the register
+tree, which no B0 record has traced beyond the ECO's log. The rows on ``signoff/pending``
+(``lifou_sg_b0:electrical`` and ``b0_clock_slew``) give b0-r16's figures.
 
 Port-register skew
 ------------------
+
+signoff-b0-4 meets the clocks item on b0-r16: every core_clk port register lies within 22.3 ps of
+the mean at SS (23.6 ps at FF), and the worst register clock pin reads 50.6 ps at TT. The A0 clock
+steps of port-skew-1 and gated-leaves-1 took away both causes that signoff-b0-3 gives (the late
+tile 7 register behind ``clkbuf_leaf_20_core_clk`` and the stash leaves routed around the event
+queue). The class is met, and its row on ``signoff/pending`` was removed.
 
 signoff-b0-2 gives the core_clk port registers 48.6 ps from the mean at SS against 44.5 ps (72 of
 765, worst ``u_engine.queue_current[7]``, early), 44.7 ps at TT and 46.1 ps at FF. It ties the fall
@@ -858,8 +905,7 @@ at.
      - 48.6 ps (signoff-b0-2)
      - no (made for setup, hold and slew)
 
-No attempt has been made for B0's port-register skew. This class has fewer than three recorded
-attempts, none at all. Its row on ``signoff/pending`` gives b0-r11's figure and no cause.
+Up to b0-r15 no attempt had been made for B0's port-register skew. The class is met on b0-r16.
 
 Clock insertion and skew
 ------------------------
@@ -891,13 +937,69 @@ figures follow the A0 base and the few drivers that the ECO resizes.
      - 452.3 and 140.5 ps (signoff-5, r11)
      - 414.5 and 104.6 ps (signoff-b0-2)
      - no (made for setup, hold and slew)
+   * - b0-clock-1
+     - ``runs/b0-clock-1.rst``
+     - clock buffers resized in place for the late and early branches and the late port registers, in the ECO's repair step
+     - 86.6 ps skew on r15's extraction, 110.1 ps on b0-r15's route
+     - 74.7 ps on r15's extraction, 98.4 ps on b0-r15's route (repair stage only); no change on r16
+     - yes
+   * - port-skew-1
+     - ``runs/port-skew-1.rst``, ``runs/signoff-b0-4.rst``
+     - A0's level-5 buffers and gates'-tree leaves moved, for the late end below ``clkbuf_2_2_0_core_clk`` that b0-clock-1 traces
+     - 434.4 and 110.1 ps (b0-r15)
+     - 386.7 and 52.8 ps (b0-r16, with the row below)
+     - yes
+   * - gated-leaves-1
+     - ``runs/gated-leaves-1.rst``, ``runs/signoff-b0-4.rst``
+     - A0's stash leaves no longer cross the event queue, for b0-r15's late end at stash entries 5 and 0
+     - 434.4 and 110.1 ps (b0-r15)
+     - 386.7 and 52.8 ps (b0-r16, with the row above)
+     - yes
 
-No B0 record makes a change for the insertion delay or the skew. The A0 attempts above reach B0
-only through a new A0 base. On b0-r15 ``make -f eco/eco.mk check-b0-clock`` gives core_clk 324.3 to
+On b0-r16 ``make -f eco/eco.mk check-b0-clock`` gives core_clk 334.0 to 386.7 ps: the insertion
+delay is met, and the skew of 52.8 ps follows A0's r16 tree (52.3 ps) with the same ends, the
+engine's registers on the register tree's leaves 84 and 87 early and stash entries behind their
+gates' own trees late. The ECO's clock step found no branch past its aims on r16 and resized
+nothing for the skew. Three distinct attempts are counted, two of them A0 clock steps made for
+causes that B0 records give. The row ``b0_clock_insertion`` was removed, and ``b0_clock_skew``
+gives b0-r16's figure and ends.
+
+Up to b0-r15 no B0 record made a change for the insertion delay or the skew, and the A0 attempts
+above reached B0 only through a new A0 base. On b0-r15 ``make -f eco/eco.mk check-b0-clock`` gives core_clk 324.3 to
 434.4 ps, an insertion delay of 434.4 ps and a skew of 110.1 ps, later and wider than r15's 416.0
-and 86.6 ps. Which branch sets the late end on b0-r15 was not read. This class has fewer than
-three recorded attempts, none of its own. The rows on ``signoff/pending`` (``b0_clock_insertion``
-and ``b0_clock_skew``) give b0-r11's figures and no cause.
+and 86.6 ps. ``runs/b0-clock-1.rst`` later traced its late end to stash entries 5 and 0, whose
+leaf nets the ECO's route took around the event queue macro.
+
+Hold at FF
+----------
+
+signoff-b0-4 misses hold by 0.7 ps at FF with B0's 10 ps of uncertainty on one endpoint, the scan
+path from ``desc_out_data[100]`` into the scan input of ``desc_out_data[101]``, neighbours in a
+chain. The ECO repairs hold with a margin of 3 ps on estimates, on A0's extraction and again on
+its global routes, and the new extraction reads this path under it. signoff-b0-3 missed by 7.8 ps
+on 5 endpoints, into stash registers of entry 0 behind a leaf routed around the event queue.
+
+.. list-table:: B0 hold at FF
+   :header-rows: 1
+   :widths: 12 16 30 16 16 10
+
+   * - Attempt
+     - Record
+     - Change
+     - Before
+     - After
+     - Counted
+   * - gated-leaves-1
+     - ``runs/gated-leaves-1.rst``, ``runs/signoff-b0-4.rst``
+     - A0's stash leaves no longer cross the event queue
+     - -7.8 ps, 5 endpoints (b0-r15)
+     - -0.7 ps, 1 endpoint (b0-r16)
+     - yes (for b0-r15's cause)
+
+One attempt is counted, on b0-r15's cause. The present miss has a cause of its own, the repair's
+margin against the extraction on one scan path, and no attempt has been made on it. This class
+has fewer than three recorded attempts. It stands in ``lifou_sg_b0:slack`` with its figure and
+cause.
 
 RTL against the netlist (tool)
 ------------------------------
@@ -958,15 +1060,19 @@ Count by class
      - yes
    * - B0 slew at SS, clock pins
      - ``lifou_sg_b0:electrical``, ``b0_clock_slew``
-     - 1
-     - no
+     - 3
+     - yes
    * - B0 port-register skew
-     - ``lifou_sg_b0:clocks``
+     - none (removed)
      - 0
-     - no
+     - met on b0-r16 (signoff-b0-4)
    * - B0 clock insertion and skew
-     - ``b0_clock_insertion``, ``b0_clock_skew``
-     - 0
+     - ``b0_clock_skew``
+     - 3
+     - yes; insertion met on b0-r16
+   * - B0 hold at FF
+     - ``lifou_sg_b0:slack``
+     - 1
      - no
    * - B0 rtl
      - ``lifou_sg_b0:rtl`` ('tool:')
@@ -979,4 +1085,7 @@ Not checked
 The record was first written from the records alone, and its r15 rows and causes were then taken
 from signoff-9 and ``make check-clock`` beside it. Most clock trials stopped at the clock step or
 at global route, so their figures are estimates that were never extracted. The port-register skew
-was read in port-skew-1 only at global route.
+was read in port-skew-1 only at global route. The r16 and b0-r16 rows come from signoff-10,
+signoff-b0-4 and the own checks beside them, and the B0 port-register figures at TT and the
+register clock pins were read first in an OpenROAD session on b0-r16's database and extraction,
+which gave the sign-off's figures. Which endpoints make up r16's larger setup total was not read.
