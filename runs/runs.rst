@@ -757,3 +757,17 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 84,770
      - 12,062
+   * - b0-r16
+     - as r16, eco/ 389e007
+     - B0 ECO on r16 with the clock buffer resizing of b0-clock-1, which resized nothing on r16:
+       detailed route of every net (0 violations, 1 hour 2 minutes), sign-off signoff-b0-4
+       (runs/signoff-b0-4.rst): clocks pass (port registers within 22.3 ps, register clock pins
+       50.6 ps at TT), 963 pins over 100 ps at SS, 20 clock pins over 75 ps, insertion 386.7 ps and
+       skew 52.8 ps; 3,659 changes (4.32%)
+     - -66.7
+     - -6,939
+     - -0.7
+     - 0
+     - 0
+     - 87,574
+     - 12,345

@@ -7,9 +7,15 @@ of port-skew-1 (commit 2d837f3) and the leaf buffers of gated-leaves-1 (commit 6
 measured before only at global route. Synthesis, floorplan and placement are r15's (RTL of commit
 71061ae), whose inputs are the same files on main. The clock step, both detailed routes, the hold
 stage and the final stage ran with ``make final NUM_CORES=12`` at commit dfb0e0e. The sign-off is
-``signoff run signoff/lifou_sg.toml -j 3 --out build/signoff/full --record`` at commit 3396fac,
-the command of ``make signoff-a0``, with the own checks of ``make own-checks`` beside it at commit
-389e007.
+``signoff run signoff/lifou_sg.toml -j 4 --out build/signoff/full --record`` at commit 3396fac,
+the command of ``make signoff-a0``, and the own checks of ``make own-checks`` ran beside the first
+sign-off at commit 389e007 (see Runs).
+
+Verdict::
+
+    SIGNOFF OPEN lifou_sg (not signed off): 26 passed; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failed item was on the pending list.
 
 Flow
 ====
@@ -109,5 +115,17 @@ Runs
 
 The first sign-off of r16, ``make signoff-a0 NUM_CORES=6`` at commit 389e007, gave the same
 figures and ``SIGNOFF FAIL``, since signoff/pending still held rows for the clocks, electrical and
-insertion items, under which nothing failed any more. Commit 3396fac removed those rows, and the
-run above was made again at 3 threads beside B0's detailed route.
+insertion items, under which nothing failed any more. Commit 3396fac removed those rows. A second run at 3 threads beside
+B0's detailed route was stopped before it finished, to keep memory for the router, and the run
+above was made after the route, beside the release runs of both revisions and B0's sign-off.
+
+Release run
+===========
+
+``signoff run signoff/lifou_sg.toml --release -j 4 --out build/signoff/release-a0`` at commit
+3396fac, beside the run above, gave the same figures and::
+
+    SIGNOFF FAIL lifou_sg (not signed off): 27 passed; failed: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release accepts no open item, so the two pending items fail it. An earlier release run at commit
+389e007 had also failed clocks and electrical, on their stale pending rows.
