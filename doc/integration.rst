@@ -33,9 +33,9 @@ B0 may resize cells in place, swap their threshold voltage, and add and place bu
      - Redone. B0's detailed route starts again from its global route for every net, so every
        wire may differ from A0's, and B0's SPEF replaces A0's for every corner.
    * - Clock tree
-     - Same topology and buffers in the same places; some tree buffers may be of a larger size.
-       The insertion delay at the port changes by the resizes, and the Liberty views of B0 give
-       the value as built.
+     - Same topology and buffers in the same places; some tree buffers may be of a larger size or
+       another threshold voltage. The insertion delay at the port changes by the resizes, and the
+       Liberty views of B0 give the value as built.
    * - Port timing
      - Same budgets. The Liberty views of B0 replace A0's; arcs may differ by the resizes near
        the ports, and by a buffer that B0 may place at an output pin to meet the 100 ps limit
