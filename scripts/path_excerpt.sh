@@ -1,12 +1,13 @@
 #!/bin/bash
 # usage: scripts/path_excerpt.sh SIGNOFF_OUT RUN > runs/RUN-paths.txt
-# The path of least slack in func/SS/setup.rpt and in func/FF/hold.rpt, blank lines left out.
+# The path of least slack in the setup and hold reports of each corner, blank lines left out.
 set -euo pipefail
 out=$1
 run=$2
 echo "# Excerpts of $run's timing reports ($out/timing), written by scripts/path_excerpt.sh: the"
-echo "# path of least slack in func/SS/setup.rpt and in func/FF/hold.rpt, each copied whole with its blank lines left out."
-for report in func/SS/setup.rpt func/FF/hold.rpt; do
+echo "# path of least slack in func/{SS,TT,FF}/setup.rpt and hold.rpt, each copied whole with its blank lines left out."
+for report in func/SS/setup.rpt func/SS/hold.rpt func/TT/setup.rpt func/TT/hold.rpt func/FF/setup.rpt \
+    func/FF/hold.rpt; do
   test -s "$out/timing/$report" || { echo "path_excerpt: $out/timing/$report missing" >&2; exit 1; }
   echo
   echo "## $report"
