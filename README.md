@@ -94,8 +94,8 @@ instances (4.32%).
 
 ### Release 1.1
 
-Release 1.1 is the hand-off of A0 (build r16) and B0 (run b0-r16) at the commit whose message
-names release 1.1, the commit that adds this section. Its figures come from signoff-10 (commit 3396fac) and signoff-b0-4
+Release 1.1 is the hand-off of A0 (build r16) and B0 (run b0-r16) at commit badce6a, whose
+message names release 1.1. Its figures come from signoff-10 (commit 3396fac) and signoff-b0-4
 (commit 1024421) and the own checks beside them. The builds used RTL of commit 71061ae, the flow
 of commit dfb0e0e and eco/ of commit 389e007, and the release commit leaves all three unchanged.
 runs/signoff-10.rst and runs/signoff-b0-4.rst give the runs. `make views` writes both revisions'
