@@ -159,5 +159,10 @@ Release run
 
 ``signoff run signoff/lifou_sg_b0.toml --release -j 3 --out build/signoff/release-b0`` was
 first started beside three other sign-off runs and B0's own checks, and the kernel killed it when
-memory ran out. It was started again at commit 1024421 and had not finished when this record was
-written.
+memory ran out. A second start at 3 jobs was stopped because it could not finish in the session. The run
+at 14 jobs, alone on the machine at commit a7089b0 (``signoff run signoff/lifou_sg_b0.toml
+--release -j 14 --out build/signoff/release-b0``), gave the same figures and::
+
+    SIGNOFF FAIL lifou_sg_b0 (not signed off): 27 passed; failed: rtl, slack, electrical; not applicable: antenna, rebuilt, levels, faults
+
+A release accepts no open item, so the three pending items fail it.

@@ -103,8 +103,9 @@ GDS, LEF abstract, Liberty for SS and FF, netlist, SPEF under each corner's name
 each mode; the views of r16 and b0-r16 were built that way.
 
 It is not signed off. `signoff run --release` gave `SIGNOFF FAIL` on A0 (27 passed; rtl and slack
-failed), since a release accepts no open item. B0's release run (started at commit 1024421) had not
-finished at this commit; its sign-off run above fails nothing outside the pending list. Its misses, each on signoff/pending with its
+failed, at commit 3396fac) and on B0 (27 passed; rtl, slack and electrical failed, at commit
+a7089b0, whose build inputs and pending rows for B0 are those of badce6a), since a release
+accepts no open item. Its misses, each on signoff/pending with its
 cause and in runs/misses.rst with its attempts:
 
 - A0 (r16): setup at SS -85.1 ps over 970 endpoints; clock skew 52.3 ps (own check); 3,083
