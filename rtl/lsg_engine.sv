@@ -169,6 +169,7 @@ module lsg_engine
   logic [1:0]                queue_slot [REFRESH_DEPTH];
   logic [KEY_WIDTH-1:0]      queue_key [REFRESH_DEPTH];
   logic [REFRESH_DEPTH-1:0]  queue_current;
+  logic [REFRESH_DEPTH-1:0]  queue_removed;
 
   // sweep
   logic [31:0]               sweep_remaining;
@@ -427,8 +428,8 @@ module lsg_engine
   always_comb begin
     refresh_merged = 1'b0;
     for (int q = 0; q < REFRESH_DEPTH; q++) begin
-      if (queue_valid[q] && queue_way[q] == refresh_way && queue_index[q] == refresh_index
-          && queue_slot[q] == refresh_slot) begin
+      if (queue_valid[q] && !queue_removed[q] && queue_way[q] == refresh_way
+          && queue_index[q] == refresh_index && queue_slot[q] == refresh_slot) begin
         refresh_merged = 1'b1;
       end
     end
@@ -603,6 +604,18 @@ module lsg_engine
   logic [2:0] refresh_tile;
 
   assign refresh_tile = {operation_way, operation_slot};
+
+  // A request for the slot served in this cycle is placed as a new entry, not merged, because the
+  // served entry leaves the queue at this edge.
+  logic refresh_due;
+  logic refresh_served;
+
+  assign refresh_due = summary_valid[refresh_tile] & summary_key_match[refresh_tile]
+                     & (summary_age[refresh_tile] != 2'd0);
+  assign refresh_served = ~timed_out
+                        & (((state == STATE_REFRESH_READ) & have[operation_way] & ~refresh_due)
+                           | ((state == STATE_REFRESH_WRITE) & ~waiting));
+  assign queue_removed = refresh_served ? queue_current : '0;
 
   // decisions of this cycle that act on the stash at the next edge
   logic commit_park;
@@ -816,9 +829,7 @@ module lsg_engine
       end
 
       // refresh requests, merged per slot
-      if (refresh_place != '0) begin
-        queue_valid <= queue_valid | refresh_place;
-      end
+      queue_valid <= (queue_valid & ~queue_removed) | refresh_place;
       if (refresh_dropped) begin
         lost_this_pass <= 1'b1;
         count_refresh_lost <= 1'b1;
@@ -1075,8 +1086,7 @@ module lsg_engine
             request_valid <= '0;
             state <= STATE_IDLE;
           end else if (have[operation_way]) begin
-            if (summary_valid[refresh_tile] && summary_key_match[refresh_tile]
-                && summary_age[refresh_tile] != 2'd0) begin
+            if (refresh_due) begin
               request_valid[operation_way] <= 1'b1;
               request_write[operation_way] <= 1'b1;
               request_first[operation_way] <= 1'b0;
@@ -1086,7 +1096,6 @@ module lsg_engine
               request_clear[operation_way] <= '0;
               state <= STATE_REFRESH_WRITE;
             end else begin
-              queue_valid <= queue_valid & ~queue_current;
               state <= STATE_IDLE;
             end
           end
@@ -1097,7 +1106,6 @@ module lsg_engine
             request_valid <= '0;
             state <= STATE_IDLE;
           end else if (!waiting) begin
-            queue_valid <= queue_valid & ~queue_current;
             state <= STATE_IDLE;
           end
         end
