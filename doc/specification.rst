@@ -229,7 +229,9 @@ group differs from the lookup's group in that way, or when no descriptor is vali
 The grant is decided at S2 for the S3 registers, from two group-bit compares, the held-bucket
 compares and a priority pick in each way. The engine has one access per way per cycle. It reads a
 bucket (the four banks of one group at one row) or writes a bucket (any subset of its four slots,
-each with its own data), and it can use both ways in the same cycle.
+each with its own data), and it can use both ways in the same cycle. The two ways share one row of
+write data for a stash or relocation binding, so the engine never has two such writes open at once.
+A walk's placement, like its next step, waits until the previous step's write has been granted.
 
 The engine reads the grant from the S2 register one cycle later, so the hash and the grant do not
 reach its next-state logic. At placement (run place-3) that path was 893 ps long against 832 ps.

@@ -268,6 +268,13 @@ module lsg_core
   assign data_select = (engine_write_s2[0] && engine_source_s2[0] == WRITE_DATA) ? engine_data_s2[0]
                                                                                : engine_data_s2[1];
 
+  always_ff @(posedge clk) begin
+    if (rst_n && !scan_en) begin
+      assert (!((engine_write_s2 == 2'b11) && (engine_source_s2[0] == WRITE_DATA)
+                && (engine_source_s2[1] == WRITE_DATA)));
+    end
+  end
+
   always_comb begin
     case (data_select)
       2'd1: engine_data = row_from_binding(relocation_binding[0]);

@@ -281,7 +281,7 @@ module lsg_engine
   assign summary_here = have[walk_way] | summary_ready[walk_way];
   assign walk_start = (state == STATE_COMMIT_DECIDE) & owned & ~found_any & ~(|slot_empty) & any_free
                     & (relocation_valid == 2'b00);
-  assign walk_place = (state == STATE_WALK_READ) & summary_here & (|walk_empty);
+  assign walk_place = (state == STATE_WALK_READ) & summary_here & (|walk_empty) & ~request_open[~walk_way];
   assign walk_limit = (state == STATE_WALK_READ) & summary_here & ~(|walk_empty) & (moves == 5'(MOVE_LIMIT));
   assign walk_step = (state == STATE_WALK_READ) & summary_here & ~(|walk_empty) & (moves != 5'(MOVE_LIMIT))
                    & ~relocation_valid[~current] & ~request_open[~walk_way];
