@@ -1266,7 +1266,7 @@ module lsg_engine
         end
       end
       STATE_SETTLE: begin
-        decrement_push = committing_replaced & ~entry_static;
+        decrement_push = lost_now & ~entry_static;
       end
       STATE_WALK_FAIL: begin
         decrement_push = aux_done & (aux_status == AUX_DROPPED) & ~relocation_binding[current].static_flag;
