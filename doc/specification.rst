@@ -371,6 +371,11 @@ row from across the block and no state decode stands before the compare and the 
 bits. In run signoff-3 that path was the worst at the slow corner, 140.9 ps late, and in signoff-4
 it failed by 123.6 ps.
 
+A check sees only the entries of its own cycle, so the core also compares the key of every later
+S7 stash write with the four copies (``sweep_entry_late``). A match keeps that slot when the
+visit's write is granted, as a queued refresh, a lookup in flight or a lost refresh does. This
+compare starts from registers and ends in the S2 expiry bits, away from the stash compare.
+
 The sweep timer counts SWEEP_INTERVAL edges down in ``sweep_remaining``, and the edge at which the
 count ends is flagged a cycle ahead in ``sweep_due``. The window flags a write that changed the
 interval in ``sweep_restart``, which is registered with the new value. The owed flag therefore sees

@@ -148,6 +148,8 @@ module lsg_core
   logic [1:0]             lookup_fill;
   logic [1:0]             engine_held_hit [2];
   logic [3:0]             suppress [2];
+  logic [3:0]             sweep_entry_now;
+  logic [3:0]             sweep_entry_late;
 
   // refresh request at S7
   logic                   refresh_request;
@@ -179,7 +181,8 @@ module lsg_core
       for (int s = 2; s <= 6; s++) begin
         in_flight = in_flight | (valid[s] & (index[s][w] == bucket));
       end
-      suppress[w] = {4{in_flight}} | queue_protect[w];
+      suppress[w] = {4{in_flight}} | queue_protect[w] | sweep_entry_now | sweep_entry_late
+                  | {4{refresh_lost}};
       if (refresh_request && refresh_request_way == w[0] && refresh_request_index == bucket) begin
         suppress[w][refresh_request_slot] = 1'b1;
       end
@@ -775,6 +778,26 @@ module lsg_core
     last_write_entry <= stash_target;
     last_write_move_count <= stash_binding.move_count;
     last_write_function <= stash_binding.function_number;
+  end
+
+  // A sweep check sees only the stash entries of its own cycle. The key of every later S7 write is
+  // compared with the visited bucket's copies, and a match keeps that slot at the write's grant.
+  logic [KEY_WIDTH-1:0] key_s8;
+
+  assign key_s8 = {data[7][DESC_VLAN_LSB +: 12], data[7][DESC_IPV4_LSB +: 32]};
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      sweep_entry_now[k] = last_write & (key_s8 == sweep_slot_key[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sweep_load) begin
+      sweep_entry_late <= '0;
+    end else begin
+      sweep_entry_late <= sweep_entry_late | sweep_entry_now;
+    end
   end
 
   // s7 event
