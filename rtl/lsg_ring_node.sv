@@ -254,10 +254,11 @@ module lsg_ring_node (
     end
   end
 
+  // an error or not-ready answer carries zero data and leaves WIN_RDATA alone
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       win_read_data <= '0;
-    end else if (answer_taken & !window_write) begin
+    end else if (answer_taken & !window_write & !window_not_ready & !window_error) begin
       win_read_data <= window_read_data;
     end
   end
