@@ -215,7 +215,9 @@ Policy outcomes
 Let *f* be the descriptor's function and *m* its MAC. Hit select chooses one copy of the key: a
 static copy first, then a stash copy, then a relocation register copy, then the table copy. A
 usable stash entry means that more than one stash entry is free, or that the key already has an
-entry, which a learn or move then reuses.
+entry, which a learn or move then reuses. An entry released while a relocation register is valid
+(the entry of a walk's own commit) is counted as in use, in STATUS too, until the cycle after both
+relocation registers are clear.
 
 .. list-table::
    :header-rows: 1

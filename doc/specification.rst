@@ -293,13 +293,16 @@ simulation. In run r13 (signoff-7) the MAC and function compare
 after the selected entry was the worst setup path at the slow corner, 79.5 ps late.
 
 One entry is always kept free for the victim of a relocation that fails. A learn or a move
-therefore finds the stash full when only that entry is free. A key has at most one entry, and
-S7 finds it from the S6 compare and the bypasses. When S7 writes a learn or a move for a key that
-already has an entry, it replaces that entry in place, so it needs no free entry. If the replaced
-entry was pending and dynamic, its function gets one decrement, which returns its reservation. If
-the entry was already written, there is no decrement, because the engine will find the old
-binding in the table, and the pending release is cancelled so that the entry is pending again with
-the new contents.
+therefore finds the stash full when only that entry is free. An entry released while a relocation
+register is valid, such as the entry of the walk's own commit, is counted as in use by learns,
+moves, host inserts and STATUS until the cycle after both registers are clear, because a walk that
+fails puts its last victim into the kept entry. A key has at most one entry, and S7 finds it from
+the S6 compare and the bypasses. When S7 writes a learn or a move for a key that already has an
+entry, it replaces that entry in place, so it needs no free entry. If the replaced entry was
+pending and dynamic, its function gets one decrement, which returns its reservation. If the entry
+was already written, there is no decrement, because the engine will find the old binding in the
+table, and the pending release is cancelled so that the entry is pending again with the new
+contents.
 
 The engine writes an entry (a host static insert, or a relocation victim moved in from a
 register) or removes one (a host delete) only in a cycle in which S7 writes no entry. Its write can

@@ -91,8 +91,10 @@ module lsg_stash
   logic [DEPTH-1:0] lookup_match;
   logic [DEPTH-1:0] sweep_match [4];
   logic [DEPTH-1:0] compare_match;
+  logic [DEPTH-1:0] available;
+  logic [DEPTH-1:0] highest_available;
   logic [DEPTH-1:0] highest_free;
-  logic [5:0]       free_count;
+  logic [5:0]       available_count;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
@@ -109,18 +111,19 @@ module lsg_stash
     end
   end
 
-  // free entries
+  // available entries
   always_comb begin
-    free_count = '0;
+    available_count = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_count = free_count + {5'd0, entry_free[j]};
+      available_count = available_count + {5'd0, available[j]};
     end
   end
 
+  // S7 and host inserts take only available entries
   always_comb begin
     lowest_free = '0;
     for (int j = DEPTH - 1; j >= 0; j--) begin
-      if (entry_free[j]) begin
+      if (available[j]) begin
         lowest_free = '0;
         lowest_free[j] = 1'b1;
       end
@@ -128,12 +131,17 @@ module lsg_stash
   end
 
   // usable feeds the S7 decision, so it is found without the adder
-  assign usable = |(entry_free & ~lowest_free);
+  assign usable = |(available & ~lowest_free);
   assign any_free = |entry_free;
 
   always_comb begin
+    highest_available = '0;
     highest_free = '0;
     for (int j = 0; j < DEPTH; j++) begin
+      if (available[j]) begin
+        highest_available = '0;
+        highest_available[j] = 1'b1;
+      end
       if (entry_free[j]) begin
         highest_free = '0;
         highest_free[j] = 1'b1;
@@ -201,7 +209,7 @@ module lsg_stash
         if (compare_hit) begin
           aux_offer = compare_match;
         end else if (usable) begin
-          aux_offer = highest_free;
+          aux_offer = highest_available;
         end else begin
           aux_status_next = AUX_FULL;
         end
@@ -287,6 +295,7 @@ module lsg_stash
     binding_t               stored;
     logic [INDEX_WIDTH-1:0] stored_index [2];
     logic                   stored_move;
+    logic                   entry_available;
 
     always_ff @(posedge entry_clock) begin
       stored <= write_binding;
@@ -297,16 +306,24 @@ module lsg_stash
     assign binding[j] = stored;
     assign entry_index[j] = stored_index;
     assign move[j] = stored_move;
+    assign available[j] = entry_available;
+
+    // An entry released while a relocation register is valid stays unavailable until both are
+    // clear. It is the walk's own entry, and a walk that fails puts its last victim into the kept
+    // entry, so the released one is kept in its place.
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[j] <= ENTRY_FREE;
         countdown[j] <= '0;
+        entry_available <= 1'b1;
       end else if (write_entry[j]) begin
         state[j] <= ENTRY_PENDING;
         countdown[j] <= '0;
+        entry_available <= 1'b0;
       end else if (aux_remove[j]) begin
         state[j] <= ENTRY_FREE;
+        entry_available <= 1'b1;
       end else begin
         case (state[j])
           ENTRY_PENDING: begin
@@ -317,6 +334,7 @@ module lsg_stash
           ENTRY_COMMITTING: begin
             if (discard[j]) begin
               state[j] <= ENTRY_FREE;
+              entry_available <= 1'b1;
             end else if (unclaim[j]) begin
               state[j] <= ENTRY_PENDING;
             end else if (mark_written[j]) begin
@@ -327,11 +345,15 @@ module lsg_stash
           ENTRY_WRITTEN: begin
             if (countdown[j] == 2'd0) begin
               state[j] <= ENTRY_FREE;
+              entry_available <= relocation_valid == 2'b00;
             end else begin
               countdown[j] <= countdown[j] - 2'd1;
             end
           end
           default: begin
+            if (relocation_valid == 2'b00) begin
+              entry_available <= 1'b1;
+            end
           end
         endcase
       end
@@ -409,7 +431,7 @@ module lsg_stash
     if (!rst_n) begin
       used <= '0;
     end else begin
-      used <= 6'(DEPTH) - free_count;
+      used <= 6'(DEPTH) - available_count;
     end
   end
 
