@@ -86,10 +86,11 @@ that samples it low, and one cycle low is enough. The two resets can be asserted
 together or alone, and no sequence between them is needed.
 
 After a core reset the block ignores descriptors for 260 edges while it clears its table, with no
-output for them, and the register window answers core accesses with not-ready. The parser may
-keep sending during that time, and the classifier then sees a gap in the stream. After a ring
-reset the node serves frames from the next ring cycle. It raises no request to the core for 4 ring
-cycles, so a window access started at once completes a few cycles later than usual.
+output for them. The register window answers not-ready to the core accesses that it takes in all
+but the last three of those edges. The parser may keep sending during that time, and the
+classifier then sees a gap in the stream. After a ring reset the node serves frames from the next
+ring cycle. It raises no request to the core for 4 ring cycles, so a window access started at once
+completes a few cycles later than usual.
 
 Scan shift leaves every register of the block, the pipeline included, holding chain data. The
 chip must assert both resets after a scan test and before traffic.
@@ -153,11 +154,11 @@ Register ring
 =============
 
 The node is one stop on the chip's daisy-chained 32-bit register ring. ``ring_in_*`` comes from the
-upstream node and ``ring_out_*`` goes to the downstream one. The node adds one ring cycle of latency
-to every word, and frames are passed in the same order. A frame that leaves the ring master with
-hop count *h* is served by the node *h* + 1 places downstream, so the block's hop count is the
-number of nodes between the master and it. Software can confirm the position by reading the ID
-register, 0x4C534701.
+upstream node and ``ring_out_*`` goes to the downstream one. A word sampled at ring edge *j* is
+driven on ``ring_out_*`` after edge *j*, and frames are passed in the same order. A frame that
+leaves the ring master with hop count *h* is served by the node *h* + 1 places downstream, so the
+block's hop count is the number of nodes between the master and it. Software can confirm the
+position by reading the ID register, 0x4C534701.
 
 The node keeps passing frames while the core is in reset. While ``ring_rst_n`` is low it passes
 nothing, and frames that reach it then are lost. The chip should therefore reset the ring as a

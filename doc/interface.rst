@@ -402,8 +402,9 @@ on the next ring cycle. The node treats the next valid word after a header as it
      - address
      - Node register address.
 
-Other header bits are passed unchanged. The node passes every valid word on with one ring cycle of
-latency, and for a word with ``ring_in_valid`` 0 it drives ``ring_out_valid`` 0 and zero data.
+Other header bits are passed unchanged. The node passes every valid word on through one register.
+A word sampled at ring edge *j* is driven on ``ring_out_*`` after edge *j*, and for a word with
+``ring_in_valid`` 0 the node drives ``ring_out_valid`` 0 and zero data.
 
 - A served frame is passed unchanged.
 - An unserved frame with a hop count other than 0 is passed with the hop count less one.
@@ -418,6 +419,9 @@ latency, and for a word with ``ring_in_valid`` 0 it drives ``ring_out_valid`` 0 
 
 Node registers
 --------------
+
+Every node register is 32 bits wide. Unlisted bits, such as WIN_ADDR bits 31:16, read 0 and are
+ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +480,7 @@ When the access ends, busy clears and one of these holds.
      - The access was made. After a read, WIN_RDATA holds the value.
    * - done 1, error 1
      - No such core register, or a write to a read-only one. Nothing changed and WIN_RDATA is kept.
-   * - not ready 1
+   * - done 0, not ready 1, error 0
      - The core was in reset or clearing its table. The access was not made and WIN_RDATA is kept.
 
 The node passes the access to the core by a four-phase request and acknowledge pair. The request
@@ -529,7 +533,7 @@ reset returns every core register to its reset value.
      - RW
      - 0
      - Write [1:0] 1 static insert, 2 delete. Read [31] busy, [2:0] result of the last command
-       (0 none, 1 done, 2 not found, 3 stash full).
+       (0 none, 1 done, 2 not found, 3 stash full), 0 while busy.
    * - 0x083
      - HOST_IPV4
      - RW
@@ -632,9 +636,9 @@ reset returns every core register to its reset value.
      - 0
      - Refresh requests lost to a full refresh queue.
 
-The counters at 0x090 to 0x09A are 32 bits and wrap. STATUS bit 0 always reads 0 when the read is
-answered, because an access during the table clear is answered not-ready. STATUS bits 13:8 read 0
-when the engine is idle.
+The counters at 0x090 to 0x09A are 32 bits and wrap. STATUS bit 0 reads 1 only in a read that the
+core takes at edge *R* + 257 or *R* + 258 after a core reset, as given under Core reset. STATUS
+bits 13:8 read 0 when the engine is idle.
 
 Reset behaviour
 ===============
@@ -659,8 +663,10 @@ sampled low.
   that samples ``core_rst_n`` low plus one, and leave it one edge later. A window access that the
   core is serving at the first edge may therefore still be answered; the order of such an access
   and the reset is free.
-- A window access that reaches the core during the reset waits. One that the core takes during the
-  clear is answered not ready.
+- A window access that reaches the core during the reset waits. The core takes an access at the
+  edge at which it copies the address, write flag and data. An access that the core takes up to
+  edge *R* + 256 is answered not ready. One taken at *R* + 257 or *R* + 258 is made, and a STATUS
+  read taken then returns bit 0 set.
 - The ring node keeps passing and serving frames, and its registers keep their values.
 
 Ring reset
@@ -733,9 +739,10 @@ that the order is free.
        result is lost with the node registers.
    * - A learn of a key and a move of it on the next cycle
      - Learned (0x81), then moved with bit 6 (0xD2) from the learn's copy. The key keeps one
-       stash entry, the first function's reservation is returned at once, and the binding ends
-       with the second function and move count 1. COUNT of the first function is back to its
-       earlier value and COUNT of the second is one higher.
+       stash entry, and the binding ends with the second function and move count 1. The first
+       function's reservation is returned for descriptors taken two or more cycles after the move,
+       when no engine decrement waits ahead of it. COUNT of the first function is then back to
+       its earlier value and COUNT of the second is one higher.
    * - A host static insert and a descriptor of the same key with another function or MAC
      - A descriptor judged before the insert reached the stash may be moved or learned. The
        insert replaces that move or learn and returns its unit, as it reaches the stash, or as
@@ -756,7 +763,8 @@ that the order is free.
    * - Two flows that alternate cycle by cycle with buckets in the same groups
      - Each way holds both flows' buckets, so each lookup leaves its way's banks to the engine and
        learns go on at the normal rate. Three or more flows that rotate so still hold the engine
-       off those groups, and their learns then wait in the stash.
+       off those groups. Their learns then wait in the stash, and a host delete of a key with a
+       bucket in those groups stays busy until they stop.
    * - A new window request after a ring reset while an older access is still pending in the core
      - The older access is cancelled when the core sees its request fall, before the node raises
        the new request. Every acknowledge therefore answers the request it belongs to, and a

@@ -495,9 +495,11 @@ Table clear
 -----------
 
 After a core reset the engine writes zero to all 256 rows of all 16 banks, one row of every bank
-per cycle. Descriptors are ignored while it runs, and the window answers every core access with
-not-ready. The exact edges are given in the *Lifou-SG interface specification*, section Reset
-behaviour.
+per cycle. Descriptors are ignored while it runs. The window decides not-ready two cycles after it
+takes a core access, and samples a read value before that. An access taken at either of the two
+edges before the last edge of the clear is therefore made, and a STATUS read taken then returns
+bit 0 set. Every access taken earlier in the clear is answered not-ready. The exact edges are
+given in the *Lifou-SG interface specification*, section Reset behaviour.
 
 Policy
 ======
