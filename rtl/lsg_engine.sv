@@ -188,6 +188,7 @@ module lsg_engine
   logic [MAC_WIDTH-1:0]      host_mac_held;
   logic [FUNCTION_WIDTH-1:0] host_function_held;
   logic                      host_found;
+  logic                      host_deferred;
 
   // engine decrements
   logic [FUNCTION_WIDTH-1:0] decrement_buffer [DECREMENT_DEPTH];
@@ -486,15 +487,18 @@ module lsg_engine
     end
   end
 
+  logic host_first;
   logic start_host;
   logic start_commit;
   logic start_refresh;
   logic start_sweep;
 
-  assign start_host = (state == STATE_IDLE) & can_start & host_pending;
-  assign start_commit = (state == STATE_IDLE) & can_start & ~host_pending & chosen_any & (chosen_class == 2'd0);
-  assign start_refresh = (state == STATE_IDLE) & can_start & ~host_pending & chosen_any & (chosen_class == 2'd1);
-  assign start_sweep = (state == STATE_IDLE) & can_start & ~host_pending & chosen_any & (chosen_class == 2'd2);
+  // a host command that has parked lets one other operation start before it tries again
+  assign host_first = host_pending & (~host_deferred | ~chosen_any);
+  assign start_host = (state == STATE_IDLE) & can_start & host_first;
+  assign start_commit = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd0);
+  assign start_refresh = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd1);
+  assign start_sweep = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd2);
 
   // request bookkeeping
   logic       waiting;
@@ -739,6 +743,7 @@ module lsg_engine
       host_cmd_done <= 1'b0;
       host_cmd_result <= '0;
       host_found <= 1'b0;
+      host_deferred <= 1'b0;
       sweep_remaining <= '0;
       sweep_due <= 1'b0;
       sweep_owed <= 1'b0;
@@ -798,6 +803,9 @@ module lsg_engine
       // host command
       if (host_load) begin
         host_pending <= 1'b1;
+      end
+      if (start_commit || start_refresh || start_sweep) begin
+        host_deferred <= 1'b0;
       end
 
       // sweep timer
@@ -1174,6 +1182,7 @@ module lsg_engine
           have <= have | summary_ready;
           if (timed_out) begin
             request_valid <= '0;
+            host_deferred <= 1'b1;
             state <= STATE_IDLE;
           end else if (have == 2'b11) begin
             if (found_any) begin
