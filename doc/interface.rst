@@ -756,7 +756,8 @@ that the order is free.
    * - Two flows that alternate cycle by cycle with buckets in the same groups
      - Each way holds both flows' buckets, so each lookup leaves its way's banks to the engine and
        learns go on at the normal rate. Three or more flows that rotate so still hold the engine
-       off those groups, and their learns then wait in the stash.
+       off those groups, and their learns then wait in the stash. A cycle with no valid descriptor
+       grants both ways, so waiting work completes within a few such cycles.
    * - A new window request after a ring reset while an older access is still pending in the core
      - The older access is cancelled when the core sees its request fall, before the node raises
        the new request. Every acknowledge therefore answers the request it belongs to, and a

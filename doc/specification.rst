@@ -408,11 +408,15 @@ Rules
    old function of a move, a static insert over a dynamic binding, a dynamic victim that a failed
    walk drops) or from S7's own replacement of a pending dynamic entry. A count therefore
    equals its function's dynamic bindings plus the reservations in flight.
-8. Work that waits for a blocked bucket never stops the engine. An access that is offered for 8
-   cycles without a grant is withdrawn in the ninth, in which it is not offered, so no access
-   lands after its operation has parked. The engine then takes other work. A commit whose table
-   write is granted no longer parks, even while the read of its other way still waits. A learn
-   prefers a bucket whose group can be granted.
+8. Work that waits for a blocked bucket never stops the engine. An access that is offered without
+   a grant for 8 to 15 cycles, a length drawn from the LFSR for each wait, is withdrawn in the
+   next cycle, in which it is not offered, so no access lands after its operation has parked. The
+   engine then takes other work, and a parked host command starts again only after one other
+   operation has started. When parked work starts again, a read of a bucket that is still in the
+   maintenance rows and has not been written since is offered in its first cycle only. If that
+   offer is not granted, the rows are used as read, so the work needs only the grant of its
+   write. A commit whose table write is granted no longer parks, even while the read of its other
+   way still waits. A learn prefers a bucket whose group can be granted.
 
 Commits
 -------

@@ -139,7 +139,8 @@ module lsg_engine
   logic                      entry_move;
   logic                      lost;
   logic [1:0]                have;
-  logic [3:0]                waited;
+  logic [3:0]                wait_left;
+  logic                      wait_over;
   logic                      write_way;
   logic                      old_decrement;
   logic [FUNCTION_WIDTH-1:0] old_function;
@@ -180,6 +181,12 @@ module lsg_engine
   logic [3:0]                sweep_expire;
   logic [3:0]                sweep_checked;
   logic [3:0]                sweep_mask;
+
+  // bucket in each way's maintenance rows
+  logic [INDEX_WIDTH-1:0]    rows_bucket [2];
+  logic [1:0]                rows_current;
+  logic                      reuse_check;
+  logic [1:0]                reused;
 
   // host command
   logic                      host_pending;
@@ -508,7 +515,19 @@ module lsg_engine
   // next state. A granted request stays in its register for that cycle and is not offered.
   assign request_open = request_valid & ~granted;
   assign waiting = |request_open;
-  assign timed_out = waiting & (waited >= 4'(GRANT_WAIT));
+  assign timed_out = waiting & wait_over;
+
+  // A read whose bucket is still in the maintenance rows, unwritten since, is offered in its first
+  // cycle only. If that offer is not granted, the rows are used as read, so that work which parked
+  // after its reads needs only a grant of its write when it starts again.
+  logic [1:0] reuse;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      reuse[w] = reuse_check & request_valid[w] & ~request_write[w] & rows_current[w]
+               & (rows_bucket[w] == {request_group[w], request_row[w]});
+    end
+  end
 
   // a request given up in this cycle is not offered, so no access lands after its operation parks
   always_comb begin
@@ -518,7 +537,8 @@ module lsg_engine
       STATE_REFRESH_WRITE,
       STATE_SWEEP_READ,
       STATE_SWEEP_EXPIRE,
-      STATE_DELETE_READ: withdraw = timed_out;
+      STATE_DELETE_READ,
+      STATE_DELETE_WRITE: withdraw = timed_out;
       STATE_COMMIT_WRITE: withdraw = timed_out & ~first_done & request_open[write_way];
       default: withdraw = 1'b0;
     endcase
@@ -730,7 +750,11 @@ module lsg_engine
       request_clear[0] <= '0;
       request_clear[1] <= '0;
       have <= '0;
-      waited <= '0;
+      wait_left <= '0;
+      wait_over <= 1'b0;
+      rows_current <= '0;
+      reuse_check <= 1'b0;
+      reused <= '0;
       lost <= 1'b0;
       walking <= 1'b0;
       entry <= '0;
@@ -771,11 +795,32 @@ module lsg_engine
 
       // granted requests leave the register
       request_valid <= request_open;
+
+      // An offer lasts GRANT_WAIT to GRANT_WAIT + 7 cycles, drawn from the LFSR for each wait. A
+      // fixed length retries on a fixed cadence, which can stay out of phase with a periodic
+      // free cycle of the lookups.
       if (waiting) begin
-        waited <= waited + 4'd1;
+        if (wait_left == 4'd0) begin
+          wait_over <= 1'b1;
+        end else begin
+          wait_left <= wait_left - 4'd1;
+        end
       end else begin
-        waited <= '0;
+        wait_left <= 4'(GRANT_WAIT - 1) + {1'b0, lfsr[6:4]};
+        wait_over <= 1'b0;
       end
+
+      // maintenance rows, current until an engine write to their bucket
+      for (int w = 0; w < 2; w++) begin
+        if (granted[w] && !request_write[w]) begin
+          rows_bucket[w] <= {request_group[w], request_row[w]};
+          rows_current[w] <= 1'b1;
+        end else if (granted[w] && rows_bucket[w] == {request_group[w], request_row[w]}) begin
+          rows_current[w] <= 1'b0;
+        end
+      end
+      reuse_check <= start_host | start_commit | start_refresh | start_sweep;
+      reused <= reuse;
 
       // relocation register release, three cycles after the write lands
       for (int r = 0; r < 2; r++) begin
@@ -1207,7 +1252,11 @@ module lsg_engine
         end
 
         STATE_DELETE_WRITE: begin
-          if (request_open == 2'b00) begin
+          if (timed_out) begin
+            request_valid <= '0;
+            host_deferred <= 1'b1;
+            state <= STATE_IDLE;
+          end else if (request_open == 2'b00) begin
             aux_request <= 1'b1;
             aux_kind <= AUX_REMOVE;
             aux_from_relocation <= 1'b0;
@@ -1228,6 +1277,16 @@ module lsg_engine
           state <= STATE_IDLE;
         end
       endcase
+
+      // rows reused in place of a read
+      for (int w = 0; w < 2; w++) begin
+        if (reuse[w]) begin
+          request_valid[w] <= 1'b0;
+        end
+        if (reused[w] && !granted[w]) begin
+          have[w] <= 1'b1;
+        end
+      end
 
       // end of a visit, and of a pass after the last bucket
       if (visit_end) begin
