@@ -766,7 +766,8 @@ that the order is free.
      - Each way holds both flows' buckets, so each lookup leaves its way's banks to the engine and
        learns go on at the normal rate. Three or more flows that rotate so still hold the engine
        off those groups. Their learns then wait in the stash, and a host delete of a key with a
-       bucket in those groups stays busy until they stop.
+       bucket in those groups stays busy until they stop. A cycle with no valid descriptor grants
+       both ways, so waiting work completes within a few such cycles.
    * - A new window request after a ring reset while an older access is still pending in the core
      - The older access is cancelled when the core sees its request fall, before the node raises
        the new request. Every acknowledge therefore answers the request it belongs to, and a

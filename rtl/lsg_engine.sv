@@ -139,7 +139,8 @@ module lsg_engine
   logic                      entry_move;
   logic                      lost;
   logic [1:0]                have;
-  logic [3:0]                waited;
+  logic [3:0]                wait_left;
+  logic                      wait_over;
   logic                      write_way;
   logic                      old_decrement;
   logic [FUNCTION_WIDTH-1:0] old_function;
@@ -182,6 +183,12 @@ module lsg_engine
   logic [3:0]                sweep_checked;
   logic [3:0]                sweep_mask;
 
+  // bucket in each way's maintenance rows
+  logic [INDEX_WIDTH-1:0]    rows_bucket [2];
+  logic [1:0]                rows_current;
+  logic                      reuse_check;
+  logic [1:0]                reused;
+
   // host command
   logic                      host_pending;
   logic [1:0]                host_op;
@@ -189,6 +196,7 @@ module lsg_engine
   logic [MAC_WIDTH-1:0]      host_mac_held;
   logic [FUNCTION_WIDTH-1:0] host_function_held;
   logic                      host_found;
+  logic                      host_deferred;
 
   // engine decrements
   logic [FUNCTION_WIDTH-1:0] decrement_buffer [DECREMENT_DEPTH];
@@ -487,15 +495,18 @@ module lsg_engine
     end
   end
 
+  logic host_first;
   logic start_host;
   logic start_commit;
   logic start_refresh;
   logic start_sweep;
 
-  assign start_host = (state == STATE_IDLE) & can_start & host_pending;
-  assign start_commit = (state == STATE_IDLE) & can_start & ~host_pending & chosen_any & (chosen_class == 2'd0);
-  assign start_refresh = (state == STATE_IDLE) & can_start & ~host_pending & chosen_any & (chosen_class == 2'd1);
-  assign start_sweep = (state == STATE_IDLE) & can_start & ~host_pending & chosen_any & (chosen_class == 2'd2);
+  // a host command that has parked lets one other operation start before it tries again
+  assign host_first = host_pending & (~host_deferred | ~chosen_any);
+  assign start_host = (state == STATE_IDLE) & can_start & host_first;
+  assign start_commit = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd0);
+  assign start_refresh = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd1);
+  assign start_sweep = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd2);
 
   // request bookkeeping
   logic       waiting;
@@ -505,7 +516,19 @@ module lsg_engine
   // next state. A granted request stays in its register for that cycle and is not offered.
   assign request_open = request_valid & ~granted;
   assign waiting = |request_open;
-  assign timed_out = waiting & (waited >= 4'(GRANT_WAIT));
+  assign timed_out = waiting & wait_over;
+
+  // A read whose bucket is still in the maintenance rows, unwritten since, is offered in its first
+  // cycle only. If that offer is not granted, the rows are used as read, so that work which parked
+  // after its reads needs only a grant of its write when it starts again.
+  logic [1:0] reuse;
+
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      reuse[w] = reuse_check & request_valid[w] & ~request_write[w] & rows_current[w]
+               & (rows_bucket[w] == {request_group[w], request_row[w]});
+    end
+  end
 
   // a request given up in this cycle is not offered, so no access lands after its operation parks
   always_comb begin
@@ -515,7 +538,8 @@ module lsg_engine
       STATE_REFRESH_WRITE,
       STATE_SWEEP_READ,
       STATE_SWEEP_EXPIRE,
-      STATE_DELETE_READ: withdraw = timed_out;
+      STATE_DELETE_READ,
+      STATE_DELETE_WRITE: withdraw = timed_out;
       STATE_COMMIT_WRITE: withdraw = timed_out & ~first_done & request_open[write_way];
       default: withdraw = 1'b0;
     endcase
@@ -739,7 +763,11 @@ module lsg_engine
       request_clear[0] <= '0;
       request_clear[1] <= '0;
       have <= '0;
-      waited <= '0;
+      wait_left <= '0;
+      wait_over <= 1'b0;
+      rows_current <= '0;
+      reuse_check <= 1'b0;
+      reused <= '0;
       lost <= 1'b0;
       walking <= 1'b0;
       entry <= '0;
@@ -752,6 +780,7 @@ module lsg_engine
       host_cmd_done <= 1'b0;
       host_cmd_result <= '0;
       host_found <= 1'b0;
+      host_deferred <= 1'b0;
       sweep_remaining <= '0;
       sweep_due <= 1'b0;
       sweep_owed <= 1'b0;
@@ -779,11 +808,32 @@ module lsg_engine
 
       // granted requests leave the register
       request_valid <= request_open;
+
+      // An offer lasts GRANT_WAIT to GRANT_WAIT + 7 cycles, drawn from the LFSR for each wait. A
+      // fixed length retries on a fixed cadence, which can stay out of phase with a periodic
+      // free cycle of the lookups.
       if (waiting) begin
-        waited <= waited + 4'd1;
+        if (wait_left == 4'd0) begin
+          wait_over <= 1'b1;
+        end else begin
+          wait_left <= wait_left - 4'd1;
+        end
       end else begin
-        waited <= '0;
+        wait_left <= 4'(GRANT_WAIT - 1) + {1'b0, lfsr[6:4]};
+        wait_over <= 1'b0;
       end
+
+      // maintenance rows, current until an engine write to their bucket
+      for (int w = 0; w < 2; w++) begin
+        if (granted[w] && !request_write[w]) begin
+          rows_bucket[w] <= {request_group[w], request_row[w]};
+          rows_current[w] <= 1'b1;
+        end else if (granted[w] && rows_bucket[w] == {request_group[w], request_row[w]}) begin
+          rows_current[w] <= 1'b0;
+        end
+      end
+      reuse_check <= start_host | start_commit | start_refresh | start_sweep;
+      reused <= reuse;
 
       // relocation register release, three cycles after the write lands
       for (int r = 0; r < 2; r++) begin
@@ -811,6 +861,9 @@ module lsg_engine
       // host command
       if (host_load) begin
         host_pending <= 1'b1;
+      end
+      if (start_commit || start_refresh || start_sweep) begin
+        host_deferred <= 1'b0;
       end
 
       // sweep timer
@@ -1182,6 +1235,7 @@ module lsg_engine
           have <= have | summary_ready;
           if (timed_out) begin
             request_valid <= '0;
+            host_deferred <= 1'b1;
             state <= STATE_IDLE;
           end else if (have == 2'b11) begin
             if (found_any) begin
@@ -1206,7 +1260,11 @@ module lsg_engine
         end
 
         STATE_DELETE_WRITE: begin
-          if (request_open == 2'b00) begin
+          if (timed_out) begin
+            request_valid <= '0;
+            host_deferred <= 1'b1;
+            state <= STATE_IDLE;
+          end else if (request_open == 2'b00) begin
             aux_request <= 1'b1;
             aux_kind <= AUX_REMOVE;
             aux_from_relocation <= 1'b0;
@@ -1227,6 +1285,16 @@ module lsg_engine
           state <= STATE_IDLE;
         end
       endcase
+
+      // rows reused in place of a read
+      for (int w = 0; w < 2; w++) begin
+        if (reuse[w]) begin
+          request_valid[w] <= 1'b0;
+        end
+        if (reused[w] && !granted[w]) begin
+          have[w] <= 1'b1;
+        end
+      end
 
       // end of a visit, and of a pass after the last bucket
       if (visit_end) begin
