@@ -2876,6 +2876,172 @@ module lifou_sg_tb;
     checkpoint(1);
   endtask
 
+  // ------------------------------------------------------------------
+  // engine progress under held groups, and the sweep beside refreshes and moves
+
+  task automatic core_restart();
+    drain_core_queue();
+    core_reset_hold = 1'b1;
+    wait_core(4);
+    core_reset_hold = 1'b0;
+    while (cyc <= clear_end + 2) @(negedge core_clk);
+    relocation_fails_seen = 0;
+  endtask
+
+  // The rotation's flows in turn, with the cycles at multiples of the period left free. An
+  // extra descriptor takes the place of no flow and no free cycle, so it follows a whole round.
+  task automatic gapped_rotation(input int period);
+    int flow;
+    flow = 0;
+    while (!traffic_stop) begin
+      if (cyc % period == 0) begin
+        send_idle(1);
+      end else if (flow == 0 && rotation_extra.size() > 0) begin
+        send_key(rotation_extra.pop_front(), rotation_extra_mac.pop_front(), rotation_extra_function.pop_front());
+        flow = -1;
+      end else begin
+        if (flow < 0) flow = 0;
+        send_lookup(rotation_keys[flow]);
+        flow = (flow + 1) % rotation_keys.size();
+      end
+    end
+  endtask
+
+  // A delete written without waiting for its end, for runs that bound its time themselves. The
+  // node registers are staged first, so that the access is the one frame of WIN_CTRL and starts
+  // at the first ring edge whose core cycle is at the given phase of the period.
+  task automatic delete_start(input logic [43:0] key, input int period, input int phase, output longint written);
+    binding_t    old;
+    binding_t    next;
+    logic [31:0] unused;
+    int          outcome;
+    longint      start_cycle;
+    if (host_ipv4 != key[31:0]) reg_write(REG_HOST_IPV4, key[31:0]);
+    if (host_vlan != key[43:32]) reg_write(REG_HOST_VLAN, {20'd0, key[43:32]});
+    old = lookup_model(key);
+    next = absent_binding();
+    next.created = old.created;
+    if (alternative.exists(key)) fail("two host commands on one key at once");
+    alternative[key] = next;
+    alternative_until[key] = 0;
+    host_pending++;
+    engine_quiet = 1'b0;
+    if (old.created > last_checkpoint && expect_insert_low > 0) expect_insert_low--;
+    if (node_window_address != REG_HOST_CMD) node_write(NODE_WIN_ADDR, {16'd0, REG_HOST_CMD});
+    if (node_window_wdata != {30'd0, HOST_DELETE}) node_write(NODE_WIN_WDATA, {30'd0, HOST_DELETE});
+    @(negedge ring_clk);
+    while (cyc % period != phase) @(negedge ring_clk);
+    window_access(1'b1, REG_HOST_CMD, {30'd0, HOST_DELETE}, unused, outcome, start_cycle, written);
+    if (outcome != OUTCOME_DONE) fail($sformatf("HOST_CMD write of a delete of key %h not done", key));
+  endtask
+
+  task automatic delete_poll(input logic [43:0] key, input int polls_max, output bit done);
+    logic [31:0] value;
+    longint      start_cycle;
+    longint      end_cycle;
+    int          polls;
+    value = 32'h8000_0000;
+    polls = 0;
+    while (value[31] && polls < polls_max) begin
+      reg_read_timed(REG_HOST_CMD, value, start_cycle, end_cycle);
+      polls++;
+    end
+    done = !value[31];
+    if (done) begin
+      host_result = value[2:0];
+      if (value[2:0] != RESULT_DONE) fail($sformatf("delete of key %h gave result %0d", key, value[2:0]));
+      alternative_until[key] = end_cycle + 8;
+    end
+  endtask
+
+  // Three flows in turn with a free cycle every period. A learn in their groups must be
+  // written within a few periods, because the free cycle grants both ways.
+  task automatic gapped_learn(input int period);
+    localparam logic [5:0] FUNC = 6'd5;
+    logic [43:0] key;
+    logic [31:0] status;
+    longint      learned;
+    longint      start_cycle;
+    longint      end_cycle;
+
+    key = rotation_group_key(1'b0, 1'b1);
+    traffic_stop = 1'b0;
+    fork
+      gapped_rotation(period);
+      begin
+        wait_core(4 * period);
+        rotation_add(key, random_mac(), FUNC);
+        while (rotation_extra.size() > 0) wait_core(1);
+        learned = cyc;
+        wait_core(10);
+        if (last_verdict[key][2:0] != ACT_LEARN) fail($sformatf("new key %h between the flows not learned", key));
+        while (cyc < learned + 10 * period) wait_core(1);
+        reg_read_timed(REG_STATUS, status, start_cycle, end_cycle);
+        note($sformatf("free cycle every %0d: STATUS %h read %0d to %0d cycles after the learn", period, status,
+                       start_cycle - learned, end_cycle - learned));
+        if (status[13:8] != 0) begin
+          fail($sformatf("learn between three flows with a free cycle every %0d cycles still in the stash %0d cycles later (STATUS %h)",
+                         period, start_cycle - learned, status));
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint(1);
+  endtask
+
+  // The same flows and host deletes of keys in their groups. A delete's reads can fall into
+  // a cadence that keeps missing the free cycle, so the deletes start at every phase of it.
+  task automatic gapped_delete(input int period);
+    localparam logic [5:0] FUNC = 6'd6;
+    logic [43:0] keys[$];
+    logic [43:0] busy_key;
+    longint      written;
+    bit          done;
+
+    for (int phase = 0; phase < period; phase++) begin
+      keys.push_back(rotation_group_key(1'b0, 1'b1));
+      learn_key(keys[phase], random_mac(), FUNC);
+      send_idle(30);
+    end
+    checkpoint(1);
+    done = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      gapped_rotation(period);
+      begin
+        for (int phase = 0; phase < period && done; phase++) begin
+          if (host_vlan != keys[phase][43:32]) reg_write(REG_HOST_VLAN, {20'd0, keys[phase][43:32]});
+          if (host_ipv4 != keys[phase][31:0]) reg_write(REG_HOST_IPV4, keys[phase][31:0]);
+          wait_core(2 * period);
+          delete_start(keys[phase], period, phase, written);
+          while (cyc < written + 10 * period) wait_core(1);
+          delete_poll(keys[phase], 1, done);
+          busy_key = keys[phase];
+          if (!done) begin
+            fail($sformatf("delete between three flows with a free cycle every %0d cycles still busy %0d cycles after its write (phase %0d)",
+                           period, cyc - written, phase));
+          end
+          wait_core(20);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    if (!done) begin
+      delete_poll(busy_key, 20, done);
+      if (!done) fail("delete still busy after the flows stopped");
+    end
+    checkpoint(1);
+  endtask
+
+  task automatic test_engine_progress();
+    core_restart();
+    overflow_policy = OVERFLOW_BOUNDED;
+    make_rotation(1'b0, 1'b1, 3);
+    gapped_learn(15);
+    gapped_learn(20);
+    gapped_delete(10);
+  endtask
+
   task automatic test_host();
     logic [31:0] value;
     logic [31:0] out_header;
@@ -3782,7 +3948,7 @@ module lifou_sg_tb;
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 200_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
-      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
+      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 900_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
@@ -3837,7 +4003,11 @@ module lifou_sg_tb;
         prng = new(64'h000E_B5D7_F31A_284C);
         test_sweep_timing();
       end
-      "refresh_aging": test_refresh_aging();
+      "refresh_aging": begin
+        test_refresh_aging();
+        prng = new(64'h0010_D7F9_1536_4C6E);
+        test_engine_progress();
+      end
       "host":          test_host();
       "races": begin
         test_races();
