@@ -2954,6 +2954,41 @@ module lifou_sg_tb;
     end
   endtask
 
+  // A move taken while its key's commit waits for the table write replaces the committing
+  // entry, and the reservation it replaces must come back whether the write lands or parks.
+  // Flows with a free cycle every 15 let the commit read both buckets and then hold its write
+  // off, and the moves come at spread phases of that wait.
+  task automatic move_over_waiting_write();
+    localparam logic [5:0] FUNC = 6'd3;
+    localparam int PERIOD = 15;
+    logic [43:0] key;
+
+    reg_write(REG_FLAP_THRESHOLD, 15);
+    checkpoint(1);
+    key = rotation_group_key(1'b0, 1'b1);
+    traffic_stop = 1'b0;
+    fork
+      gapped_rotation(PERIOD);
+      begin
+        wait_core(2 * PERIOD);
+        rotation_add(key, random_mac(), FUNC);
+        wait_core(3 * PERIOD);
+        for (int i = 0; i < 14; i++) begin
+          rotation_add(key, random_mac(), FUNC);
+          wait_core(7 + i % 5);
+        end
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(20);
+        traffic_stop = 1'b1;
+      end
+    join
+    note($sformatf("key %h of function %0d moved over its waiting commit, last verdict %h", key, FUNC, last_verdict[key]));
+
+    // COUNT[3] against the bindings of function 3 once the engine is idle
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
   // Three flows in turn with a free cycle every period. A learn in their groups must be
   // written within a few periods, because the free cycle grants both ways.
   task automatic gapped_learn(input int period);
@@ -3040,6 +3075,7 @@ module lifou_sg_tb;
     gapped_learn(15);
     gapped_learn(20);
     gapped_delete(10);
+    move_over_waiting_write();
   endtask
 
   task automatic test_host();
