@@ -3068,6 +3068,73 @@ module lifou_sg_tb;
     checkpoint(1);
   endtask
 
+  // A delete that waits for the flows' groups must not stop the sweep elsewhere. Eight keys on
+  // rows 1 to 8 of way 0 group 0 are moved once, and eight fillers make their way-1 bucket full,
+  // so they sit in way 0. While three flows hold group 1 of both ways, a delete of a key in
+  // that group is written and then SWEEP_INTERVAL 1, which owes the first visits of the pass
+  // to those rows. Probes of a function with LIMIT 0 at FLAP_THRESHOLD 1 then show each move
+  // count: a quota drop once a visit has lowered it, a flap lock if no visit came.
+  task automatic sweep_beside_delete();
+    localparam logic [5:0] FUNC = 6'd21;
+    localparam logic [5:0] LOCKED = 6'd22;
+    localparam int SWEEP_CYCLES = 3000;
+    logic [43:0] keys[$];
+    logic [43:0] key;
+    logic [43:0] doomed;
+    longint      written;
+    bit          done;
+
+    core_restart();
+    for (int i = 0; i < 8; i++) begin
+      learn_key(bucket_key({1'b0, 8'd200}, {1'b0, 8'd40}), random_mac(), FUNC);
+      send_idle(30);
+    end
+    for (int i = 0; i < 8; i++) begin
+      key = bucket_key({1'b0, 8'(i + 1)}, {1'b0, 8'd40});
+      keys.push_back(key);
+      learn_key(key, random_mac(), FUNC);
+      send_idle(30);
+      send_key(key, random_mac(), FUNC);
+      send_idle(30);
+      if (last_verdict[key][2:0] != ACT_MOVE) fail($sformatf("key %h was not moved", key));
+    end
+    make_rotation(1'b1, 1'b1, 3);
+    doomed = rotation_group_key(1'b1, 1'b1);
+    learn_key(doomed, random_mac(), FUNC);
+    checkpoint(1);
+    if (host_vlan != doomed[43:32]) reg_write(REG_HOST_VLAN, {20'd0, doomed[43:32]});
+    if (host_ipv4 != doomed[31:0]) reg_write(REG_HOST_IPV4, doomed[31:0]);
+
+    traffic_stop = 1'b0;
+    fork
+      rotation_traffic();
+      begin
+        wait_core(30);
+        delete_start(doomed, 1, 0, written);
+        reg_write(REG_SWEEP_INTERVAL, 1);
+        wait_core(SWEEP_CYCLES);
+        reg_write(REG_SWEEP_INTERVAL, 0);
+        traffic_stop = 1'b1;
+      end
+    join
+    delete_poll(doomed, 20, done);
+    if (!done) fail("delete still busy after the flows stopped");
+
+    reg_write(REG_FLAP_THRESHOLD, 1);
+    reg_write(REG_LIMIT + LOCKED, 0);
+    send_idle(10);
+    foreach (keys[i]) send_key(keys[i], random_mac(), LOCKED);
+    send_idle(10);
+    foreach (keys[i]) begin
+      if (last_verdict[keys[i]] != 8'h1C) begin
+        fail($sformatf("key %h on row %0d of way 0 group 0: verdict %h, expected quota drop 1c after %0d cycles of sweep beside a waiting delete",
+                       keys[i], i + 1, last_verdict[keys[i]], SWEEP_CYCLES));
+      end
+    end
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
   task automatic test_engine_progress();
     core_restart();
     overflow_policy = OVERFLOW_BOUNDED;
@@ -3076,6 +3143,7 @@ module lifou_sg_tb;
     gapped_learn(20);
     gapped_delete(10);
     move_over_waiting_write();
+    sweep_beside_delete();
   endtask
 
   task automatic test_host();
