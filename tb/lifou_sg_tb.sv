@@ -3135,6 +3135,84 @@ module lifou_sg_tb;
     reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
+  // The sweep beside refreshes. Bindings are put on chosen rows of way 0 group 0: eight fillers
+  // fill row 60 of way 0 group 1 and row 60 of way 1 group 1, the second bucket of every other
+  // key. A probe key on row 0 calibrates the visits, as its first visit lowers its move count
+  // and turns its flap locks at FLAP_THRESHOLD 1 into a move. Visit k of the run is then seen
+  // k intervals after that.
+  task automatic sweep_refresh_and_move();
+    localparam int INTERVAL = 32;
+    localparam int PAIRS = 20;
+    localparam logic [5:0] FUNC = 6'd24;
+    localparam logic [8:0] FULL = {1'b1, 8'd60};
+    logic [43:0] probe;
+    logic [43:0] refreshed[$];
+    logic [43:0] leading[$];
+    logic [31:0] value;
+    longint      written;
+    longint      seen;
+    longint      pair_start;
+    longint      expired_before;
+
+    core_restart();
+    reg_write(REG_FLAP_THRESHOLD, 1);
+    for (int i = 0; i < 8; i++) begin
+      learn_key(bucket_key(FULL, FULL), random_mac(), FUNC);
+      send_idle(30);
+    end
+    probe = bucket_key({1'b0, 8'd0}, FULL);
+    learn_key(probe, random_mac(), FUNC);
+    send_idle(30);
+    send_key(probe, random_mac(), FUNC);
+    send_idle(30);
+
+    // pairs of a refresh that ends as the next one is requested: rows 150 to 169 and 180 to 199
+    for (int i = 0; i < PAIRS; i++) begin
+      refreshed.push_back(bucket_key({1'b0, 8'(150 + i)}, FULL));
+      learn_key(refreshed[i], random_mac(), FUNC);
+      send_idle(30);
+      leading.push_back(bucket_key({1'b0, 8'(180 + i)}, FULL));
+      learn_key(leading[i], random_mac(), FUNC);
+      send_idle(30);
+    end
+    checkpoint(1);
+
+    sweep_write(INTERVAL, written);
+    sweep_probe(probe, written, written + 3 * INTERVAL + 60, seen);
+    if (seen < 0) begin
+      fail("no visit of the probe key's bucket after the sweep started");
+      return;
+    end
+
+    // In the third pass, after row 204, each leading binding is hit and its refresh runs. The
+    // other binding of the pair is hit 4 to 23 cycles later, so that its request meets the end
+    // of that refresh at one of the offsets. Both must then survive the fourth pass.
+    pair_start = seen + (2 * SWEEP_PASS + 205) * INTERVAL;
+    for (int i = 0; i < PAIRS; i++) begin
+      while (cyc < pair_start + i * 3 * INTERVAL) send_idle(1);
+      send_lookup(leading[i]);
+      send_idle(3 + i);
+      send_lookup(refreshed[i]);
+    end
+    while (cyc < seen + (3 * SWEEP_PASS + 205) * INTERVAL) send_idle(1);
+    sweep_write(0, written);
+    reg_expect(REG_REFRESH_LOST, 0, 0, "REFRESH_LOST_COUNT with at most two refreshes queued");
+    for (int i = 0; i < PAIRS; i++) begin
+      send_lookup(refreshed[i]);
+      send_lookup(leading[i]);
+    end
+    send_idle(10);
+    for (int i = 0; i < PAIRS; i++) begin
+      if (last_verdict[refreshed[i]] != 8'h10) begin
+        fail($sformatf("binding %h hit %0d cycles after another binding's refresh in the third pass: verdict %h after the fourth pass, expected permit 10",
+                       refreshed[i], 4 + i, last_verdict[refreshed[i]]));
+      end
+    end
+    reg_expect(REG_EXPIRE_COUNT, expired_seen, expired_seen, "EXPIRE_COUNT after the fourth pass");
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
   task automatic test_engine_progress();
     core_restart();
     overflow_policy = OVERFLOW_BOUNDED;
@@ -3144,6 +3222,7 @@ module lifou_sg_tb;
     gapped_delete(10);
     move_over_waiting_write();
     sweep_beside_delete();
+    sweep_refresh_and_move();
   endtask
 
   task automatic test_host();
