@@ -3135,20 +3135,23 @@ module lifou_sg_tb;
     reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
-  // The sweep beside refreshes. Bindings are put on chosen rows of way 0 group 0: eight fillers
-  // fill row 60 of way 0 group 1 and row 60 of way 1 group 1, the second bucket of every other
-  // key. A probe key on row 0 calibrates the visits, as its first visit lowers its move count
+  // The sweep beside refreshes and moves. Bindings are put on chosen rows of way 0 group 0:
+  // eight fillers fill row 60 of way 0 group 1 and row 60 of way 1 group 1, the second bucket of
+  // every other key. A probe key on row 0 calibrates the visits, as its first visit lowers its move count
   // and turns its flap locks at FLAP_THRESHOLD 1 into a move. Visit k of the run is then seen
   // k intervals after that.
   task automatic sweep_refresh_and_move();
     localparam int INTERVAL = 32;
     localparam int PAIRS = 20;
+    localparam int MOVES = 48;
     localparam logic [5:0] FUNC = 6'd24;
     localparam logic [8:0] FULL = {1'b1, 8'd60};
     logic [43:0] probe;
     logic [43:0] refreshed[$];
     logic [43:0] leading[$];
+    logic [43:0] moved[$];
     logic [31:0] value;
+    longint      expired_first;
     longint      written;
     longint      seen;
     longint      pair_start;
@@ -3165,6 +3168,13 @@ module lifou_sg_tb;
     send_idle(30);
     send_key(probe, random_mac(), FUNC);
     send_idle(30);
+
+    // bindings moved about their visits in the fourth pass: even rows 10 to 104
+    for (int i = 0; i < MOVES; i++) begin
+      moved.push_back(bucket_key({1'b0, 8'(10 + 2 * i)}, FULL));
+      learn_key(moved[i], random_mac(), FUNC);
+      send_idle(30);
+    end
 
     // pairs of a refresh that ends as the next one is requested: rows 150 to 169 and 180 to 199
     for (int i = 0; i < PAIRS; i++) begin
@@ -3194,6 +3204,25 @@ module lifou_sg_tb;
       send_idle(3 + i);
       send_lookup(refreshed[i]);
     end
+
+    // In the fourth pass each moved binding, now at age 3, gets a new MAC at an offset from 30
+    // cycles before to 17 after its visit is seen, that is from about 12 before to 35 after the
+    // visit is owed. Its stash entry protects it from the visit's check on, so no binding may
+    // expire whose move verdict was a move.
+    for (int i = 0; i < MOVES; i++) begin
+      while (cyc < seen + (3 * SWEEP_PASS + 10 + 2 * i) * INTERVAL - 30 + i) send_idle(1);
+      send_key(moved[i], random_mac(), FUNC);
+    end
+    while (cyc < seen + (3 * SWEEP_PASS + 120) * INTERVAL) send_idle(1);
+    reg_read(REG_EXPIRE_COUNT, value);
+    expired_first = expired_seen;
+    note($sformatf("%0d bindings moved about their visits, EXPIRE_COUNT %0d, %0d expiries shown by verdicts",
+                   MOVES, value, expired_seen));
+    if (value != expired_seen) begin
+      fail($sformatf("EXPIRE_COUNT %0d after moves about the visits, %0d bindings found expired: a moved binding expired",
+                     value, expired_seen));
+    end
+
     while (cyc < seen + (3 * SWEEP_PASS + 205) * INTERVAL) send_idle(1);
     sweep_write(0, written);
     reg_expect(REG_REFRESH_LOST, 0, 0, "REFRESH_LOST_COUNT with at most two refreshes queued");
@@ -3208,7 +3237,8 @@ module lifou_sg_tb;
                        refreshed[i], 4 + i, last_verdict[refreshed[i]]));
       end
     end
-    reg_expect(REG_EXPIRE_COUNT, expired_seen, expired_seen, "EXPIRE_COUNT after the fourth pass");
+    reg_expect(REG_EXPIRE_COUNT, value + expired_seen - expired_first, value + expired_seen - expired_first,
+               "EXPIRE_COUNT after the pairs' visits");
     checkpoint(1);
     reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
