@@ -4161,7 +4161,7 @@ module lifou_sg_tb;
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 200_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
-      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 900_000; end
+      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 600_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
