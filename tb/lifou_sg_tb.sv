@@ -2876,6 +2876,385 @@ module lifou_sg_tb;
     checkpoint(1);
   endtask
 
+  // ------------------------------------------------------------------
+  // engine progress under held groups, and the sweep beside refreshes and moves
+
+  task automatic core_restart();
+    drain_core_queue();
+    core_reset_hold = 1'b1;
+    wait_core(4);
+    core_reset_hold = 1'b0;
+    while (cyc <= clear_end + 2) @(negedge core_clk);
+    relocation_fails_seen = 0;
+  endtask
+
+  // The rotation's flows in turn, with the cycles at multiples of the period left free. An
+  // extra descriptor takes the place of no flow and no free cycle, so it follows a whole round.
+  task automatic gapped_rotation(input int period);
+    int flow;
+    flow = 0;
+    while (!traffic_stop) begin
+      if (cyc % period == 0) begin
+        send_idle(1);
+      end else if (flow == 0 && rotation_extra.size() > 0) begin
+        send_key(rotation_extra.pop_front(), rotation_extra_mac.pop_front(), rotation_extra_function.pop_front());
+        flow = -1;
+      end else begin
+        if (flow < 0) flow = 0;
+        send_lookup(rotation_keys[flow]);
+        flow = (flow + 1) % rotation_keys.size();
+      end
+    end
+  endtask
+
+  // A delete written without waiting for its end, for runs that bound its time themselves. The
+  // node registers are staged first, so that the access is the one frame of WIN_CTRL and starts
+  // at the first ring edge whose core cycle is at the given phase of the period.
+  task automatic delete_start(input logic [43:0] key, input int period, input int phase, output longint written);
+    binding_t    old;
+    binding_t    next;
+    logic [31:0] unused;
+    int          outcome;
+    longint      start_cycle;
+    if (host_ipv4 != key[31:0]) reg_write(REG_HOST_IPV4, key[31:0]);
+    if (host_vlan != key[43:32]) reg_write(REG_HOST_VLAN, {20'd0, key[43:32]});
+    old = lookup_model(key);
+    next = absent_binding();
+    next.created = old.created;
+    if (alternative.exists(key)) fail("two host commands on one key at once");
+    alternative[key] = next;
+    alternative_until[key] = 0;
+    host_pending++;
+    engine_quiet = 1'b0;
+    if (old.created > last_checkpoint && expect_insert_low > 0) expect_insert_low--;
+    if (node_window_address != REG_HOST_CMD) node_write(NODE_WIN_ADDR, {16'd0, REG_HOST_CMD});
+    if (node_window_wdata != {30'd0, HOST_DELETE}) node_write(NODE_WIN_WDATA, {30'd0, HOST_DELETE});
+    @(negedge ring_clk);
+    while (cyc % period != phase) @(negedge ring_clk);
+    window_access(1'b1, REG_HOST_CMD, {30'd0, HOST_DELETE}, unused, outcome, start_cycle, written);
+    if (outcome != OUTCOME_DONE) fail($sformatf("HOST_CMD write of a delete of key %h not done", key));
+  endtask
+
+  task automatic delete_poll(input logic [43:0] key, input int polls_max, output bit done);
+    logic [31:0] value;
+    longint      start_cycle;
+    longint      end_cycle;
+    int          polls;
+    value = 32'h8000_0000;
+    polls = 0;
+    while (value[31] && polls < polls_max) begin
+      reg_read_timed(REG_HOST_CMD, value, start_cycle, end_cycle);
+      polls++;
+    end
+    done = !value[31];
+    if (done) begin
+      host_result = value[2:0];
+      if (value[2:0] != RESULT_DONE) fail($sformatf("delete of key %h gave result %0d", key, value[2:0]));
+      alternative_until[key] = end_cycle + 8;
+    end
+  endtask
+
+  // A move taken while its key's commit waits for the table write replaces the committing
+  // entry, and the reservation it replaces must come back whether the write lands or parks.
+  // Flows with a free cycle every 15 let the commit read both buckets and then hold its write
+  // off, and the moves come at spread phases of that wait.
+  task automatic move_over_waiting_write();
+    localparam logic [5:0] FUNC = 6'd3;
+    localparam int PERIOD = 15;
+    logic [43:0] key;
+
+    reg_write(REG_FLAP_THRESHOLD, 15);
+    checkpoint(1);
+    key = rotation_group_key(1'b0, 1'b1);
+    traffic_stop = 1'b0;
+    fork
+      gapped_rotation(PERIOD);
+      begin
+        wait_core(2 * PERIOD);
+        rotation_add(key, random_mac(), FUNC);
+        wait_core(3 * PERIOD);
+        for (int i = 0; i < 14; i++) begin
+          rotation_add(key, random_mac(), FUNC);
+          wait_core(7 + i % 5);
+        end
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(20);
+        traffic_stop = 1'b1;
+      end
+    join
+    note($sformatf("key %h of function %0d moved over its waiting commit, last verdict %h", key, FUNC, last_verdict[key]));
+
+    // COUNT[3] against the bindings of function 3 once the engine is idle
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
+  // Three flows in turn with a free cycle every period. A learn in their groups must be
+  // written within a few periods, because the free cycle grants both ways.
+  task automatic gapped_learn(input int period);
+    localparam logic [5:0] FUNC = 6'd5;
+    logic [43:0] key;
+    logic [31:0] status;
+    longint      learned;
+    longint      start_cycle;
+    longint      end_cycle;
+
+    key = rotation_group_key(1'b0, 1'b1);
+    traffic_stop = 1'b0;
+    fork
+      gapped_rotation(period);
+      begin
+        wait_core(4 * period);
+        rotation_add(key, random_mac(), FUNC);
+        while (rotation_extra.size() > 0) wait_core(1);
+        learned = cyc;
+        wait_core(10);
+        if (last_verdict[key][2:0] != ACT_LEARN) fail($sformatf("new key %h between the flows not learned", key));
+        while (cyc < learned + 10 * period) wait_core(1);
+        reg_read_timed(REG_STATUS, status, start_cycle, end_cycle);
+        note($sformatf("free cycle every %0d: STATUS %h read %0d to %0d cycles after the learn", period, status,
+                       start_cycle - learned, end_cycle - learned));
+        if (status[13:8] != 0) begin
+          fail($sformatf("learn between three flows with a free cycle every %0d cycles still in the stash %0d cycles later (STATUS %h)",
+                         period, start_cycle - learned, status));
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    checkpoint(1);
+  endtask
+
+  // The same flows and host deletes of keys in their groups. A delete's reads can fall into
+  // a cadence that keeps missing the free cycle, so the deletes start at every phase of it.
+  task automatic gapped_delete(input int period);
+    localparam logic [5:0] FUNC = 6'd6;
+    logic [43:0] keys[$];
+    logic [43:0] busy_key;
+    longint      written;
+    bit          done;
+
+    for (int phase = 0; phase < period; phase++) begin
+      keys.push_back(rotation_group_key(1'b0, 1'b1));
+      learn_key(keys[phase], random_mac(), FUNC);
+      send_idle(30);
+    end
+    checkpoint(1);
+    done = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      gapped_rotation(period);
+      begin
+        for (int phase = 0; phase < period && done; phase++) begin
+          if (host_vlan != keys[phase][43:32]) reg_write(REG_HOST_VLAN, {20'd0, keys[phase][43:32]});
+          if (host_ipv4 != keys[phase][31:0]) reg_write(REG_HOST_IPV4, keys[phase][31:0]);
+          wait_core(2 * period);
+          delete_start(keys[phase], period, phase, written);
+          while (cyc < written + 10 * period) wait_core(1);
+          delete_poll(keys[phase], 1, done);
+          busy_key = keys[phase];
+          if (!done) begin
+            fail($sformatf("delete between three flows with a free cycle every %0d cycles still busy %0d cycles after its write (phase %0d)",
+                           period, cyc - written, phase));
+          end
+          wait_core(20);
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    if (!done) begin
+      delete_poll(busy_key, 20, done);
+      if (!done) fail("delete still busy after the flows stopped");
+    end
+    checkpoint(1);
+  endtask
+
+  // A delete that waits for the flows' groups must not stop the sweep elsewhere. Eight keys on
+  // rows 1 to 8 of way 0 group 0 are moved once, and eight fillers make their way-1 bucket full,
+  // so they sit in way 0. While three flows hold group 1 of both ways, a delete of a key in
+  // that group is written and then SWEEP_INTERVAL 1, which owes the first visits of the pass
+  // to those rows. Probes of a function with LIMIT 0 at FLAP_THRESHOLD 1 then show each move
+  // count: a quota drop once a visit has lowered it, a flap lock if no visit came.
+  task automatic sweep_beside_delete();
+    localparam logic [5:0] FUNC = 6'd21;
+    localparam logic [5:0] LOCKED = 6'd22;
+    localparam int SWEEP_CYCLES = 3000;
+    logic [43:0] keys[$];
+    logic [43:0] key;
+    logic [43:0] doomed;
+    longint      written;
+    bit          done;
+
+    core_restart();
+    for (int i = 0; i < 8; i++) begin
+      learn_key(bucket_key({1'b0, 8'd200}, {1'b0, 8'd40}), random_mac(), FUNC);
+      send_idle(30);
+    end
+    for (int i = 0; i < 8; i++) begin
+      key = bucket_key({1'b0, 8'(i + 1)}, {1'b0, 8'd40});
+      keys.push_back(key);
+      learn_key(key, random_mac(), FUNC);
+      send_idle(30);
+      send_key(key, random_mac(), FUNC);
+      send_idle(30);
+      if (last_verdict[key][2:0] != ACT_MOVE) fail($sformatf("key %h was not moved", key));
+    end
+    make_rotation(1'b1, 1'b1, 3);
+    doomed = rotation_group_key(1'b1, 1'b1);
+    learn_key(doomed, random_mac(), FUNC);
+    checkpoint(1);
+    if (host_vlan != doomed[43:32]) reg_write(REG_HOST_VLAN, {20'd0, doomed[43:32]});
+    if (host_ipv4 != doomed[31:0]) reg_write(REG_HOST_IPV4, doomed[31:0]);
+
+    traffic_stop = 1'b0;
+    fork
+      rotation_traffic();
+      begin
+        wait_core(30);
+        delete_start(doomed, 1, 0, written);
+        reg_write(REG_SWEEP_INTERVAL, 1);
+        wait_core(SWEEP_CYCLES);
+        reg_write(REG_SWEEP_INTERVAL, 0);
+        traffic_stop = 1'b1;
+      end
+    join
+    delete_poll(doomed, 20, done);
+    if (!done) fail("delete still busy after the flows stopped");
+
+    reg_write(REG_FLAP_THRESHOLD, 1);
+    reg_write(REG_LIMIT + LOCKED, 0);
+    send_idle(10);
+    foreach (keys[i]) send_key(keys[i], random_mac(), LOCKED);
+    send_idle(10);
+    foreach (keys[i]) begin
+      if (last_verdict[keys[i]] != 8'h1C) begin
+        fail($sformatf("key %h on row %0d of way 0 group 0: verdict %h, expected quota drop 1c after %0d cycles of sweep beside a waiting delete",
+                       keys[i], i + 1, last_verdict[keys[i]], SWEEP_CYCLES));
+      end
+    end
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
+  // The sweep beside refreshes and moves. Bindings are put on chosen rows of way 0 group 0:
+  // eight fillers fill row 60 of way 0 group 1 and row 60 of way 1 group 1, the second bucket of
+  // every other key. A probe key on row 0 calibrates the visits, as its first visit lowers its move count
+  // and turns its flap locks at FLAP_THRESHOLD 1 into a move. Visit k of the run is then seen
+  // k intervals after that.
+  task automatic sweep_refresh_and_move();
+    localparam int INTERVAL = 32;
+    localparam int PAIRS = 20;
+    localparam int MOVES = 48;
+    localparam logic [5:0] FUNC = 6'd24;
+    localparam logic [8:0] FULL = {1'b1, 8'd60};
+    logic [43:0] probe;
+    logic [43:0] refreshed[$];
+    logic [43:0] leading[$];
+    logic [43:0] moved[$];
+    logic [31:0] value;
+    longint      expired_first;
+    longint      written;
+    longint      seen;
+    longint      pair_start;
+    longint      expired_before;
+
+    core_restart();
+    reg_write(REG_FLAP_THRESHOLD, 1);
+    for (int i = 0; i < 8; i++) begin
+      learn_key(bucket_key(FULL, FULL), random_mac(), FUNC);
+      send_idle(30);
+    end
+    probe = bucket_key({1'b0, 8'd0}, FULL);
+    learn_key(probe, random_mac(), FUNC);
+    send_idle(30);
+    send_key(probe, random_mac(), FUNC);
+    send_idle(30);
+
+    // bindings moved about their visits in the fourth pass: even rows 10 to 104
+    for (int i = 0; i < MOVES; i++) begin
+      moved.push_back(bucket_key({1'b0, 8'(10 + 2 * i)}, FULL));
+      learn_key(moved[i], random_mac(), FUNC);
+      send_idle(30);
+    end
+
+    // pairs of a refresh that ends as the next one is requested: rows 150 to 169 and 180 to 199
+    for (int i = 0; i < PAIRS; i++) begin
+      refreshed.push_back(bucket_key({1'b0, 8'(150 + i)}, FULL));
+      learn_key(refreshed[i], random_mac(), FUNC);
+      send_idle(30);
+      leading.push_back(bucket_key({1'b0, 8'(180 + i)}, FULL));
+      learn_key(leading[i], random_mac(), FUNC);
+      send_idle(30);
+    end
+    checkpoint(1);
+
+    sweep_write(INTERVAL, written);
+    sweep_probe(probe, written, written + 3 * INTERVAL + 60, seen);
+    if (seen < 0) begin
+      fail("no visit of the probe key's bucket after the sweep started");
+      return;
+    end
+
+    // In the third pass, after row 204, each leading binding is hit and its refresh runs. The
+    // other binding of the pair is hit 4 to 23 cycles later, so that its request meets the end
+    // of that refresh at one of the offsets. Both must then survive the fourth pass.
+    pair_start = seen + (2 * SWEEP_PASS + 205) * INTERVAL;
+    for (int i = 0; i < PAIRS; i++) begin
+      while (cyc < pair_start + i * 3 * INTERVAL) send_idle(1);
+      send_lookup(leading[i]);
+      send_idle(3 + i);
+      send_lookup(refreshed[i]);
+    end
+
+    // In the fourth pass each moved binding, now at age 3, gets a new MAC at an offset from 30
+    // cycles before to 17 after its visit is seen, that is from about 12 before to 35 after the
+    // visit is owed. Its stash entry protects it from the visit's check on, so no binding may
+    // expire whose move verdict was a move.
+    for (int i = 0; i < MOVES; i++) begin
+      while (cyc < seen + (3 * SWEEP_PASS + 10 + 2 * i) * INTERVAL - 30 + i) send_idle(1);
+      send_key(moved[i], random_mac(), FUNC);
+    end
+    while (cyc < seen + (3 * SWEEP_PASS + 120) * INTERVAL) send_idle(1);
+    reg_read(REG_EXPIRE_COUNT, value);
+    expired_first = expired_seen;
+    note($sformatf("%0d bindings moved about their visits, EXPIRE_COUNT %0d, %0d expiries shown by verdicts",
+                   MOVES, value, expired_seen));
+    if (value != expired_seen) begin
+      fail($sformatf("EXPIRE_COUNT %0d after moves about the visits, %0d bindings found expired: a moved binding expired",
+                     value, expired_seen));
+    end
+
+    while (cyc < seen + (3 * SWEEP_PASS + 205) * INTERVAL) send_idle(1);
+    sweep_write(0, written);
+    reg_expect(REG_REFRESH_LOST, 0, 0, "REFRESH_LOST_COUNT with at most two refreshes queued");
+    for (int i = 0; i < PAIRS; i++) begin
+      send_lookup(refreshed[i]);
+      send_lookup(leading[i]);
+    end
+    send_idle(10);
+    for (int i = 0; i < PAIRS; i++) begin
+      if (last_verdict[refreshed[i]] != 8'h10) begin
+        fail($sformatf("binding %h hit %0d cycles after another binding's refresh in the third pass: verdict %h after the fourth pass, expected permit 10",
+                       refreshed[i], 4 + i, last_verdict[refreshed[i]]));
+      end
+    end
+    reg_expect(REG_EXPIRE_COUNT, value + expired_seen - expired_first, value + expired_seen - expired_first,
+               "EXPIRE_COUNT after the pairs' visits");
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
+  task automatic test_engine_progress();
+    core_restart();
+    overflow_policy = OVERFLOW_BOUNDED;
+    make_rotation(1'b0, 1'b1, 3);
+    gapped_learn(15);
+    gapped_learn(20);
+    gapped_delete(10);
+    move_over_waiting_write();
+    sweep_beside_delete();
+    sweep_refresh_and_move();
+  endtask
+
   task automatic test_host();
     logic [31:0] value;
     logic [31:0] out_header;
@@ -3782,7 +4161,7 @@ module lifou_sg_tb;
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 200_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
-      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
+      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 600_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
@@ -3837,7 +4216,11 @@ module lifou_sg_tb;
         prng = new(64'h000E_B5D7_F31A_284C);
         test_sweep_timing();
       end
-      "refresh_aging": test_refresh_aging();
+      "refresh_aging": begin
+        test_refresh_aging();
+        prng = new(64'h0010_D7F9_1536_4C6E);
+        test_engine_progress();
+      end
       "host":          test_host();
       "races": begin
         test_races();
