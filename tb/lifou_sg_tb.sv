@@ -1982,6 +1982,54 @@ module lifou_sg_tb;
     relocation_victim_moves(4);
     relocation_full_stash(2);
     relocation_cross_spoofs(2);
+    relocation_kept_entry();
+  endtask
+
+  // Sixteen keys of one function on one bucket pair, one every 400 cycles, with the sweep stopped.
+  // From the ninth on every walk fails and leaves a victim pending, so the stash fills with
+  // learns and victims. The entry kept for the victim of the walk in progress must stay free,
+  // so the sixteenth finds the stash full.
+  task automatic relocation_kept_entry();
+    localparam logic [5:0] FUNCTION = 6'd9;
+    logic [43:0] keys[$];
+    logic [43:0] key;
+    logic [63:0] value;
+    logic [8:0]  way0_index;
+    logic [8:0]  way1_index;
+    logic [31:0] status;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    int          result;
+
+    value = prng.next();
+    way0_index = value[8:0];
+    way1_index = value[24:16];
+    reg_read(REG_OVERFLOW_COUNT, overflow_before);
+    for (int i = 0; i < 16; i++) begin
+      key = bucket_key(way0_index, way1_index);
+      keys.push_back(key);
+      send_key(key, random_mac(), FUNCTION);
+      send_idle(399);
+    end
+
+    // at most seven entries in use, and the last learn dropped for a full stash
+    reg_read(REG_STATUS, status);
+    reg_read(REG_OVERFLOW_COUNT, overflow_after);
+    note($sformatf("%0d stash entries in use behind sixteen keys on one bucket pair", status[13:8]));
+    if (status[13:8] > 7) fail($sformatf("STATUS shows %0d stash entries in use, so the kept entry was taken", status[13:8]));
+    if (last_verdict[keys[15]] != 8'h0C) begin
+      fail($sformatf("verdict %h for the sixteenth key on one bucket pair with seven entries in use, expected 0C",
+                     last_verdict[keys[15]]));
+    end
+    if (overflow_after != overflow_before + 1) begin
+      fail($sformatf("STASH_OVERFLOW_COUNT rose by %0d, expected 1", overflow_after - overflow_before));
+    end
+
+    // the pair drains once no more than eight keys are left on it
+    for (int i = 8; i < 16; i++) begin
+      if (is_present(keys[i])) host_command(HOST_DELETE, keys[i], '0, '0, RESULT_DONE, result);
+    end
+    checkpoint(1);
   endtask
 
   // A failing walk with the stash full. Seven learns of new keys on the crowded pair take every
