@@ -1901,6 +1901,35 @@ module lifou_sg_tb;
       reg_read(REG_LIMIT + 61, value);
     end
     checkpoint(1);
+    window_data_kept();
+  endtask
+
+  // WIN_RDATA after reads that end with error and with not ready
+  task automatic window_data_kept();
+    logic [31:0] value;
+    int          outcome;
+    longint      start_cycle;
+    longint      end_cycle;
+
+    reg_write(REG_LIMIT + 3, 77);
+    reg_read(REG_LIMIT + 3, value);
+    window_access(1'b0, 16'h0FF, '0, value, outcome, start_cycle, end_cycle);
+    if (outcome != OUTCOME_ERROR) fail($sformatf("read of core address 0FF gave outcome %0d, expected error", outcome));
+    node_read(NODE_WIN_RDATA, value);
+    if (value != 77) fail($sformatf("WIN_RDATA %0d after a read that ended with error, expected 77", value));
+
+    // a read that the core takes during the table clear
+    drain_core_queue();
+    core_reset_hold = 1'b1;
+    wait_core(4);
+    core_reset_hold = 1'b0;
+    wait_core(2);
+    window_access(1'b0, REG_LIMIT + 16'd3, '0, value, outcome, start_cycle, end_cycle);
+    if (outcome != OUTCOME_NOT_READY) fail($sformatf("read during the table clear gave outcome %0d, expected not ready", outcome));
+    node_read(NODE_WIN_RDATA, value);
+    if (value != 77) fail($sformatf("WIN_RDATA %0d after a read that ended not ready, expected 77", value));
+    while (cyc <= clear_end + 2) @(negedge core_clk);
+    checkpoint(1);
   endtask
 
   // relocations: every key of a crowded set of buckets is looked up in turn, one per cycle
