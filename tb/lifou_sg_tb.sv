@@ -2028,11 +2028,19 @@ module lifou_sg_tb;
     logic [31:0] status;
     logic [31:0] overflow_before;
     logic [31:0] overflow_after;
+    bit          crowded;
     int          result;
 
-    value = prng.next();
-    way0_index = value[8:0];
-    way1_index = value[24:16];
+    // a bucket pair that no key of the table can occupy
+    do begin
+      value = prng.next();
+      way0_index = value[8:0];
+      way1_index = value[24:16];
+      crowded = 1'b0;
+      foreach (present_list[i]) begin
+        if (index0(present_list[i]) == way0_index || index1(present_list[i]) == way1_index) crowded = 1'b1;
+      end
+    end while (crowded);
     reg_read(REG_OVERFLOW_COUNT, overflow_before);
     for (int i = 0; i < 16; i++) begin
       key = bucket_key(way0_index, way1_index);
@@ -2061,8 +2069,9 @@ module lifou_sg_tb;
     checkpoint(1);
   endtask
 
-  // A failing walk with the stash full. Seven learns of new keys on the crowded pair take every
-  // usable entry, a failed walk leaves its victim in the last one, and every commit then has to
+  // A failing walk with the stash full. Seven more keys of the crowded pair arrive while the
+  // ninth walks, and learns take every usable entry. The entry kept for a failed walk's victim is
+  // never taken by a learn, so the stash peaks at seven entries in use. Every commit then has to
   // park until the host deletes the new keys and the ninth. The counts, and an engine that goes
   // idle afterwards, show that no commit was lost or left half done while it waited.
   task automatic relocation_full_stash(input int rounds);
@@ -2107,7 +2116,7 @@ module lifou_sg_tb;
         if (status[13:8] > most) most = status[13:8];
       end
       note($sformatf("round %0d: at most %0d stash entries in use behind the failing walks", round, most));
-      if (most < depth_low) fail($sformatf("at most %0d stash entries in use, so no failed walk took the last one", most));
+      if (most != depth_low - 1) fail($sformatf("at most %0d stash entries in use behind the failing walks, expected %0d", most, depth_low - 1));
 
       // the pair drains once the new keys and the ninth are deleted
       foreach (added[i]) begin
