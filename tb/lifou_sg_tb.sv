@@ -2012,6 +2012,7 @@ module lifou_sg_tb;
     relocation_full_stash(2);
     relocation_cross_spoofs(2);
     relocation_kept_entry();
+    relocation_under_lookups();
   endtask
 
   // Sixteen keys of one function on one bucket pair, one every 400 cycles, with the sweep stopped.
@@ -2065,6 +2066,105 @@ module lifou_sg_tb;
     // the pair drains once no more than eight keys are left on it
     for (int i = 8; i < 16; i++) begin
       if (is_present(keys[i])) host_command(HOST_DELETE, keys[i], '0, '0, RESULT_DONE, result);
+    end
+    checkpoint(1);
+  endtask
+
+  // A walk step offers the write of one way with the read of the other, and the placement that
+  // follows can be offered while that write still waits. The flows below hold way 0, way 1 or
+  // both, so that a step's read is granted alone, its write waits through the placement's
+  // request, and an idle cycle then grants both writes at once. Every walk of the new keys stays
+  // in 32 buckets of one group in each way.
+  task automatic relocation_under_lookups();
+    logic [43:0] pool [3][$];
+    logic [43:0] crowd[$];
+    logic [43:0] key;
+    logic [63:0] value;
+    bit          group0;
+    bit          group1;
+    logic [8:0]  rows0 [32];
+    logic [8:0]  rows1 [32];
+    logic [8:0]  held [2][2];
+    logic [8:0]  bucket [2];
+    int          schedule[$];
+    int          kind;
+    int          tries;
+
+    value = prng.next();
+    group0 = value[0];
+    group1 = value[1];
+
+    // flows that hold way 0, way 1 or both
+    for (int i = 0; i < 16; i++) begin
+      key = group_key(group0, ~group1);
+      learn_key(key, random_mac(), random_function());
+      pool[0].push_back(key);
+      key = group_key(~group0, group1);
+      learn_key(key, random_mac(), random_function());
+      pool[1].push_back(key);
+      key = group_key(group0, group1);
+      learn_key(key, random_mac(), random_function());
+      pool[2].push_back(key);
+    end
+
+    // 256 slots filled to about two thirds at the engine's pace
+    foreach (rows0[i]) begin
+      value = prng.next();
+      rows0[i] = {group0, value[7:0]};
+      rows1[i] = {group1, value[15:8]};
+    end
+    for (int i = 0; i < 170; i++) begin
+      key = bucket_key(rows0[prng.below(32)], rows1[prng.below(32)]);
+      crowd.push_back(key);
+      send_key(key, random_mac(), random_function());
+      send_idle(11);
+    end
+    send_idle(300);
+
+    // Each period holds both ways for 6 to 9 cycles, frees one way for a cycle, holds both for
+    // the 5 cycles until a granted read becomes a placement, and ends with an idle cycle.
+    while (schedule.size() < 2000) begin
+      repeat (6 + prng.below(4)) schedule.push_back(2);
+      schedule.push_back(prng.below(2));
+      repeat (5) schedule.push_back(2);
+      schedule.push_back(3);
+    end
+
+    // a new key about every 40 cycles among the flows, none on a bucket that the core holds
+    foreach (held[w, h]) held[w][h] = '1;
+    foreach (schedule[c]) begin
+      kind = schedule[c];
+      if (kind == 3) begin
+        send_idle(1);
+        continue;
+      end
+      if (c % 40 == 39 && kind == 2) begin
+        key = bucket_key(rows0[prng.below(32)], rows1[prng.below(32)]);
+        crowd.push_back(key);
+        send_key(key, random_mac(), random_function());
+      end else begin
+        tries = 0;
+        do begin
+          key = pool[kind][prng.below(16)];
+          tries++;
+        end while (tries < 8 && ((kind != 1 && (index0(key) == held[0][0] || index0(key) == held[0][1]))
+                                 || (kind != 0 && (index1(key) == held[1][0] || index1(key) == held[1][1]))));
+        send_lookup(key);
+      end
+      bucket[0] = index0(key);
+      bucket[1] = index1(key);
+      for (int w = 0; w < 2; w++) begin
+        if (bucket[w] != held[w][0]) begin
+          held[w][1] = held[w][0];
+          held[w][0] = bucket[w];
+        end
+      end
+    end
+
+    // every key of the crowded buckets is still found
+    send_idle(200);
+    foreach (crowd[i]) begin
+      if (is_present(crowd[i])) send_lookup(crowd[i]);
     end
     checkpoint(1);
   endtask
@@ -3865,7 +3965,7 @@ module lifou_sg_tb;
       "heavy_flow":    begin prng = new(64'h0002_77C1_3E55_0B01); timeout_ns = 400_000; end
       "alternating":   begin prng = new(64'h0003_9D2F_4C61_2A07); timeout_ns = 400_000; end
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
-      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 200_000; end
+      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 260_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
       "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 500_000; end
