@@ -1708,6 +1708,38 @@ module lifou_sg_tb;
     $display("FIGURE alternating_learn_interval_cycles %0.1f", measured_interval);
     checkpoint(1);
     overflow_policy = OVERFLOW_BOUNDED;
+    rotating_learn_interval(group_way0, group_way1);
+  endtask
+
+  // Three flows in one group of each way, in turn on every cycle, with a new random key on every
+  // eighth. The flows hold the engine off their groups, so learns with a bucket there wait.
+  task automatic rotating_learn_interval(input bit group_way0, input bit group_way1);
+    int c;
+    int flow;
+    overflow_policy = OVERFLOW_ALLOWED;
+    make_rotation(group_way0, group_way1, 3);
+    checkpoint(1);
+    note($sformatf("table load %0.1f%% before the window", load_percent()));
+    traffic_stop = 1'b0;
+    fork
+      begin
+        c = 0;
+        flow = 0;
+        while (!traffic_stop) begin
+          if (c % 8 == 7) begin
+            send_key(random_key(), random_mac(), random_function());
+          end else begin
+            send_lookup(rotation_keys[flow]);
+            flow = (flow + 1) % 3;
+          end
+          c++;
+        end
+      end
+      measure_inserts(6400);
+    join
+    $display("FIGURE rotating_learn_interval_cycles %0.1f", measured_interval);
+    checkpoint(1);
+    overflow_policy = OVERFLOW_BOUNDED;
   endtask
 
   function automatic int ring_word(input bit reset_n, input bit valid, input bit sof, input logic [31:0] data);
