@@ -1708,6 +1708,38 @@ module lifou_sg_tb;
     $display("FIGURE alternating_learn_interval_cycles %0.1f", measured_interval);
     checkpoint(1);
     overflow_policy = OVERFLOW_BOUNDED;
+    rotating_learn_interval(group_way0, group_way1);
+  endtask
+
+  // Three flows in one group of each way, in turn on every cycle, with a new random key on every
+  // eighth. The flows hold the engine off their groups, so learns with a bucket there wait.
+  task automatic rotating_learn_interval(input bit group_way0, input bit group_way1);
+    int c;
+    int flow;
+    overflow_policy = OVERFLOW_ALLOWED;
+    make_rotation(group_way0, group_way1, 3);
+    checkpoint(1);
+    note($sformatf("table load %0.1f%% before the window", load_percent()));
+    traffic_stop = 1'b0;
+    fork
+      begin
+        c = 0;
+        flow = 0;
+        while (!traffic_stop) begin
+          if (c % 8 == 7) begin
+            send_key(random_key(), random_mac(), random_function());
+          end else begin
+            send_lookup(rotation_keys[flow]);
+            flow = (flow + 1) % 3;
+          end
+          c++;
+        end
+      end
+      measure_inserts(6400);
+    join
+    $display("FIGURE rotating_learn_interval_cycles %0.1f", measured_interval);
+    checkpoint(1);
+    overflow_policy = OVERFLOW_BOUNDED;
   endtask
 
   function automatic int ring_word(input bit reset_n, input bit valid, input bit sof, input logic [31:0] data);
@@ -1901,6 +1933,35 @@ module lifou_sg_tb;
       reg_read(REG_LIMIT + 61, value);
     end
     checkpoint(1);
+    window_data_kept();
+  endtask
+
+  // WIN_RDATA after reads that end with error and with not ready
+  task automatic window_data_kept();
+    logic [31:0] value;
+    int          outcome;
+    longint      start_cycle;
+    longint      end_cycle;
+
+    reg_write(REG_LIMIT + 3, 77);
+    reg_read(REG_LIMIT + 3, value);
+    window_access(1'b0, 16'h0FF, '0, value, outcome, start_cycle, end_cycle);
+    if (outcome != OUTCOME_ERROR) fail($sformatf("read of core address 0FF gave outcome %0d, expected error", outcome));
+    node_read(NODE_WIN_RDATA, value);
+    if (value != 77) fail($sformatf("WIN_RDATA %0d after a read that ended with error, expected 77", value));
+
+    // a read that the core takes during the table clear
+    drain_core_queue();
+    core_reset_hold = 1'b1;
+    wait_core(4);
+    core_reset_hold = 1'b0;
+    wait_core(2);
+    window_access(1'b0, REG_LIMIT + 16'd3, '0, value, outcome, start_cycle, end_cycle);
+    if (outcome != OUTCOME_NOT_READY) fail($sformatf("read during the table clear gave outcome %0d, expected not ready", outcome));
+    node_read(NODE_WIN_RDATA, value);
+    if (value != 77) fail($sformatf("WIN_RDATA %0d after a read that ended not ready, expected 77", value));
+    while (cyc <= clear_end + 2) @(negedge core_clk);
+    checkpoint(1);
   endtask
 
   // relocations: every key of a crowded set of buckets is looked up in turn, one per cycle
@@ -1982,10 +2043,167 @@ module lifou_sg_tb;
     relocation_victim_moves(4);
     relocation_full_stash(2);
     relocation_cross_spoofs(2);
+    relocation_kept_entry();
+    relocation_under_lookups();
   endtask
 
-  // A failing walk with the stash full. Seven learns of new keys on the crowded pair take every
-  // usable entry, a failed walk leaves its victim in the last one, and every commit then has to
+  // Sixteen keys of one function on one bucket pair, one every 400 cycles, with the sweep stopped.
+  // From the ninth on every walk fails and leaves a victim pending, so the stash fills with
+  // learns and victims. The entry kept for the victim of the walk in progress must stay free,
+  // so the sixteenth finds the stash full.
+  task automatic relocation_kept_entry();
+    localparam logic [5:0] FUNCTION = 6'd9;
+    logic [43:0] keys[$];
+    logic [43:0] key;
+    logic [63:0] value;
+    logic [8:0]  way0_index;
+    logic [8:0]  way1_index;
+    logic [31:0] status;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    bit          crowded;
+    int          result;
+
+    // a bucket pair that no key of the table can occupy
+    do begin
+      value = prng.next();
+      way0_index = value[8:0];
+      way1_index = value[24:16];
+      crowded = 1'b0;
+      foreach (present_list[i]) begin
+        if (index0(present_list[i]) == way0_index || index1(present_list[i]) == way1_index) crowded = 1'b1;
+      end
+    end while (crowded);
+    reg_read(REG_OVERFLOW_COUNT, overflow_before);
+    for (int i = 0; i < 16; i++) begin
+      key = bucket_key(way0_index, way1_index);
+      keys.push_back(key);
+      send_key(key, random_mac(), FUNCTION);
+      send_idle(399);
+    end
+
+    // at most seven entries in use, and the last learn dropped for a full stash
+    reg_read(REG_STATUS, status);
+    reg_read(REG_OVERFLOW_COUNT, overflow_after);
+    note($sformatf("%0d stash entries in use behind sixteen keys on one bucket pair", status[13:8]));
+    if (status[13:8] > 7) fail($sformatf("STATUS shows %0d stash entries in use, so the kept entry was taken", status[13:8]));
+    if (last_verdict[keys[15]] != 8'h0C) begin
+      fail($sformatf("verdict %h for the sixteenth key on one bucket pair with seven entries in use, expected 0C",
+                     last_verdict[keys[15]]));
+    end
+    if (overflow_after != overflow_before + 1) begin
+      fail($sformatf("STASH_OVERFLOW_COUNT rose by %0d, expected 1", overflow_after - overflow_before));
+    end
+
+    // the pair drains once no more than eight keys are left on it
+    for (int i = 8; i < 16; i++) begin
+      if (is_present(keys[i])) host_command(HOST_DELETE, keys[i], '0, '0, RESULT_DONE, result);
+    end
+    checkpoint(1);
+  endtask
+
+  // A walk step offers the write of one way with the read of the other, and the placement that
+  // follows can be offered while that write still waits. The flows below hold way 0, way 1 or
+  // both, so that a step's read is granted alone, its write waits through the placement's
+  // request, and an idle cycle then grants both writes at once. Every walk of the new keys stays
+  // in 32 buckets of one group in each way.
+  task automatic relocation_under_lookups();
+    logic [43:0] pool [3][$];
+    logic [43:0] crowd[$];
+    logic [43:0] key;
+    logic [63:0] value;
+    bit          group0;
+    bit          group1;
+    logic [8:0]  rows0 [32];
+    logic [8:0]  rows1 [32];
+    logic [8:0]  held [2][2];
+    logic [8:0]  bucket [2];
+    int          schedule[$];
+    int          kind;
+    int          tries;
+
+    value = prng.next();
+    group0 = value[0];
+    group1 = value[1];
+
+    // flows that hold way 0, way 1 or both
+    for (int i = 0; i < 16; i++) begin
+      key = group_key(group0, ~group1);
+      learn_key(key, random_mac(), random_function());
+      pool[0].push_back(key);
+      key = group_key(~group0, group1);
+      learn_key(key, random_mac(), random_function());
+      pool[1].push_back(key);
+      key = group_key(group0, group1);
+      learn_key(key, random_mac(), random_function());
+      pool[2].push_back(key);
+    end
+
+    // 256 slots filled to about two thirds at the engine's pace
+    foreach (rows0[i]) begin
+      value = prng.next();
+      rows0[i] = {group0, value[7:0]};
+      rows1[i] = {group1, value[15:8]};
+    end
+    for (int i = 0; i < 170; i++) begin
+      key = bucket_key(rows0[prng.below(32)], rows1[prng.below(32)]);
+      crowd.push_back(key);
+      send_key(key, random_mac(), random_function());
+      send_idle(11);
+    end
+    send_idle(300);
+
+    // Each period holds both ways for 6 to 9 cycles, frees one way for a cycle, holds both for
+    // the 5 cycles until a granted read becomes a placement, and ends with an idle cycle.
+    while (schedule.size() < 2000) begin
+      repeat (6 + prng.below(4)) schedule.push_back(2);
+      schedule.push_back(prng.below(2));
+      repeat (5) schedule.push_back(2);
+      schedule.push_back(3);
+    end
+
+    // a new key about every 40 cycles among the flows, none on a bucket that the core holds
+    foreach (held[w, h]) held[w][h] = '1;
+    foreach (schedule[c]) begin
+      kind = schedule[c];
+      if (kind == 3) begin
+        send_idle(1);
+        continue;
+      end
+      if (c % 40 == 39 && kind == 2) begin
+        key = bucket_key(rows0[prng.below(32)], rows1[prng.below(32)]);
+        crowd.push_back(key);
+        send_key(key, random_mac(), random_function());
+      end else begin
+        tries = 0;
+        do begin
+          key = pool[kind][prng.below(16)];
+          tries++;
+        end while (tries < 8 && ((kind != 1 && (index0(key) == held[0][0] || index0(key) == held[0][1]))
+                                 || (kind != 0 && (index1(key) == held[1][0] || index1(key) == held[1][1]))));
+        send_lookup(key);
+      end
+      bucket[0] = index0(key);
+      bucket[1] = index1(key);
+      for (int w = 0; w < 2; w++) begin
+        if (bucket[w] != held[w][0]) begin
+          held[w][1] = held[w][0];
+          held[w][0] = bucket[w];
+        end
+      end
+    end
+
+    // every key of the crowded buckets is still found
+    send_idle(200);
+    foreach (crowd[i]) begin
+      if (is_present(crowd[i])) send_lookup(crowd[i]);
+    end
+    checkpoint(1);
+  endtask
+
+  // A failing walk with the stash full. Seven more keys of the crowded pair arrive while the
+  // ninth walks, and learns take every usable entry. The entry kept for a failed walk's victim is
+  // never taken by a learn, so the stash peaks at seven entries in use. Every commit then has to
   // park until the host deletes the new keys and the ninth. The counts, and an engine that goes
   // idle afterwards, show that no commit was lost or left half done while it waited.
   task automatic relocation_full_stash(input int rounds);
@@ -2030,7 +2248,7 @@ module lifou_sg_tb;
         if (status[13:8] > most) most = status[13:8];
       end
       note($sformatf("round %0d: at most %0d stash entries in use behind the failing walks", round, most));
-      if (most < depth_low) fail($sformatf("at most %0d stash entries in use, so no failed walk took the last one", most));
+      if (most != depth_low - 1) fail($sformatf("at most %0d stash entries in use behind the failing walks, expected %0d", most, depth_low - 1));
 
       // the pair drains once the new keys and the ninth are deleted
       foreach (added[i]) begin
@@ -4158,7 +4376,7 @@ module lifou_sg_tb;
       "heavy_flow":    begin prng = new(64'h0002_77C1_3E55_0B01); timeout_ns = 400_000; end
       "alternating":   begin prng = new(64'h0003_9D2F_4C61_2A07); timeout_ns = 400_000; end
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
-      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 200_000; end
+      "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 260_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
       "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 600_000; end
