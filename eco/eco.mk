@@ -27,8 +27,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Repair targets and margins: clock pins are held 5 ps inside their 75 ps limit and repaired data
 # nets 5% inside theirs, since touched nets are timed on estimates until they are extracted again.
-# Setup repair gets what is left of the 6% budget after a reserve for the last hold pass and for
-# the cells that legalization moves (88 in r9's repair, which sized cells only).
+# Setup repair gets what is left of the 6% budget after a reserve for the last hold pass.
 ECO_SETUP_ITERATIONS ?= 0
 ECO_GROUTE_SETUP_ITERATIONS ?= 600
 # slew margin of the repair on the global routes, in percent of the limit
@@ -57,10 +56,12 @@ ECO_REPAIR = LSG_ECO_START=$(ECO_START) LSG_ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) \
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/changes.tsv
 
-$(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl eco/gate_nets.tcl $(ECO_SDC_FUNC) flow/constraints/lifou_sg_flow.sdc
+$(ECO_RESULTS)/eco_1_repair.odb: $(ECO_START) eco/repair.tcl eco/gate_nets.tcl eco/fit_in_place.tcl $(ECO_SDC_FUNC) \
+		flow/constraints/lifou_sg_flow.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/repair.tcl RUN_LOG_NAME_STEM=eco_1_repair $(ECO_REPAIR)
 
-$(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl eco/gate_nets.tcl $(ECO_SDC_FUNC)
+$(ECO_RESULTS)/eco_2_groute.odb: $(ECO_RESULTS)/eco_1_repair.odb eco/global_route.tcl eco/gate_nets.tcl \
+		eco/fit_in_place.tcl $(ECO_SDC_FUNC)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/global_route.tcl RUN_LOG_NAME_STEM=eco_2_groute \
 	  LSG_ECO_GROUTE_SETUP_ITERATIONS=$(ECO_GROUTE_SETUP_ITERATIONS) \
 	  LSG_ECO_GROUTE_SLEW_MARGIN_PCT=$(ECO_GROUTE_SLEW_MARGIN) $(ECO_REPAIR)

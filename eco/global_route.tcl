@@ -35,8 +35,7 @@ global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/eco_c
 # The repair step times on placement estimates, which read r9's worst path 44 ps worse than A0's
 # extraction and on another endpoint. The global routes read r9's two worst endpoints of the
 # extraction within 35 ps, and A0's flow repairs setup on them too, so setup is repaired here with
-# what is left of the budget, and hold once more after it. Only the new and grown cells are
-# placed again.
+# what is left of the budget, and hold once more after it. Only the new cells are placed.
 set setup_iterations $::env(LSG_ECO_GROUTE_SETUP_ITERATIONS)
 if { $setup_iterations > 0 } {
   set ::clock_tree_built 1
@@ -45,13 +44,15 @@ if { $setup_iterations > 0 } {
   estimate_parasitics -global_routing
 
   set start_cells [dict create]
+  set start_places [dict create]
   set in [open $::env(RESULTS_DIR)/eco_1_start.tsv]
   foreach line [split [read $in] \n] {
-    lassign [split $line \t] name master
+    lassign [split $line \t] name master place
     if { $name eq "budget" } {
       set budget $master
     } elseif { $name ne "" } {
       dict set start_cells $name $master
+      dict set start_places $name $place
     }
   }
   close $in
@@ -89,6 +90,7 @@ if { $setup_iterations > 0 } {
   set_dont_touch $clock_cells
   source [file join [file dirname [info script]] gate_nets.tcl]
   set clock_gates [lsg_clock_gates $clock_cells]
+  source [file join [file dirname [info script]] fit_in_place.tcl]
 
   # Slew on the global routes. The repair step offers A0's over-limit nets to repair_design on
   # placement estimates, where most of them read under the limit (86 of 299 nets on r10, see
@@ -103,6 +105,7 @@ if { $setup_iterations > 0 } {
   repair_design -slew_margin $::env(LSG_ECO_GROUTE_SLEW_MARGIN_PCT) -verbose
   unset_dont_touch $clock_nets
   set_dont_touch $clock_gates
+  lsg_fit_in_place "slew at global route" $start_cells $start_places
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   set used [lsg_groute_step "slew at global route" $start_cells $budget]
@@ -113,16 +116,18 @@ if { $setup_iterations > 0 } {
     global_route -start_incremental
     repair_timing -setup -setup_margin $::env(LSG_ECO_SETUP_MARGIN) -repair_tns $::env(LSG_ECO_TNS_PERCENT) \
       -max_iterations $iterations -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+    lsg_fit_in_place "setup at global route" $start_cells $start_places
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
   }
   lsg_groute_step "setup at global route" $start_cells $budget
   global_route -start_incremental
   lsg_repair_hold $clock_gates $::env(LSG_ECO_HOLD_MARGIN)
+  lsg_fit_in_place "hold at global route" $start_cells $start_places
   global_route -end_incremental -allow_congestion
   unset_dont_touch $clock_cells
 
-  # Cells that kept their outline are locked, and the new and grown ones are legalized.
+  # Every start cell is locked, so that only hold buffers and repeaters are legalized.
   set block [ord::get_db_block]
   set status [dict create]
   set free 0
@@ -136,14 +141,9 @@ if { $setup_iterations > 0 } {
     if { ![dict exists $start_cells $name] } {
       $inst setPlacementStatus PLACED
       incr free
-    } elseif { [dict get $start_cells $name] ne [[$inst getMaster] getName] } {
-      if { [[$inst getMaster] getWidth] > [[[ord::get_db] findMaster [dict get $start_cells $name]] getWidth] } {
-        $inst setPlacementStatus PLACED
-        incr free
-      }
     }
   }
-  puts "placing $free new or grown cells"
+  puts "placing $free new cells"
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion

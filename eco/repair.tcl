@@ -1,6 +1,6 @@
 # B0 repair on A0's routed database: clock buffers resized in place, then hold, then data slew on
-# the nets over their limit, and a bounded setup repair. Only the changed cells are placed, and
-# only nets whose pins changed lose their wires. Routing is the next step.
+# the nets over their limit, and a bounded setup repair. Start cells keep their places, only new
+# cells are legalized, and only nets whose pins changed lose their wires. Routing is the next step.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(LSG_ECO_START)
@@ -78,7 +78,7 @@ set budget [expr { int($logic_start * $::env(LSG_ECO_BUDGET_PERCENT) / 100.0) }]
 set out [open $::env(RESULTS_DIR)/eco_1_start.tsv w]
 puts $out "budget\t$budget"
 dict for {name cell} $start_cells {
-  puts $out "$name\t[lindex $cell 0]"
+  puts $out "$name\t[lindex $cell 0]\t[lindex $cell 1]"
 }
 close $out
 
@@ -160,45 +160,13 @@ proc lsg_clock_pins_over { limit } {
   return $drivers
 }
 
-# clock tree cells by row
-set clock_tree_rows [dict create]
-foreach pin [get_pins -hierarchical *] {
-  if { [sta::pin_direction $pin] ne "input" || ![sta::is_clock $pin] } {
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if { [regexp {^(BUF|INV|CKINVDC|ICG)} [[$inst getMaster] getName]] } {
-    dict set clock_tree_rows [[$inst getBBox] yMin] [$inst getName] $inst
-  }
-}
-
-# A clock buffer keeps its origin, so a larger size must still end inside its row. Next to a
-# macro's channel the row can end within a cell width (r15, stash entry 1's leaf buffer). It may
-# cover other cells, which are legalized around it, but never another clock tree cell, because
-# that cell would then move (b0-r15 moved clkbuf_pad_275 from under clkbuf_3_4_0_core_clk_regs).
-proc lsg_fits_row { inst master } {
-  set box [$inst getBBox]
-  set right [expr { [$box xMin] + [$master getWidth] }]
-  set inside 0
-  foreach row [[ord::get_db_block] getRows] {
-    set row_box [$row getBBox]
-    if { [$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= $right } {
-      set inside 1
-    }
-  }
-  if { !$inside } {
-    return 0
-  }
-  if { [dict exists $::clock_tree_rows [$box yMin]] } {
-    dict for {name other} [dict get $::clock_tree_rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if { $other ne $inst && [$other_box xMin] < $right && [$other_box xMax] > [$box xMin] } {
-        return 0
-      }
-    }
-  }
-  return 1
-}
+# A clock buffer keeps its location, so a larger size must fit in its row's free sites. Next to a
+# macro's channel a row can end within a cell width (r15, stash entry 1's leaf buffer).
+source [file join [file dirname [info script]] fit_in_place.tcl]
+set start_masters [dict map {name cell} $start_cells { lindex $cell 0 }]
+set start_places [dict map {name cell} $start_cells { lindex $cell 1 }]
+set row_spans [lsg_row_spans]
+set start_rows [lsg_start_rows $start_masters]
 
 set clock_resized [dict create]
 for { set round 1 } { $round <= $::env(LSG_ECO_CLOCK_ROUNDS) } { incr round } {
@@ -213,14 +181,14 @@ for { set round 1 } { $round <= $::env(LSG_ECO_CLOCK_ROUNDS) } { incr round } {
     if { $larger eq "" } {
       continue
     }
-    if { ![lsg_fits_row $inst [[ord::get_db] findMaster $larger]] } {
-      puts "clock driver [$inst getName] kept: $larger would leave its row or cover a clock cell"
+    if { ![lsg_fits_in_place $inst [[ord::get_db] findMaster $larger] $row_spans $start_rows] } {
+      puts "clock driver [$inst getName] kept: $larger does not fit in place"
       continue
     }
     if { ![dict exists $clock_resized [$inst getName]] } {
       dict set clock_resized [$inst getName] [[$inst getMaster] getName]
     }
-    replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+    lsg_resize_in_place $inst [[ord::get_db] findMaster $larger]
     incr changed
   }
   puts "clock round $round: [dict size $drivers] drivers of pins over [format %.0f $clock_slew_limit] ps, $changed resized"
@@ -240,7 +208,7 @@ dict for {cell pins} $drivers {
   set name [[sta::sta_to_db_inst $cell] getName]
   puts "clock slew not repaired: $name drives [llength $pins] pins over the limit, [lindex $pins 0] first"
   if { [dict exists $clock_resized $name] } {
-    replace_cell $cell [lindex [get_lib_cells */[dict get $clock_resized $name]] 0]
+    lsg_resize_in_place [sta::sta_to_db_inst $cell] [[ord::get_db] findMaster [dict get $clock_resized $name]]
     dict unset clock_resized $name
   }
 }
@@ -386,7 +354,7 @@ proc lsg_vt_variant { master vt } {
 }
 
 proc lsg_clock_resize { cell master } {
-  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  lsg_resize_in_place [sta::sta_to_db_inst $cell] [[ord::get_db] findMaster $master]
 }
 
 set clock_margin $::env(LSG_ECO_CLOCK_MARGIN)
@@ -443,7 +411,7 @@ dict for {name cell} $candidates {
     } else {
       set next $larger
     }
-    if { ![lsg_fits_row $inst [[ord::get_db] findMaster $next]] } {
+    if { ![lsg_fits_in_place $inst [[ord::get_db] findMaster $next] $row_spans $start_rows] } {
       break
     }
     lsg_clock_resize $cell $next
@@ -501,7 +469,7 @@ foreach entry [lsort -real -decreasing -index 0 $late_ports] {
     set inst [sta::sta_to_db_inst $cell]
     set start [get_property $cell ref_name]
     set larger [lsg_larger_size $sizes $start]
-    if { $larger eq "" || ![lsg_fits_row $inst [[ord::get_db] findMaster $larger]] } {
+    if { $larger eq "" || ![lsg_fits_in_place $inst [[ord::get_db] findMaster $larger] $row_spans $start_rows] } {
       continue
     }
     lassign [lsg_clock_figures $register_pins $port_pins $port_limit] insertion
@@ -597,6 +565,7 @@ source [file join [file dirname [info script]] gate_nets.tcl]
 set clock_gates [lsg_clock_gates $clock_cells]
 
 lsg_repair_hold $clock_gates $::env(LSG_ECO_HOLD_MARGIN)
+lsg_fit_in_place hold $start_masters $start_places
 lsg_report_step hold $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"
 
@@ -699,6 +668,7 @@ if { [dict size $port_wires] > 0 } {
 }
 unset_dont_touch $kept_nets
 set_dont_touch $clock_cells
+lsg_fit_in_place slew $start_masters $start_places
 lsg_report_step slew $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"
 
@@ -712,64 +682,33 @@ if { $iterations > 0 } {
   repair_timing -setup -setup_margin $::env(LSG_ECO_SETUP_MARGIN) -repair_tns $::env(LSG_ECO_TNS_PERCENT) \
     -max_iterations $iterations -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
 }
+lsg_fit_in_place setup $start_masters $start_places
 lsg_report_step setup $start_cells $budget
 puts "changed nets without wires: [lsg_drop_changed_wires $start_terms]"
 
 lsg_repair_hold $clock_gates $::env(LSG_ECO_HOLD_MARGIN)
+lsg_fit_in_place final $start_masters $start_places
 unset_dont_touch $clock_cells
 lsg_report_step final $start_cells $budget
 
-# placement of the changed cells
+# placement of the new cells
 
-# Cells that kept their outline stay where they are, threshold-voltage swaps among them. A resized
-# clock buffer keeps its place too, and the cells that its larger outline now covers are the ones
-# legalized around it.
-set free {}
-set clock_boxes {}
-set rows [dict create]
+# Every start cell is locked, so that only hold buffers and repeaters are legalized.
+set status [dict create]
+set free 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  dict set status [$inst getName] [$inst getPlacementStatus]
   if { [[$inst getMaster] isBlock] } {
     continue
   }
-  dict lappend rows [[$inst getBBox] yMin] $inst
-  if { ![dict exists $start_cells $name] } {
-    lappend free $inst
-  } elseif { [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName] } {
-    set before [[ord::get_db] findMaster [lindex [dict get $start_cells $name] 0]]
-    if { [[$inst getMaster] getWidth] <= [$before getWidth] } {
-      continue
-    }
-    if { [dict exists $clock_resized $name] } {
-      lappend clock_boxes [$inst getBBox]
-    } else {
-      lappend free $inst
-    }
-  }
-}
-set covered [dict create]
-foreach box $clock_boxes {
-  foreach inst [dict get $rows [$box yMin]] {
-    if { [dict exists $clock_resized [$inst getName]] } {
-      continue
-    }
-    set other [$inst getBBox]
-    if { [$other xMin] < [$box xMax] && [$other xMax] > [$box xMin] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] } {
-      dict set covered [$inst getName] $inst
-    }
-  }
-}
-set status [dict create]
-foreach inst [$block getInsts] {
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  if { ![[$inst getMaster] isBlock] } {
+  if { [dict exists $start_cells [$inst getName]] } {
     $inst setPlacementStatus LOCKED
+  } else {
+    $inst setPlacementStatus PLACED
+    incr free
   }
 }
-foreach inst [concat $free [dict values $covered]] {
-  $inst setPlacementStatus PLACED
-}
-puts "placing [llength $free] new or grown cells and [dict size $covered] cells under resized clock buffers"
+puts "placing $free new cells"
 detailed_placement
 foreach inst [$block getInsts] {
   if { [dict exists $status [$inst getName]] } {
