@@ -110,6 +110,18 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 $(ECO_RESULTS)/changes.tsv: $(ECO_RESULTS)/6_final.odb eco/changes.py
 	openroad -python -no_splash -exit eco/changes.py -- $(ECO_START) $< $@
 
+# The frozen check excepts exactly the clock tree buffers that the change list names as resized in
+# place. frozen-except-b0 writes them into B0's configuration, and B0's sign-off stops before it
+# starts while the committed list differs from the change list.
+ECO_CONFIG = signoff/lifou_sg_b0.toml
+.PHONY: frozen-except-b0 check-b0-frozen-except
+frozen-except-b0: $(ECO_RESULTS)/changes.tsv
+	$(PYTHON) scripts/frozen_except.py $< $(ECO_CONFIG) --write
+
+check-b0-frozen-except: $(ECO_RESULTS)/changes.tsv
+	@git diff --quiet HEAD -- $(ECO_CONFIG) || { echo "frozen except: $(ECO_CONFIG) is not committed"; exit 1; }
+	$(PYTHON) scripts/frozen_except.py $< $(ECO_CONFIG) --check --selftest
+
 # B0's hand-off views, as A0's, with B0's constraints
 ECO_VIEWS = build/views/b0
 ECO_SDC_SHIFT = $(CURDIR)/flow/constraints/lifou_sg_b0_shift.sdc
@@ -136,9 +148,9 @@ ECO_SIGNOFF_OUT ?= build/signoff/b0
 ECO_OWN_CHECKS = check-b0-budget check-b0-clock-slew check-b0-scan check-b0-reset check-b0-cells \
 	check-b0-clock check-b0-layout check-b0-rtl
 .PHONY: signoff-b0 own-checks-b0 $(ECO_OWN_CHECKS)
-signoff-b0: eco
+signoff-b0: eco check-b0-frozen-except
 	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/lifou_sg_b0.toml -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --out $(ECO_SIGNOFF_OUT) --record \
 	  2>&1 | tee build/signoff/b0.log || status=1; \
 	$(MAKE) --no-print-directory own-checks-b0 > build/signoff/own_checks_b0.log 2>&1 || status=1; \
 	grep -E "^(own check|own checks:)" build/signoff/own_checks_b0.log; \

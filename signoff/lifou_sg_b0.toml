@@ -19,13 +19,16 @@ sdc = ["flow/constraints/lifou_sg_b0_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/lifou_sg_b0_shift.sdc"]
 
-# B0 is a timing ECO on A0's routed database: function, pins, outline and the clock tree's topology
-# stay as they were.
+# B0 is a timing ECO on A0's routed database: function, pins, outline, every start cell's place,
+# the clock tree's topology and the power grid above the signal layers stay as they were. V7 and V8
+# join only M7 to M8 and M8 to M9, which signals routed on M1 to M7 never reach.
 [frozen]
 start = "build/flow/results/asap7/lifou_sg/base/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clkbuf_*"]
-reason = "the tree builder's buffers may be resized in place to meet the 75 ps clock slew limit; each one keeps its place, driver and loads, and the ECO's change list names it"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+# written by scripts/frozen_except.py from the ECO's change list
+except = []
+reason = "The ECO's change list names these clock tree buffers as resized in place, to another drive or threshold voltage, for clock slew, insertion delay, skew and port registers. Each keeps its place, and the clock nets stay out of the ECO's repairs, so each also keeps its driver and loads."
 
 [[macro]]
 name = "fakeram_256x128"
