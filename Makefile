@@ -141,6 +141,7 @@ signoff-a0: views-a0
 	  2>&1 | tee build/signoff/full.log || status=1; \
 	wait $$own || status=1; \
 	grep -E "^(own check|own checks:)" build/signoff/own_checks.log; \
+	$(MAKE) --no-print-directory check-learn-rate || status=1; \
 	exit $$status
 
 own-checks:
@@ -175,6 +176,11 @@ check-clock: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock \
 	  LSG_REPORT_ODB=6_final.odb LSG_REPORT_SDC=6_final.sdc LSG_SELFTEST=1
 	grep -q "^clock tree check PASS" $(FLOW_LOGS)/check_clock.log
+
+# learn interval under three rotating flows, from the bench figure of the sign-off run
+.PHONY: check-learn-rate
+check-learn-rate:
+	$(PYTHON) scripts/check_learn_rate.py $(SIGNOFF_OUT)/report.json --selftest
 
 # utilization, keep-outs, pins, macros, chains and layers of the routed database
 check-layout: $(FLOW_RESULTS)/6_final.odb

@@ -422,7 +422,7 @@ Rules
    a grant for 8 to 15 cycles, a length drawn from the LFSR for each wait, is withdrawn in the
    next cycle, in which it is not offered, so no access lands after its operation has parked. The
    engine then takes other work, and a parked host command starts again only after one other
-   operation has started. When parked work starts again, a read of a bucket that is still in the
+   operation has started, or at once when no other work waits. When parked work starts again, a read of a bucket that is still in the
    maintenance rows and has not been written since is offered in its first cycle only. If that
    offer is not granted, the rows are used as read, so the work needs only the grant of its
    write. A commit whose table write is granted no longer parks, even while the read of its other
