@@ -1564,7 +1564,7 @@ module lifou_sg_tb;
   // ------------------------------------------------------------------
   // traffic shapes
 
-  // sustained random traffic: a new source every 16 cycles, lookups of bound keys between
+  // sustained random traffic: a new source every learn_every cycles, lookups of bound keys between
   task automatic random_traffic(input int learn_every);
     int c;
     c = 0;
@@ -1636,18 +1636,49 @@ module lifou_sg_tb;
   // runs
 
   task automatic test_workload();
+    int          new_key_every;
+    int          sweep_interval;
+    bit          sweep_given;
+    longint      learned_before;
+    longint      quota_before;
+    logic [31:0] expired;
+    logic [31:0] lost;
     overflow_policy = OVERFLOW_ALLOWED;
+    if (!$value$plusargs("new_key_every=%d", new_key_every)) new_key_every = 16;
+    if (new_key_every < 1) begin
+      fail($sformatf("+new_key_every=%0d, expected 1 or more", new_key_every));
+      return;
+    end
+    sweep_given = $value$plusargs("sweep_interval=%d", sweep_interval);
     preload(3250, 3);
+
+    // The sweep stays stopped unless asked for, and then starts only here, so that the preload
+    // and its ages are the same at every interval.
+    if (sweep_given) begin
+      reg_write(REG_SWEEP_INTERVAL, sweep_interval);
+      note($sformatf("SWEEP_INTERVAL %0d written after the preload", sweep_interval));
+    end
     checkpoint(1);
     note($sformatf("table load %0.1f%% before the window", load_percent()));
+    learned_before = action_seen[1];
+    quota_before = action_seen[4];
     traffic_stop = 1'b0;
     fork
-      random_traffic(16);
+      random_traffic(new_key_every);
       measure_inserts(4000);
     join
     note($sformatf("table load %0.1f%% after the window", load_percent()));
     $display("FIGURE learn_interval_cycles %0.1f", measured_interval);
     checkpoint(1);
+
+    // The default run's cycles must not change, so only the sweep's counters are read here.
+    note($sformatf("new key every %0d cycles: %0d learned and %0d quota drops since the traffic started",
+                   new_key_every, action_seen[1] - learned_before, action_seen[4] - quota_before));
+    if (sweep_given) begin
+      reg_read(REG_EXPIRE_COUNT, expired);
+      reg_read(REG_REFRESH_LOST, lost);
+      note($sformatf("EXPIRE_COUNT %0d, REFRESH_LOST_COUNT %0d at the end", expired, lost));
+    end
   endtask
 
   task automatic test_heavy_flow();
@@ -4317,7 +4348,8 @@ module lifou_sg_tb;
   // run selection
 
   initial begin
-    longint timeout_ns;
+    longint      timeout_ns;
+    logic [63:0] seed;
     cyc = 0;
     rcyc = 0;
     errors = 0;
@@ -4390,6 +4422,15 @@ module lifou_sg_tb;
         $finish;
       end
     endcase
+
+    // workload options
+    if (test_name == "workload") begin
+      if ($value$plusargs("seed=%d", seed)) prng = new(seed);
+    end else if ($test$plusargs("new_key_every=") || $test$plusargs("sweep_interval=") || $test$plusargs("seed=")) begin
+      $display("ERROR run %s takes no +new_key_every, +sweep_interval or +seed", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
     solver = new();
 
     scan_en = 1'b0;
