@@ -771,3 +771,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 87,574
      - 12,345
+   * - learn-sweep-1
+     - 21850b8 (RTL change 7)
+     - bench on RTL (runs/learn-sweep-1.rst): run workload with a new key every eighth cycle at
+       SWEEP_INTERVAL stopped, 1,024, 256, 64 and 1, four seeds each, means 24.2, 25.7, 29.8, 44.1
+       and 48.8 cycles a learn; refresh requests lost at 64 and 1; twelve runs unchanged by the
+       new plusargs' defaults
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

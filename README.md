@@ -63,7 +63,7 @@ miss at FF has had one. Release 1.1, declared further down, is this pair. Releas
 | Target | Specification | A0 (r16, signoff-10) | B0 (b0-r16, signoff-b0-4) |
 |---|---|---|---|
 | Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (same RTL; gate-level bench 24 of 24) |
-| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.6 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, it is 22 to 25 cycles a learn with the sweep stopped or at 1,024 and 25 to 27 at 256, against 34 to 40 at 64 and 43 to 47 at 1 (run workload changed to that rate, with SWEEP_INTERVAL written after the preload, four seeds each; these runs are not among the bench's twelve) | same RTL |
+| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.6 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, on RTL change 7, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, runs/learn-sweep-1.rst) | same RTL |
 | Setup at SS | 889 ps, extracted, 5% OCV | -85.1 ps, 970 of 26,684 endpoints, -23.3 ns in all (stash entry 7's register through the move compare into `u_stash.hit_move_count`, then the stash entry gates' enables); met at TT (+74.8) and FF (+134.9); least worst slack so far -74.1 ps on r12 (signoff-6) | -66.7 ps, 362 endpoints, -6.9 ns (the engine's state register into tile 0's write data); TT +83.4 ps, FF +144.7 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
 | Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +25.4 ps at SS, +13.1 ps at TT, +5.3 ps at FF | +16.6 ps at SS, +6.2 ps at TT, -0.7 ps at FF on one endpoint (`desc_out_data[100]` into the scan input of `desc_out_data[101]`), with 10 ps |
 | Port-register skew | 44.5 ps | core_clk 26.3 ps at SS, 23.9 at TT, 22.9 at FF, none outside | core_clk 22.3 ps at SS, 22.8 at TT, 23.6 at FF, none outside |
