@@ -141,19 +141,20 @@ rate, not the offered rate.
 
 At 64 and 1 the refresh queue (8 requests) is full for much of the run, so the engine is offered
 more refreshes than it serves while learns also wait. A permit of a binding whose age is not 0
-requests a refresh, and the sweep's visits raise those ages. No pass ends within the run at 64
-and above (a pass is 1,024 intervals), and at 1 the lost requests hold expiries for their pass and
-the next, so no binding expired.
+requests a refresh, and the sweep's visits raise those ages. No binding expired. At 64 and above no
+pass ends within the run (a pass is 1,024 intervals). At 1 the lost requests hold expiries for
+their pass and the next, and how many passes ended is not seen at the ports.
 
 The visits alone do not explain the loss at 64. About 64 visits fall due in the 4,070-cycle
 window, each one bucket read and one write, while the window has about 75 fewer inserts than with
-the sweep stopped, each about four bucket accesses. The rest of the engine's time goes to the
-refresh write-backs, each a reread of the bucket and a write. When a commit, a refresh and a visit
+the sweep stopped, each about four bucket accesses. The rest is most likely taken by the refresh
+write-backs, each a reread of the bucket and a write. When a commit, a refresh and a visit
 all wait, the engine starts them in turn (``class_turn`` in ``lsg_engine``), so a commit then gets
 one start in three. How the engine's cycles divide between refreshes and visits cannot be seen at
 the ports. It was not measured, since the RTL was not instrumented.
 
 The sweep starts at the write after the preload, and the checkpoint before the window takes about
 7,250 cycles with no traffic (6.44 us at 1,024, 256 and 64, 6.68 us at 1). About 113 visits are
-therefore owed at 64 before the window opens, and at 1 the window opens with the sweep well into
-the table. The figures at short intervals depend on that lead-in as well as on the interval.
+therefore owed at 64 before the window opens, and at 1 the sweep has every engine start of those
+cycles once the preload's commits are done. The figures at short intervals depend on that lead-in as
+well as on the interval.
