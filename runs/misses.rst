@@ -644,6 +644,33 @@ the best figure and cause and no count of attempts. The row on ``signoff/pending
 2,930, the lowest count, and the own check's proof as the cause, with the cause inside the command
 not known.
 
+Learn rate under three rotating flows
+-------------------------------------
+
+The statement of work asks for one learn per 32 cycles at 80% load with lookups at full rate.
+Three learned keys whose buckets lie in one group of each way, looked up in turn on every cycle,
+hold the engine off those groups. With a new random key on every eighth cycle, the bench's
+alternating run measures this traffic after its own window, at 82.9% load
+(``bench_rotating_learn_interval_cycles``). Keys with a bucket in the flows' groups can be read
+only in the cycles in which the new key's lookup leaves them, so they wait in the stash, and once
+seven wait every learn is a quota drop.
+
+.. list-table:: Learn rate under three rotating flows
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Attempt
+     - Change
+     - Cycles a learn
+   * - RTL change 7 (runs/rtl-change-7.rst)
+     - parked work keeps its read rows and grant waits vary in length, so a free cycle serves
+       waiting work
+     - 84.0 before, 59.3 after (run integ1)
+
+One attempt is counted. The change was made for waiting work under a periodic free cycle, and it
+raised the rate under this traffic as well, which has no free cycle. The row on
+``signoff/pending`` is ``learn_rate``, checked by ``make check-learn-rate``.
+
 B0
 ==
 
@@ -1050,6 +1077,10 @@ Count by class
      - ``lifou_sg:rtl`` ('tool:')
      - 4
      - yes (a fault of the command)
+   * - Learn rate under three rotating flows
+     - ``learn_rate``
+     - 1
+     - no
    * - B0 setup at SS
      - ``lifou_sg_b0:slack``
      - 3

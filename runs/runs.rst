@@ -771,6 +771,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 87,574
      - 12,345
+   * - integ1
+     - 648a678 (RTL change 7)
+     - bench, coverage and mutants on RTL (runs/rtl-change-7.rst): 16 of 16 bench items, lines
+       98.3%, branches 97.8%, mutants 28 of 30 and 18 of 20 (the four survivors of bench-3); new
+       figure bench_rotating_learn_interval_cycles 59.3; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - learn-sweep-1
      - 21850b8 (RTL change 7)
      - bench on RTL (runs/learn-sweep-1.rst): run workload with a new key every eighth cycle at
