@@ -20,9 +20,42 @@ placement of run place-2.
 
 ## Status
 
-Neither revision is signed off. A0 is build r16 and B0 is the timing ECO on it, run b0-r16. Every
-remaining miss of A0 has had three or more recorded attempts (runs/misses.rst); of B0's, the hold
-miss at FF has had one. Release 1.1, declared further down, is this pair. Release 1.0 was the older pair r10 and b0-r10.
+Neither revision is signed off. The RTL is RTL change 7 (runs/rtl-change-7.rst), which repairs
+eight faults of change 6 in the engine, the stash and the ring node, each with a bench phase that
+fails on change 6. Its A0 layout is build r17, a full `make final NUM_CORES=12` from a clean build
+folder at commit 7de6730 (the RTL of change 7, flow unchanged). r17 is routed with 0 violations. Of its sign-off only the timing group has run (run
+r17-timing, `signoff run signoff/lifou_sg.toml --only timing -j 12`, runs/r17.rst), and B0's ECO
+has not been run on it. Until they have, the full sign-off figures below are those of the last
+pair, A0 build r16 and B0 run b0-r16, whose RTL is change 6 with the eight faults. Release 1.1, declared further down, is that pair. Release 1.0 was the older pair r10
+and b0-r10.
+
+- r17 (runs/runs.rst): synthesis to global route in 1 hour 2 minutes, setup -84.5 ps and -6.7 ns
+  on the global routes after repair, worst into `g_tile[7].u_tile.forward_request[1]` from the
+  reset input `core_rst_n`; first detailed route 0 violations in 1 hour 46 minutes (38.6 GB, with
+  other jobs on the machine); after it, -96.4 ps at SS on the extraction, repaired in the hold
+  stage to -61.1 ps on estimates (the stash entry gates' enables); second detailed route 0
+  violations in about 1 hour 25 minutes. These are flow figures.
+- r17-timing on r17's final database: setup at SS -60.0 ps over 897 of 26,758 endpoints (-11.8 ns),
+  from the reset input `core_rst_n` into tile 7's `forward_request` (r16: -85.1 ps, 970
+  endpoints); TT +76.5 ps and FF +133.4 ps; hold met at SS, TT and FF (+22.2, +14.3, +3.3 ps). The
+  clocks and electrical items, met on r16, fail on r17: 8 of 805 port registers outside 44.45 ps
+  (74.5 ps at SS, worst `g_tile[1].u_tile.maintenance_row[49]`), and 3 clock buffer inputs over
+  150 ps at SS (worst `clkbuf_leaf_384_core_clk_regs/A`, 167.0 ps). The clock steps of
+  port-skew-1 and gated-leaves-1 were tuned on r15's placement, and r17 is placed anew; the cause
+  on r17's tree has not been read. Each is a row of signoff/pending.
+- Scan chains of r17 (`scripts/scan_shift.py` on the final netlist, shift through every chain
+  passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15 with
+  762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
+  inverter stands between flops, so the chains of 761 and 179 invert and those of 762 do not. B0
+  keeps A0's flops and chains; B0's netlist of r17 does not exist yet.
+- The learn rate misses the statement of work for three flows that rotate cycle by cycle in one
+  group of each way: 59.3 cycles a learn with a new key on every eighth cycle at 82.9% load
+  (run integ1, signoff/pending row learn_rate, `make check-learn-rate`).
+- B0's [frozen] table now keeps placement (the macros too) and the M8 and M9 grid, and excepts
+  only the clock buffers that the change list names as resized in place, written by
+  `scripts/frozen_except.py`; the ECO now moves no start cell (`eco/fit_in_place.tcl`). Neither
+  has run on a routed database yet, and `make signoff` stops before B0's sign-off until the
+  except list of the new ECO run is written and committed.
 
 - A0 is build r16: RTL of commit 71061ae (RTL change 6), synthesis, floorplan and placement of
   r15 (the same input files), and the clock step with the changes of port-skew-1 and
@@ -63,7 +96,8 @@ miss at FF has had one. Release 1.1, declared further down, is this pair. Releas
 | Target | Specification | A0 (r16, signoff-10) | B0 (b0-r16, signoff-b0-4) |
 |---|---|---|---|
 | Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (same RTL; gate-level bench 24 of 24) |
-| Learn rate at 80% load | one learn per 32 cycles | 21.9 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.6 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, on RTL change 7, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, runs/learn-sweep-1.rst) | same RTL |
+| Learn rate at 80% load | one learn per 32 cycles | RTL change 7 (run integ1): 21.5 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.4 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, on RTL change 7, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, runs/learn-sweep-1.rst) | RTL change 6 (signoff-b0-4): 21.9, 19.6 and 31.8 |
+| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 59.3 cycles a learn on RTL change 7 (run integ1; 84.0 on change 6) in bench run alternating after its window, at 82.9% load, with three learned keys whose buckets lie in one group of each way looked up in turn on every cycle and a new random key on every eighth cycle, over 6,468 cycles; keys with a bucket in those groups wait in the stash, and once seven wait every learn is a quota drop (signoff/pending learn_rate) | not measured on RTL change 6's bench |
 | Setup at SS | 889 ps, extracted, 5% OCV | -85.1 ps, 970 of 26,684 endpoints, -23.3 ns in all (stash entry 7's register through the move compare into `u_stash.hit_move_count`, then the stash entry gates' enables); met at TT (+74.8) and FF (+134.9); least worst slack so far -74.1 ps on r12 (signoff-6) | -66.7 ps, 362 endpoints, -6.9 ns (the engine's state register into tile 0's write data); TT +83.4 ps, FF +144.7 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
 | Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +25.4 ps at SS, +13.1 ps at TT, +5.3 ps at FF | +16.6 ps at SS, +6.2 ps at TT, -0.7 ps at FF on one endpoint (`desc_out_data[100]` into the scan input of `desc_out_data[101]`), with 10 ps |
 | Port-register skew | 44.5 ps | core_clk 26.3 ps at SS, 23.9 at TT, 22.9 at FF, none outside | core_clk 22.3 ps at SS, 22.8 at TT, 23.6 at FF, none outside |
@@ -149,6 +183,22 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ### Open
+- A0 build r17 (RTL change 7) is routed, and only the timing group of its sign-off has run: setup
+  -60.0 ps at SS, port registers 74.5 ps and 3 clock pins over 150 ps (runs/r17.rst). The full
+  sign-off, the own checks other than the scan shift, the views, and B0's ECO and sign-off on r17
+  have not been run. The other sign-off figures of this README are of RTL change 6 (r16,
+  b0-r16).
+- The learn rate under three flows that rotate cycle by cycle in one group of each way: 59.3
+  cycles a learn against 32 (run integ1). Such flows leave the engine no cycle on their groups, and
+  keys with a bucket there wait in the stash. One attempt is recorded (RTL change 7).
+- A walk step waits for its grant without a limit, against rule 8 of the specification (work that
+  waits for a blocked bucket never stops the engine). Parking a walk with bindings in its
+  relocation registers would be a new function and was not added.
+- A move that replaces a walk's written entry in place, followed by a failed walk, can still put
+  all 8 stash entries in use until the move commits. The commit needs no walk, so the stash does
+  not stall.
+- The bench phases for three races of RTL change 7 meet the race at one or a few timings, and the
+  timeout of a delete's table write is not reached by the bench (runs/rtl-change-7.rst).
 - Setup at SS. A0's worst path on r16 (-85.1 ps) starts at a register of stash entry 7, clocked
   at 377.7 ps behind its entry gate's own tree, and ends at the stash's move count, clocked at
   312.1 ps (runs/signoff-10.rst). The stash entry gates' enables follow at -80.4 to -68.4 ps; a
@@ -202,7 +252,7 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 12.9 minutes at commit 70d094d with 12 cores (3 of 3 steps passed; the later commits change only the records in runs/, this file and signoff/pending). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 23.9 minutes at commit e9cfb16 with 3 cores beside a detailed route (3 of 3 steps passed; the later commits change only the records in runs/, the documents, this file and signoff/pending). `make model` runs the
 protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
 stash, that a side write carries the indices of its own key, that a failed walk's victim is always
 taken from relocation register 1, and that every stash entry holds the indices of its key, and
