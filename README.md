@@ -12,10 +12,10 @@ and one fakeram_256x64 event queue.
 
 ![Routed lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, signal wires by layer from M2 to M7](doc/images/route.png)
 
-The picture is the routed block of run r16 (RTL of commit 71061ae), drawn from its final database
-by `scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
+The picture is the routed block of run r17 (RTL change 7, commit 7de6730), drawn from its final
+database by `scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
 `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same build's global-route demand
-against free tracks (24.6% of free tracks used on M2 to M7), and `doc/images/placement.png` the
+against free tracks (24.5% of free tracks used on M2 to M7), and `doc/images/placement.png` the
 placement of run place-2.
 
 ## Status
