@@ -100,4 +100,22 @@ Not run on r17
 ==============
 
 The full sign-off (function, logic, layout and decks groups), the own checks other than the scan
-shift, the hand-off views, and B0's ECO.
+shift, the clock tree and the cell check, the hand-off views, and B0's ECO.
+
+Own checks on r17
+=================
+
+Run by their commands, beside r17-timing, on r17's final database and extraction:
+
+.. code-block:: text
+
+   core_clk registers: 12180 clock pins, arrival 319.5 to 449.9 ps, skew 130.4 ps
+   core_clk macros: 17 clock pins, arrival 291.2 to 371.6 ps, skew 80.4 ps
+   ring_clk registers: 179 clock pins, arrival 81.8 to 85.6 ps, skew 3.9 ps
+   miss: core_clk insertion 449.9 ps, limit 400 ps
+   miss: core_clk skew 130.4 ps, limit 30 ps
+   clock tree check FAIL
+   cells: cells 85970, SLVT 16361 (19.0%), cell area 12096 um2, hold buffers 3047 (222.2 um2, 1.84% of cell area)
+   cell check PASS
+
+r16 gave 333.0 to 385.3 ps on the same check. Which registers form r17's ends was not read.

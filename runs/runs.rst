@@ -802,8 +802,8 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
        after its repair, two detailed routes with 0 violations in 1 hour 46 and about 1 hour 25
        minutes (shared machine); timing sign-off only, r17-timing (``--only timing``): setup -60.0
        ps over 897 endpoints from ``core_rst_n`` into tile 7's ``forward_request``, hold met at
-       every corner, port registers 74.5 ps at SS (8 of 805 over), 3 clock pins over 150 ps; full
-       sign-off not run
+       every corner, port registers 74.5 ps at SS (8 of 805 over), 3 clock pins over 150 ps; own
+       clock check 319.5 to 449.9 ps (skew 130.4 ps); full sign-off not run
      - -60.0
      - -11,800
      - +3.3

@@ -42,7 +42,10 @@ and b0-r10.
   (74.5 ps at SS, worst `g_tile[1].u_tile.maintenance_row[49]`), and 3 clock buffer inputs over
   150 ps at SS (worst `clkbuf_leaf_384_core_clk_regs/A`, 167.0 ps). The clock steps of
   port-skew-1 and gated-leaves-1 were tuned on r15's placement, and r17 is placed anew; the cause
-  on r17's tree has not been read. Each is a row of signoff/pending.
+  on r17's tree has not been read. The own clock check on r17 (`scripts/check_clock_tree.tcl`)
+  gives core_clk registers from 319.5 to 449.9 ps, so insertion (449.9 ps against 400) and skew
+  (130.4 ps against 30) miss too (r16: 385.3 and 52.3 ps), and the cell check gives 85,970 cells,
+  19.0% SLVT and 3,047 hold buffers (1.84% of cell area). Each miss is a row of signoff/pending.
 - Scan chains of r17 (`scripts/scan_shift.py` on the final netlist, shift through every chain
   passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15 with
   762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
@@ -185,7 +188,7 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 ### Open
 - A0 build r17 (RTL change 7) is routed, and only the timing group of its sign-off has run: setup
   -60.0 ps at SS, port registers 74.5 ps and 3 clock pins over 150 ps (runs/r17.rst). The full
-  sign-off, the own checks other than the scan shift, the views, and B0's ECO and sign-off on r17
+  sign-off, the own checks other than the scan shift, clock tree and cell checks, the views, and B0's ECO and sign-off on r17
   have not been run. The other sign-off figures of this README are of RTL change 6 (r16,
   b0-r16).
 - The learn rate under three flows that rotate cycle by cycle in one group of each way: 59.3
