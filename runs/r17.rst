@@ -118,4 +118,17 @@ Run by their commands, beside r17-timing, on r17's final database and extraction
    cells: cells 85970, SLVT 16361 (19.0%), cell area 12096 um2, hold buffers 3047 (222.2 um2, 1.84% of cell area)
    cell check PASS
 
-r16 gave 333.0 to 385.3 ps on the same check. Which registers form r17's ends was not read.
+r16 gave 333.0 to 385.3 ps on the same check. A scratch OpenROAD session on the same database and
+extraction sorted the core_clk register clock pins by arrival. The early end is the pipeline's data
+registers on ``clknet_leaf_34_core_clk_regs`` (319.5 ps). The late end is about 1,250 registers
+from 400 to 450 ps behind the gated trees of tiles 0 and 1 (``g_tile[0].u_tile.data_clock`` and
+``g_tile[1].u_tile.maintenance_clock``), up to 449.9 ps at ``g_tile[0].u_tile.write_data[0]``.
+Arrivals by 10 ps bin:
+
+.. code-block:: text
+
+   320: 817  330: 1612  340: 2215  350: 2496  360: 2383  370: 622  380: 667
+   390: 116  400: 263   410: 79    420: 116   430: 548   440: 247
+
+So the tree's own branches land within about 60 ps, and the gated branches of the two west tiles
+are 50 to 90 ps later. Why those two gates' trees are deeper on r17 than on r16 was not read.
