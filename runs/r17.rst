@@ -96,11 +96,19 @@ an inverting output and no inverter stands between the flops.
 
    netlist: chain lengths (i inverting) 0:761i, 1:761i, 2:761i, 3:762, 4:761i, 5:761i, 6:761i, 7:762, 8:761i, 9:761i, 10:761i, 11:762, 12:761i, 13:761i, 14:761i, 15:762, 16:179i
 
+Layout checks
+=============
+
+``signoff run signoff/lifou_sg.toml --only crossings,structure,placement,macros,routing,antenna,grid,ir
+-j 12 --out build/signoff/r17-layout`` (run r17-layout): placement, structure, grid, macros,
+crossings (the window's answer now also gates WIN_RDATA's load), routing and ir (VDD 1.96%, VSS 1.16%) pass; antenna is
+not applicable (the kit has no antenna rules).
+
 Not run on r17
 ==============
 
-The full sign-off (function, logic, layout and decks groups), the own checks other than the scan
-shift, the clock tree and the cell check, the hand-off views, and B0's ECO.
+The full sign-off: bench on gates, equiv, rtl, power, drc and lvs were not run on r17, nor the own
+reset and RTL-register checks, the hand-off views, and B0's ECO.
 
 Own checks on r17
 =================

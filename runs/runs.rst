@@ -803,7 +803,8 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
        minutes (shared machine); timing sign-off only, r17-timing (``--only timing``): setup -60.0
        ps over 897 endpoints from ``core_rst_n`` into tile 7's ``forward_request``, hold met at
        every corner, port registers 74.5 ps at SS (8 of 805 over), 3 clock pins over 150 ps; own
-       clock check 319.5 to 449.9 ps (skew 130.4 ps); full sign-off not run
+       clock check 319.5 to 449.9 ps (skew 130.4 ps); layout, crossings and IR pass (r17-layout);
+       full sign-off not run
      - -60.0
      - -11,800
      - +3.3

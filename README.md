@@ -46,6 +46,9 @@ and b0-r10.
   gives core_clk registers from 319.5 to 449.9 ps, so insertion (449.9 ps against 400) and skew
   (130.4 ps against 30) miss too (r16: 385.3 and 52.3 ps), and the cell check gives 85,970 cells,
   19.0% SLVT and 3,047 hold buffers (1.84% of cell area). Each miss is a row of signoff/pending.
+- r17-layout (`--only crossings,structure,placement,macros,routing,antenna,grid,ir`): every one
+  of these passes on r17, with static IR drop of 1.96% on VDD and 1.16% on VSS; the kit has no
+  antenna rules.
 - Scan chains of r17 (`scripts/scan_shift.py` on the final netlist, shift through every chain
   passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15 with
   762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
@@ -186,10 +189,11 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ### Open
-- A0 build r17 (RTL change 7) is routed, and only the timing group of its sign-off has run: setup
-  -60.0 ps at SS, port registers 74.5 ps and 3 clock pins over 150 ps (runs/r17.rst). The full
-  sign-off, the own checks other than the scan shift, clock tree and cell checks, the views, and B0's ECO and sign-off on r17
-  have not been run. The other sign-off figures of this README are of RTL change 6 (r16,
+- A0 build r17 (RTL change 7) is routed, and its sign-off has run only in parts (timing, and the
+  layout and crossing checks): setup -60.0 ps at SS, port registers 74.5 ps, 3 clock pins over
+  150 ps, insertion 449.9 ps and skew 130.4 ps (runs/r17.rst). Bench on gates, equiv, rtl,
+  power, drc and lvs, the own reset and register checks, the views, and B0's ECO and sign-off on
+  r17 have not been run. The other sign-off figures of this README are of RTL change 6 (r16,
   b0-r16).
 - The learn rate under three flows that rotate cycle by cycle in one group of each way: 59.3
   cycles a learn against 32 (run integ1). Such flows leave the engine no cycle on their groups, and
