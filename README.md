@@ -23,9 +23,9 @@ placement of run place-2.
 Neither revision is signed off. The RTL is RTL change 7 (runs/rtl-change-7.rst), which repairs
 eight faults of change 6 in the engine, the stash and the ring node, each with a bench phase that
 fails on change 6. Its A0 layout is build r17, a full `make final NUM_CORES=12` from a clean build
-folder at commit 7de6730 (the RTL of change 7, flow unchanged). r17 is routed with 0 violations. Of its sign-off only the timing group has run (run
-r17-timing, `signoff run signoff/lifou_sg.toml --only timing -j 12`, runs/r17.rst), and B0's ECO
-has not been run on it. Until they have, the full sign-off figures below are those of the last
+folder at commit 7de6730 (the RTL of change 7, flow unchanged). r17 is routed with 0 violations. Of its sign-off only the timing group (run r17-timing,
+`signoff run signoff/lifou_sg.toml --only timing -j 12`) and the layout and crossing checks (run
+r17-layout) have run (runs/r17.rst), and B0's ECO has not been run on it. Until they have, the full sign-off figures below are those of the last
 pair, A0 build r16 and B0 run b0-r16, whose RTL is change 6 with the eight faults. Release 1.1, declared further down, is that pair. Release 1.0 was the older pair r10
 and b0-r10.
 
@@ -41,11 +41,12 @@ and b0-r10.
   clocks and electrical items, met on r16, fail on r17: 8 of 805 port registers outside 44.45 ps
   (74.5 ps at SS, worst `g_tile[1].u_tile.maintenance_row[49]`), and 3 clock buffer inputs over
   150 ps at SS (worst `clkbuf_leaf_384_core_clk_regs/A`, 167.0 ps). The clock steps of
-  port-skew-1 and gated-leaves-1 were tuned on r15's placement, and r17 is placed anew; the cause
-  on r17's tree has not been read. The own clock check on r17 (`scripts/check_clock_tree.tcl`)
+  port-skew-1 and gated-leaves-1 were tuned on r15's placement, and r17 is placed anew. The own clock check on r17 (`scripts/check_clock_tree.tcl`)
   gives core_clk registers from 319.5 to 449.9 ps, so insertion (449.9 ps against 400) and skew
   (130.4 ps against 30) miss too (r16: 385.3 and 52.3 ps), and the cell check gives 85,970 cells,
-  19.0% SLVT and 3,047 hold buffers (1.84% of cell area). Each miss is a row of signoff/pending.
+  19.0% SLVT and 3,047 hold buffers (1.84% of cell area). The late end is about 1,250 registers
+  behind the gated trees of tiles 0 and 1; why those trees are deeper than on r16 was not read.
+  Each miss is a row of signoff/pending.
 - r17-layout (`--only crossings,structure,placement,macros,routing,antenna,grid,ir`): every one
   of these passes on r17, with static IR drop of 1.96% on VDD and 1.16% on VSS; the kit has no
   antenna rules.
@@ -62,6 +63,8 @@ and b0-r10.
   `scripts/frozen_except.py`; the ECO now moves no start cell (`eco/fit_in_place.tcl`). Neither
   has run on a routed database yet, and `make signoff` stops before B0's sign-off until the
   except list of the new ECO run is written and committed.
+
+The last full sign-offs are of RTL change 6:
 
 - A0 is build r16: RTL of commit 71061ae (RTL change 6), synthesis, floorplan and placement of
   r15 (the same input files), and the clock step with the changes of port-skew-1 and
