@@ -176,8 +176,9 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 - Static IR drop: VDD 1.96% and VSS 1.24% in signoff-10, with four 2 um M8 straps per rail in
   every 25 um and 2 um M9 straps.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
-  A0 (signoff-10) and B0 (signoff-b0-4), and frozen passes for B0 (ports, logic, clock tree,
-  pins, pin order, outline).
+  A0 (signoff-10) and B0 (signoff-b0-4), and frozen passed for b0-r16 under the earlier table
+  (ports, logic, clock tree without its buffers, pins, pin order, outline); the present table has
+  not run yet.
 - RTL against the netlist, by the own check (`scripts/check_rtl_registers.py`, 6 minutes on r16,
   with a self-test that plants an inverted register) in place of the command's rtl item.
 - B0's ECO runs from make: repair on A0's extraction (clock buffers for slew, then for insertion,
