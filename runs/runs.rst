@@ -812,3 +812,17 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - n/a
      - n/a
+   * - signoff-11
+     - 78bb666 on r17 (7de6730)
+     - ``make signoff-a0 NUM_CORES=8`` on r17 (runs/signoff-11.rst): SIGNOFF OPEN, 24 passed; open
+       rtl ('tool:', 3,080 of 12,349), slack (-60.0 ps from ``core_rst_n``), clocks (port
+       registers 74.5 ps) and electrical (3 clock pins over 150 ps on one level-3 net); gates,
+       equiv, drc, lvs, power (133.4 mW) and IR pass; own checks 5 of 6 (clock: 449.9 and 130.4 ps),
+       check-rtl proves 14,836 points; learn rate 59.3 cycles
+     - -60.0
+     - -11,800
+     - +3.3
+     - 0
+     - 0
+     - 85,970
+     - 12,096

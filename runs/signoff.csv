@@ -1,22 +1,23 @@
 name,figure,value
 lifou_sg,bench_alternating_learn_interval_cycles,31.8
-lifou_sg,bench_cycles,59397
-lifou_sg,bench_heavy_flow_learn_interval_cycles,19.6
+lifou_sg,bench_cycles,59357
+lifou_sg,bench_heavy_flow_learn_interval_cycles,19.4
 lifou_sg,bench_latency_cycles,7
-lifou_sg,bench_learn_interval_cycles,21.9
-lifou_sg,cell_area_um2,12062.1
+lifou_sg,bench_learn_interval_cycles,21.5
+lifou_sg,bench_rotating_learn_interval_cycles,59.3
+lifou_sg,cell_area_um2,12095.6
 lifou_sg,core_area_um2,56771
 lifou_sg,die_area_um2,58973.2
 lifou_sg,excepted_endpoints,340
 lifou_sg,exceptions,18
-lifou_sg,hold_slack_ns,0.005279
+lifou_sg,hold_slack_ns,0.003285
 lifou_sg,max_delays_ns,0.889
 lifou_sg,period_ns,0.889
-lifou_sg,power_mw,133.641
-lifou_sg,setup_slack_ns,-0.085113
-lifou_sg,synth_cells,59557
-lifou_sg,timed_endpoints,53710
-lifou_sg,wire_length_um,885726
+lifou_sg,power_mw,133.42
+lifou_sg,setup_slack_ns,-0.059992
+lifou_sg,synth_cells,60443
+lifou_sg,timed_endpoints,53858
+lifou_sg,wire_length_um,882008
 lifou_sg_b0,bench_alternating_learn_interval_cycles,31.8
 lifou_sg_b0,bench_cycles,59397
 lifou_sg_b0,bench_heavy_flow_learn_interval_cycles,19.6
