@@ -363,6 +363,19 @@ foreach leaf $leaves {
   }
   lappend taps $level3
 }
+# The tree builder's own wire repair puts repeaters (wire*, max_length*) on long nets of the gates'
+# tree. In r17 three of them carried a level-2 buffer's net 118 um west to the leaf of the clock
+# gates of tiles 0 and 1, whose registers then came up to 100 ps after the median. A leaf's wire
+# counts from the tree buffer ahead of such repeaters, and repeaters left without a load are
+# removed below.
+proc lsg_tree_driver { net } {
+  set driver [lsg_driver $net]
+  while { $driver ne "" && [regexp {^(wire|max_length)[0-9]+$} [$driver getName]] } {
+    set driver [lsg_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
 set retapped 0
 foreach inst [$block getInsts] {
   if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
@@ -379,7 +392,7 @@ foreach inst [$block getInsts] {
     }
   }
   set input [[$inst findITerm A] getNet]
-  set driver [lsg_driver $input]
+  set driver [lsg_tree_driver $input]
   if { !$drives_gate || $driver eq "" || ![lsg_ungated $input] } {
     continue
   }
@@ -409,6 +422,33 @@ foreach inst [$block getInsts] {
   incr retapped
 }
 puts "lifou_sg gate tree leaves moved to the register tree: $retapped"
+set unloaded 1
+set removed_repeaters 0
+while { $unloaded } {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if { ![regexp {^(wire|max_length)[0-9]+$} [$inst getName]] } {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if { $input eq "NULL" || ![lsg_ungated $input] } {
+      continue
+    }
+    if { $output ne "NULL" && [llength [$output getITerms]] > 1 } {
+      continue
+    }
+    puts "lifou_sg clock repeater [$inst getName] left without a load, removed"
+    odb::dbInst_destroy $inst
+    if { $output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+      odb::dbNet_destroy $output
+    }
+    incr removed_repeaters
+    set unloaded 1
+    break
+  }
+}
+puts "lifou_sg clock repeaters removed: $removed_repeaters"
 estimate_parasitics -placement
 
 # The tree builder leaves some level-5 buffers well off their leaves, and those leaves came 70 ps
