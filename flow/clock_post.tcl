@@ -230,8 +230,21 @@ proc lsg_move_up { pin } {
   if { $upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]] } {
     return 0
   }
+  # In r17 a leaf moved up to a level-3 net 70 um away, and with four level-5 buffers and five bank
+  # clock buffers on that net its input saw 167 ps at sign-off. With LSG_CLOCK_MOVE_UP_UM set, a
+  # leaf moves up only to a driver within that distance; unset, as for r17, at any distance.
+  lassign [[$pin getInst] getLocation] x y
+  lassign [$upper_driver getLocation] upper_x upper_y
+  set wire [expr { abs($x - $upper_x) + abs($y - $upper_y) }]
+  if { [info exists ::env(LSG_CLOCK_MOVE_UP_UM)] && $wire > [lsg_dbu $::env(LSG_CLOCK_MOVE_UP_UM)] } {
+    puts [format "lifou_sg %s stays: %s is %.1f um away" [[$pin getInst] getName] \
+      [$upper_driver getName] [lsg_um $wire]]
+    return 0
+  }
   $pin disconnect
   $pin connect $upper
+  puts [format "lifou_sg %s moved up to %s, %.1f um away" [[$pin getInst] getName] [$upper getName] \
+    [lsg_um $wire]]
   return 1
 }
 
@@ -368,9 +381,13 @@ foreach leaf $leaves {
 # gates of tiles 0 and 1, whose registers then came up to 100 ps after the median. A leaf's wire
 # counts from the tree buffer ahead of such repeaters, and repeaters left without a load are
 # removed below.
+#
+# Off by default (LSG_CLOCK_SKIP_REPEATERS = 0), which is the clock step of r17; trial cts-retap-1
+# ran it from r17's placement to global route only (runs/cts-retap-1.rst).
+set ::lsg_skip_repeaters [expr { [info exists ::env(LSG_CLOCK_SKIP_REPEATERS)] && $::env(LSG_CLOCK_SKIP_REPEATERS) }]
 proc lsg_tree_driver { net } {
   set driver [lsg_driver $net]
-  while { $driver ne "" && [regexp {^(wire|max_length)[0-9]+$} [$driver getName]] } {
+  while { $::lsg_skip_repeaters && $driver ne "" && [regexp {^(wire|max_length)[0-9]+$} [$driver getName]] } {
     set driver [lsg_driver [[$driver findITerm A] getNet]]
   }
   return $driver
@@ -422,7 +439,7 @@ foreach inst [$block getInsts] {
   incr retapped
 }
 puts "lifou_sg gate tree leaves moved to the register tree: $retapped"
-set unloaded 1
+set unloaded $::lsg_skip_repeaters
 set removed_repeaters 0
 while { $unloaded } {
   set unloaded 0
