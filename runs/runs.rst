@@ -826,3 +826,37 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 85,970
      - 12,096
+   * - cts-retap-1 t0
+     - 7de6730, flow 651ad10, clock options off
+     - clock step from r17's placed database, 3 threads (runs/cts-retap-1.rst): database with
+       r17's sha1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - cts-retap-1 t1
+     - 7de6730, flow 651ad10, ``LSG_CLOCK_SKIP_REPEATERS=1``
+     - clock step and global route from r17's placed database, 3 threads (runs/cts-retap-1.rst):
+       registers 362.2 to 435.8 ps at global route (r17 353.5 to 491.6); worst from
+       ``core_rst_n``, whose input delay ends 38 ps later; not routed
+     - -128.0
+     - -7,245
+     - +10.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+   * - cts-retap-1 t2
+     - 7de6730, flow 651ad10, t1 and ``LSG_CLOCK_MOVE_UP_UM=40``
+     - as t1 (runs/cts-retap-1.rst): 28 late leaves kept in place, registers 361.6 to 480.5 ps at
+       global route; hold repair left -15.6 ps against its 10 ps margin; not routed
+     - -77.0
+     - -6,459
+     - -15.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
