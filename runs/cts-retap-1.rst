@@ -57,6 +57,10 @@ at global route and 319.5 to 449.9 ps on the extraction of the routed block.
      - 319.7 to 388.0 ps
      - 332.8 to 375.9 ps
      - 337.4 to 420.2 ps
+   * - clock buffer inputs over 100 ps at global route, worst
+     - 13, ``clkbuf_leaf_384_core_clk_regs/A`` 147.8 ps
+     - 9, ``clkbuf_macro_16/A`` 131.3 ps (``clkbuf_leaf_384`` under 100 ps)
+     - 7, ``clkbuf_macro_16/A`` 167.6 ps
    * - setup after the global route's repair, total
      - -84.5 ps, -6.7 ns
      - -128.0 ps, -7.2 ns
@@ -91,6 +95,12 @@ t2 keeps 28 late leaves in place whose upper drivers are 46.4 to 83.7 um away, s
 stays (480.5 ps), and its hold repair at global route leaves one endpoint 25.6 ps short of its
 margin. It has the best setup at global route, which was not traced further.
 
+The clock buffer inputs were read at global route by a scratch OpenROAD session on each stage
+database (global-route parasitics, slow corner), which reads lower than the extraction: r17's
+``clkbuf_leaf_384_core_clk_regs/A`` read 147.8 ps there and 167.0 ps at sign-off. In t1 that
+leaf's input is under 100 ps, and the worst clock buffer input is the event queue's bank clock
+buffer ``clkbuf_macro_16`` with two level-5 buffers on the same net (131.3 ps). In t2 that net
+reads 167.6 ps.
+
 Neither was routed. Both options stay off, r17 and b0-r17 are built without them, and the next
-layout has to weigh t1's tree against the reset input's budget. Whether t1 also cures the three
-pins over 150 ps was not read, since the move-up log was added after t1 ran.
+layout has to weigh t1's tree against the reset input's budget and the event queue's clock net.
