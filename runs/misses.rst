@@ -2,9 +2,11 @@
 Remaining misses and the attempts on each
 ==========================================
 
-Neither revision is signed off. A0 is build r16 (RTL change 6 with the clock steps of port-skew-1
-and gated-leaves-1, sign-off signoff-10), and every open miss is a row of ``signoff/pending``. The
-sections below give the cause that each record found, the earlier builds' first and then r16's. A target may stay missed when three different, well-founded attempts have
+Neither revision is signed off. A0 is build r17 (RTL change 7, sign-off signoff-11) and B0 the
+ECO on it (b0-r17, sign-off signoff-b0-5), and every open miss is a row of ``signoff/pending``.
+The section "r17 and b0-r17" below gives what came back or changed on the new layout, and the
+class sections after it give the cause that each earlier record found, up to r16 and b0-r16 (RTL
+change 6). A target may stay missed when three different, well-founded attempts have
 missed it, each recorded, and its row gives its best figure and cause (*Lifou-SG statement of
 work*, section Verification and sign-off). A fault of the command stands on its row in the same
 way, without the attempts.

@@ -860,3 +860,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - b0-r17
+     - as r17, eco/ 78bb666
+     - B0 ECO on r17, the first in which no start cell moves: detailed route of every net (0
+       violations, 1 hour 17 minutes beside trials), 3,126 changes (3.64%), 5 clock buffers
+       resized in place; sign-off signoff-b0-5 (runs/signoff-b0-5.rst): SIGNOFF FAIL on clocks
+       (port registers 67.1 ps, 3 register clock pins over 60 ps at TT); setup -116.7 ps from
+       ``core_rst_n``, 1,267 pins over 100 ps, hold met with 10 ps; frozen passes with the new
+       table; own clock checks: 35 clock pins over 75 ps, insertion 451.6 ps, skew 128.0 ps
+     - -116.7
+     - -12,710
+     - +1.3
+     - 0
+     - 0
+     - 88,278
+     - 12,319

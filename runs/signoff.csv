@@ -19,20 +19,21 @@ lifou_sg,synth_cells,60443
 lifou_sg,timed_endpoints,53858
 lifou_sg,wire_length_um,882008
 lifou_sg_b0,bench_alternating_learn_interval_cycles,31.8
-lifou_sg_b0,bench_cycles,59397
-lifou_sg_b0,bench_heavy_flow_learn_interval_cycles,19.6
+lifou_sg_b0,bench_cycles,59357
+lifou_sg_b0,bench_heavy_flow_learn_interval_cycles,19.4
 lifou_sg_b0,bench_latency_cycles,7
-lifou_sg_b0,bench_learn_interval_cycles,21.9
-lifou_sg_b0,cell_area_um2,12344.5
+lifou_sg_b0,bench_learn_interval_cycles,21.5
+lifou_sg_b0,bench_rotating_learn_interval_cycles,59.3
+lifou_sg_b0,cell_area_um2,12319.4
 lifou_sg_b0,core_area_um2,56771
 lifou_sg_b0,die_area_um2,58973.2
 lifou_sg_b0,excepted_endpoints,340
 lifou_sg_b0,exceptions,18
-lifou_sg_b0,hold_slack_ns,-0.000677
+lifou_sg_b0,hold_slack_ns,0.001279
 lifou_sg_b0,max_delays_ns,0.889
 lifou_sg_b0,period_ns,0.889
-lifou_sg_b0,power_mw,133.858
-lifou_sg_b0,setup_slack_ns,-0.0667
-lifou_sg_b0,synth_cells,84770
-lifou_sg_b0,timed_endpoints,53710
-lifou_sg_b0,wire_length_um,889258
+lifou_sg_b0,power_mw,133.634
+lifou_sg_b0,setup_slack_ns,-0.116747
+lifou_sg_b0,synth_cells,85970
+lifou_sg_b0,timed_endpoints,53858
+lifou_sg_b0,wire_length_um,892744
