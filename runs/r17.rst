@@ -104,11 +104,11 @@ Layout checks
 crossings (the window's answer now also gates WIN_RDATA's load), routing and ir (VDD 1.96%, VSS 1.16%) pass; antenna is
 not applicable (the kit has no antenna rules).
 
-Not run on r17
-==============
+Full sign-off
+=============
 
-The full sign-off: bench on gates, equiv, rtl, power, drc and lvs were not run on r17, nor the own
-reset and RTL-register checks, the hand-off views, and B0's ECO.
+The runs above came first. The full sign-off of r17 is signoff-11 (``runs/signoff-11.rst``), with
+the own checks and the hand-off views, and B0's ECO on r17 is b0-r17 (``runs/signoff-b0-5.rst``).
 
 Own checks on r17
 =================
