@@ -144,8 +144,13 @@ Clocks
 
 The port-register item was met on b0-r16 and fails on b0-r17. The worst port register is now
 ``g_tile[4].u_tile.write_request[1]``, 67.1 ps after the mean at SS, which the ECO's tree step
-had read at +43.2 ps after resizing its drivers. The three register clock pins over 60 ps at TT,
-worst ``u_stash.binding[417]``, were not traced. Both the insertion delay and the skew stay at
+had read at +43.2 ps after resizing its drivers; its leaf net is as in A0 (17.5 and 18.0 um of
+wire), and where the rest of the lateness comes from was not traced. The three register clock pins
+over 60 ps at TT, worst ``u_stash.binding[417]``, hang on the leaf net of stash entry 3's gated tree
+(``clkbuf_4_12__f_u_core.u_stash.g_entry[3].entry_clock``), whose wire grew from 55.2 um in A0 to
+103.5 um in B0 (read from both databases by a scratch OpenROAD script): B0's detailed route of
+every net routes the clock nets again as well, and this one took a longer way. The ECO's
+``ECO_ROUTE_SCOPE=touched`` keeps A0's wires on the nets that it does not change, and was not used. Both the insertion delay and the skew stay at
 A0's figures, since the tree step resized only the five buffers above.
 
 Frozen

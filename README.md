@@ -59,7 +59,8 @@ full. Release 1.1, declared further down, is the older pair r16 and b0-r16 of RT
   repeaters on the reset logic's long net, and the ECO read the path 41 ps better on global routes
   than the extraction. Hold is met at every corner with B0's 10 ps. 8 of 805 port registers lie
   outside 44.45 ps at SS (67.1 ps, worst `g_tile[4].u_tile.write_request[1]`), 3 register clock
-  pins read over 60 ps at TT, and 1,267 pins over B0's 100 ps at SS. B0's own checks pass 6 of 8:
+  pins read over 60 ps at TT (a stash entry's leaf net that B0's route of every net made 103.5 um
+  long against A0's 55.2 um), and 1,267 pins over B0's 100 ps at SS. B0's own checks pass 6 of 8:
   35 clock pins over 75 ps, insertion 451.6 ps and skew 128.0 ps miss. The clocks item now has a
   row on signoff/pending.
 - B0's [frozen] table keeps placement (the macros too) and the M8 and M9 grid with their vias,
