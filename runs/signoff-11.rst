@@ -106,3 +106,13 @@ name (7 registers of the RTL removed by synthesis and proved constant), proved 1
 The command's rtl item, run again on this version (1.6d), reports 3,080 of 12,349 registers with
 next states that differ and proves every output, clock, reset and macro input. It stays a 'tool:'
 row on signoff/pending.
+
+Release run
+===========
+
+``signoff run signoff/lifou_sg.toml --release -j 4 --out build/signoff/release-a0-2`` at commit
+27fe7f2, beside B0's release run, gave the same figures and::
+
+    SIGNOFF FAIL lifou_sg (not signed off): 25 passed; failed: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release accepts no open item, so the four pending items fail it.

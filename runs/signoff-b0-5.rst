@@ -168,3 +168,12 @@ Scan chains
 B0's netlist (``scripts/scan_shift.py``, shift through every chain passes) has A0's chains: 0 to
 15 hold 761 flops each, except 3, 7, 11 and 15 with 762, and chain 16 on ``ring_clk`` 179. The
 chains of 761 and 179 invert and those of 762 do not.
+
+Release run
+===========
+
+``signoff run signoff/lifou_sg_b0.toml --release -j 4 --out build/signoff/release-b0-2`` at commit
+27fe7f2, beside A0's release run, with the pending row for B0's clocks item now in place, gave the
+same figures and::
+
+    SIGNOFF FAIL lifou_sg_b0 (not signed off): 26 passed; failed: rtl, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults

@@ -23,7 +23,9 @@ placement of run place-2.
 Neither revision is signed off. The RTL is RTL change 7 (runs/rtl-change-7.rst), which repairs
 eight faults of change 6 in the engine, the stash and the ring node, each with a bench phase that
 fails on change 6. Its A0 layout is build r17 and its B0 the ECO b0-r17, each signed off once in
-full. Release 1.1, declared further down, is the older pair r16 and b0-r16 of RTL change 6.
+full. Release 1.2, declared further down, is that pair; release 1.1 was the older pair r16 and
+b0-r16 of RTL change 6, with the eight faults. RTL change 7 was laid out anew, so no ECO or metal
+patch was made for it.
 
 - A0 is build r17: `make final NUM_CORES=12` from a clean build folder at commit 7de6730 (runs/r17.rst).
   Synthesis to global route took 1 hour 2 minutes, with setup -84.5 ps on the global routes after
@@ -114,9 +116,33 @@ full. Release 1.1, declared further down, is the older pair r16 and b0-r16 of RT
 | RTL against the netlist | every register shown equal | the command: 3,080 of 12,349 next states reported differing ('tool:'); own check `make check-rtl` passes (12,359 registers paired, 14,836 points proved, planted inverter caught) | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,359 registers paired, 14,836 points proved, self-test caught |
 | Protocol models | run to completion | both, 3.5 and 3.9 million states | make model, 272a1b7 |
 
+### Release 1.2
+
+Release 1.2 is the hand-off of A0 (build r17) and B0 (run b0-r17), declared by the commit whose
+message names release 1.2. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
+(commit d7e97b0) and the own checks beside them. The builds used RTL of commit 7de6730, the flow
+of commit 7de6730 (whose clock step equals that of main with its options off) and eco/ of commit
+78bb666. runs/signoff-11.rst and runs/signoff-b0-5.rst give the runs, and `make views-a0` and
+`make -f eco/eco.mk views-b0` wrote both revisions' GDS, LEF abstract, Liberty for SS and FF,
+netlist, SPEF under each corner's name and the SDC of each mode.
+
+It is not signed off. `signoff run --release` (runs release-a0-2 and release-b0-2, at commit
+27fe7f2, 4 threads each, side by side) gave `SIGNOFF FAIL` on A0 (25 passed; rtl, slack, clocks
+and electrical failed) and on B0 (26 passed; rtl, slack, clocks and electrical failed), since a
+release accepts no open item. Its misses, each on signoff/pending with its cause and in
+runs/misses.rst with its attempts:
+
+- A0 (r17): setup at SS -60.0 ps over 897 endpoints; port registers 74.5 ps; 3 clock buffer
+  inputs over 150 ps; insertion 449.9 ps and skew 130.4 ps (own check); 3,080 registers not shown
+  equal by the command, whose next states the own check proves.
+- B0 (b0-r17): setup at SS -116.7 ps over 740 endpoints; port registers 67.1 ps and 3 register
+  clock pins over 60 ps at TT; 1,267 pins over 100 ps at SS and 35 clock pins over 75 ps (own
+  check); insertion 451.6 ps and skew 128.0 ps (own check); the same 3,080 registers not shown
+  equal by the command.
+
 ### Release 1.1
 
-Release 1.1 is the hand-off of A0 (build r16) and B0 (run b0-r16) at commit badce6a, whose
+Release 1.1 was the hand-off of A0 (build r16) and B0 (run b0-r16) at commit badce6a, whose
 message names release 1.1. Its figures come from signoff-10 (commit 3396fac) and signoff-b0-4
 (commit 1024421) and the own checks beside them. The builds used RTL of commit 71061ae, the flow
 of commit dfb0e0e and eco/ of commit 389e007, and the release commit leaves all three unchanged.
@@ -124,7 +150,7 @@ runs/signoff-10.rst and runs/signoff-b0-4.rst give the runs. `make views` writes
 GDS, LEF abstract, Liberty for SS and FF, netlist, SPEF under each corner's name and the SDC of
 each mode; the views of r16 and b0-r16 were built that way.
 
-It is not signed off. `signoff run --release` gave `SIGNOFF FAIL` on A0 (27 passed; rtl and slack
+It was not signed off. `signoff run --release` gave `SIGNOFF FAIL` on A0 (27 passed; rtl and slack
 failed, at commit 3396fac) and on B0 (27 passed; rtl, slack and electrical failed, at commit
 a7089b0, whose build inputs and pending rows for B0 are those of badce6a), since a release
 accepts no open item. Its misses, each on signoff/pending with its
