@@ -263,7 +263,7 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 23.9 minutes at commit e9cfb16 with 3 cores beside a detailed route (3 of 3 steps passed; the later commits change only the records in runs/, the documents, this file and signoff/pending). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 17.7 minutes at commit 5be0da0 with 8 cores beside two sign-off runs of 4 threads (3 of 3 steps passed; the later commits change only the records in runs/, this file and signoff/pending). `make model` runs the
 protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
 stash, that a side write carries the indices of its own key, that a failed walk's victim is always
 taken from relocation register 1, and that every stash entry holds the indices of its key, and
