@@ -58,8 +58,9 @@ patch was made for it.
   runs/signoff-b0-5.rst), gives `SIGNOFF FAIL`: 25 checks passed; clocks failed, with no pending
   row at the time, since b0-r16 had met it; rtl, slack and electrical open. Setup at SS misses by
   116.7 ps over 740 endpoints on A0's reset path, 57 ps worse than A0: the data slew repair put two
-  repeaters on the reset logic's long net, and the ECO read the path 41 ps better on global routes
-  than the extraction. Hold is met at every corner with B0's 10 ps. 8 of 805 port registers lie
+  repeaters on the reset logic's long net, and the ECO's last estimate of the worst slack on
+  global routes (-75.7 ps) was 41 ps better than the extraction. Hold is met at every corner
+  with B0's 10 ps. 8 of 805 port registers lie
   outside 44.45 ps at SS (67.1 ps, worst `g_tile[4].u_tile.write_request[1]`), 3 register clock
   pins read over 60 ps at TT (a stash entry's leaf net that B0's route of every net made 103.5 um
   long against A0's 55.2 um), and 1,267 pins over B0's 100 ps at SS. B0's own checks pass 6 of 8:
@@ -199,8 +200,8 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   the 897 failing endpoints start there, and by unit 425 end in the policy counts and 267 in the
   stash (runs/signoff-11.rst). A register stage for the reset near the tiles would change the
   RTL's reset timing and has not been tried. B0 (b0-r17) misses by 116.7 ps on the same path,
-  which the data slew repair lengthened by two repeaters; the ECO read it 41 ps better on global
-  routes than the extraction (runs/signoff-b0-5.rst).
+  which the data slew repair lengthened by two repeaters; the ECO's last estimate of the worst
+  slack on global routes was 41 ps better than the extraction (runs/signoff-b0-5.rst).
 - Clock tree of r17: the port registers (74.5 ps at SS), 3 clock buffer inputs over 150 ps,
   insertion 449.9 ps and skew 130.4 ps miss in A0, and the port registers (67.1 ps), 3 register
   clock pins over 60 ps at TT, 35 clock pins over 75 ps, insertion 451.6 ps and skew 128.0 ps in B0.
