@@ -267,6 +267,7 @@ module engine_side_write
   localparam logic [4:0] WALK_FAIL = 5'd5;
   localparam logic [4:0] HOST_INSERT = 5'd13;
   localparam logic [4:0] DELETE_REMOVE = 5'd16;
+  localparam logic [4:0] WALK_PLACE = 5'd17;
 
   // helper invariants
   always_comb begin
@@ -300,16 +301,17 @@ module engine_side_write
     end
   end
 
-  // a walk alternates the registers from register 0 at move 1, and fails at move 16
+  // a walk alternates the registers from register 0 at move 1, and fails at move 16 from register 1
   always_comb begin
     if (started) begin
-      if (u_engine.walking || (u_engine.state == WALK_READ) || (u_engine.state == WALK_FAIL)) begin
+      if (u_engine.walking || (u_engine.state == WALK_READ) || (u_engine.state == WALK_FAIL)
+          || (u_engine.state == WALK_PLACE)) begin
         assert (u_engine.current == ~u_engine.moves[0]);
       end
       if (u_engine.state == WALK_FAIL) begin
         assert (u_engine.aux_from_relocation);
       end
-      if (aux_request && u_engine.aux_from_relocation) begin
+      if (aux_request && u_engine.aux_from_relocation && (u_engine.moves == 5'd16)) begin
         assert (u_engine.current);
       end
     end

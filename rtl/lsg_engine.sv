@@ -122,7 +122,8 @@ module lsg_engine
     STATE_HOST_INSERT,
     STATE_DELETE_READ,
     STATE_DELETE_WRITE,
-    STATE_DELETE_REMOVE
+    STATE_DELETE_REMOVE,
+    STATE_WALK_PLACE
   } state_t;
 
   state_t state;
@@ -130,6 +131,8 @@ module lsg_engine
   // bank requests
   logic [1:0]                request_valid;
   logic [1:0]                request_open;
+  logic                      waiting;
+  logic                      timed_out;
   logic                      withdraw;
 
   // operation context
@@ -280,6 +283,7 @@ module lsg_engine
 
   // walk decisions
   logic summary_here;
+  logic walk_ready;
   logic walk_start;
   logic walk_place;
   logic walk_limit;
@@ -289,10 +293,10 @@ module lsg_engine
   assign summary_here = have[walk_way] | summary_ready[walk_way];
   assign walk_start = (state == STATE_COMMIT_DECIDE) & owned & ~found_any & ~(|slot_empty) & any_free
                     & (relocation_valid == 2'b00);
-  assign walk_place = (state == STATE_WALK_READ) & summary_here & (|walk_empty) & ~request_open[~walk_way];
-  assign walk_limit = (state == STATE_WALK_READ) & summary_here & ~(|walk_empty) & (moves == 5'(MOVE_LIMIT));
-  assign walk_step = (state == STATE_WALK_READ) & summary_here & ~(|walk_empty) & (moves != 5'(MOVE_LIMIT))
-                   & ~relocation_valid[~current] & ~request_open[~walk_way];
+  assign walk_ready = (state == STATE_WALK_READ) & summary_here & ~request_open[~walk_way] & ~timed_out;
+  assign walk_place = walk_ready & (|walk_empty);
+  assign walk_limit = walk_ready & ~(|walk_empty) & (moves == 5'(MOVE_LIMIT));
+  assign walk_step = walk_ready & ~(|walk_empty) & (moves != 5'(MOVE_LIMIT)) & ~relocation_valid[~current];
   assign relocation_load[0] = walk_start | (walk_step & current);
   assign relocation_load[1] = walk_step & ~current;
 
@@ -509,9 +513,6 @@ module lsg_engine
   assign start_sweep = (state == STATE_IDLE) & can_start & ~host_first & chosen_any & (chosen_class == 2'd2);
 
   // request bookkeeping
-  logic       waiting;
-  logic       timed_out;
-
   // The engine takes the grant from its S2 register, a cycle late, to keep the hash off its
   // next state. A granted request stays in its register for that cycle and is not offered.
   assign request_open = request_valid & ~granted;
@@ -539,7 +540,9 @@ module lsg_engine
       STATE_SWEEP_READ,
       STATE_SWEEP_EXPIRE,
       STATE_DELETE_READ,
-      STATE_DELETE_WRITE: withdraw = timed_out;
+      STATE_DELETE_WRITE,
+      STATE_WALK_READ,
+      STATE_WALK_PLACE: withdraw = timed_out;
       STATE_COMMIT_WRITE: withdraw = timed_out & ~first_done & request_open[write_way];
       default: withdraw = 1'b0;
     endcase
@@ -1069,7 +1072,22 @@ module lsg_engine
 
         STATE_WALK_READ: begin
           have <= have | summary_ready;
-          if (summary_here) begin
+          if (timed_out) begin
+            // A step whose write is withdrawn leaves its victim in the table, so that register is
+            // dropped and the walk ends with the binding of the step before it.
+            request_valid <= '0;
+            if (request_open[~walk_way]) begin
+              relocation_valid[current] <= 1'b0;
+              current <= ~current;
+              walk_way <= ~walk_way;
+              walk_index <= {request_group[~walk_way], request_row[~walk_way]};
+              moves <= moves - 5'd1;
+            end
+            aux_request <= 1'b1;
+            aux_kind <= AUX_VICTIM;
+            aux_from_relocation <= 1'b1;
+            state <= STATE_WALK_FAIL;
+          end else if (summary_here) begin
             if (walk_place) begin
               request_valid[walk_way] <= 1'b1;
               request_write[walk_way] <= 1'b1;
@@ -1082,7 +1100,7 @@ module lsg_engine
               request_group[walk_way] <= walk_index[8];
               request_row[walk_way] <= walk_index[7:0];
               walking <= 1'b0;
-              state <= STATE_IDLE;
+              state <= STATE_WALK_PLACE;
             end else if (walk_limit) begin
               aux_request <= 1'b1;
               aux_kind <= AUX_VICTIM;
@@ -1118,7 +1136,15 @@ module lsg_engine
         STATE_WALK_FAIL: begin
           if (aux_done) begin
             if (aux_status == AUX_FULL) begin
-              moves <= '0;
+              // the walk goes on from its bucket, read again since a withdrawn walk has no summary
+              moves <= {4'd0, moves[0]};
+              have <= '0;
+              request_valid[walk_way] <= 1'b1;
+              request_write[walk_way] <= 1'b0;
+              request_first[walk_way] <= 1'b0;
+              request_clear[walk_way] <= '0;
+              request_group[walk_way] <= walk_index[8];
+              request_row[walk_way] <= walk_index[7:0];
               state <= STATE_WALK_READ;
             end else begin
               relocation_valid[current] <= 1'b0;
@@ -1126,6 +1152,18 @@ module lsg_engine
               walking <= 1'b0;
               state <= STATE_IDLE;
             end
+          end
+        end
+
+        STATE_WALK_PLACE: begin
+          if (timed_out) begin
+            request_valid <= '0;
+            aux_request <= 1'b1;
+            aux_kind <= AUX_VICTIM;
+            aux_from_relocation <= 1'b1;
+            state <= STATE_WALK_FAIL;
+          end else if (!request_open[walk_way]) begin
+            state <= STATE_IDLE;
           end
         end
 
