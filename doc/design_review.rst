@@ -1089,8 +1089,9 @@ of ``lsg_engine`` and ``lsg_stash`` equal the RTL of the branch.
        that matches at most one entry and one relocation register
      - proved by k-induction at depth 2; without the key assumption fails at step 1; the copy
        that compares the MAC alone fails at step 2
-   * - Engine: while a side write is requested, its indices are those of its key; a failed
-       walk's victim is always in register 1
+   * - Engine: while a side write is requested, its indices are those of its key; a walk
+       alternates its registers from register 0, and one that fails at its move limit takes its
+       victim from register 1
      - the engine alone, free inputs, reset in the first cycle, ``scan_en`` low, the stash's
        handshake (accepted only while requested, done a cycle later), the hash replaced by a
        projection of key bits
@@ -1136,9 +1137,9 @@ loads register 0 first and that a failed walk's victim is therefore always in re
 which its side write takes the binding and the indices. The RTL can then drop register 0's hash
 and index flops and the register-0 side of the mux, and ``make formal`` keeps the rule checked.
 
-The specification now says so in that section. The RTL still holds register 0's hash, index flops
-and mux side. They have no effect on function, and taking them out needs another routed build and
-its sign-off.
+The specification said so in that section until RTL change 8. Since that change a walk that gives
+up a wait for a blocked bucket ends in either register, so register 0's hash, index flops and mux
+side now carry the side write of such a walk, and the logic is in use.
 
 Findings
 --------
@@ -1177,7 +1178,8 @@ differ from the hash of their key.
        the second draw).
      - low
      - Section Stash, relocation registers and hit select should state that a failed walk's
-       victim is in register 1. The RTL can then drop register 0's index logic. Neither applied.
+       victim is in register 1. The RTL can then drop register 0's index logic. Superseded by RTL
+       change 8, whose withdrawn walks use register 0's index logic.
      - ``make formal`` (register-1 property and its broken copy).
    * - C19
      - The records of RTL change 6 cite proofs whose wrappers, conversions and broken copies were

@@ -631,7 +631,8 @@ reset returns every core register to its reset value.
      - RELOCATION_FAIL_COUNT
      - R
      - 0
-     - Relocation walks that failed, whether the last victim took a stash entry or was dropped.
+     - Relocation walks that failed at the move limit or gave up a wait for a blocked bucket,
+       whether the last victim took a stash entry or was dropped.
    * - 0x09A
      - REFRESH_LOST_COUNT
      - R

@@ -231,7 +231,8 @@ compares and a priority pick in each way. The engine has one access per way per 
 bucket (the four banks of one group at one row) or writes a bucket (any subset of its four slots,
 each with its own data), and it can use both ways in the same cycle. The two ways share one row of
 write data for a stash or relocation binding, so the engine never has two such writes open at once.
-A walk's placement, like its next step, waits until the previous step's write has been granted.
+A walk's placement, its next step and its failure at the move limit wait until the previous
+step's write has been granted.
 
 The engine reads the grant from the S2 register one cycle later, so the hash and the grant do not
 reach its next-state logic. At placement (run place-3) that path was 893 ps long against 832 ps.
@@ -317,8 +318,9 @@ writes a second entry for the key.
 
 Two relocation registers hold the bindings that a relocation has evicted and not yet written back.
 They are used in turn along a walk, and every lookup compares them at S6. A walk loads register 0
-at its first move, so the victim of move 16, the last victim of a walk that fails, is always in
-register 1, and the side write of that victim takes its binding and indices from register 1.
+at its first move, so the victim of move 16 is always in register 1. A walk that gives up a wait
+(rule 8 of the engine) can end in either register, and the side write of its last binding takes
+the binding and the indices from the register that holds it.
 
 Hit select chooses one copy among those found at S6: the eight table slots, the stash entries, the
 bypasses and the two relocation registers. A static copy comes first. Among copies of the same kind,
@@ -422,7 +424,12 @@ Rules
    a grant for 8 to 15 cycles, a length drawn from the LFSR for each wait, is withdrawn in the
    next cycle, in which it is not offered, so no access lands after its operation has parked. The
    engine then takes other work, and a parked host command starts again only after one other
-   operation has started, or at once when no other work waits. When parked work starts again, a read of a bucket that is still in the
+   operation has started, or at once when no other work waits. A walk withdraws its read of the
+   next bucket, the write of a step and its placement write in the same way, and then ends as a
+   walk that fails at its move limit does. The binding that is out of the table goes into the kept
+   stash entry as a pending victim, or is dropped when its key has an entry. A withdrawn write of a
+   step leaves that step's victim in the table, so its register is cleared and the walk ends with
+   the binding of the step before. When parked work starts again, a read of a bucket that is still in the
    maintenance rows and has not been written since is offered in its first cycle only. If that
    offer is not granted, the rows are used as read, so the work needs only the grant of its
    write. A commit whose table write is granted no longer parks, even while the read of its other
@@ -452,7 +459,8 @@ A commit of a stash entry first reads both buckets of its key.
    * - absent
      - any
      - Insert with age 0. If either bucket has a free slot the binding goes there, else a random
-       walk of at most 16 moves. A walk that fails puts its last victim into the reserved stash
+       walk of at most 16 moves. A walk that fails, at its move limit or by giving up a wait
+       (rule 8), puts its last victim into the reserved stash
        entry as a pending victim, retried later. If the victim's key has a stash entry, taken
        before the victim or since, that entry holds the newer state, so the victim is dropped and
        one unit is returned to its function if it is dynamic.

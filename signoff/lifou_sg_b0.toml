@@ -65,7 +65,7 @@ reason = "scan flops are swapped and chains stitched by the flow after synthesis
 [[coverage.exclude]]
 module = "lsg_engine"
 text = ["default: begin"]
-reason = "the state register is only ever loaded with the seventeen named states, and each has its own case item"
+reason = "the state register is only ever loaded with the eighteen named states, and each has its own case item"
 
 [[coverage.exclude]]
 module = "lsg_engine"
