@@ -66,7 +66,7 @@
       "+test=host",
       "+test=races",
       "+test=policy",
-      "+test=model_cases"
+      "+test=walk_wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3184,7 +3184,7 @@ module lifou_sg_tb;
     if (outcome != OUTCOME_DONE) fail($sformatf("HOST_CMD write of a delete of key %h not done", key));
   endtask
 
-  task automatic delete_poll(input logic [43:0] key, input int polls_max, output bit done);
+  task automatic delete_poll(input logic [43:0] key, input int polls_max, input int expected, output bit done);
     logic [31:0] value;
     longint      start_cycle;
     longint      end_cycle;
@@ -3198,7 +3198,7 @@ module lifou_sg_tb;
     done = !value[31];
     if (done) begin
       host_result = value[2:0];
-      if (value[2:0] != RESULT_DONE) fail($sformatf("delete of key %h gave result %0d", key, value[2:0]));
+      if (value[2:0] != expected) fail($sformatf("delete of key %h gave result %0d, expected %0d", key, value[2:0], expected));
       alternative_until[key] = end_cycle + 8;
     end
   endtask
@@ -3299,7 +3299,7 @@ module lifou_sg_tb;
           wait_core(2 * period);
           delete_start(keys[phase], period, phase, written);
           while (cyc < written + 10 * period) wait_core(1);
-          delete_poll(keys[phase], 1, done);
+          delete_poll(keys[phase], 1, RESULT_DONE, done);
           busy_key = keys[phase];
           if (!done) begin
             fail($sformatf("delete between three flows with a free cycle every %0d cycles still busy %0d cycles after its write (phase %0d)",
@@ -3311,7 +3311,7 @@ module lifou_sg_tb;
       end
     join
     if (!done) begin
-      delete_poll(busy_key, 20, done);
+      delete_poll(busy_key, 20, RESULT_DONE, done);
       if (!done) fail("delete still busy after the flows stopped");
     end
     checkpoint(1);
@@ -3366,7 +3366,7 @@ module lifou_sg_tb;
         traffic_stop = 1'b1;
       end
     join
-    delete_poll(doomed, 20, done);
+    delete_poll(doomed, 20, RESULT_DONE, done);
     if (!done) fail("delete still busy after the flows stopped");
 
     reg_write(REG_FLAP_THRESHOLD, 1);
@@ -3502,6 +3502,170 @@ module lifou_sg_tb;
     move_over_waiting_write();
     sweep_beside_delete();
     sweep_refresh_and_move();
+  endtask
+
+  // A walk whose next bucket is in the groups that three flows hold. Bucket X0 and bucket Y1
+  // hold eight keys that have no other bucket, and so do Y0 and X1, so a key on X0 and X1
+  // starts a walk whose read of Y1 or Y0 the flows never let through. The walk must park, so
+  // that a delete in the free groups and a learn there finish while the flows run.
+  task automatic test_walk_wait();
+    localparam logic [5:0] FUNC = 6'd9;
+    localparam logic [5:0] PROBE = 6'd22;
+    localparam int FLOW_CYCLES = 20000;
+    localparam int DELETE_BOUND = 2000;
+    logic [63:0] value;
+    bit          group0;
+    bit          group1;
+    logic [8:0]  x0;
+    logic [8:0]  x1;
+    logic [8:0]  y0;
+    logic [8:0]  y1;
+    logic [43:0] crowd[$];
+    logic [43:0] everyone[$];
+    logic [43:0] key;
+    logic [43:0] walker;
+    logic [43:0] absent_key;
+    logic [43:0] fresh;
+    binding_t    b;
+    longint      flows_start;
+    longint      written;
+    longint      finished;
+    bit          done;
+    int          result;
+
+    core_restart();
+    overflow_policy = OVERFLOW_BOUNDED;
+    value = prng.next();
+    group0 = value[0];
+    group1 = value[1];
+    y0 = {group0, value[15:8]};
+    x0 = {~group0, value[23:16]};
+    y1 = {group1, value[31:24]};
+    x1 = {~group1, value[39:32]};
+
+    // eight keys on X0 and Y1, eight on Y0 and X1
+    for (int i = 0; i < 16; i++) begin
+      key = (i % 2 == 0) ? bucket_key(x0, y1) : bucket_key(y0, x1);
+      crowd.push_back(key);
+      send_key(key, random_mac(), FUNC);
+      send_idle(399);
+      if (last_verdict[key] != 8'h81) fail($sformatf("key %h of a crowded pair: verdict %h, expected 81", key, last_verdict[key]));
+    end
+
+    // three flows in the groups of Y0 and Y1, on rows of their own
+    rotation_keys.delete();
+    rotation_extra.delete();
+    rotation_extra_mac.delete();
+    rotation_extra_function.delete();
+    while (rotation_keys.size() < 3) begin
+      key = group_key(group0, group1);
+      if (apart_from_rotation(key) && index0(key) != y0 && index1(key) != y1) begin
+        learn_key(key, random_mac(), FUNC);
+        rotation_keys.push_back(key);
+        send_idle(30);
+      end
+    end
+    checkpoint(1);
+    reg_expect(REG_RELOC_FAIL, 0, 0, "RELOCATION_FAIL_COUNT with every crowded key placed");
+
+    walker = bucket_key(x0, x1);
+    do absent_key = group_key(~group0, ~group1);
+    while (index0(absent_key) == x0 || index1(absent_key) == x1);
+    do fresh = group_key(~group0, ~group1);
+    while (index0(fresh) == x0 || index1(fresh) == x1 || index0(fresh) == index0(absent_key)
+           || index1(fresh) == index1(absent_key));
+    if (host_vlan != absent_key[43:32]) reg_write(REG_HOST_VLAN, {20'd0, absent_key[43:32]});
+    if (host_ipv4 != absent_key[31:0]) reg_write(REG_HOST_IPV4, absent_key[31:0]);
+
+    done = 1'b0;
+    traffic_stop = 1'b0;
+    flows_start = cyc;
+    fork
+      rotation_traffic();
+      begin
+        wait_core(200);
+        rotation_add(walker, random_mac(), FUNC);
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(10);
+        if (last_verdict[walker] != 8'h81) fail($sformatf("key %h on X0 and X1: verdict %h, expected 81", walker, last_verdict[walker]));
+        wait_core(300);
+
+        // delete in the free groups, bounded while the walk waits
+        delete_start(absent_key, 1, 0, written);
+        while (!done && cyc < written + DELETE_BOUND) delete_poll(absent_key, 1, RESULT_NOT_FOUND, done);
+        if (done) begin
+          note($sformatf("delete in the free groups done within %0d cycles of its write while the walk waits", cyc - written));
+        end else begin
+          fail($sformatf("rule 8: delete of absent key %h in the free groups still busy %0d cycles after its write while a walk waits for a bucket that the flows hold (bound %0d)",
+                         absent_key, cyc - written, DELETE_BOUND));
+        end
+
+        // a learn in the free groups reaches the table while the flows run
+        rotation_add(fresh, random_mac(), FUNC);
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(10);
+        if (last_verdict[fresh] != 8'h81) fail($sformatf("key %h in the free groups: verdict %h, expected 81", fresh, last_verdict[fresh]));
+        wait_core(400);
+        b = lookup_model(fresh);
+        rotation_add(fresh, b.mac, b.func);
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(10);
+        if (last_verdict[fresh] != 8'h10) begin
+          fail($sformatf("rule 8: key %h learned in the free groups while a walk waits: verdict %h 400 cycles later, expected permit 10 from the table",
+                         fresh, last_verdict[fresh]));
+        end
+
+        while (cyc < flows_start + FLOW_CYCLES) wait_core(1);
+        traffic_stop = 1'b1;
+      end
+    join
+    finished = cyc;
+    if (!done) begin
+      delete_poll(absent_key, 40, RESULT_NOT_FOUND, done);
+      if (done) note($sformatf("delete done %0d cycles after the flows stopped", cyc - finished));
+      else fail("delete still busy after the flows stopped");
+    end
+
+    // every key found after the walk went on
+    foreach (crowd[i]) everyone.push_back(crowd[i]);
+    foreach (rotation_keys[i]) everyone.push_back(rotation_keys[i]);
+    everyone.push_back(walker);
+    everyone.push_back(fresh);
+    send_idle(100);
+    foreach (everyone[i]) begin
+      send_lookup(everyone[i]);
+      send_idle(3);
+    end
+    send_idle(10);
+    foreach (everyone[i]) begin
+      if (last_verdict[everyone[i]][2:0] != ACT_PERMIT) begin
+        fail($sformatf("key %h after the walk went on: verdict %h, expected permit", everyone[i], last_verdict[everyone[i]]));
+      end
+    end
+
+    // seventeen keys on sixteen slots: one goes, so that the walks can end
+    host_command(HOST_DELETE, crowd[0], '0, '0, RESULT_DONE, result);
+    void'(everyone.pop_front());
+    checkpoint(1);
+    foreach (everyone[i]) begin
+      send_lookup(everyone[i]);
+      send_idle(3);
+    end
+    send_idle(10);
+
+    // one copy of each key: after its delete, a probe of a function at LIMIT 0 finds nothing
+    reg_write(REG_LIMIT + PROBE, 0);
+    foreach (everyone[i]) begin
+      host_command(HOST_DELETE, everyone[i], '0, '0, RESULT_DONE, result);
+      send_key(everyone[i], random_mac(), PROBE);
+      send_idle(10);
+      if (last_verdict[everyone[i]] != 8'h0C) begin
+        fail($sformatf("key %h after its delete: verdict %h, expected quota drop 0c, so a second copy is left",
+                       everyone[i], last_verdict[everyone[i]]));
+      end
+    end
+    checkpoint(1);
+    reg_write(REG_LIMIT + PROBE, 4096);
   endtask
 
   task automatic test_host();
@@ -4416,6 +4580,7 @@ module lifou_sg_tb;
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
       "model_cases":   begin prng = new(64'h000C_93B5_D1F8_062A); timeout_ns = 100_000; end
+      "walk_wait":     begin prng = new(64'h0011_E80A_2647_5D7F); timeout_ns = 150_000; end
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -4480,7 +4645,12 @@ module lifou_sg_tb;
         prng = new(64'h0010_D7F9_1536_4C6E);
         test_engine_progress();
       end
-      "host":          test_host();
+      "host": begin
+        test_host();
+        core_restart();
+        prng = new(64'h000C_93B5_D1F8_062A);
+        test_model_cases();
+      end
       "races": begin
         test_races();
         prng = new(64'h000D_A4C6_E209_173B);
@@ -4490,6 +4660,7 @@ module lifou_sg_tb;
       end
       "policy":        test_policy();
       "model_cases":   test_model_cases();
+      "walk_wait":     test_walk_wait();
       default: ;
     endcase
 
