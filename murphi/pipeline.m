@@ -415,7 +415,8 @@ begin
   else
     if pick = 0 then return true; endif;
     if pick = 1 then
-      return !engine.written & (engine.phase = READ | engine.phase = WAIT | engine.phase = DECIDE);
+      return !engine.written & (engine.phase = READ | engine.phase = WAIT | engine.phase = DECIDE)
+             | engine.phase = WALK_READ | engine.phase = WALK_DECIDE;
     endif;
     return false;
   endif;
@@ -463,6 +464,7 @@ var
   v: Binding;
   ok: boolean;
   done: boolean;
+  failing: boolean;
   protected: boolean;
   needed: 0..2;
   r: RegisterOrNone;
@@ -747,7 +749,7 @@ begin
       engine.read[1] := false;
       engine.written := false;
     endif;
-  elsif pick = 1 then
+  elsif pick = 1 & !engine.written then
     -- parked before any write; the work is taken up again later
     if engine.operation = REFRESH then
       if refreshes[engine.way][engine.bucket].valid | queued_refreshes() < REFRESH_DEPTH then
@@ -762,6 +764,8 @@ begin
   endif;
 
   if engine.operation != IDLE then
+  -- a walk that gives up its read or write ends as a failed walk
+  failing := pick = 1 & (engine.phase = WALK_READ | engine.phase = WALK_DECIDE);
   switch engine.phase
   case READ:
     if engine.operation = COMMIT | engine.operation = DELETE then
@@ -801,7 +805,7 @@ begin
     endif;
 
   case WALK_READ:
-    if granted(engine.way, engine.bucket) then
+    if !failing & granted(engine.way, engine.bucket) then
       used[engine.way] := true;
       engine.phase := WALK_WAIT;
       engine.wait := READ_WAIT;
@@ -1096,7 +1100,9 @@ begin
     w := engine.way;
     b := engine.bucket;
     s := effective(w, b);
-    if !s.valid then
+    if failing then
+      -- placement or step withdrawn
+    elsif !s.valid then
       if granted(w, b) & !used[w] then
         new_write[w].valid := true;
         new_write[w].bucket := b;
@@ -1111,41 +1117,7 @@ begin
         done := true;
       endif;
     elsif engine.moves = MAX_MOVES then
-      -- the walk fails: the victim in the register goes into the stash
-      if !allocated then
-        if stash_before[v.key].state != FREE then
-          assert VICTIM_YIELDS "a failed walk's victim already has a stash entry";
-          if v.static | queued_decrements() + 1 <= DECREMENT_DEPTH then
-            if !v.static then
-              decrements[v.function_id] := decrements[v.function_id] + 1;
-            endif;
-            registers[engine.current] := free_register();
-            done := true;
-          endif;
-        else
-          assert free_entries(stash_before) >= 1 "no stash entry for the victim of a failed walk";
-          stash[v.key].state := PENDING;
-          stash[v.key].kind := VICTIM;
-          stash[v.key].function_id := v.function_id;
-          stash[v.key].static := v.static;
-          stash[v.key].generation := false;
-          undefine stash[v.key].landed;
-          undefine stash[v.key].release;
-          registers[engine.current] := free_register();
-          touched := v.key;
-          allocated := true;
-          done := true;
-          if next_s7.valid & next_s7.key = v.key then
-            next_side_valid := true;
-            next_side_key := v.key;
-            next_side_copy := no_copy();
-            next_side_copy.found := true;
-            next_side_copy.function_id := v.function_id;
-            next_side_copy.static := v.static;
-            next_side_copy.place := IN_STASH;
-          endif;
-        endif;
-      endif;
+      failing := true;
     elsif registers[1 - engine.current].state = REGISTER_FREE & granted(w, b) & !used[w] then
       registers[1 - engine.current].state := REGISTER_HELD;
       registers[1 - engine.current].binding := s.binding;
@@ -1174,6 +1146,48 @@ begin
 
   else
   endswitch;
+
+  -- the walk fails: the victim in the register goes into the stash
+  if failing & !allocated then
+    done := false;
+    v := registers[engine.current].binding;
+    if stash_before[v.key].state != FREE then
+      assert VICTIM_YIELDS "a failed walk's victim already has a stash entry";
+      if v.static | queued_decrements() + 1 <= DECREMENT_DEPTH then
+        if !v.static then
+          decrements[v.function_id] := decrements[v.function_id] + 1;
+        endif;
+        registers[engine.current] := free_register();
+        done := true;
+      endif;
+    else
+      assert free_entries(stash_before) >= 1 "no stash entry for the victim of a failed walk";
+      stash[v.key].state := PENDING;
+      stash[v.key].kind := VICTIM;
+      stash[v.key].function_id := v.function_id;
+      stash[v.key].static := v.static;
+      stash[v.key].generation := false;
+      undefine stash[v.key].landed;
+      undefine stash[v.key].release;
+      registers[engine.current] := free_register();
+      touched := v.key;
+      allocated := true;
+      done := true;
+      if next_s7.valid & next_s7.key = v.key then
+        next_side_valid := true;
+        next_side_key := v.key;
+        next_side_copy := no_copy();
+        next_side_copy.found := true;
+        next_side_copy.function_id := v.function_id;
+        next_side_copy.static := v.static;
+        next_side_copy.place := IN_STASH;
+      endif;
+    endif;
+    if done then
+      undefine engine;
+      engine.operation := IDLE;
+    endif;
+  endif;
   endif;
 
   -- host static insert, through the stash port when S7 and the engine leave it
