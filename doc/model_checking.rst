@@ -49,7 +49,8 @@ Models
        against the lookup's group and the two held buckets of each way, the engine's writes in
        S3 and S4, the stash, both relocation registers, the counts with their decrement queue,
        the refresh queue, release countdowns of 3 cycles, and the three bypasses of the
-       specification.
+       specification. A relocation walk may give up the wait of its read, placement or step in
+       any cycle, as a withdrawn access does, and then ends as a failed walk does.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -94,7 +95,8 @@ What the models leave out
   host commands was stopped the same way.
 - With 2 descriptors the pipeline model cannot fill both buckets of a key and then race a third
   descriptor with the walk, so walks and failed walks are checked against lookups only in the
-  engine model.
+  engine model. Its walks never reach the move limit, so they fail only by giving up a wait, and
+  the give-up is not held to the 8 to 15 cycles of the engine's withdrawal.
 - Slots per bucket are 1, not 4, and walks stop after 2 moves, not 16.
 - The engine model has no grant, held buckets, S3 and S4 write stages or count bypass. Its
   release rule counts lookups in flight instead of cycles.
@@ -125,7 +127,7 @@ Results
    * - ``engine.m``
      - 3,511,914
      - 17,034,986
-     - 162 s (4 threads)
+     - 130 s (3 threads)
      - No error, liveness proved
    * - ``engine.m`` with victims never dropped
      - 228,412
@@ -134,15 +136,16 @@ Results
      - One stash entry per key fails: a key taken while it had a move entry is written as a
        second, victim entry
    * - ``pipeline.m``
-     - 3,922,044
-     - 10,683,314
-     - 214 s (2 threads)
+     - 4,101,732
+     - 11,068,394
+     - 131 s (3 threads)
      - No error
 
-The figures are those of runs at the commit that brought the third bypass into the models, made
-as ``make model`` makes them, which generates each verifier with
-``rumur --threads 4`` and compiles it with ``cc -std=c11 -O2 -mcx16 ... -lpthread``. Compiling
-both takes about a minute more.
+The figures of both models are those of the run of ``make model MODEL_THREADS=3`` at the commit
+that lets a pipeline walk give up its wait. It generates each verifier with ``rumur --threads 3``
+and compiles it with ``cc -std=c11 -O2 -mcx16 ... -lpthread``, which takes about a minute more.
+The row of victims never dropped is from the earlier run at the commit that brought the third
+bypass into the models.
 
 Findings
 ========
