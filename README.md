@@ -218,9 +218,10 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 - The learn rate under three flows that rotate cycle by cycle in one group of each way: 59.3
   cycles a learn against 32. Such flows leave the engine no cycle on their groups, and keys with a
   bucket there wait in the stash. One attempt is recorded (RTL change 7).
-- A walk step waits for its grant without a limit, against rule 8 of the specification (work that
-  waits for a blocked bucket never stops the engine). Parking a walk with bindings in its
-  relocation registers would be a new function and was not added.
+- No bench phase is built for a relocation walk whose step write or placement write is withdrawn
+  under rule 8. The withdrawal of a walk's read has its own phase (run walk_wait), and coverage
+  shows both other branches taken in the twelve runs, by traffic not made for them
+  (runs/rtl-change-8.rst).
 - A move that replaces a walk's written entry in place, followed by a failed walk, can still put
   all 8 stash entries in use until the move commits. The commit needs no walk, so the stash does
   not stall.
@@ -239,9 +240,6 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   are released for the hold repair alone (`eco/gate_nets.tcl`). The hold stage's setup repair
   aborts in its last-gasp phase on r14 (signal 6), so that phase is skipped. A clock buffer grows
   only where the larger size fits at its own location.
-- Relocation register 0's index hash and flops of RTL change 6 are never read, since a failed walk
-  always ends in register 1 (review finding C18). The specification now says that it does; the
-  logic is not removed.
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports
   (runs/bench-3.rst). RTL change 5's new survivor is caught by the races run's held-row case. The
   victim case of the third bypass is still reached by chance, about one round in ten.
@@ -266,8 +264,9 @@ chains stitched, the early sign-off run on the placed database, a supply check o
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
 failed. `.ci/run` runs it on a clean checkout, in 17.7 minutes at commit 5be0da0 with 8 cores beside two sign-off runs of 4 threads (3 of 3 steps passed; the later commits change only the records in runs/, this file and signoff/pending). `make model` runs the
 protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
-stash, that a side write carries the indices of its own key, that a failed walk's victim is always
-taken from relocation register 1, and that every stash entry holds the indices of its key, and
+stash, that a side write carries the indices of its own key, that a walk alternates its relocation
+registers from register 0 and takes the victim of a failure at its move limit from register 1, and
+that every stash entry holds the indices of its key, and
 checks that each broken copy of the units fails. It runs outside CI, in about 15 seconds.
 
 `make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout, and
