@@ -66,9 +66,11 @@ and the delete finishes 218 cycles after the flows stop. On the changed RTL the 
 engine, outside the repository, showed the first withdrawal in the walk read with the way-1 read
 open.
 
-The withdrawal of a step's write and of a placement write is not reached by a bench phase. A
-phase with single free cycles every 14 cycles had both writes granted in the free cycles, so it
-tested nothing and was not kept.
+No bench phase is built for the withdrawal of a step's write or of a placement write. A phase
+with single free cycles every 14 cycles had both writes granted in the free cycles, so it tested
+nothing and was not kept. The coverage of run walk-bench-1 shows both branches taken in the
+twelve runs, by traffic not made for them, under the bench's general checks; which run takes them
+was not looked up.
 
 ``make formal``: the engine proof now holds the register alternation of a walk in the placement
 state too, and holds that a walk which ends at its move limit takes its victim from register 1.
@@ -105,6 +107,6 @@ builds of its sources made now give 162; the cause of that difference was not fo
 Open after this change
 ======================
 
-- The bench does not reach the withdrawal of a step's write or of a placement write.
+- No bench phase is built for the withdrawal of a step's write or of a placement write.
 - Three rotating flows in one group of each way still give 49.8 cycles a learn against 32. Keys
   with a bucket in those groups wait in the stash.
