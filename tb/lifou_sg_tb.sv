@@ -3504,6 +3504,184 @@ module lifou_sg_tb;
     sweep_refresh_and_move();
   endtask
 
+  // A walk whose step write or placement write waits for the flows' groups. With place clear, X0
+  // and Y1 hold eight keys that have no other bucket, and so do Y0 and X1, so a key on X0 and X1
+  // steps into Y0 or Y1 whichever victim it takes. With place set, Y0 and Y1 each have one free
+  // slot and X0 and X1 are full of keys whose other bucket is Y1 and Y0, so the walk places its
+  // first victim there. The helper buckets V0, W1, R0 and U1 make the keys fall that way. One
+  // free cycle after the new key lets the walk's read of Y0 or Y1 through, and its write then
+  // finds the groups held until it is withdrawn, while a delete in the free groups goes on.
+  task automatic walk_write_wait(input bit place, input int offset);
+    localparam logic [5:0] FUNC = 6'd9;
+    localparam logic [5:0] PROBE = 6'd22;
+    localparam int DELETE_BOUND = 1000;
+    logic [63:0] value;
+    bit          group0;
+    bit          group1;
+    logic [8:0]  x0;
+    logic [8:0]  x1;
+    logic [8:0]  y0;
+    logic [8:0]  y1;
+    logic [8:0]  v0;
+    logic [8:0]  w1;
+    logic [8:0]  r0;
+    logic [8:0]  u1;
+    logic [43:0] helpers[$];
+    logic [43:0] crowd[$];
+    logic [43:0] everyone[$];
+    logic [43:0] key;
+    logic [43:0] walker;
+    logic [43:0] absent_key;
+    longint      free_cycle;
+    longint      written;
+    bit          done;
+    int          flow;
+    int          result;
+
+    core_restart();
+    do begin
+      value = prng.next();
+      group0 = value[0];
+      group1 = value[1];
+      y0 = {group0, value[15:8]};
+      x0 = {~group0, value[23:16]};
+      v0 = {~group0, value[31:24]};
+      r0 = {~group0, value[39:32]};
+      y1 = {group1, value[47:40]};
+      x1 = {~group1, value[55:48]};
+      w1 = {~group1, value[63:56]};
+      u1 = {~group1, value[15:8] ^ value[63:56]};
+    end while (x0 == v0 || x0 == r0 || v0 == r0 || x1 == w1 || x1 == u1 || w1 == u1);
+
+    // crowded buckets, helpers first
+    if (place) begin
+      for (int i = 0; i < 8; i++) helpers.push_back(bucket_key(v0, w1));
+      for (int i = 0; i < 8; i++) helpers.push_back(bucket_key(r0, u1));
+      for (int i = 0; i < 4; i++) crowd.push_back(bucket_key(v0, y1));
+      for (int i = 0; i < 4; i++) crowd.push_back(bucket_key(y0, u1));
+      for (int i = 0; i < 4; i++) crowd.push_back(bucket_key(x0, y1));
+      for (int i = 0; i < 4; i++) crowd.push_back(bucket_key(y0, x1));
+    end else begin
+      for (int i = 0; i < 16; i++) crowd.push_back((i % 2 == 0) ? bucket_key(x0, y1) : bucket_key(y0, x1));
+    end
+    everyone = {helpers, crowd};
+    foreach (everyone[i]) begin
+      send_key(everyone[i], random_mac(), FUNC);
+      send_idle(59);
+      if (last_verdict[everyone[i]] != 8'h81) fail($sformatf("key %h of a crowded pair: verdict %h, expected 81", everyone[i], last_verdict[everyone[i]]));
+    end
+
+    // a key of V0 and Y1 leaves Y1, and a key of Y0 and U1 leaves Y0
+    if (place) begin
+      host_command(HOST_DELETE, crowd[4], '0, '0, RESULT_DONE, result);
+      host_command(HOST_DELETE, crowd[0], '0, '0, RESULT_DONE, result);
+      crowd.delete(4);
+      crowd.delete(0);
+    end
+
+    // three flows in the groups of Y0 and Y1, on rows of their own
+    rotation_keys.delete();
+    rotation_extra.delete();
+    rotation_extra_mac.delete();
+    rotation_extra_function.delete();
+    while (rotation_keys.size() < 3) begin
+      key = group_key(group0, group1);
+      if (apart_from_rotation(key) && index0(key) != y0 && index1(key) != y1) begin
+        learn_key(key, random_mac(), FUNC);
+        rotation_keys.push_back(key);
+        send_idle(30);
+      end
+    end
+    checkpoint(1);
+
+    walker = bucket_key(x0, x1);
+    crowd.push_back(walker);
+    do absent_key = group_key(~group0, ~group1);
+    while (index0(absent_key) == x0 || index0(absent_key) == v0 || index0(absent_key) == r0
+           || index1(absent_key) == x1 || index1(absent_key) == w1 || index1(absent_key) == u1);
+    if (host_vlan != absent_key[43:32]) reg_write(REG_HOST_VLAN, {20'd0, absent_key[43:32]});
+    if (host_ipv4 != absent_key[31:0]) reg_write(REG_HOST_IPV4, absent_key[31:0]);
+
+    // flows in turn, the new key after a whole turn, and one free cycle at the offset after it
+    done = 1'b0;
+    free_cycle = -1;
+    traffic_stop = 1'b0;
+    fork
+      begin
+        flow = 0;
+        while (!traffic_stop) begin
+          if (cyc == free_cycle) begin
+            send_idle(1);
+          end else if (flow == 0 && rotation_extra.size() > 0) begin
+            free_cycle = cyc + offset;
+            send_key(rotation_extra.pop_front(), rotation_extra_mac.pop_front(), rotation_extra_function.pop_front());
+            flow = -1;
+          end else begin
+            if (flow < 0) flow = 0;
+            send_lookup(rotation_keys[flow]);
+            flow = (flow + 1) % rotation_keys.size();
+          end
+        end
+      end
+      begin
+        wait_core(100);
+        rotation_add(walker, random_mac(), FUNC);
+        while (rotation_extra.size() > 0) wait_core(1);
+        wait_core(10);
+        if (last_verdict[walker] != 8'h81) fail($sformatf("key %h on X0 and X1: verdict %h, expected 81", walker, last_verdict[walker]));
+        while (cyc <= free_cycle + 20) wait_core(1);
+
+        // delete in the free groups, bounded while the walk's write waits
+        delete_start(absent_key, 1, 0, written);
+        while (!done && cyc < written + DELETE_BOUND) delete_poll(absent_key, 1, RESULT_NOT_FOUND, done);
+        if (done) begin
+          note($sformatf("free cycle %0d cycles after the new key: delete in the free groups done within %0d cycles of its write",
+                         offset, cyc - written));
+        end else begin
+          fail($sformatf("rule 8: delete of absent key %h in the free groups still busy %0d cycles after its write while a walk's write waits for the groups that the flows hold (bound %0d)",
+                         absent_key, cyc - written, DELETE_BOUND));
+        end
+        traffic_stop = 1'b1;
+      end
+    join
+    if (!done) begin
+      delete_poll(absent_key, 40, RESULT_NOT_FOUND, done);
+      if (!done) fail("delete still busy after the flows stopped");
+    end
+
+    // with no free slot, seventeen keys on sixteen: one goes, so that the walks can end
+    if (!place) begin
+      host_command(HOST_DELETE, crowd[0], '0, '0, RESULT_DONE, result);
+      void'(crowd.pop_front());
+    end
+
+    // every key found once the engine is idle, and one copy of each key on the walk's buckets
+    everyone = {helpers, crowd, rotation_keys};
+    checkpoint(1);
+    foreach (everyone[i]) begin
+      send_lookup(everyone[i]);
+      send_idle(3);
+    end
+    send_idle(10);
+    foreach (everyone[i]) begin
+      if (last_verdict[everyone[i]][2:0] != ACT_PERMIT) begin
+        fail($sformatf("key %h after a walk's write waited: verdict %h, expected permit", everyone[i], last_verdict[everyone[i]]));
+      end
+    end
+    reg_write(REG_LIMIT + PROBE, 0);
+    foreach (crowd[i]) begin
+      host_command(HOST_DELETE, crowd[i], '0, '0, RESULT_DONE, result);
+      send_key(crowd[i], random_mac(), PROBE);
+      send_idle(10);
+      if (last_verdict[crowd[i]] != 8'h0C) begin
+        fail($sformatf("key %h after its delete: verdict %h, expected quota drop 0c, so a second copy is left",
+                       crowd[i], last_verdict[crowd[i]]));
+      end
+    end
+    checkpoint(1);
+    reg_write(REG_LIMIT + PROBE, 4096);
+  endtask
+
   // A walk whose next bucket is in the groups that three flows hold. Bucket X0 and bucket Y1
   // hold eight keys that have no other bucket, and so do Y0 and X1, so a key on X0 and X1
   // starts a walk whose read of Y1 or Y0 the flows never let through. The walk must park, so
@@ -3666,6 +3844,10 @@ module lifou_sg_tb;
     end
     checkpoint(1);
     reg_write(REG_LIMIT + PROBE, 4096);
+
+    // The walk's read of Y0 or Y1 is offered from about 15 cycles after the new key, for 8 to 15
+    // cycles, so the free cycle sweeps the first 8 of them, every other round for a placement.
+    for (int round = 0; round < 8; round++) walk_write_wait(round[0], 15 + round);
   endtask
 
   task automatic test_host();
@@ -4580,7 +4762,7 @@ module lifou_sg_tb;
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
       "model_cases":   begin prng = new(64'h000C_93B5_D1F8_062A); timeout_ns = 100_000; end
-      "walk_wait":     begin prng = new(64'h0011_E80A_2647_5D7F); timeout_ns = 150_000; end
+      "walk_wait":     begin prng = new(64'h0011_E80A_2647_5D7F); timeout_ns = 300_000; end
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
