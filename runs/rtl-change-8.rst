@@ -66,11 +66,19 @@ and the delete finishes 218 cycles after the flows stop. On the changed RTL the 
 engine, outside the repository, showed the first withdrawal in the walk read with the way-1 read
 open.
 
-No bench phase is built for the withdrawal of a step's write or of a placement write. A phase
-with single free cycles every 14 cycles had both writes granted in the free cycles, so it tested
-nothing and was not kept. The coverage of run walk-bench-1 shows both branches taken in the
-twelve runs, by traffic not made for them, under the bench's general checks; which run takes them
-was not looked up.
+The same run then makes a walk's other two accesses wait, in eight rounds after a core reset
+each. In the four step rounds the walk steps into a full bucket of a held group, and in the four
+placement rounds it places into one, with one free cycle 15 to 22 cycles after the new key (one
+offset a round) that lets the walk's read through and no free cycle after it. Each round requires
+a host delete in the free groups to finish within 1,000 cycles while the flows run, a clean
+checkpoint, a permit for every key, and a quota drop (0C) for each key of the four buckets and the
+walker once it is deleted and learned again with a limit of 0, which shows that no second copy
+was left. A probe copy outside the repository saw the step write withdrawn in the walk read in 4
+of 4 step rounds and the placement write withdrawn in 4 of 4 placement rounds. Offsets 10 to 14
+reached neither, and 23 to 29 only at some drawn waits. On the RTL of commit 09a5a60 every round
+fails its delete bound, and copies of the changed engine with only the step's or only the
+placement's withdrawal taken out each fail the rounds of their own case. Before this phase, the
+alternating and relocation runs already took both branches by chance (16 and 7 hits).
 
 ``make formal``: the engine proof now holds the register alternation of a walk in the placement
 state too, and holds that a walk which ends at its move limit takes its victim from register 1.
@@ -107,6 +115,8 @@ builds of its sources made now give 162; the cause of that difference was not fo
 Open after this change
 ======================
 
-- No bench phase is built for the withdrawal of a step's write or of a placement write.
+- The step and placement rounds rest on the walk's read being offered about 15 cycles after the
+  new key. An engine change of a cycle or more in that path can move rounds out of the window,
+  where they repeat the read case without a failure, and only a probe shows it.
 - Three rotating flows in one group of each way still give 49.8 cycles a learn against 32. Keys
   with a bucket in those groups wait in the stash.

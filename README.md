@@ -218,10 +218,10 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 - The learn rate under three flows that rotate cycle by cycle in one group of each way: 59.3
   cycles a learn against 32. Such flows leave the engine no cycle on their groups, and keys with a
   bucket there wait in the stash. One attempt is recorded (RTL change 7).
-- No bench phase is built for a relocation walk whose step write or placement write is withdrawn
-  under rule 8. The withdrawal of a walk's read has its own phase (run walk_wait), and coverage
-  shows both other branches taken in the twelve runs, by traffic not made for them
-  (runs/rtl-change-8.rst).
+- The bench's rounds for a walk whose step write or placement write is withdrawn (run walk_wait)
+  reach their case only while the walk's read is offered about 15 cycles after the new key, as
+  a probe copy of the engine showed in 8 of 8 rounds (runs/rtl-change-8.rst). A change of the
+  engine's timing can move them out of that window without a failure.
 - A move that replaces a walk's written entry in place, followed by a failed walk, can still put
   all 8 stash entries in use until the move commits. The commit needs no walk, so the stash does
   not stall.
