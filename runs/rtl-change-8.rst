@@ -94,16 +94,20 @@ engine's 8 to 15 cycles, and with two descriptors no lookup overlaps a walk.
 Results
 =======
 
-``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 6`` on commit
-a89f550 (run walk-bench-1):
+``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 3`` on commit
+6715d13 (run walk-bench-2, beside a detailed route at 12 threads):
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 11 s
-   PASS  coverage     7 of 7 items passed, 115 s
-   PASS  bench        16 of 16 items passed, 116 s
-   PASS  mutants      2 of 2 items passed, 490 s
+   PASS  design       14 of 14 items passed, 14 s
+   PASS  bench        16 of 16 items passed, 161 s
+   PASS  coverage     7 of 7 items passed, 174 s
+   PASS  mutants      2 of 2 items passed, 591 s
+
+Lines are at 98.3% and branches at 97.9%, and 28 of 30 and 18 of 20 mutants are caught. The same
+run at commit a89f550, before the step and placement rounds (walk-bench-1, 6 threads), passed
+the same five groups with the same survivors.
 
 The four mutant survivors are those of RTL change 7. The bench figures are 25.1 cycles a learn in
 workload, 19 in heavy_flow, 31.8 in alternating and 49.8 under the three rotating flows (59.3 with
