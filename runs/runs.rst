@@ -875,3 +875,53 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 88,278
      - 12,319
+   * - walk-bench-1
+     - a89f550 (RTL change 8)
+     - bench, coverage and mutants on RTL (runs/rtl-change-8.rst), with run walk_wait's read case:
+       16 of 16 bench items, lines 98.3%, branches 97.9%, mutants 28 of 30 and 18 of 20 (the
+       four survivors of bench-3); bench_rotating_learn_interval_cycles 49.8; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - walk-bench-2
+     - 6715d13 (RTL change 8)
+     - as walk-bench-1 with walk_wait's step and placement rounds: the same five groups pass with
+       the same figures and survivors; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r18
+     - b1853cf (RTL change 8), flow as r17 with the clock step options off
+     - ``make final NUM_CORES=12`` from a clean build folder (runs/r18.rst): global route -148.5 ps
+       after its repair, two detailed routes with 0 violations in 1 hour 14 and 1 hour 29 minutes;
+       full sign-off signoff-12 (runs/signoff-12.rst): SIGNOFF FAIL on the stale clocks and
+       electrical rows, whose items all pass (port registers 23.7 ps at SS, no pin over 150 ps);
+       setup -112.5 ps from relocation register 0 into stash entry 3's clock gate enable, hold met
+       at every corner; own clock check 330.9 to 403.0 ps (skew 72.1 ps)
+     - -112.5
+     - -29,610
+     - +8.6
+     - 0
+     - 0
+     - 85,662
+     - 12,148
+   * - b0-r18
+     - as r18, eco/ as b0-r17
+     - B0 ECO on r18: repair and global route with repair at 6 threads, estimated -68.6 ps after
+       3,533 changes of a budget of 5,140; detailed route at 12 threads started and not finished
+       in the session that ran it; not signed off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -12,115 +12,110 @@ and one fakeram_256x64 event queue.
 
 ![Routed lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, signal wires by layer from M2 to M7](doc/images/route.png)
 
-The picture is the routed block of run r17 (RTL change 7, commit 7de6730), drawn from its final
+The picture is the routed block of run r18 (RTL change 8, commit b1853cf), drawn from its final
 database by `scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
 `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same build's global-route demand
-against free tracks (24.5% of free tracks used on M2 to M7), and `doc/images/placement.png` the
+against free tracks (24.7% of free tracks used on M2 to M7), and `doc/images/placement.png` the
 placement of run place-2.
 
 ## Status
 
-Neither revision is signed off. The RTL is RTL change 7 (runs/rtl-change-7.rst), which repairs
-eight faults of change 6 in the engine, the stash and the ring node, each with a bench phase that
-fails on change 6. Its A0 layout is build r17 and its B0 the ECO b0-r17, each signed off once in
-full. Release 1.2, declared further down, is that pair; release 1.1 was the older pair r16 and
-b0-r16 of RTL change 6, with the eight faults. RTL change 7 was laid out anew, so no ECO or metal
+Neither revision is signed off. The RTL is RTL change 8 (runs/rtl-change-8.rst), which makes every
+access of a relocation walk give up after its grant wait, as rule 8 of the specification requires,
+on top of RTL change 7's repairs (runs/rtl-change-7.rst). Its A0 layout is build r18, signed off
+once in full. B0 on r18 has not been signed off: its ECO was started on r18 and had not ended
+when these figures were written, so the B0 figures below are those of b0-r17 on r17 (RTL change
+7), which still has the walk fault. Release 1.2, declared further down, is r17 and b0-r17, and no
+release of RTL change 8 has been declared. RTL change 8 was laid out anew, so no ECO or metal
 patch was made for it.
 
-- A0 is build r17: `make final NUM_CORES=12` from a clean build folder at commit 7de6730 (runs/r17.rst).
-  Synthesis to global route took 1 hour 2 minutes, with setup -84.5 ps on the global routes after
-  repair; both detailed routes ended with 0 violations (1 hour 46 and about 1 hour 25 minutes on a
-  shared machine). The clock step has since gained two options, off by default; off, it gives r17's
-  clock tree database bit for bit (runs/cts-retap-1.rst), so the flow on main still builds r17.
-- A0's sign-off, signoff-11 (`make signoff-a0 NUM_CORES=8` at commit 78bb666, runs/signoff-11.rst),
-  gives `SIGNOFF OPEN`: 24 checks passed; rtl ('tool:'), slack, clocks and electrical open, each
-  on signoff/pending with its figure and cause. Setup at SS misses by 60.0 ps over 897 endpoints
-  (-11.8 ns), from the reset input `core_rst_n`, whose 355 ps input delay is taken at the mean
-  register arrival, across the block into tile 7's `forward_request`. TT and FF setup and hold at
-  every corner are met. 8 of 805 port registers lie outside 44.45 ps (74.5 ps at SS, worst
-  `g_tile[1].u_tile.maintenance_row[49]`), and 3 clock buffer inputs read over 150 ps (worst
-  `clkbuf_leaf_384_core_clk_regs/A`, 167.0 ps). Bench on gates, equiv, drc, lvs, routing, power
-  (133.4 mW) and IR drop (VDD 1.96%, VSS 1.16%) pass.
-- A0's own checks (`make own-checks`, beside signoff-11) pass 5 of 6. The clock check gives
-  registers from 319.5 to 449.9 ps, so insertion (449.9 ps against 400) and skew (130.4 ps
-  against 30) miss. Both clock misses come from the clock step: a leaf of the clock gates' tree
-  stayed 118 um from its driver behind three repeaters of the tree builder's wire repair, which
-  put the registers of tiles 0 and 1 up to 100 ps late, and a late leaf moved up 71 um onto a
-  level-3 net that also carries four level-5 buffers and five bank clock buffers. The trials of
-  runs/cts-retap-1.rst tried a rule for each at global route; neither was taken into the flow.
-  The cell check gives 85,970 cells, 19.0% SLVT and 3,047 hold buffers (1.84% of cell area), and
-  check-rtl proves 14,836 points with all 12,359 registers paired.
-- B0 is run b0-r17: `make -f eco/eco.mk eco` on r17 with eco/ of commit 78bb666, the first ECO
-  that moves no start cell (`eco/fit_in_place.tcl`). It changed 3,126 of A0's 85,987 instances
-  (3.64%): 2,308 added (1,353 hold buffers), 813 resized, 5 clock buffers resized in place, none
-  moved. Its detailed route ended with 0 violations in 1 hour 17 minutes at 12 threads.
-- B0's sign-off, signoff-b0-5 (`make -f eco/eco.mk signoff-b0 NUM_CORES=12` at commit d7e97b0,
-  runs/signoff-b0-5.rst), gives `SIGNOFF FAIL`: 25 checks passed; clocks failed, with no pending
-  row at the time, since b0-r16 had met it; rtl, slack and electrical open. Setup at SS misses by
-  116.7 ps over 740 endpoints on A0's reset path, 57 ps worse than A0: the data slew repair put two
-  repeaters on the reset logic's long net, and the ECO's last estimate of the worst slack on
-  global routes (-75.7 ps) was 41 ps better than the extraction. Hold is met at every corner
-  with B0's 10 ps. 8 of 805 port registers lie
-  outside 44.45 ps at SS (67.1 ps, worst `g_tile[4].u_tile.write_request[1]`), 3 register clock
-  pins read over 60 ps at TT (a stash entry's leaf net that B0's route of every net made 103.5 um
-  long against A0's 55.2 um), and 1,267 pins over B0's 100 ps at SS. B0's own checks pass 6 of 8:
-  35 clock pins over 75 ps, insertion 451.6 ps and skew 128.0 ps miss. The clocks item now has a
-  row on signoff/pending.
+- A0 is build r18: `make final NUM_CORES=12` from a clean build folder at commit b1853cf
+  (runs/r18.rst). Synthesis to global route took 40 minutes, with setup -148.5 ps on the global
+  routes after repair; both detailed routes ended with 0 violations (1 hour 14 and 1 hour 29
+  minutes at 12 threads, 38.0 GB).
+- A0's sign-off, signoff-12 (`make signoff-a0 NUM_CORES=8` at commit dccc8a8,
+  runs/signoff-12.rst), gives `SIGNOFF FAIL`: 24 checks passed; clocks and electrical failed only
+  because their pending rows had no miss left under them, and rtl ('tool:') and slack are open.
+  The two rows were then removed, and signoff-12-rows ran clocks, electrical and slack again on
+  the same database (result in runs/signoff-12.rst). Setup at SS misses by 112.5 ps over 1,215
+  endpoints (-29.6 ns), from relocation register 0 through the side write's key compare into the
+  clock gate enable of stash entry 3, whose clock arrives 158 ps before the register's. TT and FF
+  setup and hold at every corner are met. All 805 port registers lie within 44.45 ps (23.7 ps at
+  SS), no pin reads over 150 ps, and register clock pins are at most 32.7 ps at TT. Bench on
+  gates, equiv, drc, lvs, routing, power (133.8 mW) and IR drop (VDD 1.97%, VSS 1.14%) pass.
+- A0's own checks (`make own-checks`, beside signoff-12) pass 5 of 6. The clock check gives
+  registers from 330.9 to 403.0 ps, so insertion (403.0 ps against 400) and skew (72.1 ps against
+  30) miss, against 449.9 and 130.4 ps on r17 with the same flow. The cell check gives 85,662
+  cells, 20.0% SLVT and 2,117 hold buffers (1.27% of cell area), and check-rtl proves 14,836
+  points with all 12,359 registers paired.
+- B0 of r17 is run b0-r17: `make -f eco/eco.mk eco` on r17 with eco/ of commit 78bb666, which
+  changed 3,126 of A0's 85,987 instances (3.64%), none moved. Its sign-off, signoff-b0-5
+  (runs/signoff-b0-5.rst), gives `SIGNOFF FAIL`: 25 checks passed; clocks failed, and rtl, slack
+  (-116.7 ps from the reset input) and electrical (1,267 pins over 100 ps) are open. Hold is met at
+  every corner with B0's 10 ps. B0's own checks pass 6 of 8 (35 clock pins over 75 ps, insertion
+  451.6 ps and skew 128.0 ps).
+- B0 of r18 (run b0-r18, eco/ unchanged): the repair on r18's extraction and the global route with
+  repair ended at an estimated -68.6 ps with 3,533 changes of a budget of 5,140. Its detailed
+  route was running when these figures were written, and its sign-off has not been run.
 - B0's [frozen] table keeps placement (the macros too) and the M8 and M9 grid with their vias,
   and excepts only the clock buffers that the change list names as resized in place, written by
   `scripts/frozen_except.py` (5 on b0-r17). On b0-r17 all 12 of its items pass. The check has not
-  been seen failing on a moved tree buffer.
-- Scan chains of r17 and b0-r17 (`scripts/scan_shift.py` on each final netlist, shift through every
-  chain passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15
-  with 762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
+  been seen failing on a moved tree buffer. The list is B0 of r17's and must be written again for
+  B0 of r18.
+- Scan chains of r18 (`scripts/scan_shift.py` on the final netlist, shift through every chain
+  passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15 with
+  762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
   inverter stands between flops, so the chains of 761 and 179 invert and those of 762 do not.
 - The learn rate misses the statement of work for three flows that rotate cycle by cycle in one
-  group of each way: 59.3 cycles a learn with a new key on every eighth cycle at 82.9% load
-  (signoff-11's bench figure, signoff/pending row learn_rate, `make check-learn-rate`).
+  group of each way: 49.8 cycles a learn with a new key on every eighth cycle (signoff-12's bench
+  figure, signoff/pending row learn_rate, `make check-learn-rate`), 59.3 on RTL change 7.
 - runs/misses.rst lists each open miss with its cause, its recorded attempts and their figures.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
-  reports registers as not equal (3,080 of 12,349 on r17 and b0-r17) that exist under their RTL
-  names with the RTL's next state. The own check `scripts/check_rtl_registers.py` (`make
-  check-rtl`, `make -f eco/eco.mk check-b0-rtl`) stands in and proves every register, output and
-  macro input of the routed netlist equal to the RTL in one cycle from equal states
-  (runs/rtl-proof-2.rst; on r17 and b0-r17 12,359 registers paired and 14,836 points proved).
-- The hand-off views of r17 and b0-r17 (GDS, LEF abstract, Liberty for SS and FF each written in
-  a session of its own, netlist, SPEF and SDC) were written by `make views-a0` and `make -f
-  eco/eco.mk views-b0` to build/views.
-- runs/runs.rst lists every run. A0's figures below come from signoff-11 and the own checks beside
-  it, B0's from signoff-b0-5 and its own checks, unless a cell names another run.
+  reports registers as not equal (3,085 of 12,349 on r18, 3,080 on r17 and b0-r17) that exist
+  under their RTL names with the RTL's next state. The own check `scripts/check_rtl_registers.py`
+  (`make check-rtl`, `make -f eco/eco.mk check-b0-rtl`) stands in and proves every register,
+  output and macro input of the routed netlist equal to the RTL in one cycle from equal states
+  (runs/rtl-proof-2.rst; on r18 12,359 registers paired and 14,836 points proved).
+- The hand-off views of r18 (GDS, LEF abstract, Liberty for SS and FF each written in a session of
+  its own, netlist, SPEF and SDC) were written by `make views-a0` to build/views/a0. B0's views of
+  r18 have not been written.
+- runs/runs.rst lists every run. A0's figures below come from signoff-12 and the own checks beside
+  it, B0's from signoff-b0-5 and its own checks on b0-r17, unless a cell names another run.
 
-| Target | Specification | A0 (r17, signoff-11) | B0 (b0-r17, signoff-b0-5) |
+| Target | Specification | A0 (r18, signoff-12) | B0 (b0-r17 on r17, signoff-b0-5) |
 |---|---|---|---|
-| Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (same RTL; gate-level bench 24 of 24) |
-| Learn rate at 80% load | one learn per 32 cycles | 21.5 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.4 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, runs/learn-sweep-1.rst) | same RTL: 21.5, 19.4 and 31.8 (signoff-b0-5) |
-| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 59.3 cycles a learn in bench run alternating after its window, at 82.9% load, with three learned keys whose buckets lie in one group of each way looked up in turn on every cycle and a new random key on every eighth cycle, over 6,468 cycles; keys with a bucket in those groups wait in the stash, and once seven wait every learn is a quota drop (signoff/pending learn_rate; 84.0 on RTL change 6) | same RTL, 59.3 |
-| Setup at SS | 889 ps, extracted, 5% OCV | -60.0 ps, 897 of 26,758 endpoints, -11.8 ns in all (the reset input `core_rst_n` into tile 7's `forward_request`; 425 failing endpoints in the policy counts and 267 in the stash); met at TT (+76.5) and FF (+133.4); the least worst slack so far | -116.7 ps, 740 endpoints, -12.7 ns (the same path, lengthened by the slew repair); TT +25.5 ps, FF +100.3 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
-| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +22.2 ps at SS, +14.3 ps at TT, +3.3 ps at FF | +17.4 ps at SS, +7.9 ps at TT, +1.3 ps at FF, with 10 ps |
-| Port-register skew | 44.5 ps | missed: core_clk 74.5 ps at SS, 60.6 at TT, 53.4 at FF, 8 of 805 outside (behind tile 1's maintenance gate); met on r16 (26.3 ps) | missed: 67.1 ps at SS, 66.1 at TT, 66.4 at FF, 8 to 13 of 805 outside; met on b0-r16 |
-| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | missed: 3 clock buffer inputs over 150 ps at SS, worst 167.0 ps (`clkbuf_leaf_384_core_clk_regs/A`), 2 at TT and FF; register clock pins at most 45.2 ps at TT | 1,267 pins over 100 ps at SS, 8 at TT, 7 at FF, worst 159.5 ps (the same clock pin); clock pins: 35 over 75 ps at SS (own check); register clock pins 71.5 ps at TT, 3 over 60 ps |
-| Insertion delay at SS | under 400 ps | missed: 449.9 ps (385.3 on r16) | missed: 451.6 ps |
-| Clock skew at SS | under 30 ps | 130.4 ps (52.3 on r16) | 128.0 ps |
-| Static IR drop | 3% | VDD 1.96% at the tile-7 bank, VSS 1.16% | VDD 1.96%, VSS 1.14% |
-| Power at SS | as the workload gives | 133.4 mW | 133.6 mW |
-| Hold buffers | under 6% of cell area (B0: 10%) | 3,047, 1.84% | 4,400, 2.92% |
-| SLVT share | under 25% at A0, cap 35% | 19.0% of cells | 19.3% of cells |
+| Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (RTL change 7; gate-level bench 24 of 24) |
+| Learn rate at 80% load | one learn per 32 cycles | 25.1 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.0 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The workload figure is 25.1 on this bench for RTL changes 7 and 8 alike in this bench's builds; signoff-11's build gave 21.5, for a reason not found (runs/rtl-change-8.rst). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, RTL change 7, runs/learn-sweep-1.rst) | RTL change 7: 21.5, 19.4 and 31.8 (signoff-b0-5) |
+| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 49.8 cycles a learn in bench run alternating after its window, with three learned keys whose buckets lie in one group of each way looked up in turn on every cycle and a new random key on every eighth cycle; keys with a bucket in those groups wait in the stash (signoff/pending learn_rate; 59.3 on RTL change 7, 84.0 on RTL change 6) | RTL change 7, 59.3 |
+| Setup at SS | 889 ps, extracted, 5% OCV | -112.5 ps, 1,215 of 26,758 endpoints, -29.6 ns in all (relocation register 0 through the side write's key compare into stash entry 3's clock gate enable); met at TT (+48.0) and FF (+121.7); least worst so far -60.0 ps on r17 (signoff-11) | -116.7 ps, 740 endpoints, -12.7 ns (the same path, lengthened by the slew repair); TT +25.5 ps, FF +100.3 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
+| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +23.0 ps at SS, +13.9 ps at TT, +8.6 ps at FF | +17.4 ps at SS, +7.9 ps at TT, +1.3 ps at FF, with 10 ps |
+| Port-register skew | 44.5 ps | core_clk 23.7 ps at SS, 19.2 at TT, 17.8 at FF, none of 805 outside | missed: 67.1 ps at SS, 66.1 at TT, 66.4 at FF, 8 to 13 of 805 outside; met on b0-r16 |
+| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | no pin over 150 ps at SS, TT or FF (worst 123.3 ps at SS); register clock pins at most 32.7 ps at TT | 1,267 pins over 100 ps at SS, 8 at TT, 7 at FF, worst 159.5 ps (the same clock pin); clock pins: 35 over 75 ps at SS (own check); register clock pins 71.5 ps at TT, 3 over 60 ps |
+| Insertion delay at SS | under 400 ps | missed: 403.0 ps (449.9 on r17, 385.3 on r16) | missed: 451.6 ps |
+| Clock skew at SS | under 30 ps | 72.1 ps (130.4 on r17, 52.3 on r16) | 128.0 ps |
+| Static IR drop | 3% | VDD 1.97% at the tile-7 bank, VSS 1.14% | VDD 1.96%, VSS 1.14% |
+| Power at SS | as the workload gives | 133.8 mW | 133.6 mW |
+| Hold buffers | under 6% of cell area (B0: 10%) | 2,117, 1.27% | 4,400, 2.92% |
+| SLVT share | under 25% at A0, cap 35% | 20.0% of cells | 19.3% of cells |
 | ECO budget | at most 6% of A0's instances | | 3,126 of 85,987 (3.64%): 2,308 added, 813 resized, 5 clock buffers resized in place, none moved (`scripts/check_eco_budget.py`) |
-| Cells | about 50,000, at most 100,000 | 60,443 after synthesis, 85,970 routed | 88,278 |
-| Utilization | 54% at the floorplan | 62.1% routed (cells and macros over the core) | 62.5% |
+| Cells | about 50,000, at most 100,000 | 60,416 after synthesis, 85,662 routed | 88,278 |
+| Utilization | 54% at the floorplan | 62.2% routed (cells and macros over the core) | 62.5% |
 | Outline | 2:1, at most 59,000 um2 | 341.28 x 172.8 um, 58,973 um2 | same (frozen check passes) |
-| Routing | M1 to M7, no overflow | global route 0 overflow, 24.5% of free tracks; two detailed routes, 0 violations; routing, drc and lvs pass | detailed route of every net again, 0 violations in 1 hour 17 minutes; routing, drc and lvs pass |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 24.7% of free tracks; two detailed routes, 0 violations; routing, drc and lvs pass | detailed route of every net again, 0 violations in 1 hour 17 minutes; routing, drc and lvs pass |
 | Scan | 16 core chains and one ring chain | shift through every chain passes | shift through every chain passes |
 | Outputs known after reset | no control output unknown | passes on the routed netlist, with its self-test | passes, with its self-test |
-| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; lines 98.3%, branches 97.8%; 28 of 30 and 18 of 20 | same RTL, signoff-b0-5 |
+| Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; lines 98.3%, branches 97.9%; 28 of 30 and 18 of 20 | RTL change 7, signoff-b0-5 |
 | Bench on gates | every run from four starts | 24 of 24 on the synthesised and routed netlists | 24 of 24 |
-| RTL against the netlist | every register shown equal | the command: 3,080 of 12,349 next states reported differing ('tool:'); own check `make check-rtl` passes (12,359 registers paired, 14,836 points proved, planted inverter caught) | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,359 registers paired, 14,836 points proved, self-test caught |
-| Protocol models | run to completion | both, 3.5 and 3.9 million states | make model, 272a1b7 |
+| RTL against the netlist | every register shown equal | the command: 3,085 of 12,349 next states reported differing ('tool:'); own check `make check-rtl` passes (12,359 registers paired, 14,836 points proved, planted inverter caught) | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,359 registers paired, 14,836 points proved, self-test caught |
+| Protocol models | run to completion | both, 3.5 and 4.1 million states (pipeline model with walks that give up a wait) | make model, 272a1b7 |
 
 ### Release 1.2
 
 Release 1.2 is the hand-off of A0 (build r17) and B0 (run b0-r17), declared by the commit whose
-message names release 1.2. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
+message names release 1.2. It is the latest declared release. Its RTL, RTL change 7, has the walk
+fault that RTL change 8 repairs: a relocation walk waits without a limit for a bucket that
+rotating flows hold, and while it waits no other engine work starts. No release of RTL change 8
+has been declared, since B0 of r18 has not been signed off. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
 (commit d7e97b0) and the own checks beside them. The builds used RTL of commit 7de6730, the flow
 of commit 7de6730 (whose clock step equals that of main with its options off) and eco/ of commit
 78bb666. runs/signoff-11.rst and runs/signoff-b0-5.rst give the runs, and `make views-a0` and
@@ -173,51 +168,56 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 
 ### Closed
 - Locked limits copied. CI runs `signoff run --only lock,design,bench,coverage,mutants`.
-- Setup at TT and FF in both revisions. Hold at every corner in A0 (r17) and in B0 (b0-r17, with
+- Setup at TT and FF in both revisions. Hold at every corner in A0 (r18) and in B0 (b0-r17, with
   its 10 ps).
-- Static IR drop: VDD 1.96% and VSS 1.16% in signoff-11, with four 2 um M8 straps per rail in
+- Port-register skew and slew in A0 (r18, signoff-12): 23.7 ps at SS, no pin over 150 ps.
+- Rule 8 for relocation walks (RTL change 8): a walk's read, step write and placement write give
+  up after the grant wait, with a bench phase for each that fails on RTL change 7.
+- Static IR drop: VDD 1.97% and VSS 1.14% in signoff-12, with four 2 um M8 straps per rail in
   every 25 um and 2 um M9 straps.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
-  A0 (signoff-11) and B0 (signoff-b0-5). B0's frozen check passes with the table that keeps
+  A0 (signoff-12) and B0 (signoff-b0-5 on b0-r17). B0's frozen check passes with the table that keeps
   placement, the M8 and M9 grid and the clock tree with only the buffers resized in place
   excepted (signoff-b0-5).
-- RTL against the netlist, by the own check (`scripts/check_rtl_registers.py`, 17 minutes on r17,
+- RTL against the netlist, by the own check (`scripts/check_rtl_registers.py`, 5 minutes on r18,
   with a self-test that plants an inverted register) in place of the command's rtl item.
 - B0's ECO runs from make: repair on A0's extraction (clock buffers for slew, then for insertion,
   skew and port registers, hold, data slew), slew, setup and hold repair on the global routes,
   then a detailed route of the whole block, with no start cell moved. 3.64% of A0's instances
   changed on b0-r17, within the 6% budget (`scripts/check_eco_budget.py`).
-- Routing: A0's two detailed routes and B0's, each at 12 threads with 0 violations (r17, b0-r17).
+- Routing: A0's two detailed routes (r18) and B0's (b0-r17), each at 12 threads with 0 violations.
 - Outputs leave registers: every output is proved in both revisions.
 - Specification, interface specification, integration notes (both revisions), review table and
   model-checking page in doc/. Reference model in Python (model/) with 50 unit tests; a
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ### Open
-- Setup at SS. A0 (r17) misses by 60.0 ps, the least worst slack so far. Its worst path is the
-  reset input `core_rst_n`, whose 355 ps input budget is taken at the mean register arrival,
-  through 16 buffers and the reset logic into tile 7's `forward_request` at the east end; 124 of
-  the 897 failing endpoints start there, and by unit 425 end in the policy counts and 267 in the
-  stash (runs/signoff-11.rst). A register stage for the reset near the tiles would change the
-  RTL's reset timing and has not been tried. B0 (b0-r17) misses by 116.7 ps on the same path,
-  which the data slew repair lengthened by two repeaters; the ECO's last estimate of the worst
-  slack on global routes was 41 ps better than the extraction (runs/signoff-b0-5.rst).
-- Clock tree of r17: the port registers (74.5 ps at SS), 3 clock buffer inputs over 150 ps,
-  insertion 449.9 ps and skew 130.4 ps miss in A0, and the port registers (67.1 ps), 3 register
-  clock pins over 60 ps at TT, 35 clock pins over 75 ps, insertion 451.6 ps and skew 128.0 ps in B0.
-  r16 met all but skew (52.3 ps). Causes on r17: a gate-tree leaf left 118 um from its driver
-  behind wire-repair repeaters, and a late leaf moved up 71 um onto an overloaded level-3 net
-  (runs/signoff-11.rst). Trial t1 of runs/cts-retap-1.rst (`LSG_CLOCK_SKIP_REPEATERS=1`) halves
-  the spread at global route (73.7 against 138.1 ps) but costs the reset input 38 ps of budget;
-  t2 (`LSG_CLOCK_MOVE_UP_UM=40` as well) leaves 28 late leaves late. Neither was routed, and the
-  options stay off. B0 cannot move A0's tree, and none of its seven clock drivers over 75 ps has a
-  larger size that fits in place.
+- B0 of RTL change 8: the ECO on r18 (b0-r18) was not finished and B0 of r18 has not been signed
+  off, its views have not been written, and its [frozen] list has not been written again. B0's
+  figures in this file are those of b0-r17 on RTL change 7.
+- Setup at SS. A0 (r18) misses by 112.5 ps over 1,215 endpoints. Its worst path starts at
+  relocation register 0, behind the register's own clock gate at 377.5 ps, and runs through the
+  side write's binding mux and the stash's key compare into the clock gate enable of stash entry
+  3, whose clock pin is reached at 219.4 ps (runs/signoff-12.rst). The side write is requested at
+  least one cycle after the register loads, which the engine proof holds, so this path could take
+  a second cycle; no such exception has been written. On r17 the worst path was the reset input
+  `core_rst_n` (-60.0 ps), which is r18's worst at TT and FF. A register stage for the reset near
+  the tiles would change the RTL's reset timing and has not been tried. B0 (b0-r17) misses by
+  116.7 ps on r17's reset path (runs/signoff-b0-5.rst).
+- Clock tree: A0 (r18) misses insertion by 3.0 ps (403.0 ps) and skew (72.1 ps against 30) with
+  the flow that gave r17 449.9 and 130.4 ps; r18's spread was not read by register group. B0
+  (b0-r17) misses the port registers (67.1 ps), 3 register clock pins over 60 ps at TT, 35 clock
+  pins over 75 ps, insertion 451.6 ps and skew 128.0 ps on r17's tree. Causes on r17: a gate-tree
+  leaf left 118 um from its driver behind wire-repair repeaters, and a late leaf moved up 71 um
+  onto an overloaded level-3 net (runs/signoff-11.rst). The trials of runs/cts-retap-1.rst were
+  not routed, and their options stay off. B0 cannot move A0's tree.
 - B0's data slew: 1,267 pins over 100 ps at SS (8 at TT, 7 at FF), repaired to 95 ps on global
   routes, which read lower than the extraction (recorded for b0-r11 and b0-r15); which pins make up
   the count on b0-r17 was not read.
-- The learn rate under three flows that rotate cycle by cycle in one group of each way: 59.3
-  cycles a learn against 32. Such flows leave the engine no cycle on their groups, and keys with a
-  bucket there wait in the stash. One attempt is recorded (RTL change 7).
+- The learn rate under three flows that rotate cycle by cycle in one group of each way: 49.8
+  cycles a learn against 32 (59.3 on RTL change 7). Such flows leave the engine no cycle on their
+  groups, and keys with a bucket there wait in the stash. Two attempts are recorded (RTL changes 7
+  and 8, the second made for rule 8).
 - The bench's rounds for a walk whose step write or placement write is withdrawn (run walk_wait)
   reach their case only while the walk's read is offered about 15 cycles after the new key, as
   a probe copy of the engine showed in 8 of 8 rounds (runs/rtl-change-8.rst). A change of the
@@ -231,8 +231,8 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   estimates (1,219 cells changed by that step on b0-r17, 2,036 hold buffers on b0-r16), after the
   data slew repair leaves hold negative on them; how many the extraction needs was not looked into.
 - rtl in both revisions: the command's item stays open as a 'tool:' row on signoff/pending, with
-  the own register proof standing in (runs/rtl-proof-2.rst). It was tried again in signoff-11 and
-  signoff-b0-5 (3,080 of 12,349). Why the command does not pair these registers was not looked
+  the own register proof standing in (runs/rtl-proof-2.rst). It was tried again in signoff-12
+  (3,085 of 12,349), signoff-11 and signoff-b0-5 (3,080 of 12,349). Why the command does not pair these registers was not looked
   into, since its checks are not the project's to audit.
 - B0's frozen check has passed, but no run has shown it failing on a moved or rewired tree buffer.
 - The ECO's setup repair on A0's extraction crashes this OpenROAD (signal 11); it runs on global
@@ -262,7 +262,9 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 17.7 minutes at commit 5be0da0 with 8 cores beside two sign-off runs of 4 threads (3 of 3 steps passed; the later commits change only the records in runs/, this file and signoff/pending). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 17.5 minutes at commit dccc8a8 with `NUM_CORES=4`
+beside a detailed route at 12 threads (3 of 3 steps passed; the later commits change only the
+records in runs/, this file, the pictures in doc/images and signoff/pending). `make model` runs the
 protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
 stash, that a side write carries the indices of its own key, that a walk alternates its relocation
 registers from register 0 and takes the victim of a failure at its move limit from register 1, and
@@ -275,13 +277,13 @@ build/views/a0 and build/views/b0, and runs the whole sign-off of A0 and then of
 `--record` and the own checks (`make signoff-a0` and `make -f eco/eco.mk signoff-b0` run one
 revision). After a new ECO run, `make -f eco/eco.mk frozen-except-b0` writes the clock buffers
 resized in place into B0's [frozen] table, and B0's sign-off stops until that list is committed.
-For r17 on this machine: synthesis, floorplan and placement 14 minutes, clock tree 7
-and global route 37 at 12 threads; the detailed routes took 1 hour 46 minutes (38.6 GB) and about
-1 hour 25 minutes beside other jobs, where r16's took 1 hour 8 and 1 hour 6 minutes alone. A0's
-sign-off with its own checks took 32 minutes at 8 threads beside B0's first steps. For b0-r17:
-repair 6 minutes and global route with repair 20 minutes at 6 threads, detailed route 1 hour 17
-minutes at 12 threads (37.4 GB) beside two 3-thread trials, extraction and GDS 5 minutes, and
-B0's sign-off 30 minutes at 12 threads with its own checks 24 minutes after it.
+For r18 on this machine: synthesis, floorplan and placement 12 minutes, clock tree 6 and global
+route 22 at 12 threads; the detailed routes took 1 hour 14 minutes (38.0 GB, beside bench runs
+and a CI check) and 1 hour 29 minutes alone. A0's sign-off with its own checks took 41 minutes at
+8 threads beside B0's first steps. For b0-r17: repair 6 minutes and global route with repair 20
+minutes at 6 threads, detailed route 1 hour 17 minutes at 12 threads (37.4 GB) beside two
+3-thread trials, extraction and GDS 5 minutes, and B0's sign-off 30 minutes at 12 threads with
+its own checks 24 minutes after it.
 Detailed routing needs most of a 48 GB machine, and two sign-off runs beside a third ran it out
 of memory once.
 
