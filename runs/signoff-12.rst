@@ -95,7 +95,12 @@ Own checks
 
 check-scan, check-reset, check-cells, check-layout and check-rtl pass; check-clock fails on
 insertion (403.0 ps against 400) and skew (72.1 ps against 30), with registers from 330.9 to
-403.0 ps and the macros from 307.1 to 332.3 ps. check-rtl paired all 12,359 registers of the
+403.0 ps and the macros from 307.1 to 332.3 ps. A scratch OpenROAD session on the final database
+and extraction at SS sorted the core_clk register clock pins by arrival (median 356.0 ps). The
+latest are the stash's binding registers behind the entry clock gates, up to 403.0 ps at
+``u_stash.binding[617]``, and the earliest the pipeline's data registers ``data[0]`` from 330.9
+ps, with the engine's refresh queue entry 6 and the output registers ``desc_out_data`` among the
+earliest 300. check-rtl paired all 12,359 registers of the
 netlist by name (7 registers of the RTL removed by synthesis and proved constant), proved 14,836
 points in 166 s and caught its planted inverter.
 

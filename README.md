@@ -205,7 +205,9 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   the tiles would change the RTL's reset timing and has not been tried. B0 (b0-r17) misses by
   116.7 ps on r17's reset path (runs/signoff-b0-5.rst).
 - Clock tree: A0 (r18) misses insertion by 3.0 ps (403.0 ps) and skew (72.1 ps against 30) with
-  the flow that gave r17 449.9 and 130.4 ps; r18's spread was not read by register group. B0
+  the flow that gave r17 449.9 and 130.4 ps. On r18 the latest registers are the stash's binding
+  registers behind the entry clock gates (up to 403.0 ps), and the earliest the pipeline's data
+  registers (330.9 ps), read in a scratch timing session (runs/signoff-12.rst). B0
   (b0-r17) misses the port registers (67.1 ps), 3 register clock pins over 60 ps at TT, 35 clock
   pins over 75 ps, insertion 451.6 ps and skew 128.0 ps on r17's tree. Causes on r17: a gate-tree
   leaf left 118 um from its driver behind wire-repair repeaters, and a late leaf moved up 71 um
