@@ -114,4 +114,12 @@ signoff-12-rows, with the clocks and electrical rows removed and the slack row r
 
 .. code-block:: text
 
-   ROWS_RESULT
+   PASS  electrical   13 of 13 items passed, 330 s
+   OPEN  slack        35 of 36 items passed, 331 s
+   PASS  clocks       16 of 16 items passed, 966 s
+   SIGNOFF PARTIAL lifou_sg (not signed off): 2 passed; open: slack
+
+With the rows removed, clocks and electrical pass and slack stays open under its new row. Only
+these three groups were run again, so signoff-12's verdict stands as recorded above. A full run
+with the new rows would give SIGNOFF OPEN if every other item repeats, and that run has not been
+made.

@@ -37,7 +37,8 @@ patch was made for it.
   runs/signoff-12.rst), gives `SIGNOFF FAIL`: 24 checks passed; clocks and electrical failed only
   because their pending rows had no miss left under them, and rtl ('tool:') and slack are open.
   The two rows were then removed, and signoff-12-rows ran clocks, electrical and slack again on
-  the same database (result in runs/signoff-12.rst). Setup at SS misses by 112.5 ps over 1,215
+  the same database: clocks and electrical pass, slack stays open (runs/signoff-12.rst); no full
+  run has been made with the new rows. Setup at SS misses by 112.5 ps over 1,215
   endpoints (-29.6 ns), from relocation register 0 through the side write's key compare into the
   clock gate enable of stash entry 3, whose clock arrives 158 ps before the register's. TT and FF
   setup and hold at every corner are met. All 805 port registers lie within 44.45 ps (23.7 ps at
