@@ -916,8 +916,9 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
    * - b0-r18
      - as r18, eco/ as b0-r17
      - B0 ECO on r18: repair and global route with repair at 6 threads, estimated -68.6 ps after
-       3,533 changes of a budget of 5,140; detailed route at 12 threads started and not finished
-       in the session that ran it; not signed off
+       3,533 changes of a budget of 5,140; detailed route of every net at 12 threads, 0 violations
+       in 1 hour 23 minutes (37.4 GB); 3,533 changes (4.12%), 2 clock buffers resized in place,
+       none moved; not signed off
      - n/a
      - n/a
      - n/a

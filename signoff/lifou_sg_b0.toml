@@ -27,7 +27,7 @@ start = "build/flow/results/asap7/lifou_sg/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 # written by scripts/frozen_except.py from the ECO's change list
-except = ["clkbuf_1_1_1_core_clk_regs", "clkbuf_3_0_0_core_clk_regs", "clkbuf_3_4_0_core_clk_regs", "clkbuf_3_5_0_u_core.u_engine.host_clock", "clkbuf_4_6_0_u_core.g_tile\\[1\\].u_tile.maintenance_clock"]
+except = ["clkbuf_5_10_0_core_clk_regs", "clkbuf_leaf_30_core_clk_regs"]
 reason = "The ECO's change list names these clock tree buffers as resized in place, to another drive or threshold voltage, for clock slew, insertion delay, skew and port registers. Each keeps its place, and the clock nets stay out of the ECO's repairs, so each also keeps its driver and loads."
 
 [[macro]]

@@ -23,8 +23,8 @@ placement of run place-2.
 Neither revision is signed off. The RTL is RTL change 8 (runs/rtl-change-8.rst), which makes every
 access of a relocation walk give up after its grant wait, as rule 8 of the specification requires,
 on top of RTL change 7's repairs (runs/rtl-change-7.rst). Its A0 layout is build r18, signed off
-once in full. B0 on r18 has not been signed off: its ECO was started on r18 and had not ended
-when these figures were written, so the B0 figures below are those of b0-r17 on r17 (RTL change
+once in full. B0 on r18 has not been signed off: its ECO on r18 is routed, but its sign-off has not been
+run, so the B0 figures below are those of b0-r17 on r17 (RTL change
 7), which still has the walk fault. Release 1.2, declared further down, is r17 and b0-r17, and no
 release of RTL change 8 has been declared. RTL change 8 was laid out anew, so no ECO or metal
 patch was made for it.
@@ -55,14 +55,16 @@ patch was made for it.
   (-116.7 ps from the reset input) and electrical (1,267 pins over 100 ps) are open. Hold is met at
   every corner with B0's 10 ps. B0's own checks pass 6 of 8 (35 clock pins over 75 ps, insertion
   451.6 ps and skew 128.0 ps).
-- B0 of r18 (run b0-r18, eco/ unchanged): the repair on r18's extraction and the global route with
-  repair ended at an estimated -68.6 ps with 3,533 changes of a budget of 5,140. Its detailed
-  route was running when these figures were written, and its sign-off has not been run.
+- B0 of r18 (run b0-r18, `make -f eco/eco.mk eco` with eco/ unchanged): the repair on r18's
+  extraction and the global route with repair ended at an estimated -68.6 ps, and the detailed
+  route ended with 0 violations in 1 hour 23 minutes at 12 threads. It changed 3,533 of r18's
+  85,679 instances (4.12%): 2,923 added, 610 resized, 2 clock buffers resized in place (written
+  into B0's [frozen] table by `make -f eco/eco.mk frozen-except-b0`), none moved. Its sign-off,
+  own checks and views have not been run.
 - B0's [frozen] table keeps placement (the macros too) and the M8 and M9 grid with their vias,
   and excepts only the clock buffers that the change list names as resized in place, written by
   `scripts/frozen_except.py` (5 on b0-r17). On b0-r17 all 12 of its items pass. The check has not
-  been seen failing on a moved tree buffer. The list is B0 of r17's and must be written again for
-  B0 of r18.
+  been seen failing on a moved tree buffer. The committed list is now b0-r18's (2 buffers).
 - Scan chains of r18 (`scripts/scan_shift.py` on the final netlist, shift through every chain
   passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15 with
   762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
@@ -193,9 +195,9 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ### Open
-- B0 of RTL change 8: the ECO on r18 (b0-r18) was not finished and B0 of r18 has not been signed
-  off, its views have not been written, and its [frozen] list has not been written again. B0's
-  figures in this file are those of b0-r17 on RTL change 7.
+- B0 of RTL change 8: the ECO on r18 (b0-r18) is routed, but B0 of r18 has not been signed off
+  and its views have not been written. B0's figures in this file are those of b0-r17 on RTL
+  change 7.
 - Setup at SS. A0 (r18) misses by 112.5 ps over 1,215 endpoints. Its worst path starts at
   relocation register 0, behind the register's own clock gate at 377.5 ps, and runs through the
   side write's binding mux and the stash's key compare into the clock gate enable of stash entry
