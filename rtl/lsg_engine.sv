@@ -104,6 +104,7 @@ module lsg_engine
   localparam int DECREMENT_DEPTH = 4;
   localparam int MOVE_LIMIT = 16;
   localparam int GRANT_WAIT = 8;
+  localparam int WALK_WAIT = 64;
 
   typedef enum logic [4:0] {
     STATE_IDLE,
@@ -142,8 +143,11 @@ module lsg_engine
   logic                      entry_move;
   logic                      lost;
   logic [1:0]                have;
-  logic [3:0]                wait_left;
+  logic [6:0]                wait_count;
+  logic [2:0]                wait_draw;
   logic                      wait_over;
+  logic                      walk_over;
+  logic                      walk_access;
   logic                      write_way;
   logic                      old_decrement;
   logic [FUNCTION_WIDTH-1:0] old_function;
@@ -517,7 +521,10 @@ module lsg_engine
   // next state. A granted request stays in its register for that cycle and is not offered.
   assign request_open = request_valid & ~granted;
   assign waiting = |request_open;
-  assign timed_out = waiting & wait_over;
+  // A walk's read, step write and placement write wait WALK_WAIT - GRANT_WAIT cycles longer than
+  // other accesses: a walk that gives up costs a second commit of its binding and a stash entry.
+  assign walk_access = (state == STATE_WALK_READ) | (state == STATE_WALK_PLACE);
+  assign timed_out = waiting & (walk_access ? walk_over : wait_over);
 
   // A read whose bucket is still in the maintenance rows, unwritten since, is offered in its first
   // cycle only. If that offer is not granted, the rows are used as read, so that work which parked
@@ -766,8 +773,10 @@ module lsg_engine
       request_clear[0] <= '0;
       request_clear[1] <= '0;
       have <= '0;
-      wait_left <= '0;
+      wait_count <= '0;
+      wait_draw <= '0;
       wait_over <= 1'b0;
+      walk_over <= 1'b0;
       rows_current <= '0;
       reuse_check <= 1'b0;
       reused <= '0;
@@ -812,18 +821,25 @@ module lsg_engine
       // granted requests leave the register
       request_valid <= request_open;
 
-      // An offer lasts GRANT_WAIT to GRANT_WAIT + 7 cycles, drawn from the LFSR for each wait. A
-      // fixed length retries on a fixed cadence, which can stay out of phase with a periodic
-      // free cycle of the lookups.
+      // An offer lasts GRANT_WAIT to GRANT_WAIT + 7 cycles, and a walk's offer WALK_WAIT to
+      // WALK_WAIT + 7, with the extra length drawn from the LFSR for each wait. A fixed length
+      // retries on a fixed cadence, which can stay out of phase with a periodic free cycle of the
+      // lookups. The count runs while anything is open, also across a walk's steps.
       if (waiting) begin
-        if (wait_left == 4'd0) begin
+        if (wait_count == 7'(GRANT_WAIT - 1) + {4'd0, wait_draw}) begin
           wait_over <= 1'b1;
-        end else begin
-          wait_left <= wait_left - 4'd1;
+        end
+        if (wait_count == 7'(WALK_WAIT - 1) + {4'd0, wait_draw}) begin
+          walk_over <= 1'b1;
+        end
+        if (!walk_over) begin
+          wait_count <= wait_count + 7'd1;
         end
       end else begin
-        wait_left <= 4'(GRANT_WAIT - 1) + {1'b0, lfsr[6:4]};
+        wait_count <= '0;
+        wait_draw <= lfsr[6:4];
         wait_over <= 1'b0;
+        walk_over <= 1'b0;
       end
 
       // maintenance rows, current until an engine write to their bucket
