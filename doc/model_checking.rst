@@ -96,7 +96,7 @@ What the models leave out
 - With 2 descriptors the pipeline model cannot fill both buckets of a key and then race a third
   descriptor with the walk, so walks and failed walks are checked against lookups only in the
   engine model. Its walks never reach the move limit, so they fail only by giving up a wait, and
-  the give-up is not held to the 8 to 15 cycles of the engine's withdrawal.
+  the give-up is not held to the 64 to 71 cycles of a walk's withdrawal.
 - Slots per bucket are 1, not 4, and walks stop after 2 moves, not 16.
 - The engine model has no grant, held buckets, S3 and S4 write stages or count bypass. Its
   release rule counts lookups in flight instead of cycles.

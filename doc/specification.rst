@@ -425,12 +425,14 @@ Rules
    next cycle, in which it is not offered, so no access lands after its operation has parked. The
    engine then takes other work, and a parked host command starts again only after one other
    operation has started, or at once when no other work waits. A walk withdraws its read of the
-   next bucket, the write of a step and its placement write in the same way, and then ends as a
-   walk that fails at its move limit does. The binding that is out of the table goes into the kept
-   stash entry as a pending victim, or is dropped when its key has an entry. A withdrawn write of a
-   step leaves that step's victim in the table, so its register is cleared and the walk ends with
-   the binding of the step before. When parked work starts again, a read of a bucket that is still in the
-   maintenance rows and has not been written since is offered in its first cycle only. If that
+   next bucket, the write of a step and its placement write in the same way, but after 64 to 71
+   cycles without a grant, and then ends as a walk that fails at its move limit does. A walk's
+   first read is offered together with its commit's write, and its wait counts from then. The
+   binding that is out of the table goes into the kept stash entry
+   as a pending victim, or is dropped when its key has an entry. A withdrawn write of a step
+   leaves that step's victim in the table, so its register is cleared and the walk ends with the
+   binding of the step before. When parked work starts again, a read of a bucket that is still in
+   the maintenance rows and has not been written since is offered in its first cycle only. If that
    offer is not granted, the rows are used as read, so the work needs only the grant of its
    write. A commit whose table write is granted no longer parks, even while the read of its other
    way still waits. A learn prefers a bucket whose group can be granted.

@@ -824,7 +824,7 @@ module lsg_engine
       // An offer lasts GRANT_WAIT to GRANT_WAIT + 7 cycles, and a walk's offer WALK_WAIT to
       // WALK_WAIT + 7, with the extra length drawn from the LFSR for each wait. A fixed length
       // retries on a fixed cadence, which can stay out of phase with a periodic free cycle of the
-      // lookups. The count runs while anything is open, also across a walk's steps.
+      // lookups. A walk's first read, offered with its commit's write, counts from that write.
       if (waiting) begin
         if (wait_count == 7'(GRANT_WAIT - 1) + {4'd0, wait_draw}) begin
           wait_over <= 1'b1;
