@@ -1738,38 +1738,138 @@ module lifou_sg_tb;
     join
     $display("FIGURE alternating_learn_interval_cycles %0.1f", measured_interval);
     checkpoint(1);
-    overflow_policy = OVERFLOW_BOUNDED;
-    rotating_learn_interval(group_way0, group_way1);
+    rotating_learn_interval();
   endtask
 
-  // Three flows in one group of each way, in turn on every cycle, with a new random key on every
-  // eighth. The flows hold the engine off their groups, so learns with a bucket there wait.
-  task automatic rotating_learn_interval(input bit group_way0, input bit group_way1);
-    int c;
-    int flow;
+  // Three learned keys in one group of each way are looked up in turn on every cycle, with a new
+  // random key on every eighth, over a table learned to 78% at one key every 14 cycles. The flows
+  // hold the engine off their groups, so learns with a bucket there wait in the stash.
+  localparam int  ROTATING_DRAWS = 16;
+  localparam int  ROTATING_LOAD = 3200;
+  localparam int  ROTATING_WINDOW = 6400;
+
+  // A draw may be no slower than an engine whose walks wait for their grant without a limit
+  // (59.3 cycles a learn). Failed walks are what slow a draw: with the walk's wait of 64 to 71
+  // cycles a window has had 0 to 2, against 14 to 39 with a wait of 8 to 15, and 6 lies between.
+  localparam real ROTATING_INTERVAL_MAX = 59.3;
+  localparam int  ROTATING_FAILS_MAX = 6;
+
+  function automatic logic [5:0] rotating_function();
+    return 6'(prng.below(60));
+  endfunction
+
+  task automatic rotating_draw(input int draw, output real interval, output longint fails);
+    logic [43:0] key;
+    logic [43:0] fresh[$];
+    logic [31:0] fails_before;
+    logic [31:0] fails_after;
+    logic [31:0] inserts_before;
+    logic [31:0] inserts_after;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    logic [8:0]  bucket0;
+    logic [8:0]  bucket1;
+    bit          group0;
+    bit          group1;
+    int          first;
+    int          learned;
+
+    core_restart();
     overflow_policy = OVERFLOW_ALLOWED;
-    make_rotation(group_way0, group_way1, 3);
-    checkpoint(1);
-    note($sformatf("table load %0.1f%% before the window", load_percent()));
-    traffic_stop = 1'b0;
+    while (present_list.size() < ROTATING_LOAD) begin
+      send_key(random_key(), random_mac(), rotating_function());
+      send_idle(13);
+    end
+
+    // counters read while the table rests
     fork
+      send_idle(2000);
       begin
-        c = 0;
-        flow = 0;
-        while (!traffic_stop) begin
-          if (c % 8 == 7) begin
-            send_key(random_key(), random_mac(), random_function());
-          end else begin
-            send_lookup(rotation_keys[flow]);
-            flow = (flow + 1) % 3;
-          end
-          c++;
-        end
+        reg_read(REG_RELOC_FAIL, fails_before);
+        reg_read(REG_INSERT_COUNT, inserts_before);
+        reg_read(REG_OVERFLOW_COUNT, overflow_before);
       end
-      measure_inserts(6400);
     join
-    $display("FIGURE rotating_learn_interval_cycles %0.1f", measured_interval);
+
+    // flows on distinct buckets of the first key's groups
+    rotation_keys.delete();
+    rotation_keys.push_back(present_list[prng.below(present_list.size())]);
+    bucket0 = index0(rotation_keys[0]);
+    bucket1 = index1(rotation_keys[0]);
+    group0 = bucket0[8];
+    group1 = bucket1[8];
+    first = prng.below(present_list.size());
+    for (int i = 0; i < present_list.size() && rotation_keys.size() < 3; i++) begin
+      key = present_list[(first + i) % present_list.size()];
+      bucket0 = index0(key);
+      bucket1 = index1(key);
+      if (bucket0[8] == group0 && bucket1[8] == group1 && apart_from_rotation(key)) rotation_keys.push_back(key);
+    end
+    if (rotation_keys.size() < 3) begin
+      fail($sformatf("draw %0d: no three learned keys on distinct buckets of one group in each way", draw));
+      interval = 0.0;
+      fails = 0;
+      return;
+    end
+
+    for (int i = 0; i < ROTATING_WINDOW; i++) begin
+      if (i % 8 == 4) begin
+        key = random_key();
+        fresh.push_back(key);
+        send_key(key, random_mac(), rotating_function());
+      end else begin
+        send_lookup(rotation_keys[i % 3]);
+      end
+    end
+    send_idle(10);
+    reg_read(REG_RELOC_FAIL, fails_after);
+    reg_read(REG_INSERT_COUNT, inserts_after);
+    reg_read(REG_OVERFLOW_COUNT, overflow_after);
+
+    learned = 0;
+    foreach (fresh[i]) begin
+      if (last_verdict.exists(fresh[i]) && last_verdict[fresh[i]][2:0] == ACT_LEARN) learned++;
+    end
+    interval = (learned > 0) ? real'(ROTATING_WINDOW) / real'(learned) : real'(ROTATING_WINDOW);
+    fails = longint'(fails_after) - longint'(fails_before);
+    note($sformatf("draw %0d, flows %h %h %h: %0d of %0d new keys learned, %0.1f cycles a learn; RELOCATION_FAIL_COUNT +%0d, INSERT_COUNT +%0d, STASH_OVERFLOW_COUNT +%0d",
+                   draw, rotation_keys[0], rotation_keys[1], rotation_keys[2], learned, fresh.size(), interval,
+                   fails, inserts_after - inserts_before, overflow_after - overflow_before));
+    if (interval > ROTATING_INTERVAL_MAX) begin
+      fail($sformatf("draw %0d under three rotating flows: %0.1f cycles a learn, more than %0.1f", draw, interval,
+                     ROTATING_INTERVAL_MAX));
+    end
+    if (fails > ROTATING_FAILS_MAX) begin
+      fail($sformatf("draw %0d under three rotating flows: RELOCATION_FAIL_COUNT rose by %0d, more than %0d", draw,
+                     fails, ROTATING_FAILS_MAX));
+    end
     checkpoint(1);
+  endtask
+
+  task automatic rotating_learn_interval();
+    real    interval;
+    real    worst;
+    real    best;
+    real    total;
+    longint fails;
+    longint fails_low;
+    longint fails_high;
+    worst = 0.0;
+    best = 1.0e9;
+    total = 0.0;
+    fails_low = 64'h7fff_ffff_ffff_ffff;
+    fails_high = 0;
+    for (int draw = 0; draw < ROTATING_DRAWS; draw++) begin
+      rotating_draw(draw, interval, fails);
+      if (interval > worst) worst = interval;
+      if (interval < best) best = interval;
+      total += interval;
+      if (fails < fails_low) fails_low = fails;
+      if (fails > fails_high) fails_high = fails;
+    end
+    note($sformatf("%0d draws: %0.1f to %0.1f cycles a learn, mean %0.1f; RELOCATION_FAIL_COUNT +%0d to +%0d a window",
+                   ROTATING_DRAWS, best, worst, total / ROTATING_DRAWS, fails_low, fails_high));
+    $display("FIGURE rotating_learn_interval_cycles %0.1f", worst);
     overflow_policy = OVERFLOW_BOUNDED;
   endtask
 
@@ -4752,7 +4852,7 @@ module lifou_sg_tb;
     case (test_name)
       "workload":      begin prng = new(64'h0001_A5F0_0D15_EA5E); timeout_ns = 400_000; end
       "heavy_flow":    begin prng = new(64'h0002_77C1_3E55_0B01); timeout_ns = 400_000; end
-      "alternating":   begin prng = new(64'h0003_9D2F_4C61_2A07); timeout_ns = 400_000; end
+      "alternating":   begin prng = new(64'h0003_9D2F_4C61_2A07); timeout_ns = 1_500_000; end
       "resets":        begin prng = new(64'h0004_1B3D_5F70_8E92); timeout_ns = 100_000; end
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 260_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
