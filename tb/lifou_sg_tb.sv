@@ -3611,10 +3611,13 @@ module lifou_sg_tb;
   // first victim there. The helper buckets V0, W1, R0 and U1 make the keys fall that way. One
   // free cycle after the new key lets the walk's read of Y0 or Y1 through, and its write then
   // finds the groups held until it is withdrawn, while a delete in the free groups goes on.
+  // The flows hold for WRITE_HOLD cycles after the free cycle, past the write's 64 to 71 cycles
+  // of waiting, so the withdrawal shows in RELOCATION_FAIL_COUNT before they stop.
   task automatic walk_write_wait(input bit place, input int offset);
     localparam logic [5:0] FUNC = 6'd9;
     localparam logic [5:0] PROBE = 6'd22;
     localparam int DELETE_BOUND = 1000;
+    localparam int WRITE_HOLD = 120;
     logic [63:0] value;
     bit          group0;
     bit          group1;
@@ -3634,11 +3637,15 @@ module lifou_sg_tb;
     logic [43:0] absent_key;
     longint      free_cycle;
     longint      written;
+    logic [31:0] fails_before;
+    logic [31:0] fails_after;
+    string       write_kind;
     bit          done;
     int          flow;
     int          result;
 
     core_restart();
+    write_kind = place ? "placement" : "step";
     do begin
       value = prng.next();
       group0 = value[0];
@@ -3701,6 +3708,7 @@ module lifou_sg_tb;
            || index1(absent_key) == x1 || index1(absent_key) == w1 || index1(absent_key) == u1);
     if (host_vlan != absent_key[43:32]) reg_write(REG_HOST_VLAN, {20'd0, absent_key[43:32]});
     if (host_ipv4 != absent_key[31:0]) reg_write(REG_HOST_IPV4, absent_key[31:0]);
+    reg_read(REG_RELOC_FAIL, fails_before);
 
     // flows in turn, the new key after a whole turn, and one free cycle at the offset after it
     done = 1'b0;
@@ -3740,6 +3748,16 @@ module lifou_sg_tb;
         end else begin
           fail($sformatf("rule 8: delete of absent key %h in the free groups still busy %0d cycles after its write while a walk's write waits for the groups that the flows hold (bound %0d)",
                          absent_key, cyc - written, DELETE_BOUND));
+        end
+
+        // the walk's write withdrawn while the flows hold
+        while (cyc <= free_cycle + WRITE_HOLD) wait_core(1);
+        reg_read(REG_RELOC_FAIL, fails_after);
+        if (fails_after > fails_before) begin
+          note($sformatf("%s write withdrawn: RELOCATION_FAIL_COUNT %0d to %0d", write_kind, fails_before, fails_after));
+        end else begin
+          fail($sformatf("free cycle %0d cycles after the new key: RELOCATION_FAIL_COUNT still %0d %0d cycles after it, so the walk's %s write was not withdrawn",
+                         offset, fails_after, cyc - free_cycle, write_kind));
         end
         traffic_stop = 1'b1;
       end
@@ -3945,9 +3963,10 @@ module lifou_sg_tb;
     checkpoint(1);
     reg_write(REG_LIMIT + PROBE, 4096);
 
-    // The walk's read of Y0 or Y1 is offered from about 15 cycles after the new key, for 8 to 15
-    // cycles, so the free cycle sweeps the first 8 of them, every other round for a placement.
-    for (int round = 0; round < 8; round++) walk_write_wait(round[0], 15 + round);
+    // The walk's read of Y0 or Y1 is offered from about 15 cycles after the new key, for 64 to 71
+    // cycles, so the free cycle steps through 24 to 59 cycles after it, every other round for a
+    // placement.
+    for (int round = 0; round < 8; round++) walk_write_wait(round[0], 24 + 5 * round);
   endtask
 
   task automatic test_host();
