@@ -1843,7 +1843,10 @@ module lifou_sg_tb;
       fail($sformatf("draw %0d under three rotating flows: RELOCATION_FAIL_COUNT rose by %0d, more than %0d", draw,
                      fails, ROTATING_FAILS_MAX));
     end
-    checkpoint(1);
+
+    // Counts are read after the last draw only. Reading all 64 of them takes about 6,000 cycles,
+    // a tenth of a draw.
+    checkpoint(draw == ROTATING_DRAWS - 1);
   endtask
 
   task automatic rotating_learn_interval();
