@@ -3713,6 +3713,11 @@ module lifou_sg_tb;
     if (host_ipv4 != absent_key[31:0]) reg_write(REG_HOST_IPV4, absent_key[31:0]);
     reg_read(REG_RELOC_FAIL, fails_before);
 
+    // The window is staged for the delete, so that its command is one frame and reaches the core
+    // while the walk still waits.
+    node_write(NODE_WIN_ADDR, {16'd0, REG_HOST_CMD});
+    node_write(NODE_WIN_WDATA, {30'd0, HOST_DELETE});
+
     // flows in turn, the new key after a whole turn, and one free cycle at the offset after it
     done = 1'b0;
     free_cycle = -1;
@@ -3740,14 +3745,17 @@ module lifou_sg_tb;
         while (rotation_extra.size() > 0) wait_core(1);
         wait_core(10);
         if (last_verdict[walker] != 8'h81) fail($sformatf("key %h on X0 and X1: verdict %h, expected 81", walker, last_verdict[walker]));
-        while (cyc <= free_cycle + 20) wait_core(1);
 
-        // delete in the free groups, bounded while the walk's write waits
+        // delete in the free groups, written while the walk waits and bounded
         delete_start(absent_key, 1, 0, written);
+        if (written >= free_cycle + 64) begin
+          fail($sformatf("delete written %0d cycles after the free cycle, when the walk's write may have given up",
+                         written - free_cycle));
+        end
         while (!done && cyc < written + DELETE_BOUND) delete_poll(absent_key, 1, RESULT_NOT_FOUND, done);
         if (done) begin
-          note($sformatf("free cycle %0d cycles after the new key: delete in the free groups done within %0d cycles of its write",
-                         offset, cyc - written));
+          note($sformatf("free cycle %0d cycles after the new key: delete in the free groups written %0d cycles after it and done within %0d cycles of its write",
+                         offset, written - free_cycle, cyc - written));
         end else begin
           fail($sformatf("rule 8: delete of absent key %h in the free groups still busy %0d cycles after its write while a walk's write waits for the groups that the flows hold (bound %0d)",
                          absent_key, cyc - written, DELETE_BOUND));
