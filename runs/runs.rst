@@ -926,3 +926,30 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - walk-bench-3
+     - b648b64 (RTL change 9)
+     - bench, coverage and mutants on RTL (runs/rtl-change-9.rst) with the alternating run's 16
+       draws under three rotating flows: the same five groups pass, lines 98.3%, branches 97.9%,
+       28 of 30 and 18 of 20 mutants; bench_rotating_learn_interval_cycles 53.8 (worst draw, by
+       learn verdicts); no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r19-first
+     - 4c9be55 (RTL change 9), flow as r18
+     - ``make final NUM_CORES=12`` from a clean build folder, stopped in global route's repair:
+       placement's setup repair stalled at -140.7 ps (-197 ns over 3,500 endpoints) on the late
+       reset register's output, which ran from the reset pin on the west edge 190 um to its loads
+       through a chain of buffers, and global route's repair stood at -249.7 ps after 384
+       iterations (runs/r19.rst)
+     - -249.7 in repair
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - n/a
