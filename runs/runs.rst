@@ -953,3 +953,18 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r19
+     - 4c9be55 (RTL change 9), flow of 5214b2a (late reset register moved at placement)
+     - ``make final NUM_CORES=12`` from r19-first's global placement on (runs/r19.rst): placement
+       -50.8 ps, global route -129.8 ps after its repair, two detailed routes with 0 violations
+       in 1 hour 16 and about 1 hour 26 minutes; full sign-off signoff-13
+       (runs/signoff-13.rst): SIGNOFF FAIL on clocks (port registers 47.7 ps at SS), slack and
+       rtl open; setup -175.0 ps from the engine's state into the tiles' write data, hold met
+       at every corner; own clock check 332.6 to 414.2 ps (skew 81.6 ps)
+     - -175.0
+     - -152,600
+     - +3.9
+     - 0
+     - 0
+     - 86,437
+     - 12,188

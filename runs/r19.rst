@@ -1,0 +1,74 @@
+=====================================
+r19: first layout of RTL change 9
+=====================================
+
+r19 is ``make final NUM_CORES=12`` at commit 5214b2a, the RTL of RTL change 9 (commit 4c9be55,
+runs/rtl-change-9.rst) with r18's flow and one change at placement. It was placed anew.
+
+Placement
+=========
+
+The first build of RTL change 9 (run r19-first, from a clean build folder at commit 4c9be55) was
+stopped in the repair of global route. Placement's setup repair had stalled at -140.7 ps with
+-197 ns over 3,500 endpoints, against -49.0 ps and -8.2 ns over 1,275 on r18. Its worst path ran
+from the late reset register ``core_reset_late_n``, which takes its input from the reset pin, to
+the window's limit rows: global placement had left the register at (20.9, 128.4) um beside the
+pin on the west edge, 190 um from the mean of its loads, and repair of its slew had strung 18
+buffers along that wire before the reset tree. Resizing cannot shorten such a path, and the
+repair spent its passes on it (-616 ps before repair, against -387 ps on r18, whose register
+stood at the same place). Global route's repair stood at -249.7 ps after 384 iterations when the
+run was stopped.
+
+The register's input from the pin has most of a cycle to spare, since the pin's 355 ps budget is
+the only delay before it. ``flow/place_repair.tcl`` now removes the buffers on the register's
+output, moves the register to the mean of its loads and buffers the net again before the setup
+repair. On r19-first's resized placement, in a scratch session, the repair then ended at -53.0 ps
+and -24.0 ns over 1,720 endpoints. r19 was built from that step on, with synthesis, floorplan and
+global placement kept from r19-first (the same inputs).
+
+Flow
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup at SS
+   * - synthesis, floorplan, global placement (r19-first)
+     - 11 minutes
+     - n/a
+   * - buffering, move of the late reset register, setup repair, legalization
+     - 6 minutes
+     - -50.8 ps, -20.3 ns after placement (report of stage 3); the register moved to (181.8,
+       150.8) um, 201 loads, 67 buffers removed
+   * - clock tree
+     - 6 minutes
+     - -132.1 ps
+   * - global route with repair
+     - 22 minutes
+     - -129.8 ps, -18.4 ns over 2,490 endpoints, 0 overflow (25.4% of free tracks on M2 to M7)
+   * - first detailed route
+     - 1 hour 16 minutes, 38.4 GB, 12 threads
+     - 0 violations
+   * - hold stage on the extraction
+     - 19 minutes
+     - -148.7 ps on the extraction before its repair, -139.5 ps on global routes after it
+   * - second detailed route
+     - about 1 hour 26 minutes, 12 threads
+     - 0 violations
+
+The first detailed route shared the machine with a bench run at 3 threads and a CI check at 3
+threads, the second ran alone.
+
+Result
+======
+
+The full sign-off is signoff-13 (runs/signoff-13.rst). Setup at SS is -175.0 ps over 2,500
+endpoints, against -112.5 ps over 1,215 on r18 with the same flow but for the late reset move.
+The engine's state register into the tiles' write data, and ``u_stash.aux_last`` into the policy
+counts and the stash, are high-fanout control paths whose repeater chains cross the block on this
+placement. On r18 the global route's repair ended at -148.5 ps and the extraction read -109.5 ps;
+on r19 they read -129.8 and -148.7 ps, so the global-route estimate did not foresee the loss. The
+late reset register's paths, r19-first's worst, end at -75.0 ps in the sign-off (40 endpoints).
+No other layout of RTL change 9 was made.

@@ -12,105 +12,104 @@ and one fakeram_256x64 event queue.
 
 ![Routed lifou_sg: the sixteen banks along the south edge as eight tiles, the event queue on the north edge, signal wires by layer from M2 to M7](doc/images/route.png)
 
-The picture is the routed block of run r18 (RTL change 8, commit b1853cf), drawn from its final
+The picture is the routed block of run r19 (RTL change 9, commit 5214b2a), drawn from its final
 database by `scripts/route_picture.py`: banks and the event queue outlined, wires by layer.
 `doc/images/congestion.png` (`scripts/congestion_map.py`) is the same build's global-route demand
-against free tracks (24.7% of free tracks used on M2 to M7), and `doc/images/placement.png` the
+against free tracks (25.4% of free tracks used on M2 to M7), and `doc/images/placement.png` the
 placement of run place-2.
 
 ## Status
 
-Neither revision is signed off. The RTL is RTL change 8 (runs/rtl-change-8.rst), which makes every
-access of a relocation walk give up after its grant wait, as rule 8 of the specification requires,
-on top of RTL change 7's repairs (runs/rtl-change-7.rst). Its A0 layout is build r18, signed off
-once in full. B0 on r18 has not been signed off: its ECO on r18 is routed, but its sign-off has not been
-run, so the B0 figures below are those of b0-r17 on r17 (RTL change
-7), which still has the walk fault. Release 1.2, declared further down, is r17 and b0-r17, and no
-release of RTL change 8 has been declared. RTL change 8 was laid out anew, so no ECO or metal
-patch was made for it.
+Neither revision is signed off. The RTL is RTL change 9 (runs/rtl-change-9.rst): every access of a
+relocation walk gives up after its grant wait, as rule 8 of the specification requires (RTL change
+8, runs/rtl-change-8.rst), and a walk's accesses wait 64 to 71 cycles where other accesses wait 8
+to 15, so that few walks give up under rotating flows. RTL change 7's repairs
+(runs/rtl-change-7.rst) stand beneath both. Its A0 layout is build r19. B0 of r19 has not been
+run, so the B0 figures below are those of b0-r17 on r17 (RTL change 7), which still has the walk
+fault. r18 (RTL change 8) and its ECO b0-r18 are replaced by r19 and were not signed off as a
+pair. Release 1.2, declared further down, is r17 and b0-r17, and no release of RTL change 8 or 9
+has been declared. Both RTL changes were laid out anew, so no ECO or metal patch was made for
+them.
 
-- A0 is build r18: `make final NUM_CORES=12` from a clean build folder at commit b1853cf
-  (runs/r18.rst). Synthesis to global route took 40 minutes, with setup -148.5 ps on the global
-  routes after repair; both detailed routes ended with 0 violations (1 hour 14 and 1 hour 29
-  minutes at 12 threads, 38.0 GB).
-- A0's sign-off, signoff-12 (`make signoff-a0 NUM_CORES=8` at commit dccc8a8,
-  runs/signoff-12.rst), gives `SIGNOFF FAIL`: 24 checks passed; clocks and electrical failed only
-  because their pending rows had no miss left under them, and rtl ('tool:') and slack are open.
-  The two rows were then removed, and signoff-12-rows ran clocks, electrical and slack again on
-  the same database: clocks and electrical pass, slack stays open (runs/signoff-12.rst); no full
-  run has been made with the new rows. Setup at SS misses by 112.5 ps over 1,215
-  endpoints (-29.6 ns), from relocation register 0 through the side write's key compare into the
-  clock gate enable of stash entry 3, whose clock arrives 158 ps before the register's. TT and FF
-  setup and hold at every corner are met. All 805 port registers lie within 44.45 ps (23.7 ps at
-  SS), no pin reads over 150 ps, and register clock pins are at most 32.7 ps at TT. Bench on
-  gates, equiv, drc, lvs, routing, power (133.8 mW) and IR drop (VDD 1.97%, VSS 1.14%) pass.
-- A0's own checks (`make own-checks`, beside signoff-12) pass 5 of 6. The clock check gives
-  registers from 330.9 to 403.0 ps, so insertion (403.0 ps against 400) and skew (72.1 ps against
-  30) miss, against 449.9 and 130.4 ps on r17 with the same flow. The cell check gives 85,662
-  cells, 20.0% SLVT and 2,117 hold buffers (1.27% of cell area), and check-rtl proves 14,836
-  points with all 12,359 registers paired.
+- A0 is build r19: `make final NUM_CORES=12` at commit 5214b2a (runs/r19.rst), from the global
+  placement of a first build of RTL change 9 (r19-first) whose placement repair had stalled on
+  the late reset register's output. The flow now moves that register from the reset pin to the
+  mean of its loads before placement's setup repair. Global route ended at -129.8 ps after its
+  repair, and both detailed routes with 0 violations (1 hour 16 minutes and about 1 hour 26
+  minutes at 12 threads, 38.4 GB).
+- A0's sign-off, signoff-13 (the steps of `make signoff-a0` at commit 8ae3296, 10 threads,
+  runs/signoff-13.rst), gives `SIGNOFF FAIL`: 25 checks passed; clocks failed on the port
+  registers at SS (47.7 ps against 44.45, 2 of 812 over, met at TT and FF), and rtl ('tool:') and
+  slack are open. Setup at SS misses by 175.0 ps over 2,500 endpoints (-152.6 ns), from the
+  engine's state register through the write data source decode and 13 repeaters into tile 0's
+  write data; most failing endpoints lie on high-fanout control nets that cross the block. TT and
+  FF setup and hold at every corner are met. No pin reads over 150 ps, and register clock pins
+  are at most 33.9 ps at TT. Bench on gates, equiv, drc, lvs, routing, power (134.3 mW) and IR
+  drop (VDD 1.96%, VSS 1.16%) pass. A0's views of r19 were written by `make views-a0`.
+- A0's own checks (`make own-checks`, beside signoff-13) pass 5 of 6. The clock check gives
+  registers from 332.6 to 414.2 ps, so insertion (414.2 ps against 400) and skew (81.6 ps against
+  30) miss. The cell check gives 86,437 cells, 19.8% SLVT and 2,409 hold buffers (1.44% of cell
+  area), and check-rtl proves 14,843 points with all 12,366 registers paired.
+- r18 (RTL change 8) was signed off as signoff-12 (runs/signoff-12.rst: setup -112.5 ps, port
+  registers 23.7 ps), and its ECO b0-r18 was routed but not signed off. Both are replaced by r19.
 - B0 of r17 is run b0-r17: `make -f eco/eco.mk eco` on r17 with eco/ of commit 78bb666, which
   changed 3,126 of A0's 85,987 instances (3.64%), none moved. Its sign-off, signoff-b0-5
   (runs/signoff-b0-5.rst), gives `SIGNOFF FAIL`: 25 checks passed; clocks failed, and rtl, slack
   (-116.7 ps from the reset input) and electrical (1,267 pins over 100 ps) are open. Hold is met at
   every corner with B0's 10 ps. B0's own checks pass 6 of 8 (35 clock pins over 75 ps, insertion
   451.6 ps and skew 128.0 ps).
-- B0 of r18 (run b0-r18, `make -f eco/eco.mk eco` with eco/ unchanged): the repair on r18's
-  extraction and the global route with repair ended at an estimated -68.6 ps, and the detailed
-  route ended with 0 violations in 1 hour 23 minutes at 12 threads. It changed 3,533 of r18's
-  85,679 instances (4.12%): 2,923 added, 610 resized, 2 clock buffers resized in place (written
-  into B0's [frozen] table by `make -f eco/eco.mk frozen-except-b0`), none moved. Its sign-off,
-  own checks and views have not been run.
 - B0's [frozen] table keeps placement (the macros too) and the M8 and M9 grid with their vias,
   and excepts only the clock buffers that the change list names as resized in place, written by
   `scripts/frozen_except.py` (5 on b0-r17). On b0-r17 all 12 of its items pass. The check has not
-  been seen failing on a moved tree buffer. The committed list is now b0-r18's (2 buffers).
-- Scan chains of r18 (`scripts/scan_shift.py` on the final netlist, shift through every chain
-  passes): chains 0 to 15 on `core_clk` hold 761 flops each, except chains 3, 7, 11 and 15 with
-  762; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
+  been seen failing on a moved tree buffer. The committed list is b0-r18's (2 buffers) and is
+  written anew when B0 of r19 is run.
+- Scan chains of r19 (`scripts/scan_shift.py` on the final netlist, shift through every chain
+  passes): chains 0 to 15 on `core_clk` hold 762 flops each, except chains 0, 3, 6, 9 and 12 with
+  761; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
   inverter stands between flops, so the chains of 761 and 179 invert and those of 762 do not.
 - The learn rate misses the statement of work for three flows that rotate cycle by cycle in one
-  group of each way: 49.8 cycles a learn with a new key on every eighth cycle (signoff-12's bench
-  figure, signoff/pending row learn_rate, `make check-learn-rate`), 59.3 on RTL change 7.
+  group of each way: 53.8 cycles a learn in the worst of 16 draws, with a new key on every eighth
+  cycle at 78% load, counted by learn verdicts (run walk-bench-3, signoff/pending row learn_rate,
+  `make check-learn-rate`). On the same draws RTL change 8's engine gives 69.6.
 - runs/misses.rst lists each open miss with its cause, its recorded attempts and their figures.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
-  reports registers as not equal (3,085 of 12,349 on r18, 3,080 on r17 and b0-r17) that exist
+  reports registers as not equal (3,930 of 12,317 on r19, 3,080 on r17 and b0-r17) that exist
   under their RTL names with the RTL's next state. The own check `scripts/check_rtl_registers.py`
   (`make check-rtl`, `make -f eco/eco.mk check-b0-rtl`) stands in and proves every register,
   output and macro input of the routed netlist equal to the RTL in one cycle from equal states
-  (runs/rtl-proof-2.rst; on r18 12,359 registers paired and 14,836 points proved).
-- The hand-off views of r18 (GDS, LEF abstract, Liberty for SS and FF each written in a session of
+  (runs/rtl-proof-2.rst; on r19 12,366 registers paired and 14,843 points proved).
+- The hand-off views of r19 (GDS, LEF abstract, Liberty for SS and FF each written in a session of
   its own, netlist, SPEF and SDC) were written by `make views-a0` to build/views/a0. B0's views of
-  r18 have not been written.
-- runs/runs.rst lists every run. A0's figures below come from signoff-12 and the own checks beside
+  r19 have not been written.
+- runs/runs.rst lists every run. A0's figures below come from signoff-13 and the own checks beside
   it, B0's from signoff-b0-5 and its own checks on b0-r17, unless a cell names another run.
 
-| Target | Specification | A0 (r18, signoff-12) | B0 (b0-r17 on r17, signoff-b0-5) |
+| Target | Specification | A0 (r19, signoff-13) | B0 (b0-r17 on r17, signoff-b0-5) |
 |---|---|---|---|
 | Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (RTL change 7; gate-level bench 24 of 24) |
-| Learn rate at 80% load | one learn per 32 cycles | 25.1 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.0 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The workload figure is 25.1 on this bench for RTL changes 7 and 8 alike in this bench's builds; signoff-11's build gave 21.5, for a reason not found (runs/rtl-change-8.rst). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, RTL change 7, runs/learn-sweep-1.rst) | RTL change 7: 21.5, 19.4 and 31.8 (signoff-b0-5) |
-| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 49.8 cycles a learn in bench run alternating after its window, with three learned keys whose buckets lie in one group of each way looked up in turn on every cycle and a new random key on every eighth cycle; keys with a bucket in those groups wait in the stash (signoff/pending learn_rate; 59.3 on RTL change 7, 84.0 on RTL change 6) | RTL change 7, 59.3 |
-| Setup at SS | 889 ps, extracted, 5% OCV | -112.5 ps, 1,215 of 26,758 endpoints, -29.6 ns in all (relocation register 0 through the side write's key compare into stash entry 3's clock gate enable); met at TT (+48.0) and FF (+121.7); least worst so far -60.0 ps on r17 (signoff-11) | -116.7 ps, 740 endpoints, -12.7 ns (the same path, lengthened by the slew repair); TT +25.5 ps, FF +100.3 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
-| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +23.0 ps at SS, +13.9 ps at TT, +8.6 ps at FF | +17.4 ps at SS, +7.9 ps at TT, +1.3 ps at FF, with 10 ps |
-| Port-register skew | 44.5 ps | core_clk 23.7 ps at SS, 19.2 at TT, 17.8 at FF, none of 805 outside | missed: 67.1 ps at SS, 66.1 at TT, 66.4 at FF, 8 to 13 of 805 outside; met on b0-r16 |
-| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | no pin over 150 ps at SS, TT or FF (worst 123.3 ps at SS); register clock pins at most 32.7 ps at TT | 1,267 pins over 100 ps at SS, 8 at TT, 7 at FF, worst 159.5 ps (the same clock pin); clock pins: 35 over 75 ps at SS (own check); register clock pins 71.5 ps at TT, 3 over 60 ps |
-| Insertion delay at SS | under 400 ps | missed: 403.0 ps (449.9 on r17, 385.3 on r16) | missed: 451.6 ps |
-| Clock skew at SS | under 30 ps | 72.1 ps (130.4 on r17, 52.3 on r16) | 128.0 ps |
-| Static IR drop | 3% | VDD 1.97% at the tile-7 bank, VSS 1.14% | VDD 1.96%, VSS 1.14% |
-| Power at SS | as the workload gives | 133.8 mW | 133.6 mW |
-| Hold buffers | under 6% of cell area (B0: 10%) | 2,117, 1.27% | 4,400, 2.92% |
-| SLVT share | under 25% at A0, cap 35% | 20.0% of cells | 19.3% of cells |
+| Learn rate at 80% load | one learn per 32 cycles | 25.1 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.0 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The workload figure is 25.1 on this bench for RTL changes 7, 8 and 9 alike in this bench's builds; signoff-11's build gave 21.5, for a reason not found (runs/rtl-change-8.rst). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, RTL change 7, runs/learn-sweep-1.rst) | RTL change 7: 21.5, 19.4 and 31.8 (signoff-b0-5) |
+| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 53.8 cycles a learn in the worst of 16 draws of bench run alternating (40.3 to 53.8, mean 46.2, run walk-bench-3). Each draw starts from a core reset, learns random keys one every 14 cycles to 3,200 bindings (78%), waits 2,000 cycles, and then for 6,400 cycles looks up three learned keys whose buckets lie in one group of each way in turn on every cycle, with a new random key on every eighth; cycles a learn are 6,400 over the new keys answered learned. Keys with a bucket in those groups wait in the stash (signoff/pending learn_rate). RTL change 8's engine gives 69.6 on the same draws | RTL change 7; not measured with the 16 draws |
+| Setup at SS | 889 ps, extracted, 5% OCV | -175.0 ps, 2,500 of 26,772 endpoints, -152.6 ns in all (the engine's state register through the write data source decode into the tiles' write data); met at TT (+57.7) and FF (+136.7); r18 gave -112.5 ps (signoff-12); least worst so far -60.0 ps on r17 (signoff-11) | -116.7 ps, 740 endpoints, -12.7 ns (the same path, lengthened by the slew repair); TT +25.5 ps, FF +100.3 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
+| Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +27.2 ps at SS, +15.9 ps at TT, +3.9 ps at FF | +17.4 ps at SS, +7.9 ps at TT, +1.3 ps at FF, with 10 ps |
+| Port-register skew | 44.5 ps | missed: core_clk 47.7 ps at SS (2 of 812 outside), 42.5 at TT, 40.2 at FF; met on r18 (23.7 ps) | missed: 67.1 ps at SS, 66.1 at TT, 66.4 at FF, 8 to 13 of 805 outside; met on b0-r16 |
+| Slew | 150 ps (B0: 100 ps data, 75 ps clock) | no pin over 150 ps at SS, TT or FF; register clock pins at most 33.9 ps at TT | 1,267 pins over 100 ps at SS, 8 at TT, 7 at FF, worst 159.5 ps (the same clock pin); clock pins: 35 over 75 ps at SS (own check); register clock pins 71.5 ps at TT, 3 over 60 ps |
+| Insertion delay at SS | under 400 ps | missed: 414.2 ps (403.0 on r18, 449.9 on r17, 385.3 on r16) | missed: 451.6 ps |
+| Clock skew at SS | under 30 ps | 81.6 ps (72.1 on r18, 130.4 on r17, 52.3 on r16) | 128.0 ps |
+| Static IR drop | 3% | VDD 1.96% at the tile-7 bank, VSS 1.16% | VDD 1.96%, VSS 1.14% |
+| Power at SS | as the workload gives | 134.3 mW | 133.6 mW |
+| Hold buffers | under 6% of cell area (B0: 10%) | 2,409, 1.44% | 4,400, 2.92% |
+| SLVT share | under 25% at A0, cap 35% | 19.8% of cells | 19.3% of cells |
 | ECO budget | at most 6% of A0's instances | | 3,126 of 85,987 (3.64%): 2,308 added, 813 resized, 5 clock buffers resized in place, none moved (`scripts/check_eco_budget.py`) |
-| Cells | about 50,000, at most 100,000 | 60,416 after synthesis, 85,662 routed | 88,278 |
-| Utilization | 54% at the floorplan | 62.2% routed (cells and macros over the core) | 62.5% |
+| Cells | about 50,000, at most 100,000 | 60,411 after synthesis, 86,437 routed | 88,278 |
+| Utilization | 54% at the floorplan | 62.3% routed (cells and macros over the core) | 62.5% |
 | Outline | 2:1, at most 59,000 um2 | 341.28 x 172.8 um, 58,973 um2 | same (frozen check passes) |
-| Routing | M1 to M7, no overflow | global route 0 overflow, 24.7% of free tracks; two detailed routes, 0 violations; routing, drc and lvs pass | detailed route of every net again, 0 violations in 1 hour 17 minutes; routing, drc and lvs pass |
+| Routing | M1 to M7, no overflow | global route 0 overflow, 25.4% of free tracks; two detailed routes, 0 violations; routing, drc and lvs pass | detailed route of every net again, 0 violations in 1 hour 17 minutes; routing, drc and lvs pass |
 | Scan | 16 core chains and one ring chain | shift through every chain passes | shift through every chain passes |
 | Outputs known after reset | no control output unknown | passes on the routed netlist, with its self-test | passes, with its self-test |
 | Bench on RTL, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items; lines 98.3%, branches 97.9%; 28 of 30 and 18 of 20 | RTL change 7, signoff-b0-5 |
 | Bench on gates | every run from four starts | 24 of 24 on the synthesised and routed netlists | 24 of 24 |
-| RTL against the netlist | every register shown equal | the command: 3,085 of 12,349 next states reported differing ('tool:'); own check `make check-rtl` passes (12,359 registers paired, 14,836 points proved, planted inverter caught) | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,359 registers paired, 14,836 points proved, self-test caught |
-| Protocol models | run to completion | both, 3.5 and 4.1 million states (pipeline model with walks that give up a wait) | make model, 272a1b7 |
+| RTL against the netlist | every register shown equal | the command: 3,930 of 12,317 next states reported differing ('tool:'); own check `make check-rtl` passes (12,366 registers paired, 14,843 points proved, planted inverter caught) | the same 'tool:' item; own check `make -f eco/eco.mk check-b0-rtl`: 12,359 registers paired, 14,836 points proved, self-test caught |
+| Protocol models | run to completion | both, 3.5 and 4.1 million states (pipeline model with walks that give up a wait), run on RTL change 8; not run again for RTL change 9, whose wait length the models do not hold | make model, 272a1b7 |
 
 ### Release 1.2
 
@@ -118,7 +117,7 @@ Release 1.2 is the hand-off of A0 (build r17) and B0 (run b0-r17), declared by t
 message names release 1.2. It is the latest declared release. Its RTL, RTL change 7, has the walk
 fault that RTL change 8 repairs: a relocation walk waits without a limit for a bucket that
 rotating flows hold, and while it waits no other engine work starts. No release of RTL change 8
-has been declared, since B0 of r18 has not been signed off. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
+or 9 has been declared, since B0 of r19 has not been run. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
 (commit d7e97b0) and the own checks beside them. The builds used RTL of commit 7de6730, the flow
 of commit 7de6730 (whose clock step equals that of main with its options off) and eco/ of commit
 78bb666. runs/signoff-11.rst and runs/signoff-b0-5.rst give the runs, and `make views-a0` and
@@ -171,46 +170,51 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 
 ### Closed
 - Locked limits copied. CI runs `signoff run --only lock,design,bench,coverage,mutants`.
-- Setup at TT and FF in both revisions. Hold at every corner in A0 (r18) and in B0 (b0-r17, with
+- Setup at TT and FF in both revisions. Hold at every corner in A0 (r19) and in B0 (b0-r17, with
   its 10 ps).
-- Port-register skew and slew in A0 (r18, signoff-12): 23.7 ps at SS, no pin over 150 ps.
-- Rule 8 for relocation walks (RTL change 8): a walk's read, step write and placement write give
-  up after the grant wait, with a bench phase for each that fails on RTL change 7.
-- Static IR drop: VDD 1.97% and VSS 1.14% in signoff-12, with four 2 um M8 straps per rail in
+- Slew in A0 (r19, signoff-13): no pin over 150 ps.
+- Rule 8 for relocation walks (RTL changes 8 and 9): a walk's read, step write and placement write
+  give up after 64 to 71 cycles without a grant, with a bench phase for each that fails on RTL
+  change 7, and three rotating flows learn no slower than 59.3 cycles a learn in any of the 16
+  draws, a check that fails on RTL change 8.
+- Static IR drop: VDD 1.96% and VSS 1.16% in signoff-13, with four 2 um M8 straps per rail in
   every 25 um and 2 um M9 straps.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
-  A0 (signoff-12) and B0 (signoff-b0-5 on b0-r17). B0's frozen check passes with the table that keeps
+  A0 (signoff-13) and B0 (signoff-b0-5 on b0-r17). B0's frozen check passes with the table that keeps
   placement, the M8 and M9 grid and the clock tree with only the buffers resized in place
   excepted (signoff-b0-5).
-- RTL against the netlist, by the own check (`scripts/check_rtl_registers.py`, 5 minutes on r18,
+- RTL against the netlist, by the own check (`scripts/check_rtl_registers.py`, 5 minutes on r19,
   with a self-test that plants an inverted register) in place of the command's rtl item.
 - B0's ECO runs from make: repair on A0's extraction (clock buffers for slew, then for insertion,
   skew and port registers, hold, data slew), slew, setup and hold repair on the global routes,
   then a detailed route of the whole block, with no start cell moved. 3.64% of A0's instances
   changed on b0-r17, within the 6% budget (`scripts/check_eco_budget.py`).
-- Routing: A0's two detailed routes (r18) and B0's (b0-r17), each at 12 threads with 0 violations.
+- Routing: A0's two detailed routes (r19) and B0's (b0-r17), each at 12 threads with 0 violations.
 - Outputs leave registers: every output is proved in both revisions.
 - Specification, interface specification, integration notes (both revisions), review table and
   model-checking page in doc/. Reference model in Python (model/) with 50 unit tests; a
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ### Open
-- B0 of RTL change 8: the ECO on r18 (b0-r18) is routed, but B0 of r18 has not been signed off
-  and its views have not been written. B0's figures in this file are those of b0-r17 on RTL
+- B0 of RTL change 9: the ECO on r19, B0's sign-off, own checks and views have not been run, and
+  no release has been made of RTL change 9. B0's figures in this file are those of b0-r17 on RTL
   change 7.
-- Setup at SS. A0 (r18) misses by 112.5 ps over 1,215 endpoints. Its worst path starts at
-  relocation register 0, behind the register's own clock gate at 377.5 ps, and runs through the
-  side write's binding mux and the stash's key compare into the clock gate enable of stash entry
-  3, whose clock pin is reached at 219.4 ps (runs/signoff-12.rst). The side write is requested at
-  least one cycle after the register loads, which the engine proof holds, so this path could take
-  a second cycle; no such exception has been written. On r17 the worst path was the reset input
-  `core_rst_n` (-60.0 ps), which is r18's worst at TT and FF. A register stage for the reset near
+- Setup at SS. A0 (r19) misses by 175.0 ps over 2,500 endpoints (-152.6 ns). Its worst path runs
+  from the engine's state register through the write data source decode and 13 repeaters into
+  tile 0's write data, and most failing endpoints lie on high-fanout control nets whose repeater
+  chains cross the block: `u_stash.aux_last` into the policy counts (900) and the stash (485), and
+  the engine's state into the tiles (554) (runs/signoff-13.rst). r18 missed by 112.5 ps, from
+  relocation register 0 into stash entry 3's clock gate enable (runs/signoff-12.rst); that path
+  could take a second cycle, since the side write is requested at least one cycle after the
+  register loads, which the engine proof holds, but no such exception has been written. On r17 the
+  worst path was the reset input `core_rst_n` (-60.0 ps), which is r19's worst at TT and FF. A register stage for the reset near
   the tiles would change the RTL's reset timing and has not been tried. B0 (b0-r17) misses by
   116.7 ps on r17's reset path (runs/signoff-b0-5.rst).
-- Clock tree: A0 (r18) misses insertion by 3.0 ps (403.0 ps) and skew (72.1 ps against 30) with
-  the flow that gave r17 449.9 and 130.4 ps. On r18 the latest registers are the stash's binding
-  registers behind the entry clock gates (up to 403.0 ps), and the earliest the pipeline's data
-  registers (330.9 ps), read in a scratch timing session (runs/signoff-12.rst). B0
+- Clock tree: A0 (r19) misses the port registers at SS (47.7 ps against 44.45, 2 of 812 over,
+  `u_core.count_move` the latest), insertion (414.2 ps) and skew (81.6 ps against 30), with the
+  flow that gave r18 23.7, 403.0 and 72.1 ps; which registers form r19's late and early ends was
+  not read. On r18 the latest registers were the stash's binding registers behind the entry clock
+  gates and the earliest the pipeline's data registers (runs/signoff-12.rst). B0
   (b0-r17) misses the port registers (67.1 ps), 3 register clock pins over 60 ps at TT, 35 clock
   pins over 75 ps, insertion 451.6 ps and skew 128.0 ps on r17's tree. Causes on r17: a gate-tree
   leaf left 118 um from its driver behind wire-repair repeaters, and a late leaf moved up 71 um
@@ -219,14 +223,18 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 - B0's data slew: 1,267 pins over 100 ps at SS (8 at TT, 7 at FF), repaired to 95 ps on global
   routes, which read lower than the extraction (recorded for b0-r11 and b0-r15); which pins make up
   the count on b0-r17 was not read.
-- The learn rate under three flows that rotate cycle by cycle in one group of each way: 49.8
-  cycles a learn against 32 (59.3 on RTL change 7). Such flows leave the engine no cycle on their
-  groups, and keys with a bucket there wait in the stash. Two attempts are recorded (RTL changes 7
-  and 8, the second made for rule 8).
+- The learn rate under three flows that rotate cycle by cycle in one group of each way: 53.8
+  cycles a learn against 32 in the worst of 16 draws. Such flows leave the engine only about one
+  cycle in 16 on their groups, and keys with a bucket there wait in the stash, so most new keys
+  meet a full stash. Three attempts are recorded (RTL changes 7, 8 and 9).
 - The bench's rounds for a walk whose step write or placement write is withdrawn (run walk_wait)
   reach their case only while the walk's read is offered about 15 cycles after the new key, as
-  a probe copy of the engine showed in 8 of 8 rounds (runs/rtl-change-8.rst). A change of the
-  engine's timing can move them out of that window without a failure.
+  a probe copy of the engine showed in 8 of 8 rounds (runs/rtl-change-9.rst). A change of the
+  engine's timing can move them out of that window, and their check would also pass if the
+  walk's read were withdrawn in place of its write.
+- The 16 draws take their keys from the bench's random generator, which register accesses also
+  use, so a bench change that adds or removes an access changes later draws. The counts of the 64
+  functions are compared after the last draw only.
 - A move that replaces a walk's written entry in place, followed by a failed walk, can still put
   all 8 stash entries in use until the move commits. The commit needs no walk, so the stash does
   not stall.
@@ -236,8 +244,8 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   estimates (1,219 cells changed by that step on b0-r17, 2,036 hold buffers on b0-r16), after the
   data slew repair leaves hold negative on them; how many the extraction needs was not looked into.
 - rtl in both revisions: the command's item stays open as a 'tool:' row on signoff/pending, with
-  the own register proof standing in (runs/rtl-proof-2.rst). It was tried again in signoff-12
-  (3,085 of 12,349), signoff-11 and signoff-b0-5 (3,080 of 12,349). Why the command does not pair these registers was not looked
+  the own register proof standing in (runs/rtl-proof-2.rst). It was tried again in signoff-13
+  (3,930 of 12,317), signoff-12 (3,085 of 12,349), signoff-11 and signoff-b0-5 (3,080 of 12,349). Why the command does not pair these registers was not looked
   into, since its checks are not the project's to audit.
 - B0's frozen check has passed, but no run has shown it failing on a moved or rewired tree buffer.
 - The ECO's setup repair on A0's extraction crashes this OpenROAD (signal 11); it runs on global
@@ -267,7 +275,7 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 17.5 minutes at commit dccc8a8 with `NUM_CORES=4`
+failed. `.ci/run` runs it on a clean checkout, in 21 minutes at commit 8ae3296 with `NUM_CORES=3`
 beside a detailed route at 12 threads (3 of 3 steps passed; the later commits change only the
 records in runs/, this file, the pictures in doc/images and signoff/pending). `make model` runs the
 protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
@@ -282,10 +290,10 @@ build/views/a0 and build/views/b0, and runs the whole sign-off of A0 and then of
 `--record` and the own checks (`make signoff-a0` and `make -f eco/eco.mk signoff-b0` run one
 revision). After a new ECO run, `make -f eco/eco.mk frozen-except-b0` writes the clock buffers
 resized in place into B0's [frozen] table, and B0's sign-off stops until that list is committed.
-For r18 on this machine: synthesis, floorplan and placement 12 minutes, clock tree 6 and global
-route 22 at 12 threads; the detailed routes took 1 hour 14 minutes (38.0 GB, beside bench runs
-and a CI check) and 1 hour 29 minutes alone. A0's sign-off with its own checks took 41 minutes at
-8 threads beside B0's first steps. For b0-r17: repair 6 minutes and global route with repair 20
+For r19 on this machine: synthesis, floorplan and placement 17 minutes, clock tree 6 and global
+route 22 at 12 threads; the detailed routes took 1 hour 16 minutes (38.4 GB, beside a bench run
+and a CI check) and about 1 hour 26 minutes alone. A0's sign-off took 33 minutes at 10 threads
+with its own checks, views and pictures beside it. For b0-r17: repair 6 minutes and global route with repair 20
 minutes at 6 threads, detailed route 1 hour 17 minutes at 12 threads (37.4 GB) beside two
 3-thread trials, extraction and GDS 5 minutes, and B0's sign-off 30 minutes at 12 threads with
 its own checks 24 minutes after it.
