@@ -182,6 +182,15 @@ check-clock: $(FLOW_RESULTS)/6_final.odb
 check-learn-rate:
 	$(PYTHON) scripts/check_learn_rate.py $(SIGNOFF_OUT)/report.json --selftest
 
+# the same interval over many draws of the bench's run rotating, outside CI (about 30 minutes at
+# 4 threads for the default 4,096 draws)
+ROTATING_SEEDS ?= 128
+ROTATING_DRAWS ?= 32
+.PHONY: rotating-draws
+rotating-draws:
+	$(PYTHON) scripts/rotating_draws.py --seeds $(ROTATING_SEEDS) --draws $(ROTATING_DRAWS) --jobs $(NUM_CORES) \
+	  --work build/rotating --selftest | tee build/rotating.txt
+
 # utilization, keep-outs, pins, macros, chains and layers of the routed database
 check-layout: $(FLOW_RESULTS)/6_final.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py -- $< flow/config.mk --selftest

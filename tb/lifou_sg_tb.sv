@@ -1745,6 +1745,9 @@ module lifou_sg_tb;
   // random key on every eighth, over a table learned to 78% at one key every 14 cycles. The flows
   // hold the engine off their groups, so learns with a bucket there wait in the stash.
   localparam int  ROTATING_DRAWS = 16;
+  // Run alternating takes ROTATING_DRAWS draws; run rotating takes +rotating_draws of them from
+  // +seed, to bound the interval over more draws than the sign-off bench can afford.
+  int rotating_draws = ROTATING_DRAWS;
   localparam int  ROTATING_LOAD = 3200;
   localparam int  ROTATING_WINDOW = 6400;
 
@@ -1846,7 +1849,7 @@ module lifou_sg_tb;
 
     // Counts are read after the last draw only. Reading all 64 of them takes about 6,000 cycles,
     // a tenth of a draw.
-    checkpoint(draw == ROTATING_DRAWS - 1);
+    checkpoint(draw == rotating_draws - 1);
   endtask
 
   task automatic rotating_learn_interval();
@@ -1862,7 +1865,7 @@ module lifou_sg_tb;
     total = 0.0;
     fails_low = 64'h7fff_ffff_ffff_ffff;
     fails_high = 0;
-    for (int draw = 0; draw < ROTATING_DRAWS; draw++) begin
+    for (int draw = 0; draw < rotating_draws; draw++) begin
       rotating_draw(draw, interval, fails);
       if (interval > worst) worst = interval;
       if (interval < best) best = interval;
@@ -1871,7 +1874,7 @@ module lifou_sg_tb;
       if (fails > fails_high) fails_high = fails;
     end
     note($sformatf("%0d draws: %0.1f to %0.1f cycles a learn, mean %0.1f; RELOCATION_FAIL_COUNT +%0d to +%0d a window",
-                   ROTATING_DRAWS, best, worst, total / ROTATING_DRAWS, fails_low, fails_high));
+                   rotating_draws, best, worst, total / rotating_draws, fails_low, fails_high));
     $display("FIGURE rotating_learn_interval_cycles %0.1f", worst);
     overflow_policy = OVERFLOW_BOUNDED;
   endtask
@@ -4893,6 +4896,7 @@ module lifou_sg_tb;
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
       "model_cases":   begin prng = new(64'h000C_93B5_D1F8_062A); timeout_ns = 100_000; end
       "walk_wait":     begin prng = new(64'h0011_E80A_2647_5D7F); timeout_ns = 300_000; end
+      "rotating":      begin prng = new(64'h0012_F91B_3758_6E80); timeout_ns = 1_000_000; end
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -4903,8 +4907,18 @@ module lifou_sg_tb;
     // workload options
     if (test_name == "workload") begin
       if ($value$plusargs("seed=%d", seed)) prng = new(seed);
-    end else if ($test$plusargs("new_key_every=") || $test$plusargs("sweep_interval=") || $test$plusargs("seed=")) begin
-      $display("ERROR run %s takes no +new_key_every, +sweep_interval or +seed", test_name);
+    end else if (test_name == "rotating") begin
+      if ($value$plusargs("seed=%d", seed)) prng = new(seed);
+      if ($value$plusargs("rotating_draws=%d", rotating_draws) && rotating_draws < 1) begin
+        $display("ERROR run rotating takes one draw or more");
+        $display("BENCH FAIL");
+        $finish;
+      end
+      // a draw takes about 55,000 cycles and its checkpoint at most 50,000 more
+      timeout_ns = 200_000 + rotating_draws * 110_000;
+    end else if ($test$plusargs("new_key_every=") || $test$plusargs("sweep_interval=") || $test$plusargs("seed=") ||
+                 $test$plusargs("rotating_draws=")) begin
+      $display("ERROR run %s takes no +new_key_every, +sweep_interval, +seed or +rotating_draws", test_name);
       $display("BENCH FAIL");
       $finish;
     end
@@ -4973,6 +4987,7 @@ module lifou_sg_tb;
       "policy":        test_policy();
       "model_cases":   test_model_cases();
       "walk_wait":     test_walk_wait();
+      "rotating":      rotating_learn_interval();
       default: ;
     endcase
 
