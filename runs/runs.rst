@@ -968,3 +968,15 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - 0
      - 86,437
      - 12,188
+   * - rotating-draws-1
+     - de4a0f4 (RTL change 9)
+     - ``make rotating-draws NUM_CORES=4``: bench run rotating from seeds 1 to 128, 32 draws each,
+       under three rotating flows (runs/rotating-draws-1.rst): 35.6 to 68.1 cycles a learn over
+       4,096 draws, mean 47.2, 22 draws above the bench's 59.3; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1752,8 +1752,11 @@ module lifou_sg_tb;
   localparam int  ROTATING_WINDOW = 6400;
 
   // A draw may be no slower than an engine whose walks wait for their grant without a limit
-  // (59.3 cycles a learn). Failed walks are what slow a draw: with the walk's wait of 64 to 71
-  // cycles a window has had 0 to 2, against 14 to 39 with a wait of 8 to 15, and 6 lies between.
+  // (59.3 cycles a learn), and have at most 6 failed walks: with the walk's wait of 64 to 71
+  // cycles a window has had 0 to 4, against 14 to 39 with a wait of 8 to 15. These bounds catch
+  // an engine whose walks give up too soon. They do not bound the traffic: over 4,096 draws of
+  // run rotating (make rotating-draws) 22 draws were slower than 59.3, for the keys drawn and not
+  // for failed walks, so the 16 draws of run alternating pass by the draws of its seed.
   localparam real ROTATING_INTERVAL_MAX = 59.3;
   localparam int  ROTATING_FAILS_MAX = 6;
 

@@ -68,9 +68,11 @@ them.
   761; chain 16 on `ring_clk` holds 179. Every scan flop has only an inverting output and no
   inverter stands between flops, so the chains of 761 and 179 invert and those of 762 do not.
 - The learn rate misses the statement of work for three flows that rotate cycle by cycle in one
-  group of each way: 53.8 cycles a learn in the worst of 16 draws, with a new key on every eighth
-  cycle at 78% load, counted by learn verdicts (run walk-bench-3, signoff/pending row learn_rate,
-  `make check-learn-rate`). On the same draws RTL change 8's engine gives 69.6.
+  group of each way: 68.1 cycles a learn in the worst of 4,096 draws, with a new key on every
+  eighth cycle at 78% load, counted by learn verdicts (`make rotating-draws`, run
+  rotating-draws-1, runs/rotating-draws-1.rst; signoff/pending row learn_rate). This is a worst of
+  draws, not a bound. The bench's own 16 draws give 53.8 (run walk-bench-3, `make
+  check-learn-rate`), and on those draws RTL change 8's engine gives 69.6.
 - runs/misses.rst lists each open miss with its cause, its recorded attempts and their figures.
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal (3,930 of 12,317 on r19, 3,080 on r17 and b0-r17) that exist
@@ -88,7 +90,7 @@ them.
 |---|---|---|---|
 | Latency | constant, at most 9 cycles | 7 cycles in every bench run | 7 cycles (RTL change 7; gate-level bench 24 of 24) |
 | Learn rate at 80% load | one learn per 32 cycles | 25.1 cycles a learn in bench run workload (a new key every 16th cycle, lookups of random present keys on the others), 19.0 in heavy_flow (a new key every 16th cycle, one present key on the others) and 31.8 in alternating (two present keys whose buckets share one group in each way, alternating, and a new key in those groups every 32nd cycle, each learned, so 31.8 is the offered rate). Each run starts at 3,250 bindings (79.3%), counts inserts over 4,070 cycles and leaves the sweep stopped (SWEEP_INTERVAL 0). The workload figure is 25.1 on this bench for RTL changes 7, 8 and 9 alike in this bench's builds; signoff-11's build gave 21.5, for a reason not found (runs/rtl-change-8.rst). The rate holds at intervals of 256 and more. With a new key every eighth cycle and lookups of present keys on the others at 80% load, it is 23.3 to 24.7 cycles a learn with the sweep stopped, 22.4 to 28.1 at 1,024 and 27.3 to 31.5 at 256, against 42.8 to 46.2 at 64 and 46.8 to 52.2 at 1 (run workload with +new_key_every=8 and +sweep_interval, four seeds each, RTL change 7, runs/learn-sweep-1.rst) | RTL change 7: 21.5, 19.4 and 31.8 (signoff-b0-5) |
-| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 53.8 cycles a learn in the worst of 16 draws of bench run alternating (40.3 to 53.8, mean 46.2, run walk-bench-3). Each draw starts from a core reset, learns random keys one every 14 cycles to 3,200 bindings (78%), waits 2,000 cycles, and then for 6,400 cycles looks up three learned keys whose buckets lie in one group of each way in turn on every cycle, with a new random key on every eighth; cycles a learn are 6,400 over the new keys answered learned. Keys with a bucket in those groups wait in the stash (signoff/pending learn_rate). RTL change 8's engine gives 69.6 on the same draws | RTL change 7; not measured with the 16 draws |
+| Learn rate, three rotating flows at full rate | one learn per 32 cycles | missed: 68.1 cycles a learn in the worst of 4,096 draws (35.6 to 68.1, mean 47.2, 99th percentile 58.2; `make rotating-draws`, bench run rotating from seeds 1 to 128, 32 draws each, run rotating-draws-1 at commit de4a0f4); a worst of draws, not a bound. Each draw starts from a core reset, learns random keys one every 14 cycles to 3,200 bindings (78%), waits 2,000 cycles, and then for 6,400 cycles looks up three learned keys whose buckets lie in one group of each way in turn on every cycle, with a new random key on every eighth; cycles a learn are 6,400 over the new keys answered learned. Keys with a bucket in those groups wait in the stash (signoff/pending learn_rate). The 16 draws of bench run alternating give 40.3 to 53.8 (run walk-bench-3), and RTL change 8's engine 69.6 on those draws | RTL change 7; not measured with the 16 draws |
 | Setup at SS | 889 ps, extracted, 5% OCV | -175.0 ps, 2,500 of 26,772 endpoints, -152.6 ns in all (the engine's state register through the write data source decode into the tiles' write data); met at TT (+57.7) and FF (+136.7); r18 gave -112.5 ps (signoff-12); least worst so far -60.0 ps on r17 (signoff-11) | -116.7 ps, 740 endpoints, -12.7 ns (the same path, lengthened by the slew repair); TT +25.5 ps, FF +100.3 ps; least worst so far -61.8 ps on b0-r15 (signoff-b0-3) |
 | Hold at SS and FF | no miss (B0: 10 ps uncertainty) | +27.2 ps at SS, +15.9 ps at TT, +3.9 ps at FF | +17.4 ps at SS, +7.9 ps at TT, +1.3 ps at FF, with 10 ps |
 | Port-register skew | 44.5 ps | missed: core_clk 47.7 ps at SS (2 of 812 outside), 42.5 at TT, 40.2 at FF; met on r18 (23.7 ps) | missed: 67.1 ps at SS, 66.1 at TT, 66.4 at FF, 8 to 13 of 805 outside; met on b0-r16 |
@@ -175,8 +177,9 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 - Slew in A0 (r19, signoff-13): no pin over 150 ps.
 - Rule 8 for relocation walks (RTL changes 8 and 9): a walk's read, step write and placement write
   give up after 64 to 71 cycles without a grant, with a bench phase for each that fails on RTL
-  change 7, and three rotating flows learn no slower than 59.3 cycles a learn in any of the 16
-  draws, a check that fails on RTL change 8.
+  change 7, and three rotating flows learn no slower than 59.3 cycles a learn in any of the
+  bench's 16 draws, a check that fails on RTL change 8. It is a check against walks that give up
+  too soon, not a bound of the traffic: 22 of 4,096 other draws are slower (next section).
 - Static IR drop: VDD 1.96% and VSS 1.16% in signoff-13, with four 2 um M8 straps per rail in
   every 25 um and 2 um M9 straps.
 - DRC, LVS, routing, grid, power, crossings, equiv, gatesim, bench, coverage and mutants pass in
@@ -223,10 +226,16 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
 - B0's data slew: 1,267 pins over 100 ps at SS (8 at TT, 7 at FF), repaired to 95 ps on global
   routes, which read lower than the extraction (recorded for b0-r11 and b0-r15); which pins make up
   the count on b0-r17 was not read.
-- The learn rate under three flows that rotate cycle by cycle in one group of each way: 53.8
-  cycles a learn against 32 in the worst of 16 draws. Such flows leave the engine only about one
-  cycle in 16 on their groups, and keys with a bucket there wait in the stash, so most new keys
-  meet a full stash. Three attempts are recorded (RTL changes 7, 8 and 9).
+- The learn rate under three flows that rotate cycle by cycle in one group of each way: 68.1
+  cycles a learn against 32 in the worst of 4,096 draws (run rotating-draws-1), a worst of draws
+  and not a bound, since more draws can give a slower one. Such flows leave the engine only about
+  one cycle in 16 on their groups, and keys with a bucket there wait in the stash, so most new
+  keys meet a full stash. The slow draws are not those with failed walks (the worst had one);
+  what else sets a draw's rate was not counted. Three attempts are recorded (RTL changes 7, 8 and
+  9).
+- The bench's bound of 59.3 cycles a learn a draw holds on its 16 draws only by the draws its
+  seed gives: 22 of 4,096 draws exceed it, and a set of 16 of those draws has a worst above 59.3
+  about one time in twelve (runs/rotating-draws-1.rst).
 - The bench's rounds for a walk whose step write or placement write is withdrawn (run walk_wait)
   reach their case only while the walk's read is offered about 15 cycles after the new key, as
   a probe copy of the engine showed in 8 of 8 rounds (runs/rtl-change-9.rst). A change of the
@@ -283,6 +292,9 @@ stash, that a side write carries the indices of its own key, that a walk alterna
 registers from register 0 and takes the victim of a failure at its move limit from register 1, and
 that every stash entry holds the indices of its key, and
 checks that each broken copy of the units fails. It runs outside CI, in about 15 seconds.
+`make rotating-draws` runs the bench's draws under three rotating flows from seeds 1 to 128, 32
+draws each (`ROTATING_SEEDS`, `ROTATING_DRAWS`), and prints every draw's learn interval and the
+worst, outside CI, in about 35 minutes at `NUM_CORES=4` with the bench's build.
 
 `make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout, and
 `make signoff NUM_CORES=12` then runs B0's ECO, writes the hand-off views of both revisions to
