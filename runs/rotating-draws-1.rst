@@ -82,3 +82,8 @@ Reading
   and the median worst is 54.7, so the bench passes that bound by the draws its seed gives. The
   bound still fails RTL change 8's engine on the bench's own draws (runs/rtl-change-9.rst).
 - RTL change 7 and 8 were not run with this script.
+
+The bench check on the bench with run ``rotating`` (``signoff run signoff/lifou_sg.toml --only
+lock,design,bench,coverage,mutants -j 3`` at commit 0c8a9dc, run walk-bench-4) passes with the
+figures of walk-bench-3: 16 of 16 bench items, lines 98.3%, branches 97.9%, 28 of 30 and 18 of
+20 mutants, and 53.8 cycles a learn in run ``alternating``'s worst draw.

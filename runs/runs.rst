@@ -980,3 +980,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - walk-bench-4
+     - 0c8a9dc (RTL change 9)
+     - ``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 3`` on the
+       bench with run rotating, beside a detailed route at 12 threads: the five groups pass, lines
+       98.3%, branches 97.9%, 28 of 30 and 18 of 20 mutants, the same four survivors and bench
+       figures as walk-bench-3 (bench_rotating_learn_interval_cycles 53.8); no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
