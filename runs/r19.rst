@@ -72,3 +72,49 @@ placement. On r18 the global route's repair ended at -148.5 ps and the extractio
 on r19 they read -129.8 and -148.7 ps, so the global-route estimate did not foresee the loss. The
 late reset register's paths, r19-first's worst, end at -75.0 ps in the sign-off (40 endpoints).
 No other layout of RTL change 9 was made.
+
+Second build (r19-again)
+========================
+
+The build folder of r19 was not kept, so r19 was built again from a clean build folder with
+``make final NUM_CORES=12`` at commit 6999989, whose rtl/ and flow/ are those of r19 (run
+r19-again). Every figure that the stages print and that this record gives came out the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figure (equal to r19's)
+   * - synthesis, floorplan, global placement
+     - 8 minutes
+     - n/a
+   * - buffering, move of the late reset register, setup repair, legalization
+     - 8 minutes
+     - register moved from (20.9, 128.4) to (181.8, 150.8) um, 201 loads, 67 buffers removed
+   * - clock tree
+     - 9 minutes
+     - -132.1 ps
+   * - global route with repair
+     - 35 minutes, beside bench runs at 4 threads
+     - -129.8 ps, -18.4 ns over 2,490 endpoints
+   * - first detailed route
+     - 1 hour 37 minutes, 38.2 GB, 12 threads, beside a bench check and a CI check at 3 threads
+     - 0 violations
+   * - hold stage on the extraction
+     - 27 minutes
+     - -148.7 ps on the extraction, -139.5 ps on global routes after its repair
+   * - second detailed route, final report and GDS
+     - 1 hour 52 minutes, 12 threads
+     - 0 violations
+
+The whole build took 4 hours 57 minutes. ``signoff run signoff/lifou_sg.toml --release -j 8``
+on it at commit 210c60a (run release-a0-3, beside ``make views-a0`` and B0's repair and global
+route at 6 threads) gives signoff-13's setup at SS (-175.0 ps from ``u_core.u_engine.state[0]``
+into ``u_core.g_tile[0].u_tile.write_data[4]``, 2,500 of 26,772 endpoints, -152.6 ns) and its
+port-register skew (47.7 ps, ``u_core.count_move``, 2 of 812 over). A release run accepts no open
+item, so slack and clocks fail there. When these figures were written, after 52 minutes, 22 checks had passed (lock, design, size,
+structure, placement, grid, equiv, crossings, bench, coverage, lvs, parasitics, electrical,
+corners, macros, exceptions, constrained, sdc, power, ir, gatesim, routing), slack and clocks had
+failed, frozen, rebuilt and antenna were not applicable, and drc, mutants, rtl and the project
+checks had not ended. The run was stopped there, so it has no verdict.

@@ -993,3 +993,29 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - r19-again
+     - 4c9be55 (RTL change 9), flow of 5214b2a, at commit 6999989
+     - ``make final NUM_CORES=12`` from a clean build folder (runs/r19.rst, section Second build):
+       every stage figure equal to r19's (clock tree -132.1 ps, global route -129.8 ps over 2,490
+       endpoints, hold stage -148.7 ps extracted, both detailed routes 0 violations), 4 hours 57
+       minutes beside bench and CI runs; release run release-a0-3, stopped before its verdict, gives signoff-13's setup
+       (-175.0 ps, 2,500 endpoints, -152.6 ns) and port-register skew (47.7 ps)
+     - -175.0
+     - -152,600
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - b0-r19
+     - as r19-again, eco/ as b0-r17
+     - B0 ECO on r19-again, repair and global route with repair at 6 threads only (35 minutes):
+       3,533 changes of a budget of 5,187, setup estimated -147.4 ps and hold +3.1 ps on global
+       routes, as a run of the same step on r19 gave before; no detailed route, not signed off
+     - -147.4 estimated
+     - n/a
+     - +3.1 estimated
+     - n/a
+     - n/a
+     - n/a
+     - n/a

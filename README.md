@@ -24,19 +24,24 @@ Neither revision is signed off. The RTL is RTL change 9 (runs/rtl-change-9.rst):
 relocation walk gives up after its grant wait, as rule 8 of the specification requires (RTL change
 8, runs/rtl-change-8.rst), and a walk's accesses wait 64 to 71 cycles where other accesses wait 8
 to 15, so that few walks give up under rotating flows. RTL change 7's repairs
-(runs/rtl-change-7.rst) stand beneath both. Its A0 layout is build r19. B0 of r19 has not been
-run, so the B0 figures below are those of b0-r17 on r17 (RTL change 7), which still has the walk
-fault. r18 (RTL change 8) and its ECO b0-r18 are replaced by r19 and were not signed off as a
-pair. Release 1.2, declared further down, is r17 and b0-r17, and no release of RTL change 8 or 9
-has been declared. Both RTL changes were laid out anew, so no ECO or metal patch was made for
-them.
+(runs/rtl-change-7.rst) stand beneath both. Its A0 layout is build r19 (commit 5214b2a), built
+a second time from a clean build folder at commit 6999989 with the same figures (run r19-again).
+B0 of r19 has not been finished: its ECO's repair and global route have run on r19-again, but
+not its detailed route, sign-off, own checks or views. The last finished B0 layout is b0-r17 on
+r17 (RTL change 7, eco/ of commit 78bb666), so the B0 figures below are b0-r17's, and b0-r17
+still has the walk fault. r18 (RTL change 8) and its ECO b0-r18 are replaced by r19 and were not
+signed off as a pair. Release 1.2, declared further down, is r17 and b0-r17 and still has the
+walk fault; no release of RTL change 8 or 9 has been declared. Both RTL changes were laid out
+anew, so no ECO or metal patch was made for them.
 
 - A0 is build r19: `make final NUM_CORES=12` at commit 5214b2a (runs/r19.rst), from the global
   placement of a first build of RTL change 9 (r19-first) whose placement repair had stalled on
   the late reset register's output. The flow now moves that register from the reset pin to the
   mean of its loads before placement's setup repair. Global route ended at -129.8 ps after its
   repair, and both detailed routes with 0 violations (1 hour 16 minutes and about 1 hour 26
-  minutes at 12 threads, 38.4 GB).
+  minutes at 12 threads, 38.4 GB). Built again from a clean build folder at commit 6999989 (run
+  r19-again, 4 hours 57 minutes), it gave the same figures at every stage, and its release run
+  (release-a0-3, stopped before its verdict) the same setup and port-register figures as signoff-13 (runs/r19.rst).
 - A0's sign-off, signoff-13 (the steps of `make signoff-a0` at commit 8ae3296, 10 threads,
   runs/signoff-13.rst), gives `SIGNOFF FAIL`: 25 checks passed; clocks failed on the port
   registers at SS (47.7 ps against 44.45, 2 of 812 over, met at TT and FF), and rtl ('tool:') and
@@ -119,7 +124,7 @@ Release 1.2 is the hand-off of A0 (build r17) and B0 (run b0-r17), declared by t
 message names release 1.2. It is the latest declared release. Its RTL, RTL change 7, has the walk
 fault that RTL change 8 repairs: a relocation walk waits without a limit for a bucket that
 rotating flows hold, and while it waits no other engine work starts. No release of RTL change 8
-or 9 has been declared, since B0 of r19 has not been run. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
+or 9 has been declared, since B0 of r19 has not been finished. Its figures come from signoff-11 (commit 78bb666) and signoff-b0-5
 (commit d7e97b0) and the own checks beside them. The builds used RTL of commit 7de6730, the flow
 of commit 7de6730 (whose clock step equals that of main with its options off) and eco/ of commit
 78bb666. runs/signoff-11.rst and runs/signoff-b0-5.rst give the runs, and `make views-a0` and
@@ -199,9 +204,14 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ### Open
-- B0 of RTL change 9: the ECO on r19, B0's sign-off, own checks and views have not been run, and
-  no release has been made of RTL change 9. B0's figures in this file are those of b0-r17 on RTL
-  change 7.
+- B0 of RTL change 9 is not finished. Its ECO's repair and global route ran on r19-again (run
+  b0-r19, `make -f eco/eco.mk` with eco/ unchanged since b0-r17, 6 threads): 3,533 changes of a budget of 5,187, setup estimated at -147.4 ps on global routes (b0-r18 on r18: -68.6 ps) and hold at +3.1 ps. Its detailed
+  route, the frozen check's list of clock buffers resized in place, B0's sign-off, its own checks
+  and its views have not been run, and no release has been made of RTL change 8 or 9. A0 from a
+  clean build folder took 4 hours 57 minutes here, and B0's ECO, detailed route and sign-off take
+  about 2 hours 30 minutes more. The last finished layouts are r19 (A0, commit 5214b2a) and b0-r17
+  (B0 on r17, RTL change 7, eco/ of commit 78bb666). B0's figures in this file are b0-r17's, and
+  the latest release, 1.2, has the walk fault.
 - Setup at SS. A0 (r19) misses by 175.0 ps over 2,500 endpoints (-152.6 ns). Its worst path runs
   from the engine's state register through the write data source decode and 13 repeaters into
   tile 0's write data, and most failing endpoints lie on high-fanout control nets whose repeater
@@ -304,7 +314,8 @@ revision). After a new ECO run, `make -f eco/eco.mk frozen-except-b0` writes the
 resized in place into B0's [frozen] table, and B0's sign-off stops until that list is committed.
 For r19 on this machine: synthesis, floorplan and placement 17 minutes, clock tree 6 and global
 route 22 at 12 threads; the detailed routes took 1 hour 16 minutes (38.4 GB, beside a bench run
-and a CI check) and about 1 hour 26 minutes alone. A0's sign-off took 33 minutes at 10 threads
+and a CI check) and about 1 hour 26 minutes alone; built again from a clean build folder beside bench and CI
+runs, the whole of r19 took 4 hours 57 minutes. A0's sign-off took 33 minutes at 10 threads
 with its own checks, views and pictures beside it. For b0-r17: repair 6 minutes and global route with repair 20
 minutes at 6 threads, detailed route 1 hour 17 minutes at 12 threads (37.4 GB) beside two
 3-thread trials, extraction and GDS 5 minutes, and B0's sign-off 30 minutes at 12 threads with
