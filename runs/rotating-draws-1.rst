@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 rotating-draws-1: the learn rate under three rotating flows, 4,096 draws
-=====================================================================
+========================================================================
 
 The bench's run ``alternating`` measures the learn rate under three flows that rotate cycle by
 cycle in one group of each way over 16 draws from its own seed, and its worst draw, 53.8 cycles a
