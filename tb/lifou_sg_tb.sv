@@ -3601,6 +3601,128 @@ module lifou_sg_tb;
     reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
+  // A slot with a queued refresh is protected from its visit's expiry (Lifou-SG specification,
+  // "Sweep"). Bindings at age 3 on chosen rows of way 0 group 0 and way 1 group 0 are each hit
+  // once in the fourth pass, at offsets one cycle apart about their own visit, so that some
+  // lookups read the slot before the visit and reach S7 before the visit's write is granted: their
+  // refresh then waits in the queue behind the visit, and only the queued refresh keeps the slot.
+  // Eight fillers fill row 255 of group 1 in both ways, the second bucket of every other key, so
+  // each key lies in the way chosen for it. A probe key on row 0 of way 0 times the visits as in
+  // sweep_refresh_and_move. A hit whose verdict was a permit must be found again after the pass;
+  // a hit that came after the expiry learns the key again and counts as an expiry.
+  task automatic sweep_queued_refresh();
+    localparam int INTERVAL = 32;
+    localparam int HITS = 48;
+    localparam int FIRST_OFFSET = -40;
+    localparam int MIN_AHEAD = 25;
+    localparam logic [5:0] FUNC = 6'd26;
+    localparam logic [8:0] FULL = {1'b1, 8'd255};
+    logic [43:0] probe;
+    logic [43:0] fillers[$];
+    logic [43:0] aged [2][HITS];
+    logic [7:0]  hit_verdict [2][HITS];
+    longint      written;
+    longint      seen;
+    longint      visit;
+    int          permits [2];
+    int          expired_at_hit [2];
+    int          last_permit [2];
+    int          first_expired [2];
+
+    core_restart();
+    reg_write(REG_FLAP_THRESHOLD, 1);
+    for (int i = 0; i < 8; i++) begin
+      fillers.push_back(bucket_key(FULL, FULL));
+      learn_key(fillers[i], random_mac(), FUNC);
+      send_idle(30);
+    end
+    probe = bucket_key({1'b0, 8'd0}, FULL);
+    learn_key(probe, random_mac(), FUNC);
+    send_idle(30);
+    send_key(probe, random_mac(), FUNC);
+    send_idle(30);
+    for (int i = 0; i < HITS; i++) begin
+      aged[0][i] = bucket_key({1'b0, 8'(10 + 2 * i)}, FULL);
+      learn_key(aged[0][i], random_mac(), FUNC);
+      send_idle(30);
+      aged[1][i] = bucket_key(FULL, {1'b0, 8'(10 + 2 * i)});
+      learn_key(aged[1][i], random_mac(), FUNC);
+      send_idle(30);
+    end
+    checkpoint(1);
+
+    sweep_write(INTERVAL, written);
+    sweep_probe(probe, written, written + 3 * INTERVAL + 60, seen);
+    if (seen < 0) begin
+      fail("no visit of the probe key's bucket after the sweep started");
+      return;
+    end
+
+    // visit v of the fourth pass is seen at seen + (3 * SWEEP_PASS + v) * INTERVAL
+    for (int w = 0; w < 2; w++) begin
+      for (int i = 0; i < HITS; i++) begin
+        visit = seen + (3 * SWEEP_PASS + 512 * w + 10 + 2 * i) * INTERVAL;
+        while (cyc < visit + FIRST_OFFSET + i) send_idle(1);
+        last_verdict[aged[w][i]] = 8'hFF;
+        send_lookup(aged[w][i]);
+        send_idle(20);
+        hit_verdict[w][i] = last_verdict[aged[w][i]];
+      end
+    end
+    send_idle(INTERVAL * 4);
+    sweep_write(0, written);
+    reg_expect(REG_REFRESH_LOST, 0, 0, "REFRESH_LOST_COUNT with one refresh queued at a time");
+
+    // Each binding is looked up again; the reference model fails a lookup that finds a binding
+    // absent within three passes of its last permit.
+    foreach (fillers[i]) send_lookup(fillers[i]);
+    send_lookup(probe);
+    for (int w = 0; w < 2; w++) begin
+      permits[w] = 0;
+      expired_at_hit[w] = 0;
+      last_permit[w] = -1000;
+      first_expired[w] = 1000;
+      for (int i = 0; i < HITS; i++) begin
+        if (hit_verdict[w][i] == 8'h10) begin
+          permits[w]++;
+          last_permit[w] = FIRST_OFFSET + i;
+        end else if (hit_verdict[w][i][2:0] == ACT_LEARN) begin
+          expired_at_hit[w]++;
+          if (first_expired[w] == 1000) first_expired[w] = FIRST_OFFSET + i;
+        end else begin
+          fail($sformatf("hit of aged binding %h in way %0d gave verdict %h, expected permit 10 or a learn",
+                         aged[w][i], w, hit_verdict[w][i]));
+        end
+        last_verdict[aged[w][i]] = 8'hFF;
+        send_lookup(aged[w][i]);
+      end
+    end
+    send_idle(10);
+    for (int w = 0; w < 2; w++) begin
+      note($sformatf("way %0d: %0d of %0d hits about their visits were permits (last at offset %0d), %0d found the binding expired (first at offset %0d)",
+                     w, permits[w], HITS, last_permit[w], expired_at_hit[w], first_expired[w]));
+      // The hits must reach from at least MIN_AHEAD offsets ahead of the first that finds its
+      // binding expired to past it. The lookups whose refresh waits in the queue when the visit's
+      // write is granted are those some 8 to 18 cycles ahead of that first expired offset; those
+      // less than 8 ahead are still in S3 to S7 at the grant, and those more than 18 ahead have
+      // their refresh written before the visit starts.
+      if (expired_at_hit[w] == 0 || last_permit[w] > first_expired[w]
+          || first_expired[w] - FIRST_OFFSET < MIN_AHEAD) begin
+        fail($sformatf("hits in way %0d do not reach from %0d cycles ahead of their visit's write to past it: %0d permits up to offset %0d, %0d expired from offset %0d",
+                       w, MIN_AHEAD, permits[w], last_permit[w], expired_at_hit[w], first_expired[w]));
+      end
+      for (int i = 0; i < HITS; i++) begin
+        if (hit_verdict[w][i] == 8'h10 && last_verdict[aged[w][i]] != 8'h10) begin
+          fail($sformatf("binding %h in way %0d hit %0d cycles from its visit with a permit expired at that visit: verdict %h after the pass, expected permit 10",
+                         aged[w][i], w, FIRST_OFFSET + i, last_verdict[aged[w][i]]));
+        end
+      end
+    end
+    reg_expect(REG_EXPIRE_COUNT, expired_seen, expired_seen, "EXPIRE_COUNT after the hits about the visits");
+    checkpoint(1);
+    reg_write(REG_FLAP_THRESHOLD, 4);
+  endtask
+
   task automatic test_engine_progress();
     core_restart();
     overflow_policy = OVERFLOW_BOUNDED;
@@ -4893,7 +5015,7 @@ module lifou_sg_tb;
       "relocation":    begin prng = new(64'h0005_2C4E_6A81_9FB3); timeout_ns = 260_000; end
       "migration":     begin prng = new(64'h0006_3D5F_7B92_A0C4); timeout_ns = 200_000; end
       "expiry_count":  begin prng = new(64'h0007_4E60_8CA3_B1D5); timeout_ns = 1_200_000; end
-      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 600_000; end
+      "refresh_aging": begin prng = new(64'h0008_5F71_9DB4_C2E6); timeout_ns = 800_000; end
       "host":          begin prng = new(64'h0009_6082_AEC5_D3F7); timeout_ns = 100_000; end
       "races":         begin prng = new(64'h000A_7193_BFD6_E408); timeout_ns = 550_000; end
       "policy":        begin prng = new(64'h000B_82A4_C0E7_F519); timeout_ns = 250_000; end
@@ -4973,6 +5095,8 @@ module lifou_sg_tb;
         test_refresh_aging();
         prng = new(64'h0010_D7F9_1536_4C6E);
         test_engine_progress();
+        prng = new(64'h0013_0A2C_4869_7F91);
+        sweep_queued_refresh();
       end
       "host": begin
         test_host();
