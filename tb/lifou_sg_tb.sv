@@ -3601,26 +3601,35 @@ module lifou_sg_tb;
     reg_write(REG_FLAP_THRESHOLD, 4);
   endtask
 
-  // A slot with a queued refresh is protected from its visit's expiry (Lifou-SG specification,
-  // "Sweep"). Bindings at age 3 on chosen rows of way 0 group 0 and way 1 group 0 are each hit
-  // once in the fourth pass, at offsets one cycle apart about their own visit, so that some
-  // lookups read the slot before the visit and reach S7 before the visit's write is granted: their
-  // refresh then waits in the queue behind the visit, and only the queued refresh keeps the slot.
-  // Eight fillers fill row 255 of group 1 in both ways, the second bucket of every other key, so
-  // each key lies in the way chosen for it. A probe key on row 0 of way 0 times the visits as in
-  // sweep_refresh_and_move. A hit whose verdict was a permit must be found again after the pass;
-  // a hit that came after the expiry learns the key again and counts as an expiry.
+  // A slot with a queued refresh is protected from its visit's expiry, and only that slot
+  // (Lifou-SG specification, "Sweep"). Bindings at age 3 on chosen rows of way 0 group 0 and way 1
+  // group 0 are each hit once in the fourth pass, at offsets one cycle apart about their own visit,
+  // so that some lookups read the slot before the visit and reach S7 before the visit's write is
+  // granted: their refresh then waits in the queue behind the visit, and only the queued refresh
+  // keeps the slot. A hit whose verdict was a permit must be found again after the pass; a hit
+  // that came after the expiry learns the key again and counts as an expiry. Then, on row 120 and
+  // row 124 of group 0, four bindings at age 3 fill the bucket of the visited way and four more the
+  // bucket of the same row in the other way. The four of the other way are hit where the queue
+  // kept a slot above, so that a refresh of each slot of that row waits in the queue at the visit,
+  // and the four of the visited way must expire all the same. Eight fillers fill row 255 of group 1
+  // in both ways, the second bucket of every other key, so that each key lies in the way chosen for
+  // it and no lookup here reads a visited bucket of another key. A probe key on row 0 of way 0
+  // times the visits as in sweep_refresh_and_move.
   task automatic sweep_queued_refresh();
     localparam int INTERVAL = 32;
     localparam int HITS = 48;
     localparam int FIRST_OFFSET = -40;
     localparam int MIN_AHEAD = 25;
+    localparam int QUEUED_AHEAD = 16;
     localparam logic [5:0] FUNC = 6'd26;
     localparam logic [8:0] FULL = {1'b1, 8'd255};
     logic [43:0] probe;
     logic [43:0] fillers[$];
     logic [43:0] aged [2][HITS];
     logic [7:0]  hit_verdict [2][HITS];
+    logic [43:0] doomed [2][4];
+    logic [43:0] beside [2][4];
+    logic [7:0]  row [2];
     longint      written;
     longint      seen;
     longint      visit;
@@ -3628,6 +3637,7 @@ module lifou_sg_tb;
     int          expired_at_hit [2];
     int          last_permit [2];
     int          first_expired [2];
+    int          offset;
 
     core_restart();
     reg_write(REG_FLAP_THRESHOLD, 1);
@@ -3649,6 +3659,19 @@ module lifou_sg_tb;
       learn_key(aged[1][i], random_mac(), FUNC);
       send_idle(30);
     end
+    // Row 120 is visited in way 0 beside hits of way 1, and row 124 in way 1 beside hits of way 0.
+    row[0] = 8'd120;
+    row[1] = 8'd124;
+    for (int v = 0; v < 2; v++) begin
+      for (int k = 0; k < 4; k++) begin
+        doomed[v][k] = (v == 0) ? bucket_key({1'b0, row[v]}, FULL) : bucket_key(FULL, {1'b0, row[v]});
+        learn_key(doomed[v][k], random_mac(), FUNC);
+        send_idle(30);
+        beside[v][k] = (v == 0) ? bucket_key(FULL, {1'b0, row[v]}) : bucket_key({1'b0, row[v]}, FULL);
+        learn_key(beside[v][k], random_mac(), FUNC);
+        send_idle(30);
+      end
+    end
     checkpoint(1);
 
     sweep_write(INTERVAL, written);
@@ -3658,8 +3681,19 @@ module lifou_sg_tb;
       return;
     end
 
-    // visit v of the fourth pass is seen at seen + (3 * SWEEP_PASS + v) * INTERVAL
+    // Visit v of pass p (from 0) is seen at seen + (p * SWEEP_PASS + v) * INTERVAL. The way 0
+    // bindings of row 124 are hit in the third pass after their visit, so that they are at age 1,
+    // not 3, in the fourth.
+    while (cyc < seen + (2 * SWEEP_PASS + 300) * INTERVAL) send_idle(1);
+    foreach (beside[1][k]) begin
+      send_lookup(beside[1][k]);
+      send_idle(3);
+    end
     for (int w = 0; w < 2; w++) begin
+      permits[w] = 0;
+      expired_at_hit[w] = 0;
+      last_permit[w] = -1000;
+      first_expired[w] = 1000;
       for (int i = 0; i < HITS; i++) begin
         visit = seen + (3 * SWEEP_PASS + 512 * w + 10 + 2 * i) * INTERVAL;
         while (cyc < visit + FIRST_OFFSET + i) send_idle(1);
@@ -3667,22 +3701,6 @@ module lifou_sg_tb;
         send_lookup(aged[w][i]);
         send_idle(20);
         hit_verdict[w][i] = last_verdict[aged[w][i]];
-      end
-    end
-    send_idle(INTERVAL * 4);
-    sweep_write(0, written);
-    reg_expect(REG_REFRESH_LOST, 0, 0, "REFRESH_LOST_COUNT with one refresh queued at a time");
-
-    // Each binding is looked up again; the reference model fails a lookup that finds a binding
-    // absent within three passes of its last permit.
-    foreach (fillers[i]) send_lookup(fillers[i]);
-    send_lookup(probe);
-    for (int w = 0; w < 2; w++) begin
-      permits[w] = 0;
-      expired_at_hit[w] = 0;
-      last_permit[w] = -1000;
-      first_expired[w] = 1000;
-      for (int i = 0; i < HITS; i++) begin
         if (hit_verdict[w][i] == 8'h10) begin
           permits[w]++;
           last_permit[w] = FIRST_OFFSET + i;
@@ -3693,8 +3711,37 @@ module lifou_sg_tb;
           fail($sformatf("hit of aged binding %h in way %0d gave verdict %h, expected permit 10 or a learn",
                          aged[w][i], w, hit_verdict[w][i]));
         end
+      end
+      // The other way's bindings of this way's row are hit 16 to 13 cycles ahead of the first
+      // offset that found its binding expired, where the queue alone kept the slot above.
+      visit = seen + (3 * SWEEP_PASS + 512 * w + row[w]) * INTERVAL;
+      offset = (first_expired[w] == 1000) ? FIRST_OFFSET + HITS : first_expired[w];
+      while (cyc < visit + offset - QUEUED_AHEAD) send_idle(1);
+      foreach (beside[w][k]) send_lookup(beside[w][k]);
+    end
+    send_idle(INTERVAL * 4);
+    sweep_write(0, written);
+    reg_expect(REG_REFRESH_LOST, 0, 0, "REFRESH_LOST_COUNT with at most four refreshes queued");
+
+    // Each binding is looked up again; the reference model fails a lookup that finds a binding
+    // absent within three passes of its last permit. Lookups of bindings that may have expired
+    // are spaced, so that each learns its key again with room in the stash.
+    foreach (fillers[i]) begin
+      send_lookup(fillers[i]);
+      send_idle(30);
+    end
+    send_lookup(probe);
+    for (int w = 0; w < 2; w++) begin
+      for (int i = 0; i < HITS; i++) begin
         last_verdict[aged[w][i]] = 8'hFF;
         send_lookup(aged[w][i]);
+      end
+      foreach (doomed[w][k]) begin
+        last_verdict[doomed[w][k]] = 8'hFF;
+        send_lookup(doomed[w][k]);
+        send_idle(30);
+        last_verdict[beside[w][k]] = 8'hFF;
+        send_lookup(beside[w][k]);
       end
     end
     send_idle(10);
@@ -3715,6 +3762,16 @@ module lifou_sg_tb;
         if (hit_verdict[w][i] == 8'h10 && last_verdict[aged[w][i]] != 8'h10) begin
           fail($sformatf("binding %h in way %0d hit %0d cycles from its visit with a permit expired at that visit: verdict %h after the pass, expected permit 10",
                          aged[w][i], w, FIRST_OFFSET + i, last_verdict[aged[w][i]]));
+        end
+      end
+      foreach (doomed[w][k]) begin
+        if (last_verdict[doomed[w][k]][2:0] != ACT_LEARN) begin
+          fail($sformatf("binding %h at age 3 on row %0d of way %0d kept at its visit beside queued refreshes of that row in way %0d: verdict %h after the pass, expected a learn",
+                         doomed[w][k], row[w], w, 1 - w, last_verdict[doomed[w][k]]));
+        end
+        if (last_verdict[beside[w][k]] != 8'h10) begin
+          fail($sformatf("binding %h on row %0d of way %0d hit ahead of the other way's visit: verdict %h after the pass, expected permit 10",
+                         beside[w][k], row[w], 1 - w, last_verdict[beside[w][k]]));
         end
       end
     end
