@@ -1019,3 +1019,16 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+   * - bench-5
+     - fc0bf2e (RTL change 9; bench with run ``refresh_aging``'s phase for queued refreshes at a visit)
+     - ``signoff run signoff/lifou_sg.toml --only lock,design,bench,coverage,mutants -j 12``
+       (runs/bench-5.rst): the five groups pass, lines 98.3%, branches 97.9%, 28 of 30 and 18 of
+       20 mutants, the same four survivors and bench figures as walk-bench-4; copies of the engine
+       with the protection's way compare inverted or removed fail ``refresh_aging``; no flow run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -79,6 +79,12 @@ anew, so no ECO or metal patch was made for them.
   draws, not a bound. The bench's own 16 draws give 53.8 (run walk-bench-3, `make
   check-learn-rate`), and on those draws RTL change 8's engine gives 69.6.
 - runs/misses.rst lists each open miss with its cause, its recorded attempts and their figures.
+- Bench run `refresh_aging` has a phase for the sweep beside queued refreshes (runs/bench-5.rst):
+  bindings at age 3 hit at offsets one cycle apart about their visit must be kept when the hit was
+  a permit, and bindings at age 3 must expire while the same row of the other way has a refresh
+  queued for each slot at the visit. It fails on a copy of the engine whose refresh protection
+  takes the other way's queue entries, and on one whose protection ignores the way; both passed
+  every run before. The sign-off command's CI groups pass on it (run bench-5, commit fc0bf2e).
 - The rtl rows of both revisions are faults of the command, marked 'tool:' on signoff/pending: it
   reports registers as not equal (3,930 of 12,317 on r19, 3,080 on r17 and b0-r17) that exist
   under their RTL names with the RTL's next state. The own check `scripts/check_rtl_registers.py`
@@ -198,6 +204,9 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   then a detailed route of the whole block, with no start cell moved. 3.64% of A0's instances
   changed on b0-r17, within the 6% budget (`scripts/check_eco_budget.py`).
 - Routing: A0's two detailed routes (r19) and B0's (b0-r17), each at 12 threads with 0 violations.
+- The sweep keeps a slot with a queued refresh, and only that slot: bench run `refresh_aging`
+  fails on copies of the engine with the protection's way compare inverted or removed
+  (runs/bench-5.rst).
 - Outputs leave registers: every output is proved in both revisions.
 - Specification, interface specification, integration notes (both revisions), review table and
   model-checking page in doc/. Reference model in Python (model/) with 50 unit tests; a
@@ -272,6 +281,11 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   are released for the hold repair alone (`eco/gate_nets.tcl`). The hold stage's setup repair
   aborts in its last-gasp phase on r14 (signal 6), so that phase is skipped. A clock buffer grows
   only where the larger size fits at its own location.
+- The bench's phase for queued refreshes at a visit meets its case at one timing of the engine:
+  on it a queued refresh alone keeps the slot for hits 18 to 8 cycles ahead of the first hit
+  that finds its binding expired, and the phase's reach check fails only when that hit moves
+  more than 7 cycles earlier or 15 later. The bucket and slot compares of the protection have no
+  case of their own (runs/bench-5.rst).
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports
   (runs/bench-3.rst). RTL change 5's new survivor is caught by the races run's held-row case. The
   victim case of the third bypass is still reached by chance, about one round in ten.
