@@ -114,10 +114,13 @@ The sign-off command's CI groups on the new bench (``signoff run signoff/lifou_s
 lock,design,bench,coverage,mutants -j 12`` at commit fc0bf2e, run bench-5) pass: 16 of 16 bench
 items, lines 98.3% (1,658 of 1,686), branches 97.9% (598 of 611), 28 of 30 and 18 of 20 mutants
 with the same four survivors as before (runs/bench-3.rst), and the bench figures of walk-bench-4
-(25.1, 19.0, 31.8 and 53.8 cycles a learn, latency 7). The command gives ``rtl_simulation_s``
-55.6 for the twelve runs at 12 jobs; run one at a time here, alone, they took 33.2 s
-(``refresh_aging`` 3.8 s), under the 40 s that the command's help asks of the runs together. The
-same groups at commit f73cc7e, with the first version of the phase, gave the same figures.
+(25.1, 19.0, 31.8 and 53.8 cycles a learn, latency 7). The bench check notes "the runs took 56 s in all;
+over 40 s makes gatesim and mutants slow" at 12 jobs (``rtl_simulation_s`` 55.6), and 48 s in the
+clean-clone CI run at 8 jobs (commit e15e86c). Run one at a time here, alone, the twelve runs took
+33.2 s (``refresh_aging`` 3.8 s of it), against 29 to 31 s on a quiet machine before the phase
+(runs/rtl-change-9.rst), so the phase adds about a second and the sum run together by the command
+is over the 40 s that its help asks for. The same groups at commit f73cc7e, with the first version
+of the phase, gave the same figures.
 
 Limits
 ======

@@ -308,9 +308,11 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with the scan
 chains stitched, the early sign-off run on the placed database, a supply check on a legalised copy
 and `scripts/check_floorplan.py` with its self-test). It prints the number of steps passed and
-failed. `.ci/run` runs it on a clean checkout, in 29 minutes at commit 108505f with `NUM_CORES=3`
-and an empty HOME beside a detailed route at 12 threads (3 of 3 steps passed; the later commits
-change only the records in runs/, this file and signoff/pending). `make model` runs the
+failed. `.ci/run` runs it on a clean checkout, in 15 minutes at commit e15e86c with its default
+`NUM_CORES=8` and an empty HOME, alone on the machine (3 of 3 steps passed; the later commits
+change only the records in runs/ and this file). Its bench check notes that the twelve runs took
+48 s in all at 8 jobs, over the 40 s the command asks for; one at a time they take about 33 s
+(runs/bench-5.rst). `make model` runs the
 protocol models (Debian package rumur), outside CI. `make formal` proves, on the engine and the
 stash, that a side write carries the indices of its own key, that a walk alternates its relocation
 registers from register 0 and takes the victim of a failure at its move limit from register 1, and
