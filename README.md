@@ -286,6 +286,9 @@ with 3,814 registers not shown equal by the command in both. Release 1.1 replace
   that finds its binding expired, and the phase's reach check fails only when that hit moves
   more than 7 cycles earlier or 15 later. The bucket and slot compares of the protection have no
   case of their own (runs/bench-5.rst).
+- Bench time: the bench check notes that its twelve runs took over the 40 s it asks for, as it
+  runs them side by side (48 s at 8 jobs in CI at e15e86c, 56 s at 12 jobs in run bench-5); one
+  at a time they take about 33 s (runs/bench-5.rst).
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports
   (runs/bench-3.rst). RTL change 5's new survivor is caught by the races run's held-row case. The
   victim case of the third bypass is still reached by chance, about one round in ten.
