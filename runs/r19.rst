@@ -118,3 +118,65 @@ structure, placement, grid, equiv, crossings, bench, coverage, lvs, parasitics, 
 corners, macros, exceptions, constrained, sdc, power, ir, gatesim, routing), slack and clocks had
 failed, frozen, rebuilt and antenna were not applicable, and drc, mutants, rtl and the project
 checks had not ended. The run was stopped there, so it has no verdict.
+
+Third build (r19-third)
+=======================
+
+The build folder did not carry over again, so r19 was built a third time from a clean build
+folder with ``make final NUM_CORES=12`` at commit c1b535f, whose rtl/ and flow/ are those of r19
+(run r19-third), alone on the machine. Every figure below came out equal to r19's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figure (equal to r19's)
+   * - synthesis, floorplan, global placement
+     - 6 minutes
+     - n/a
+   * - buffering, move of the late reset register, setup repair, legalization
+     - 5 minutes
+     - -50.8 ps, -20.3 ns after placement; register moved from (20.9, 128.4) to (181.8, 150.8)
+       um, 201 loads, 67 buffers removed
+   * - clock tree
+     - 7 minutes
+     - -132.1 ps
+   * - global route with repair
+     - 27 minutes
+     - -129.8 ps, -18.4 ns over 2,490 endpoints
+   * - first detailed route
+     - 1 hour 20 minutes, 38.5 GB, 12 threads
+     - 0 violations
+   * - hold stage on the extraction
+     - 23 minutes
+     - -148.7 ps on the extraction, -139.5 ps on global routes after its repair
+   * - second detailed route
+     - 1 hour 30 minutes (router 1 hour 26 minutes, 37.3 GB), 12 threads
+     - 0 violations
+   * - final report and GDS
+     - 7 minutes
+     - n/a
+
+The whole build took 4 hours 4 minutes.
+
+``make own-checks NUM_CORES=4`` on r19-third, beside the release run below, gives signoff-13's own
+check figures: 5 of 6 pass; scan shift through every chain, outputs known after reset, the floorplan
+check (62.3% of the core) and the cell check (86,437 cells, 19.8% SLVT, 2,409 hold buffers, 1.44%
+of cell area) pass, check-rtl pairs 12,366 registers and proves 14,843 points, and the clock tree
+check fails with registers from 332.6 to 414.2 ps (insertion 414.2 ps against 400, skew 81.6 ps
+against 30).
+
+``signoff run signoff/lifou_sg.toml --release -j 6 --out build/signoff/release-a0-4`` on
+r19-third at commit c1b535f (run release-a0-4, 70 minutes, beside B0's repair and global route at
+6 threads and the own checks at 4) ends::
+
+    SIGNOFF FAIL lifou_sg (not signed off): 26 passed; failed: rtl, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release run accepts no open item, so the open rows fail there. slack gives signoff-13's setup
+at SS (-175.0 ps from ``u_core.u_engine.state[0]`` into ``u_core.g_tile[0].u_tile.write_data[4]``,
+2,500 of 26,772 endpoints, -152.6 ns) and hold (+27.2, +15.9 and +3.9 ps at SS, TT and FF); clocks
+its port-register skew (47.7 ps, ``u_core.count_move``, 2 of 812 over); rtl, tried again, reports
+3,927 of 12,317 registers' next states differing (3,930 in signoff-13), with 116 registers on each
+side that it does not pair. Every other check passes, drc, lvs, gatesim (24 of 24) and mutants
+among them; power 134.3 mW and IR drop 1.96%.

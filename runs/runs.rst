@@ -1011,7 +1011,8 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - as r19-again, eco/ as b0-r17
      - B0 ECO on r19-again, repair and global route with repair at 6 threads only (35 minutes):
        3,533 changes of a budget of 5,187, setup estimated -147.4 ps and hold +3.1 ps on global
-       routes, as a run of the same step on r19 gave before; no detailed route, not signed off
+       routes, as a run of the same step on r19 gave before; no detailed route, not signed off;
+       lost with its build folder (runs/b0-r19.rst)
      - -147.4 estimated
      - n/a
      - +3.1 estimated
@@ -1028,6 +1029,33 @@ column says otherwise, in ps. Cells count standard cells, taps included, without
      - n/a
      - n/a
      - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r19-third
+     - 4c9be55 (RTL change 9), flow of 5214b2a, at commit c1b535f
+     - ``make final NUM_CORES=12`` from a clean build folder, alone on the machine (runs/r19.rst,
+       section Third build): every stage figure equal to r19's (placement -50.8 ps, clock tree
+       -132.1 ps, global route -129.8 ps over 2,490 endpoints, hold stage -148.7 ps extracted,
+       both detailed routes 0 violations), 4 hours 4 minutes; own checks 5 of 6 as beside signoff-13 (clock tree 332.6 to 414.2 ps); ``signoff run signoff/lifou_sg.toml --release -j 6`` (run release-a0-4, 70 minutes, beside
+       B0's repair and global route and the own checks): SIGNOFF FAIL, 26 passed; slack, clocks and
+       rtl fail with signoff-13's setup, hold and port-register figures; rtl gives 3,927 of 12,317
+     - -175.0
+     - -152,600
+     - +3.9
+     - 0
+     - 0
+     - 86,437
+     - 12,188
+   * - b0-r19-2
+     - as r19-third, eco/ as b0-r17
+     - B0 ECO on r19-third, repair and global route with repair at 6 threads (27 minutes, runs/b0-r19.rst):
+       3,533 changes of a budget of 5,187, setup estimated -147.4 ps and hold +3.1 ps on global
+       routes, equal to b0-r19's figures on r19-again; no detailed route, not signed off
+     - -147.4 estimated
+     - n/a
+     - +3.1 estimated
      - n/a
      - n/a
      - n/a

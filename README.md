@@ -27,12 +27,16 @@ Neither revision is signed off, and no release holds the repair of the relocatio
   of the specification's maintenance engine requires, and other engine accesses wait 8 to 15.
   Bench run `walk_wait` fails on RTL change 7 and passes on RTL change 9.
 - A0: build r19, `make final NUM_CORES=12` at commit 5214b2a (runs/r19.rst), of RTL change 9.
-  Built again from a clean build folder at commit 6999989 (run r19-again), it gave the same
-  figures at every stage. Sign-off signoff-13 (commit 8ae3296, runs/signoff-13.rst): `SIGNOFF
-  FAIL`, 25 checks pass, clocks and slack fail and rtl is a 'tool:' row. Own checks: 5 of 6 pass (the clock tree misses). A0's hand-off
+  Built again from a clean build folder at commits 6999989 (run r19-again) and c1b535f (run
+  r19-third, 4 hours 4 minutes alone at 12 threads), it gave the same figures at every stage.
+  Sign-off signoff-13 (commit 8ae3296, runs/signoff-13.rst): `SIGNOFF FAIL`, 25 checks pass,
+  clocks and slack fail and rtl is a 'tool:' row. Own checks: 5 of 6 pass (the clock tree misses).
+  Its release run on r19-third (release-a0-4, commit c1b535f) gives `SIGNOFF FAIL`, 26 checks
+  passed and rtl, slack and clocks failed, with the same figures (runs/r19.rst). A0's hand-off
   views are written by `make views-a0`.
-- B0 of r19 is not finished. Its ECO's repair and global route ran on r19-again (run b0-r19);
-  its detailed route, frozen-check list, sign-off, own checks and views have not been run. The
+- B0 of r19 is not finished. Its ECO's repair and global route ran on r19-third (run b0-r19-2,
+  runs/b0-r19.rst); its detailed route, frozen-check list, sign-off, own checks and views have
+  not been run. The
   last finished B0 layout is b0-r17 on r17 (RTL change 7, eco/ of commit 78bb666), whose figures
   the B0 column below gives; b0-r17 has the walk fault.
 - The latest release, 1.2, is r17 and b0-r17 (RTL change 7) and has the walk fault: a relocation
@@ -130,11 +134,14 @@ name and the SDC of each mode to build/views/a0 and build/views/b0.
   self-checking bench of twelve runs; property proofs of the engine and the stash (`make formal`).
 
 ## Open
-- B0 of RTL change 9 is not finished. Its ECO's repair and global route ran on r19-again (run
-  b0-r19, `make -f eco/eco.mk` with eco/ unchanged since b0-r17, 6 threads): 3,533 changes of a
-  budget of 5,187, setup estimated at -147.4 ps on global routes and hold at +3.1 ps. Its detailed
-  route, the frozen check's list of clock buffers resized in place, B0's sign-off, its own checks
-  and its views have not been run, and no release has been made of RTL change 8 or 9. The last
+- B0 of RTL change 9 is not finished. Its ECO's repair and global route ran on r19-third (run
+  b0-r19-2, `make -f eco/eco.mk` with eco/ unchanged since b0-r17, 6 threads, runs/b0-r19.rst):
+  3,533 changes of a budget of 5,187, setup estimated at -147.4 ps on global routes and hold at
+  +3.1 ps. The data slew repair for B0's 100 ps limit costs 81 ps of setup on A0's extraction,
+  and on b0-r17 the extraction read 41 ps worse than the global routes, so B0 may sign off with
+  worse setup than A0. Its detailed route, the frozen check's list of clock buffers resized in
+  place, B0's sign-off, its own checks and its views have not been run, and no release has been
+  made of RTL change 8 or 9. The last
   finished layouts are r19 (A0, commit 5214b2a) and b0-r17 (B0 on r17, RTL change 7, eco/ of
   commit 78bb666); the latest release, 1.2, has the walk fault.
 - Setup at SS. A0 (r19) misses by 175.0 ps over 2,500 endpoints. Its worst path runs from the
@@ -183,7 +190,7 @@ name and the SDC of each mode to build/views/a0 and build/views/b0.
   only where the larger size fits at its own location.
 - B0's frozen check has passed, but no run has shown it failing on a moved or rewired tree buffer.
 - rtl in both revisions ('tool:'): the command reports registers as not equal (3,930 of 12,317 on
-  r19, 3,080 of 12,349 on b0-r17) that exist under their RTL names with the RTL's next state; the
+  r19 in signoff-13, 3,927 in release-a0-4, 3,080 of 12,349 on b0-r17) that exist under their RTL names with the RTL's next state; the
   own register proof stands in (runs/rtl-proof-2.rst). Why the command does not pair them was not
   looked into, since its checks are not the project's to audit.
 - Bench time: the bench check notes that its twelve runs took over the 40 s it asks for, as it
@@ -225,11 +232,11 @@ draws under three rotating flows from seeds 1 to 128, 32 draws each (`ROTATING_S
 
 ## Build and sign-off
 
-`make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout (4 hours 57
-minutes for r19-again at 12 threads beside bench runs; r19's two detailed routes took 1 hour 16
-minutes and about 1 hour 26 minutes, 38 GB). `make -f eco/eco.mk eco NUM_CORES=12` then runs B0's ECO on it (repair
-and global route 35 minutes at 6 threads on r19-again; the detailed route took 1 hour 17 minutes
-at 12 threads on b0-r17). After a new ECO run, `make -f eco/eco.mk frozen-except-b0` writes the
+`make final NUM_CORES=12` builds A0's routed database and GDS from a clean checkout (4 hours 4
+minutes for r19-third at 12 threads alone on this machine, of which the two detailed routes took
+1 hour 20 and 1 hour 30 minutes at 38.5 GB). `make -f eco/eco.mk eco NUM_CORES=12` then runs B0's
+ECO on it (repair and global route 27 minutes at 6 threads on r19-third; the detailed route took 1
+hour 17 minutes at 12 threads on b0-r17). After a new ECO run, `make -f eco/eco.mk frozen-except-b0` writes the
 clock buffers resized in place into B0's [frozen] table, and B0's sign-off stops until that list
 is committed. `make signoff NUM_CORES=12` writes the views of both revisions and runs the whole
 sign-off of A0 and then of B0, each with `--record` and the own checks (`make signoff-a0` and
