@@ -35,10 +35,9 @@ Neither revision is signed off, and no release holds the repair of the relocatio
   passed and rtl, slack and clocks failed, with the same figures (runs/r19.rst). A0's hand-off
   views are written by `make views-a0`.
 - B0 of r19 is not finished. Its ECO's repair and global route ran on r19-third (run b0-r19-2,
-  runs/b0-r19.rst); its detailed route, frozen-check list, sign-off, own checks and views have
-  not been run. The
-  last finished B0 layout is b0-r17 on r17 (RTL change 7, eco/ of commit 78bb666), whose figures
-  the B0 column below gives; b0-r17 has the walk fault.
+  runs/b0-r19.rst); its detailed route, frozen-check list, sign-off, own checks and views have not
+  been run. The last finished B0 layout is b0-r17 on r17 (RTL change 7, eco/ of commit 78bb666),
+  whose figures the B0 column below gives; b0-r17 has the walk fault.
 - The latest release, 1.2, is r17 and b0-r17 (RTL change 7) and has the walk fault: a relocation
   walk waits without a limit for a bucket that rotating flows hold, and meanwhile no other engine
   work starts. No release of RTL change 8 or 9 has been declared. No ECO or metal patch was made
@@ -194,7 +193,7 @@ name and the SDC of each mode to build/views/a0 and build/views/b0.
   own register proof stands in (runs/rtl-proof-2.rst). Why the command does not pair them was not
   looked into, since its checks are not the project's to audit.
 - Bench time: the bench check notes that its twelve runs took over the 40 s it asks for, as it
-  runs them side by side (48 s at 8 jobs in CI at e15e86c, 56 s at 12 jobs in run bench-5); one
+  runs them side by side (42 s at 8 jobs in CI at 437613b, 56 s at 12 jobs in run bench-5); one
   at a time they take about 33 s (runs/bench-5.rst).
 - Mutant survivors: four of the 50 drawn survive, and none can be seen at the ports
   (runs/bench-3.rst). The victim case of the third bypass is reached by chance, about one round
@@ -217,9 +216,9 @@ runs the reference model's unit tests, `signoff run signoff/lifou_sg.toml --only
 lock,design,bench,coverage,mutants` and `.ci/flow_ci.sh` (the flow through global placement with
 the scan chains stitched, the early sign-off run on the placed database, a supply check on a
 legalised copy and `scripts/check_floorplan.py` with its self-test). It prints the number of steps
-passed and failed. `.ci/run` runs it on a clean checkout: 3 of 3 steps passed in 15 minutes at
-commit e15e86c with its default `NUM_CORES=8` and an empty HOME, alone on the machine. Its bench
-check notes that the twelve runs took 48 s in all at 8 jobs, over the 40 s the command asks for.
+passed and failed. `.ci/run` runs it on a clean checkout: 3 of 3 steps passed in 20 minutes at
+commit 437613b with its default `NUM_CORES=8` and an empty HOME, alone on the machine. Its bench
+check notes that the twelve runs took 42 s in all at 8 jobs, over the 40 s the command asks for.
 
 Outside CI: `make model` runs the protocol models (Debian package rumur). `make formal` proves,
 on the engine and the stash, that a side write carries the indices of its own key, that a walk
